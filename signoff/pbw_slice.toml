@@ -1,0 +1,15 @@
+include = "signoff/pbw_slice.limits.toml"
+design = "designs/pbw_slice.json"
+
+[files]
+synth = "build/pbw_slice/results/asap7/pbw_slice/base/1_synth.v"
+odb = "build/pbw_slice/results/asap7/pbw_slice/base/6_final.odb"
+gds = "build/pbw_slice/results/asap7/pbw_slice/base/6_final.gds"
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.v"]
