@@ -1,0 +1,584 @@
+Ouistreham-PBW specification
+============================
+
+Ouistreham-PBW is the parameter-buffer writer of a tile-based mobile GPU. It accepts one binned primitive a cycle from the geometry front end and builds a control list for each of the 512 screen bins in the parameter buffer, which it writes to memory over a 128-bit AXI4 write master. The block is built in ASAP7 at 850 MHz as eight placements of one hardened slice (``pbw_slice``) beside a spine, and both make up ``pbw_top``. The slices sit on a rail (``VDD_PB``) that the SoC switches off between geometry passes. The spine stays on the GPU rail (``VDD``).
+
+What can be seen at the ports and registers, including the code and block format, the ordering rules and the resets, is specified in Interface. This page gives the structure behind it, the budgets and the floorplan.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - target
+   * - core clock ``clk``
+     - 850 MHz (1.176 ns) at SS, 0.63 V, 100 C
+   * - clock uncertainty
+     - 35 ps setup, 8 ps hold
+   * - ``ring_clk`` and the shift clock
+     - 100 MHz, asynchronous to ``clk``
+   * - primitive port (west)
+     - 470 ps input and output delay
+   * - AXI4 port (east)
+     - 590 ps input and output delay
+   * - ring port (north)
+     - 4.5 ns input and output delay
+   * - SLVT share
+     - at most 28% of cells, at each level
+   * - slice utilization
+     - 53% (cells, taps and macros over the core)
+   * - channels between slices
+     - at most 10 um
+   * - routing layers
+     - slice M2 to M6, spine M2 to M7, M8 and M9 for power only
+   * - static IR drop
+     - 3% per rail at 1.25 times the peak workload's power
+   * - write port in the peak workload
+     - at least 95% of cycles carry a W beat
+   * - slice encode rate
+     - at least 98% of cycles encode a pair
+   * - close latency
+     - at most 14 cycles
+   * - modes
+     - functional with slices on, functional with slices off, scan shift
+   * - scan
+     - ten chains, none crossing a rail or a clock
+
+Levels and sizes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - contents
+     - planned size (estimate, before the first synthesis)
+   * - ``pbw_slice``
+     - 64 bins: input queue, bin walker, bin-state RAM, encoder, packer, tail RAM, readout, outbound buffer, pointer pool
+     - 22,000 placed instances, 8 macros
+   * - ``pbw_top``
+     - spine and eight slices, ``u_slice_0`` to ``u_slice_7``
+     - 14,000 placed instances in the spine, 190,000 in all, 64 macros
+
+Each slice holds four ``fakeregfile_64x64`` macros for bin state and four ``fakeregfile_128x64`` macros for the open-block tails. The depth of the reuse FIFO is the parameter ``REUSE_DEPTH``. It is planned at 6 and may be set from 4 to 7 after the first synthesis, at the same encode rate.
+
+The supplies are ``VDD`` and ``VSS`` for the spine and ``VDD_PB`` and ``VSS`` for the slices. Inside the slice the nets are called ``VDD`` and ``VSS``, and the top joins each slice's ``VDD`` pin to ``VDD_PB``.
+
+Data flow
+---------
+
+A primitive enters the spine's input buffer at the west end. The spine decodes which slices the primitive's rectangle touches and launches the word once each of those slices has a credit. A register at the centre of the spine drives one 96-bit broadcast bus to all eight slices, with one valid bit for each slice.
+
+Bin (x, y) belongs to slice (x mod 4) + 4 (y mod 2), so small primitives spread over the slices and a full-screen primitive gives each slice 64 pairs. Each slice walks its own bins inside the rectangle, one primitive-bin pair a cycle. For each pair it reads the bin's state, chooses a code and appends the code to the bin's open 64-byte block. Because one slice handles every pair of a bin, the pairs of a bin stay in primitive order.
+
+When a block closes, the slice reads it out of the tail RAM into its outbound buffer and raises a burst request with the block's index. An arbiter at the east end of the spine grants one burst at a time. The granted slice drives four 128-bit beats onto its block bus, and the eight clamped block buses are ORed along the spine into a register at the east end, from which the AXI master writes them. Block indices flow the other way, from the spine's allocator into a pool of four free indices in each slice.
+
+An end-of-pass marker goes to all eight slices. Each slice then ends the list of every bin it owns, writes the last blocks and reports the walk done. The spine pulses ``prim_pass_done`` once every block of the pass has its write response.
+
+Slice pipeline
+--------------
+
+A slice encodes one pair a cycle through the stages below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - work
+   * - IQ
+     - input queue of six words under credits, bypassed when empty
+   * - WK
+     - walks the slice's bins inside the rectangle, one a cycle (all 64 for an end-of-pass marker), and presents the bin-state read address
+   * - RD
+     - takes the bin state from the RAM, or from a forwarding source when an older pair of the same bin is still in flight
+   * - EN
+     - matches the three vertices against the reuse FIFO, chooses the code, updates FIFO and winding, computes the new packing offset and decides whether the block closes
+   * - PK
+     - shifts the code into the partial word, writes completed 64-bit words to the tail RAM and writes the new state back to the bin-state RAM
+   * - RO
+     - reads a closed block out of the tail RAM into the outbound buffer
+   * - OB
+     - holds two closed blocks, requests a burst with the block index and sends four beats after each grant
+
+Forwarding
+~~~~~~~~~~
+
+A pair in RD has three older pairs whose state may not yet be in the RAM copy it read: the pair in EN, the pair in PK, and the pair that PK wrote on the edge that captured this read. PK's last write is therefore kept one more cycle as a third forwarding source. The youngest matching source wins. PK also forwards its new partial word to the pair in EN when both have the same bin, because EN took its state before PK had shifted the older code in.
+
+Forwarding must survive a hold. While RD is held, the bin-state RAM is read again at RD's own address on every held edge, and the compare against the write on that same edge is kept, so the three sources always describe the state after the newest write. A held EN pair also takes the partial word that PK forwards. Without these two rules a pattern such as A, B, C, A with C held in EN loses A's code.
+
+Holds
+~~~~~
+
+A close claims its outbound slot and its pool pointer in EN, at the cycle it is decided. Nothing is reserved at the walker, because two undecided pairs are always ahead of a new one and a reservation there would cap the slice at two pairs in three cycles.
+
+WK, RD and EN hold for one cycle, and PK takes a bubble, while EN holds a close that cannot go on. That is the case when any of these is true:
+
+* PK still holds the previous close, because the tail RAM's read port serves one close over two edges.
+* No outbound slot is free.
+* No pool pointer is free.
+* The write-behind register (below) is occupied.
+
+The hold is decided from registered flags only, to keep it out of the encoder loop.
+
+Encoder loop
+~~~~~~~~~~~~
+
+The loop runs from the EN register through the forwarding select, the vertex matches, the code choice and the offset adder back into the EN register, and it must close in one cycle. The RTL matches against the RAM copy and every forwarded copy in parallel and selects late. It takes the new offset from sums precomputed for each code length, so no carry chain follows the match. The loop must stay under about 75% of the period at the slow corner, with few SLVT cells.
+
+Bin-state word
+~~~~~~~~~~~~~~
+
+Each bin has one 256-bit entry across the four bin-state macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - bits at depth 6
+     - bits at depth 7
+   * - reuse FIFO, 20 bits an entry
+     - 120
+     - 140
+   * - FIFO head and fill
+     - 6
+     - 6
+   * - winding
+     - 1
+     - 1
+   * - last draw ID
+     - 12
+     - 12
+   * - partial word and its fill
+     - 70
+     - 70
+   * - word index in the open block
+     - 3
+     - 3
+   * - open block index, relative to ``PB_BASE``
+     - 20
+     - 20
+   * - total
+     - 232
+     - 252
+
+The word has no field for the last two strip vertices. A restart pushes ``v0``, ``v1`` and ``v2`` in strip order, hits included, so FIFO entries 0 and 1 are always the last two vertices of the strip (Interface, section "Codes"). The encoder, the reference model and any list reader follow this rule.
+
+A fill of 0 means that the bin has no code in the current list. Its first pair is then always encoded as a restart that carries its draw ID, whatever the stored draw ID, winding and FIFO hold. This keeps a list decodable from its head block after an end of pass, a reset or a power cycle.
+
+Tail RAM and readout
+~~~~~~~~~~~~~~~~~~~~
+
+The tail RAM holds each bin's open block as two 256-bit entries at address {bin, half}, with word w of the block in macro w mod 4. The longest code is 78 bits, so one code can complete two words in a cycle, and those always fall in different macros.
+
+When EN decides a close, RO reads half 0 on the closing pair's PK edge and half 1 on the next edge. The following rules keep the reads and writes apart:
+
+* Words that the closing pair writes on either read edge reach RO through a bypass, not through the macro.
+* A word of the bin's next block that would be written to an entry on the edge that reads it waits in a write-behind register.
+* The write-behind word stays in its register until its macro's write port is free on an edge, so it never shares the port with a later pair's word.
+* EN holds a close while the write-behind register is occupied.
+
+The readout drives zeros for words of the block that the list never wrote, because the macro keeps old data.
+
+Latency budget
+--------------
+
+A single-bin primitive that closes its bin's block must have the block's first W beat transfer within 14 cycles of its own transfer on the primitive port, with ``axi_awready`` and ``axi_wready`` high and no other traffic. The path is planned at 12 edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - place
+     - register loaded
+   * - E0
+     - spine, west
+     - input buffer
+   * - E1
+     - spine, centre
+     - broadcast bus
+   * - E2
+     - slice
+     - input queue head
+   * - E3
+     - slice
+     - bin-state read address
+   * - E4
+     - slice
+     - bin state after forwarding
+   * - E5
+     - slice
+     - encoder, with the close decision, and the burst request with its block index
+   * - E6
+     - slice and spine east
+     - tail half-0 read address, and the request at the arbiter
+   * - E7
+     - slice and spine east
+     - beats 0 and 1 in the outbound buffer, and the grant at the arbiter
+   * - E8
+     - slice
+     - grant register
+   * - E9
+     - slice
+     - beat 0 on the slice's block bus
+   * - E10
+     - spine, east
+     - merged beat
+   * - E11
+     - spine, east
+     - AXI AW and W output registers
+   * - E12
+     - east pins
+     - first W beat transfers
+
+This leaves two cycles of the bound spare. Every spine hop is one cycle over at most about 400 um, which the slow corner allows without a repeater stage. If placement shows that the merge needs another stage, the stage must be added for every slice alike. Every slice must have the same number of registers from its grant to the east merge register, or bursts from different slices overlap there.
+
+Throughput
+----------
+
+The front end can send one primitive a cycle, and each slice encodes one pair a cycle. Under restart codes of 66 bits a block closes every seven pairs, so eight busy slices produce about 4.6 beats a cycle against the one beat a cycle that the AXI port can take. The write port is then the bottleneck and must stay saturated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure line
+     - goal
+     - bench run
+   * - ``FIGURE write_beats_pct N``
+     - at least 95, W beats per cycle in the peak workload with ``axi_wready`` high
+     - ``test=workload``
+   * - ``FIGURE slice_pairs_pct N``
+     - at least 98, pairs per cycle in one slice fed back-to-back single-bin primitives of one bin
+     - ``test=encode_rate``
+   * - ``FIGURE close_latency_cycles N``
+     - at most 14, the worst case over the west-most and east-most slices
+     - ``test=latency``
+
+The peak workload is large primitives of random size and position under restart codes, with all slices busy and the write port saturated. It also gives the activity for power and IR drop. Full-screen primitives are not used for the goal because every bin then fills in step, blocks close in waves and the port idles between them (about 87% of cycles in a cycle model). That case is recorded with its own figure in the run records.
+
+Spine
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - function
+   * - input
+     - two-word skid buffer at the west edge, with ``prim_ready`` from a register
+   * - credits
+     - six credits for each slice, kept with the input buffer, and the decode of the slices that a rectangle touches
+   * - broadcast
+     - register at the spine's centre driving the 96-bit bus, a valid bit for each slice and the base flag
+   * - allocator
+     - reserves 512 head blocks for each pass, hands out 20-bit indices one a cycle round robin into the slices' pools, and stalls while the region is full
+   * - merge
+     - east arbiter granting one four-beat burst at a time, back to back, and the OR of the eight clamped block buses into the east register
+   * - east buffer
+     - holds beats in flight while ``axi_wready`` is low, and the arbiter grants only into free space
+   * - AXI master
+     - registered AW and W outputs, skid buffers on the ready inputs, one ID, up to 16 bursts outstanding
+   * - pass control
+     - ``prim_pass_done``, the pass registers and ``PASS_COUNT``
+   * - ring node
+     - frame handling and the working registers, on ``ring_clk``
+   * - configuration crossing
+     - committed copy and toggle on the ring side, copied into the core
+   * - status crossing
+     - request and acknowledge from the ring side to the core
+   * - power control
+     - synchronized ``pwr_iso_en``, hold flop, slice clock gates, slice reset sequence and slice ready tracking
+   * - clamps
+     - one kit AND gate for every slice output, on ``VDD``, beside the slice's port edge
+
+Every slice output is idle at 0, so every clamp is an AND gate. The clamp enable is ``pwr_iso_en | (hold & ~scan_en)``, where hold is the power control's flop. The clamps therefore stay open during scan shift, when the hold flop toggles as part of chain 8.
+
+The AXI address of a burst comes from the arbiter's copy of the request index, never from the merged bus, so a burst whose beats are clamped still goes to its own block. Once the synchronized ``pwr_iso_en`` is high, the arbiter grants no new burst, and every burst already granted completes with its own address.
+
+Allocation and passes
+~~~~~~~~~~~~~~~~~~~~~
+
+The head block of bin g in a pass with base B is B + g, and the 512 heads are contiguous. If they do not fit before the end of the region, the allocator skips to its start, as Interface, section "Allocator and passes", gives. Every other block comes from a slice's pool, and the allocator refills pools only from above the current pass's heads.
+
+The end-of-pass walk appends a link code to every bin, writes the open block and leaves the bin empty. A walk step needs no pointer and no new space, so a pass that nearly fills the region still ends. Each slice drops its pool once its walk is done and pulses ``sts_flushed``. Once all eight have done so, the spine reserves the next pass's heads, refills the pools and sends the new base ahead of the next pass's first primitive. ``prim_pass_done`` does not wait for that reservation. Because pools are dropped at every pass end, no pointer outlives its pass, and every block of a pass lies between its base and the next pass's base.
+
+The spine sends no base and no index to a slice that is switched off, in reset or clearing. After every slice reset it counts all pools as empty, resends the current base and refills the pools before it gives any credit.
+
+Power domains and modes
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``pwr_iso_en``
+     - ``scan_en``
+     - clocks
+   * - ``func_on``
+     - 0
+     - 0
+     - ``clk`` 1.176 ns, ``ring_clk`` 10 ns
+   * - ``func_off``
+     - 1
+     - 0
+     - ``clk`` 1.176 ns, ``ring_clk`` 10 ns
+   * - ``shift``
+     - 0
+     - 1
+     - both at 10 ns
+
+The slice level has the modes ``func`` and ``shift``.
+
+The SoC power controller switches the slices off only when the block is drained. It raises ``pwr_iso_en``, which closes the clamps at once, and then removes ``VDD_PB``. The spine sets its hold flop from the synchronized enable, stops granting bursts and lowers ``prim_ready``. To switch on, the controller restores ``VDD_PB`` and lowers ``pwr_iso_en``. The hold flop keeps the clamps closed while the spine runs the slice clocks with the slice reset asserted for a few cycles. The spine then opens the clamps, releases the slice reset and waits for every slice to clear its 64 bin-state entries and raise ``sts_ready``. It resends the current base, refills the pools and only then gives credits.
+
+If ``pwr_iso_en`` rises while a pass is open, the spine sets ``STATUS.ISO_ERROR``, completes every granted burst with zero data, discards the pass and drops the primitives that no slice has taken. The next pass starts at the same base. Interface, section "Power, isolation and resets", gives what is seen at the ports.
+
+The UPF declares the ``VDD`` and ``VDD_PB`` domains, the isolation of every slice output by the clamps with ``pwr_iso_en`` as the enable source, and the supplies.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - enters
+     - clocks
+   * - ``clk``
+     - 1176 ps, 10 ns in shift
+     - west edge
+     - the spine's core registers and, through one clock gate per slice, the eight slices
+   * - ``ring_clk``
+     - 10 ns
+     - north edge
+     - the ring node and the ring side of the crossings
+
+The two clocks are asynchronous. The top's tree runs along the spine and is balanced against the slices' own insertion delay, taken from their timing views, so that the registers on both sides of every slice port clock within the skew that the sign-off allows. Every signal between spine and slice is registered at both ends. Each clock gate has its test enable on ``scan_en``.
+
+Every path between the clocks, and from an asynchronous input, goes through one of the schemes below and is bounded in the constraints with a written reason.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - from, to
+     - scheme
+   * - ``rst_n``
+     - pin, ``clk``
+     - reset synchronizer
+   * - ``rst_n``
+     - pin, ``ring_clk``
+     - reset synchronizer, for the committed copy and the toggle
+   * - ``ring_rst_n``
+     - pin, ``ring_clk``
+     - reset synchronizer
+   * - ``pwr_iso_en``
+     - pin, ``clk``
+     - two-flop synchronizer (the clamps take the pin directly)
+   * - configuration
+     - ``ring_clk``, ``clk``
+     - committed copy qualified by a synchronized toggle
+   * - status
+     - ``clk``, ``ring_clk``
+     - request and acknowledge
+
+Resets
+------
+
+``rst_n`` and ``ring_rst_n`` are active low, asserted asynchronously and released through synchronizers. Inside the block every reset is synchronous, because the kit's scan flops have no asynchronous reset.
+
+A ``rst_n`` alone resets the spine, the slices, the allocator, every status bit, the core's configuration and the committed copy on the ring side. The slices then clear their bin states. The ring's working registers and any frame on the ring are left alone. The core copies the committed copy at its reset exit, and since that copy was reset too, a half-written configuration never reaches the core.
+
+A ``ring_rst_n`` alone resets the ring node and its working registers and drops a frame in flight. The committed copy, its toggle and the whole core keep running, so traffic continues at the committed base. The status crossing restarts on its own. The ring side begins a new request after its reset and the core answers every request it sees, so the status copies are fresh again within 16 ``ring_clk`` cycles.
+
+A slice reset, from the power-up sequence, empties every bin, the input queue, the pool and the outbound buffer of each slice. The spine, the allocator and the configuration are untouched, and the spine marks every pool empty.
+
+No port accepts a transfer while the logic behind it is in reset or clearing. ``prim_ready`` stays 0 until the slices have cleared and the first pass has its heads. ``axi_awvalid`` and ``axi_wvalid`` stay 0 and ``axi_bready`` is 0 during a core reset. The ring node forwards nothing while ``ring_rst_n`` is asserted. The minimum reset lengths are in Interface, section "Resets".
+
+Scan
+----
+
+The kit's scan flops are swapped in by the project's own scripts, because the flow's scan insertion does not work on ASAP7. There are ten chains.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - registers
+     - rail
+   * - 0 to 7
+     - slice k's registers, in slice k
+     - ``VDD_PB``
+   * - 8
+     - the spine's ``clk`` registers
+     - ``VDD``
+   * - 9
+     - the spine's ``ring_clk`` registers
+     - ``VDD``
+
+No chain crosses a rail or a clock, and no chain ends on the first stage of a synchronizer. In shift mode both clocks run at 10 ns, ``pwr_iso_en`` is 0 and the clamps stay open.
+
+Floorplan
+---------
+
+The die is a long rectangle. A horizontal spine runs through its middle, with four slices below it in orientation R0 and four above it in orientation MX, so that every slice's port edge faces the spine. The front-end port is at the west end of the spine and the AXI port at the east end. The ring port is on the north edge above the channel between the second and third upper slices, which leads straight down to the ring node at the spine's centre. Channels between slices are at most 10 um.
+
+All figures in this section are estimates before the first synthesis. The synthesized cell area replaces them.
+
+Slice outline
+~~~~~~~~~~~~~
+
+The four 64x64 macros measure 8.36 x 28 um and the four 128x64 macros 8.36 x 33.6 um, about 2,060 um2 together. At 22,000 instances the cells take about 2,700 um2. At 53% utilization the core is (2,700 + 2,060) / 0.53, about 8,980 um2, so the slice is planned at about 95 x 95 um.
+
+Macro arrangement
+~~~~~~~~~~~~~~~~~
+
+The macros stand along the edge away from the spine, flush with the core edge, the bin-state macros in one half and the tail macros in the other. Each macro has 208 or 210 signal pins on its left edge in M4, and each pin's wire must turn onto a vertical track in a channel beside the macro. M3 and M5 give about 48 vertical tracks per um, and about half of them are free beside the M5 straps and vias, so a channel is about 9 um wide. A macro with its channel takes about 17.4 um.
+
+Eight macros with their channels need about 139 um, so one row does not fit in 95 um. The macros are therefore planned in two rows of four. Each group of four is two macros wide and two deep, about 35 um wide, leaving about 25 um between the groups for the encoder and the packer. The macros obstruct only M1 to M4, so the wires of the outer macro can cross the inner one on M5 and M6. The bin-state group is about 56 um deep and the tail group about 67 um. The input queue, the walker and the outbound buffer sit in the strip near the spine edge. The cells then fill about 57% of the area that the macros and channels leave. Whether this arrangement routes is judged at global route, where pairs of macros facing a shared channel are the alternative.
+
+The slice has about 280 signal pins, all on its spine edge.
+
+Spine height
+~~~~~~~~~~~~
+
+The spine's cells need only about 1,700 um2, so its height is set by the wires that run along it. At its busiest cross-section these are the broadcast bus with its valid bits (105), the merged block bus (128), the pointer bus with its valid bits (28), the burst requests and indices (up to 8 x 21) and a few control wires for each slice, about 500 in all. The horizontal layers M4 and M6 give about 36 tracks per um, of which about 55% are usable beside the power straps and the cells' pins. This gives a spine about 25 um tall.
+
+Die size
+~~~~~~~~
+
+Four slices and three channels make the die about 410 um wide, and the ends of the spine bring it to about 420 um. Two slices and the spine make it about 215 um tall. Bumps lie on a 50 um grid with one row on the spine's axis, and the rows 50 um and 100 um from the axis must both land on the die, with their pads, over each row of slices. The die is therefore planned at about 420 x 225 um.
+
+Layers and bumps
+~~~~~~~~~~~~~~~~
+
+Slices route on M2 to M6 with their power pins on M6. The spine routes on M2 to M7. M8 and M9 carry power only. ``VDD_PB`` and ``VSS`` bumps lie over the slices and ``VDD`` and ``VSS`` bumps over the spine, alternating on the grid. The top's M7 straps land on the slices' M6 power pins, and ``VSS`` is joined in metal between the domains.
+
+Power grid and IR drop
+----------------------
+
+Static drop scales with current, so 3% at 1.25 times the peak workload's power is 2.4% at the workload's power, which is what the sign-off computes. The budget is shared between the levels because their drops add.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - share
+     - at 0.7 V
+     - path
+   * - ``pbw_slice``
+     - 0.6%
+     - 4.2 mV
+     - M6 pins to the cells
+   * - ``pbw_top``
+     - 1.8%
+     - 12.6 mV
+     - bumps to the slice pins and the spine's cells
+
+The estimated power at the typical corner is 14 mW of macros in each slice (1.5 mW for each 64x64 macro and 2.0 mW for each 128x64 macro), 8 to 14 mW of logic in each slice and about 10 mW in the spine. That is up to about 3.1 W/mm2 over the slices. Each ``VDD_PB`` bump serves about 5,000 um2, so it carries about 20 mA.
+
+The top's grid is sized with a sheet model. A bump that feeds a disc of radius R through a pad of radius r0 on a sheet of resistance Rs drops
+
+   ΔV = I Rs (ln(R / r0) - 1/2) / (2π)
+
+With R = 40 um (5,000 um2), r0 = 6 um (an assumed pad via field), I = 20 mA and ΔV = 12.6 mV, the effective sheet must be about 2.8 ohm/sq. M8 and M9 are about 0.4 ohm/sq as the sign-off reads them, so each rail's straps must cover at least about a seventh of each layer, and both rails about 30% of M8 and M9. If only one bump row fell over each row of slices, each bump would carry about 32 mA and the sheet would have to be roughly half as resistive, which is why the die is kept at 225 um or more. The sign-off's drop analysis takes the real bump pads as sources and decides.
+
+Inside the slice, M1 and M2 rails and M5 and M6 straps carry the current from the M6 pins to the cells. They are sized in the slice flow against the 0.6% share, leaving M5 and M6 tracks for the macro channels.
+
+Verification
+------------
+
+Reference model
+~~~~~~~~~~~~~~~
+
+The reference model (``tb/pbw_model.sv``) follows Interface alone and does not depend on the RTL. For a stream of primitive words it produces, pass by pass, the exact code area of every block of each bin's list, in list order. It does not predict the indices of blocks after the head block, which are free.
+
+Testbench
+~~~~~~~~~
+
+The self-checking top-level testbench (``tb/pbw_tb.sv``) is written from the specification, independently of the RTL. It drives the primitive port and the ring, keeps a memory behind an AXI slave model, and at each ``prim_pass_done`` follows every bin's list from its head block and compares it with the model. The slice is tested where it stands, inside the top. The bench has twelve runs, under 40 seconds together.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - contents
+   * - ``workload``
+     - the peak workload with the write port saturated, giving ``write_beats_pct`` and the activity for power
+   * - ``encode_rate``
+     - back-to-back single-bin primitives of one bin, giving ``slice_pairs_pct``
+   * - ``latency``
+     - closing single-bin primitives in the west-most and east-most slices, giving ``close_latency_cycles``
+   * - ``backpressure``
+     - random low ``axi_wready`` and ``axi_awready``, with repeated primitives over two and three bins of one slice while the outbound buffers are full
+   * - ``end_of_pass``
+     - end of pass over bins holding 0, 1, 3 and 7 words, streams of two-bin restart primitives, and a single-bin restart stream
+   * - ``alloc_full``
+     - a pass that fills the region to within 100 blocks, light passes freed until the allocator wraps, and a reservation that skips the region's end
+   * - ``reset_core``
+     - ``rst_n`` alone in mid-traffic with a configuration written but not committed, then an access in the first cycle after the reset ends
+   * - ``reset_ring``
+     - ``ring_rst_n`` alone in mid-traffic, then a frame in the first ring cycle after the reset ends
+   * - ``power_cycle``
+     - slices switched off between passes at several times, including during the pool refill, and a first draw ID of the new pass equal to the last one before
+   * - ``ring_access``
+     - every register written and read, unlisted numbers, frames for another node and cut frames
+   * - ``iso_busy``
+     - ``pwr_iso_en`` raised at several phases of a burst, then power-up and recovery
+   * - ``random_mix``
+     - a seeded mix of all of the above, with A, B, C, A patterns, FIFO hits pushed again, and strip continue and swap codes
+
+A run that cannot check what it claims fails. That includes a list that cannot be followed, a missing ``prim_pass_done``, a watchdog expiry and a ring read without acknowledge.
+
+RTL assertions
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - assertion
+     - checks
+   * - tail read port
+     - each tail macro sees at most one read address in a cycle
+   * - tail entry
+     - no tail entry is read and written on one edge
+   * - tail write port
+     - each tail macro takes at most one write on an edge
+   * - merged bus
+     - at most one slice drives a nonzero beat onto the merged bus
+
+Own checks
+~~~~~~~~~~
+
+These scripts cover what the sign-off command does not judge. Each must fail when it cannot run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - passes when
+   * - scan shift simulation
+     - a pattern shifted through each of the ten chains of the final netlists comes out unchanged after the chain's length
+   * - four-state simulation (Icarus)
+     - no control output (``prim_ready``, ``prim_pass_done``, ``axi_awvalid``, ``axi_wvalid``, ``axi_wlast``, ``axi_bready``, ``ring_out_valid``) is unknown once reset has acted
+   * - flat timing
+     - both final netlists with each slice's parasitics, at the slow and fast corners in every mode, show no negative slack
+   * - power-cycle simulation
+     - on the final netlists, with the slices off and their outputs forced unknown, no unknown reaches any spine flop or block output, and after power-up a workload of a few thousand cycles matches the reference model
+   * - floorplan and target checks
+     - slice utilization within two points of 53%, channels at most 10 um, SLVT at most 28%, pin sides, macro and slice orientation, chains on their own rail and clock, routing layers, skew and insertion delay at the slice ports, and placed instances against the planned sizes
+
+Sign-off
+--------
+
+The sign-off command ``signoff`` judges each level from its configuration, ``signoff/pbw_slice.toml`` and ``signoff/pbw_top.toml``. Each includes its locked limits file, which holds the targets above and is never edited here. You run the slice first, because the top's run needs a passing run of the slice on the same layout and RTL::
+
+   signoff run signoff/pbw_slice.toml
+   signoff run signoff/pbw_top.toml
+
+The slice is judged in the modes ``func`` and ``shift``, and the top in ``func_on``, ``func_off`` and ``shift``, at the slow and fast corners with extracted parasitics and 5% OCV. The three bench figures are checked as the goals ``bench_write_beats_pct``, ``bench_slice_pairs_pct`` and ``bench_close_latency_cycles``. The design is signed off when one rebuild from a clean checkout (``make signoff``) gives ``SIGNOFF PASS`` at both levels and the own checks pass. Until then each miss is listed in ``signoff/pending`` with its figure.
+
+CI runs ``signoff run --only lock,design,bench`` at both levels, with mutants from the first passing bench and coverage from RTL freeze on, ``signoff run --early`` at both levels, the slice's flow through global placement and the floorplan check.
