@@ -3,7 +3,7 @@ Ouistreham-PBW specification
 
 Ouistreham-PBW is the parameter-buffer writer of a tile-based mobile GPU. It accepts one binned primitive a cycle from the geometry front end and builds a control list for each of the 512 screen bins in the parameter buffer, which it writes to memory over a 128-bit AXI4 write master. The block is built in ASAP7 at 850 MHz as eight placements of one hardened slice (``pbw_slice``) beside a spine, and both make up ``pbw_top``. The slices sit on a rail (``VDD_PB``) that the SoC switches off between geometry passes. The spine stays on the GPU rail (``VDD``).
 
-What can be seen at the ports and registers, including the code and block format, the ordering rules and the resets, is specified in Interface. This page gives the structure behind it, the budgets and the floorplan.
+You find what can be seen at the ports and registers, including the code and block format, the ordering rules and the resets, in Interface. This page gives the structure behind it, the budgets and the floorplan.
 
 Targets
 -------
@@ -396,7 +396,7 @@ A ``ring_rst_n`` alone resets the ring node and its working registers and drops 
 
 A slice reset, from the power-up sequence, empties every bin, the input queue, the pool and the outbound buffer of each slice. The spine, the allocator and the configuration are untouched, and the spine marks every pool empty.
 
-No port accepts a transfer while the logic behind it is in reset or clearing. ``prim_ready`` stays 0 until the slices have cleared and the first pass has its heads. ``axi_awvalid`` and ``axi_wvalid`` stay 0 and ``axi_bready`` is 0 during a core reset. The ring node forwards nothing while ``ring_rst_n`` is asserted. The minimum reset lengths are in Interface, section "Resets".
+No port accepts a transfer while the logic behind it is in reset or clearing. ``prim_ready`` stays 0 until the slices have cleared and the first pass has its heads. ``axi_awvalid`` and ``axi_wvalid`` stay 0 and ``axi_bready`` is 0 during a core reset. The ring node forwards nothing while ``ring_rst_n`` is asserted. You find the minimum reset lengths in Interface, section "Resets".
 
 Scan
 ----
@@ -426,7 +426,7 @@ Floorplan
 
 The die is a long rectangle. A horizontal spine runs through its middle, with four slices below it in orientation R0 and four above it in orientation MX, so that every slice's port edge faces the spine. The front-end port is at the west end of the spine and the AXI port at the east end. The ring port is on the north edge above the channel between the second and third upper slices, which leads straight down to the ring node at the spine's centre. Channels between slices are at most 10 um.
 
-All figures in this section are estimates before the first synthesis. The synthesized cell area replaces them.
+All figures in this section are estimates, before the first synthesis. Once you have the synthesized cell area, derive them again from it.
 
 Slice outline
 ~~~~~~~~~~~~~
