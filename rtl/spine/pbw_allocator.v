@@ -1,0 +1,195 @@
+// Block allocator and pointer pools
+
+module pbw_allocator (
+    input  wire        clk,
+    input  wire        reset,
+
+    input  wire        cfg_enable,
+    input  wire [19:0] cfg_size,
+    input  wire [19:0] cfg_free_index,
+
+    input  wire [7:0]  live,
+    input  wire        marker_launched,
+    input  wire        discard,
+    input  wire        drain_busy,
+    input  wire [7:0]  pointer_taken,
+    input  wire [7:0]  slice_flushed,
+
+    output wire        pass_ready,
+    output wire        heads_reserved,
+    output reg  [19:0] pass_base,
+    output wire        pass_end,
+    output wire [19:0] next_index,
+    output reg  [7:0]  ptr_valid,
+    output reg  [19:0] ptr_index,
+    output wire        alloc_stall
+);
+
+    localparam [1:0] STATE_IDLE    = 2'd0;
+    localparam [1:0] STATE_RESERVE = 2'd1;
+    localparam [1:0] STATE_OPEN    = 2'd2;
+    localparam [1:0] STATE_FLUSH   = 2'd3;
+
+    localparam [20:0] HEAD_BLOCKS = 21'd512;
+    localparam [2:0]  POOL_DEPTH  = 3'd4;
+
+    reg  [1:0]  state;
+    reg  [19:0] next;
+    reg  [20:0] free_q;
+    reg  [20:0] need_q;
+    reg  [19:0] base_candidate_q;
+    reg  [1:0]  settle;
+    reg         took_q;
+    reg  [7:0]  flushed_seen;
+    reg  [7:0]  pointer_taken_q;
+    reg  [7:0]  slice_flushed_q;
+    reg  [2:0]  pool_count [0:7];
+    reg  [2:0]  pool_turn;
+    integer     slice;
+    integer     entry;
+    integer     check;
+
+    assign pass_ready = (state == STATE_OPEN);
+    assign next_index = next;
+
+    // Derive free space and the next reservation from registered state
+    wire [20:0] distance   = {1'b0, cfg_free_index} - {1'b0, next} - 21'd1;
+    wire [20:0] free_d     = distance[20] ? distance + {1'b0, cfg_size} : distance;
+    wire        heads_fit  = ({1'b0, next} + HEAD_BLOCKS) <= {1'b0, cfg_size};
+    wire [20:0] need_d     = heads_fit ? HEAD_BLOCKS : HEAD_BLOCKS + {1'b0, cfg_size} - {1'b0, next};
+
+    always @(posedge clk) begin
+        free_q           <= free_d;
+        need_q           <= need_d;
+        base_candidate_q <= heads_fit ? next : 20'd0;
+    end
+
+    // Free space lags next by one cycle, so discount a block taken on the last edge
+    wire fresh        = (settle == 2'd0);
+    wire reserve_wait = (state == STATE_RESERVE) & fresh & ~took_q;
+    wire reserve_go   = reserve_wait & cfg_enable & (free_q >= need_q);
+    wire pointer_free = fresh & (free_q > {20'd0, took_q});
+
+    assign heads_reserved = reserve_go;
+    assign pass_end       = (state == STATE_FLUSH) & (flushed_seen == 8'hff) & ~drain_busy & ~discard;
+
+    // Refill pools round robin, one index a cycle
+    reg  [7:0] pool_wants;
+    reg  [7:0] pool_pick;
+    reg  [2:0] pick_slice;
+    reg        pick_found;
+    reg  [2:0] candidate;
+    integer    step;
+
+    always @(*) begin
+        for (slice = 0; slice < 8; slice = slice + 1) begin
+            pool_wants[slice] = (state == STATE_OPEN) & live[slice] & (pool_count[slice] < POOL_DEPTH);
+        end
+        pick_found = 1'b0;
+        pick_slice = 3'd0;
+        for (step = 1; step <= 8; step = step + 1) begin
+            candidate = pool_turn + step[2:0];
+            if (~pick_found & pool_wants[candidate]) begin
+                pick_found = 1'b1;
+                pick_slice = candidate;
+            end
+        end
+        pool_pick = 8'h00;
+        if (pick_found & pointer_free) begin
+            pool_pick[pick_slice] = 1'b1;
+        end
+    end
+
+    wire take = (pool_pick != 8'h00);
+
+    assign alloc_stall = (reserve_wait & (free_q < need_q)) | ((pool_wants != 8'h00) & fresh & ~pointer_free);
+
+    always @(posedge clk) begin
+        if (reset) begin
+            state           <= STATE_IDLE;
+            next            <= 20'd0;
+            pass_base       <= 20'd0;
+            settle          <= 2'd0;
+            took_q          <= 1'b0;
+            flushed_seen    <= 8'h00;
+            pointer_taken_q <= 8'h00;
+            slice_flushed_q <= 8'h00;
+            pool_turn       <= 3'd7;
+            ptr_valid       <= 8'h00;
+            for (entry = 0; entry < 8; entry = entry + 1) begin
+                pool_count[entry] <= 3'd0;
+            end
+        end else begin
+            pointer_taken_q <= pointer_taken;
+            slice_flushed_q <= slice_flushed;
+            took_q          <= take;
+            ptr_valid       <= pool_pick;
+
+            if (settle != 2'd0) begin
+                settle <= settle - 2'd1;
+            end
+
+            // Step the pass state
+            case (state)
+                STATE_IDLE: begin
+                    if (cfg_enable) begin
+                        state <= STATE_RESERVE;
+                    end
+                end
+                STATE_RESERVE: begin
+                    if (~cfg_enable) begin
+                        state <= STATE_IDLE;
+                    end else if (reserve_go) begin
+                        state     <= STATE_OPEN;
+                        pass_base <= base_candidate_q;
+                        next      <= base_candidate_q + HEAD_BLOCKS[19:0];
+                        settle    <= 2'd2;
+                    end
+                end
+                STATE_OPEN: begin
+                    if (marker_launched) begin
+                        state        <= STATE_FLUSH;
+                        flushed_seen <= 8'h00;
+                    end
+                end
+                default: begin
+                    if (discard) begin
+                        state <= STATE_OPEN;
+                    end else if (pass_end) begin
+                        state <= cfg_enable ? STATE_RESERVE : STATE_IDLE;
+                    end else begin
+                        flushed_seen <= flushed_seen | slice_flushed_q;
+                    end
+                end
+            endcase
+
+            // Hand out the next index
+            if (take) begin
+                ptr_index <= next;
+                next      <= (next == cfg_size - 20'd1) ? 20'd0 : next + 20'd1;
+                pool_turn <= pick_slice;
+            end
+
+            for (entry = 0; entry < 8; entry = entry + 1) begin
+                if (~live[entry] | slice_flushed_q[entry]) begin
+                    pool_count[entry] <= 3'd0;
+                end else begin
+                    pool_count[entry] <= pool_count[entry] + {2'b00, pool_pick[entry]} - {2'b00, pointer_taken_q[entry]};
+                end
+            end
+        end
+    end
+
+`ifndef SYNTHESIS
+    always @(posedge clk) begin
+        if (!reset) begin
+            assert (!(take && reserve_go)) else $error("pbw_allocator: pool refill during a reservation");
+            for (check = 0; check < 8; check = check + 1) begin
+                assert (!(live[check] && !slice_flushed_q[check] && pointer_taken_q[check] && pool_count[check] == 3'd0 && !pool_pick[check])) else $error("pbw_allocator: slice %0d took an index that it was never sent", check);
+                assert (pool_count[check] <= POOL_DEPTH) else $error("pbw_allocator: pool count of slice %0d above four", check);
+            end
+        end
+    end
+`endif
+
+endmodule

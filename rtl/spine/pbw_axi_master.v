@@ -1,0 +1,205 @@
+// AXI4 write master
+
+module pbw_axi_master (
+    input  wire         clk,
+    input  wire         reset,
+
+    input  wire         grant_issued,
+    input  wire         burst_cancel,
+    input  wire         aw_push,
+    input  wire [33:0]  aw_block,
+    input  wire         beat_valid,
+    input  wire         beat_first,
+    input  wire         beat_last,
+    input  wire [127:0] beat_data,
+
+    output wire         grant_allowed,
+    output reg  [4:0]   bursts_in_flight,
+    output reg          burst_done,
+    output reg          bresp_error,
+
+    output wire         axi_awvalid,
+    input  wire         axi_awready,
+    output wire [39:0]  axi_awaddr,
+    output wire [7:0]   axi_awlen,
+    output wire [2:0]   axi_awsize,
+    output wire [1:0]   axi_awburst,
+    output wire         axi_wvalid,
+    input  wire         axi_wready,
+    output wire [127:0] axi_wdata,
+    output wire [15:0]  axi_wstrb,
+    output wire         axi_wlast,
+    input  wire         axi_bvalid,
+    output wire         axi_bready,
+    input  wire [1:0]   axi_bresp
+);
+
+    localparam [3:0] BEAT_SPACE     = 4'd10;
+    localparam [4:0] MAX_IN_FLIGHT  = 5'd16;
+    localparam [2:0] ADDRESS_SPACE  = 3'd4;
+
+    // Address queue and output stage
+    wire        aw_head_valid;
+    wire [33:0] aw_head_block;
+    reg         aw_valid_q;
+    reg  [33:0] aw_block_q;
+    reg         aw_skid_valid;
+    reg  [33:0] aw_skid_block;
+
+    wire aw_fire = aw_valid_q & axi_awready;
+    wire aw_pop  = aw_head_valid & ~aw_skid_valid;
+
+    pbw_fifo #(
+        .WIDTH         (34),
+        .DEPTH         (4),
+        .POINTER_WIDTH (2),
+        .COUNT_WIDTH   (3)
+    ) u_aw_queue (
+        .clk        (clk),
+        .reset      (reset),
+        .push       (aw_push),
+        .push_data  (aw_block),
+        .pop        (aw_pop),
+        .head_valid (aw_head_valid),
+        .head_data  (aw_head_block)
+    );
+
+    // Only the output stage sees the ready pin, and the skid register catches the word in flight
+    always @(posedge clk) begin
+        if (reset) begin
+            aw_valid_q    <= 1'b0;
+            aw_skid_valid <= 1'b0;
+        end else if (~aw_valid_q | axi_awready) begin
+            if (aw_skid_valid) begin
+                aw_valid_q    <= 1'b1;
+                aw_block_q    <= aw_skid_block;
+                aw_skid_valid <= 1'b0;
+            end else begin
+                aw_valid_q <= aw_pop;
+                if (aw_pop) begin
+                    aw_block_q <= aw_head_block;
+                end
+            end
+        end else if (aw_pop) begin
+            aw_skid_valid <= 1'b1;
+            aw_skid_block <= aw_head_block;
+        end
+    end
+
+    assign axi_awvalid = aw_valid_q;
+    assign axi_awaddr  = {aw_block_q, 6'd0};
+    assign axi_awlen   = 8'd3;
+    assign axi_awsize  = 3'd4;
+    assign axi_awburst = 2'd1;
+
+    // East FIFO of merged beats
+    wire         east_head_valid;
+    wire [129:0] east_head;
+    reg  [4:0]   aw_ahead;
+    reg          w_valid_q;
+    reg  [128:0] w_beat_q;
+    reg          w_skid_valid;
+    reg  [128:0] w_skid_beat;
+
+    // A burst's first beat waits until its address has been sent
+    wire east_first = east_head[128];
+    wire w_offer    = east_head_valid & (~east_first | (aw_ahead != 5'd0));
+    wire w_pop      = w_offer & ~w_skid_valid;
+    wire w_fire     = w_valid_q & axi_wready;
+
+    pbw_fifo #(
+        .WIDTH         (130),
+        .DEPTH         (10),
+        .POINTER_WIDTH (4),
+        .COUNT_WIDTH   (4)
+    ) u_east_fifo (
+        .clk        (clk),
+        .reset      (reset),
+        .push       (beat_valid),
+        .push_data  ({beat_last, beat_first, beat_data}),
+        .pop        (w_pop),
+        .head_valid (east_head_valid),
+        .head_data  (east_head)
+    );
+
+    wire [128:0] east_beat = {east_head[129], east_head[127:0]};
+
+    always @(posedge clk) begin
+        if (reset) begin
+            w_valid_q    <= 1'b0;
+            w_skid_valid <= 1'b0;
+        end else if (~w_valid_q | axi_wready) begin
+            if (w_skid_valid) begin
+                w_valid_q    <= 1'b1;
+                w_beat_q     <= w_skid_beat;
+                w_skid_valid <= 1'b0;
+            end else begin
+                w_valid_q <= w_pop;
+                if (w_pop) begin
+                    w_beat_q <= east_beat;
+                end
+            end
+        end else if (w_pop) begin
+            w_skid_valid <= 1'b1;
+            w_skid_beat  <= east_beat;
+        end
+    end
+
+    assign axi_wvalid = w_valid_q;
+    assign axi_wdata  = w_beat_q[127:0];
+    assign axi_wlast  = w_beat_q[128];
+    assign axi_wstrb  = 16'hffff;
+
+    // Responses
+    reg bready_q;
+
+    always @(posedge clk) begin
+        if (reset) begin
+            bready_q    <= 1'b0;
+            burst_done  <= 1'b0;
+            bresp_error <= 1'b0;
+        end else begin
+            bready_q   <= 1'b1;
+            burst_done <= axi_bvalid & bready_q;
+            if (axi_bvalid & bready_q & (axi_bresp != 2'b00)) begin
+                bresp_error <= 1'b1;
+            end
+        end
+    end
+
+    assign axi_bready = bready_q;
+
+    // Count beat space, bursts in flight and address slots, reserved at the grant
+    reg [3:0] beats_reserved;
+    reg [2:0] addresses_reserved;
+    reg       w_fire_q;
+
+    assign grant_allowed = (beats_reserved <= BEAT_SPACE - 4'd4) & (bursts_in_flight < MAX_IN_FLIGHT) & (addresses_reserved < ADDRESS_SPACE);
+
+    always @(posedge clk) begin
+        if (reset) begin
+            beats_reserved     <= 4'd0;
+            addresses_reserved <= 3'd0;
+            bursts_in_flight   <= 5'd0;
+            aw_ahead           <= 5'd0;
+            w_fire_q           <= 1'b0;
+        end else begin
+            w_fire_q <= w_fire;
+            beats_reserved <= beats_reserved + (grant_issued ? 4'd4 : 4'd0) - (burst_cancel ? 4'd4 : 4'd0) - {3'd0, w_fire_q};
+            addresses_reserved <= addresses_reserved + {2'd0, grant_issued} - {2'd0, burst_cancel} - {2'd0, aw_fire};
+            bursts_in_flight <= bursts_in_flight + {4'd0, grant_issued} - {4'd0, burst_cancel} - {4'd0, burst_done & (bursts_in_flight != 5'd0)};
+            aw_ahead <= aw_ahead + {4'd0, aw_fire} - {4'd0, w_pop & east_first};
+        end
+    end
+
+`ifndef SYNTHESIS
+    always @(posedge clk) begin
+        if (!reset) begin
+            assert (beats_reserved <= BEAT_SPACE) else $error("pbw_axi_master: beat space overbooked");
+            assert (bursts_in_flight <= MAX_IN_FLIGHT) else $error("pbw_axi_master: more than 16 bursts in flight");
+            assert (!(aw_push && burst_cancel)) else $error("pbw_axi_master: burst both sent and cancelled");
+        end
+    end
+`endif
+
+endmodule

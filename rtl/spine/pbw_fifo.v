@@ -1,0 +1,71 @@
+// Fall-through register FIFO
+
+module pbw_fifo #(
+    parameter WIDTH         = 8,
+    parameter DEPTH         = 4,
+    parameter POINTER_WIDTH = 2,
+    parameter COUNT_WIDTH   = 3
+) (
+    input  wire             clk,
+    input  wire             reset,
+    input  wire             push,
+    input  wire [WIDTH-1:0] push_data,
+    input  wire             pop,
+    output wire             head_valid,
+    output wire [WIDTH-1:0] head_data
+);
+
+    localparam [POINTER_WIDTH-1:0] LAST_ENTRY = DEPTH[POINTER_WIDTH-1:0] - 1'b1;
+    localparam [COUNT_WIDTH-1:0]   FULL_COUNT = DEPTH[COUNT_WIDTH-1:0];
+
+    reg [WIDTH-1:0]         entries [0:DEPTH-1];
+    reg [POINTER_WIDTH-1:0] read_pointer;
+    reg [POINTER_WIDTH-1:0] write_pointer;
+    reg [COUNT_WIDTH-1:0]   count;
+
+    wire empty = (count == {COUNT_WIDTH{1'b0}});
+
+    // Pass the pushed word straight through while empty
+    assign head_valid = ~empty | push;
+    assign head_data  = empty ? push_data : entries[read_pointer];
+
+    wire pass_through = empty & push & pop;
+    wire store        = push & ~pass_through;
+    wire remove       = pop & ~empty;
+
+    always @(posedge clk) begin
+        if (store) begin
+            entries[write_pointer] <= push_data;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (reset) begin
+            read_pointer  <= {POINTER_WIDTH{1'b0}};
+            write_pointer <= {POINTER_WIDTH{1'b0}};
+            count         <= {COUNT_WIDTH{1'b0}};
+        end else begin
+            if (store) begin
+                write_pointer <= (write_pointer == LAST_ENTRY) ? {POINTER_WIDTH{1'b0}} : write_pointer + 1'b1;
+            end
+            if (remove) begin
+                read_pointer <= (read_pointer == LAST_ENTRY) ? {POINTER_WIDTH{1'b0}} : read_pointer + 1'b1;
+            end
+            if (store & ~remove) begin
+                count <= count + 1'b1;
+            end else if (remove & ~store) begin
+                count <= count - 1'b1;
+            end
+        end
+    end
+
+`ifndef SYNTHESIS
+    always @(posedge clk) begin
+        if (!reset) begin
+            assert (!(store && !remove && count == FULL_COUNT)) else $error("pbw_fifo: push into a full FIFO");
+            assert (!(pop && !head_valid)) else $error("pbw_fifo: pop from an empty FIFO");
+        end
+    end
+`endif
+
+endmodule

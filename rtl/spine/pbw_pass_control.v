@@ -1,0 +1,101 @@
+// Pass control
+
+module pbw_pass_control (
+    input  wire        clk,
+    input  wire        reset,
+
+    input  wire        word_accepted,
+    input  wire        marker_accepted,
+    input  wire        pass_end,
+    input  wire [19:0] pass_base,
+    input  wire [19:0] next_index,
+    input  wire [4:0]  bursts_in_flight,
+    input  wire        burst_done,
+    input  wire        iso_rise,
+
+    output reg         prim_pass_done,
+    output wire        pass_open,
+    output wire        discard,
+    output reg         iso_error,
+    output reg         draining,
+    output reg  [19:0] last_pass_base,
+    output reg  [19:0] last_pass_end,
+    output reg  [15:0] pass_count
+);
+
+    reg        words_open;
+    reg  [1:0] ending;
+    reg  [4:0] drain_count;
+    reg  [19:0] ended_base;
+    reg  [19:0] ended_next;
+
+    assign pass_open = words_open | (ending != 2'd0);
+
+    // Discard the pass when isolation arrives while it is open
+    assign discard = iso_rise & pass_open;
+
+    wire drained = draining & (drain_count == 5'd0);
+
+    always @(posedge clk) begin
+        if (pass_end) begin
+            ended_base <= pass_base;
+            ended_next <= next_index;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (reset) begin
+            prim_pass_done <= 1'b0;
+            iso_error      <= 1'b0;
+            draining       <= 1'b0;
+            drain_count    <= 5'd0;
+            words_open     <= 1'b0;
+            ending         <= 2'd0;
+            last_pass_base <= 20'd0;
+            last_pass_end  <= 20'd0;
+            pass_count     <= 16'd0;
+        end else if (discard) begin
+            prim_pass_done <= 1'b0;
+            iso_error      <= 1'b1;
+            draining       <= 1'b0;
+            words_open     <= 1'b0;
+            ending         <= 2'd0;
+        end else begin
+            prim_pass_done <= drained;
+
+            // Wait for the responses of every burst granted before the last flush
+            if (pass_end) begin
+                draining    <= 1'b1;
+                drain_count <= bursts_in_flight - {4'd0, burst_done};
+            end else if (drained) begin
+                draining <= 1'b0;
+            end else if (draining & burst_done) begin
+                drain_count <= drain_count - 5'd1;
+            end
+
+            if (drained) begin
+                last_pass_base <= ended_base;
+                last_pass_end  <= ended_next;
+                pass_count     <= pass_count + 16'd1;
+            end
+
+            if (marker_accepted) begin
+                words_open <= 1'b0;
+            end else if (word_accepted) begin
+                words_open <= 1'b1;
+            end
+
+            ending <= ending + {1'b0, marker_accepted} - {1'b0, drained};
+        end
+    end
+
+`ifndef SYNTHESIS
+    always @(posedge clk) begin
+        if (!reset) begin
+            assert (!(pass_end && draining)) else $error("pbw_pass_control: a pass ended while the one before was still draining");
+            assert (!(drained && ending == 2'd0)) else $error("pbw_pass_control: pass done without a marker");
+        end
+    end
+`endif
+
+endmodule

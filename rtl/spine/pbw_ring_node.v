@@ -1,0 +1,143 @@
+// Configuration ring node
+
+module pbw_ring_node (
+    input  wire        ring_clk,
+    input  wire        ring_reset,
+
+    input  wire        ring_in_valid,
+    input  wire [7:0]  ring_in_data,
+    output reg         ring_out_valid,
+    output reg  [7:0]  ring_out_data,
+
+    input  wire [5:0]  status,
+    input  wire [19:0] pass_base,
+    input  wire [19:0] last_pass_base,
+    input  wire [19:0] last_pass_end,
+    input  wire [15:0] pass_count,
+
+    output reg  [1:0]  ctrl,
+    output reg  [25:0] pb_base_low,
+    output reg  [7:0]  pb_base_high,
+    output reg  [19:0] pb_size,
+    output reg  [19:0] free_index,
+    output wire        commit
+);
+
+    localparam [3:0] NODE_ID = 4'd2;
+
+    localparam [7:0] REG_CTRL           = 8'd0;
+    localparam [7:0] REG_PB_BASE_LO     = 8'd1;
+    localparam [7:0] REG_PB_BASE_HI     = 8'd2;
+    localparam [7:0] REG_PB_SIZE        = 8'd3;
+    localparam [7:0] REG_FREE_INDEX     = 8'd4;
+    localparam [7:0] REG_COMMIT         = 8'd5;
+    localparam [7:0] REG_STATUS         = 8'd8;
+    localparam [7:0] REG_PASS_BASE      = 8'd9;
+    localparam [7:0] REG_LAST_PASS_BASE = 8'd10;
+    localparam [7:0] REG_LAST_PASS_END  = 8'd11;
+    localparam [7:0] REG_PASS_COUNT     = 8'd12;
+
+    reg  [2:0]  position;
+    reg  [4:0]  header;
+    reg  [7:0]  register_number;
+    reg  [31:0] write_data;
+
+    wire addressed = (header[3:0] == NODE_ID);
+    wire is_write  = header[4];
+
+    // Select the read value
+    reg [31:0] read_value;
+
+    always @(*) begin
+        case (register_number)
+            REG_CTRL:           read_value = {30'd0, ctrl};
+            REG_PB_BASE_LO:     read_value = {pb_base_low, 6'd0};
+            REG_PB_BASE_HI:     read_value = {24'd0, pb_base_high};
+            REG_PB_SIZE:        read_value = {12'd0, pb_size};
+            REG_FREE_INDEX:     read_value = {12'd0, free_index};
+            REG_STATUS:         read_value = {26'd0, status};
+            REG_PASS_BASE:      read_value = {12'd0, pass_base};
+            REG_LAST_PASS_BASE: read_value = {12'd0, last_pass_base};
+            REG_LAST_PASS_END:  read_value = {12'd0, last_pass_end};
+            REG_PASS_COUNT:     read_value = {16'd0, pass_count};
+            default:            read_value = 32'd0;
+        endcase
+    end
+
+    reg [7:0] read_byte;
+
+    always @(*) begin
+        case (position)
+            3'd2:    read_byte = read_value[7:0];
+            3'd3:    read_byte = read_value[15:8];
+            3'd4:    read_byte = read_value[23:16];
+            default: read_byte = read_value[31:24];
+        endcase
+    end
+
+    // Mark and fill frames addressed to this node as they pass
+    reg [7:0] forward_data;
+
+    always @(*) begin
+        forward_data = ring_in_data;
+        if (position == 3'd0) begin
+            if (ring_in_data[3:0] == NODE_ID) begin
+                forward_data = ring_in_data | 8'h40;
+            end
+        end else if ((position >= 3'd2) & (position <= 3'd5) & addressed & ~is_write) begin
+            forward_data = read_byte;
+        end
+    end
+
+    // Apply a write once the idle cycle after the sixth byte shows that the frame was exactly six long
+    wire frame_end = ~ring_in_valid & (position == 3'd6);
+    wire write_now = frame_end & addressed & is_write;
+
+    assign commit = write_now & (register_number == REG_COMMIT);
+
+    always @(posedge ring_clk) begin
+        if (ring_reset) begin
+            ring_out_valid <= 1'b0;
+            ring_out_data  <= 8'd0;
+            position       <= 3'd0;
+            header         <= 5'd0;
+            register_number <= 8'd0;
+            write_data     <= 32'd0;
+        end else begin
+            ring_out_valid <= ring_in_valid;
+            ring_out_data  <= ring_in_valid ? forward_data : 8'd0;
+            if (ring_in_valid) begin
+                position <= (position == 3'd7) ? 3'd7 : position + 3'd1;
+                case (position)
+                    3'd0:    header <= ring_in_data[4:0];
+                    3'd1:    register_number <= ring_in_data;
+                    3'd2, 3'd3, 3'd4, 3'd5: write_data <= {ring_in_data, write_data[31:8]};
+                    default: ;
+                endcase
+            end else begin
+                position <= 3'd0;
+            end
+        end
+    end
+
+    // Working registers
+    always @(posedge ring_clk) begin
+        if (ring_reset) begin
+            ctrl         <= 2'b10;
+            pb_base_low  <= 26'd0;
+            pb_base_high <= 8'd0;
+            pb_size      <= 20'd0;
+            free_index   <= 20'd0;
+        end else if (write_now) begin
+            case (register_number)
+                REG_CTRL:       ctrl         <= write_data[1:0];
+                REG_PB_BASE_LO: pb_base_low  <= write_data[31:6];
+                REG_PB_BASE_HI: pb_base_high <= write_data[7:0];
+                REG_PB_SIZE:    pb_size      <= write_data[19:0];
+                REG_FREE_INDEX: free_index   <= write_data[19:0];
+                default: ;
+            endcase
+        end
+    end
+
+endmodule

@@ -1,0 +1,54 @@
+// Status crossing
+
+module pbw_status_crossing (
+    input  wire        clk,
+    input  wire        reset,
+    input  wire [81:0] core_status,
+
+    input  wire        ring_clk,
+    input  wire        ring_core_reset,
+    output reg  [81:0] ring_status
+);
+
+    // Core side: answer each request with a fresh snapshot
+    wire       request_sync;
+    reg        acknowledge;
+    reg [81:0] snapshot;
+
+    always @(posedge clk) begin
+        if (reset) begin
+            acknowledge <= 1'b0;
+            snapshot    <= 82'd0;
+        end else if (request_sync != acknowledge) begin
+            acknowledge <= request_sync;
+            snapshot    <= core_status;
+        end
+    end
+
+    // Ring side: copy the snapshot and ask again
+    reg  request;
+    wire acknowledge_sync;
+
+    pbw_sync u_request_sync (
+        .clk (clk),
+        .d   (request),
+        .q   (request_sync)
+    );
+
+    pbw_sync u_acknowledge_sync (
+        .clk (ring_clk),
+        .d   (acknowledge),
+        .q   (acknowledge_sync)
+    );
+
+    always @(posedge ring_clk) begin
+        if (ring_core_reset) begin
+            request     <= 1'b0;
+            ring_status <= 82'd0;
+        end else if (acknowledge_sync == request) begin
+            request     <= ~request;
+            ring_status <= snapshot;
+        end
+    end
+
+endmodule
