@@ -1,0 +1,50 @@
+// Slice status
+
+module pbw_slice_status (
+    input            clk,
+    input            reset,
+    input            marker_done,
+    input            idle,
+    output           clear,
+    output     [5:0] clear_bin,
+    output           drop,
+    output reg       sts_ready,
+    output reg       sts_flushed
+);
+
+    reg       clearing;
+    reg [5:0] clear_count;
+    reg       flushing;
+
+    // zero every bin state after reset
+    always @(posedge clk) begin
+        if (reset) begin
+            clearing    <= 1'b1;
+            clear_count <= 6'd0;
+            sts_ready   <= 1'b0;
+        end else if (clearing) begin
+            clear_count <= clear_count + 6'd1;
+            if (clear_count == 6'd63) begin
+                clearing  <= 1'b0;
+                sts_ready <= 1'b1;
+            end
+        end
+    end
+
+    assign clear     = clearing;
+    assign clear_bin = clear_count;
+
+    // report the end of pass once every block has left
+    assign drop = flushing & idle;
+
+    always @(posedge clk) begin
+        if (reset) begin
+            flushing    <= 1'b0;
+            sts_flushed <= 1'b0;
+        end else begin
+            flushing    <= marker_done | (flushing & ~idle);
+            sts_flushed <= drop;
+        end
+    end
+
+endmodule
