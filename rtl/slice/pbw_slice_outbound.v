@@ -25,6 +25,7 @@ module pbw_slice_outbound (
     reg [1:0]   waiting;
     reg         claim_slot;
     reg         fill_slot;
+    reg         second_slot;
     reg         request_slot;
     reg         send_slot;
     reg         sending;
@@ -78,6 +79,13 @@ module pbw_slice_outbound (
         end
     end
 
+    // the next claim can move the fill slot before half 1 arrives
+    always @(posedge clk) begin
+        if (half0_write) begin
+            second_slot <= fill_slot;
+        end
+    end
+
     always @(posedge clk) begin
         if (claim && !claim_slot) begin
             slot_index_0 <= claim_index;
@@ -91,10 +99,10 @@ module pbw_slice_outbound (
         if (half0_write && fill_slot) begin
             slot_data_1[255:0] <= half0_data;
         end
-        if (half1_write && !fill_slot) begin
+        if (half1_write && !second_slot) begin
             slot_data_0[511:256] <= half1_data;
         end
-        if (half1_write && fill_slot) begin
+        if (half1_write && second_slot) begin
             slot_data_1[511:256] <= half1_data;
         end
     end
