@@ -292,6 +292,21 @@ module pbw_slice #(
         .write_data    (tail_write_data)
     );
 
+`ifndef SYNTHESIS
+    always @(posedge clk) begin
+        if (!reset) begin
+            assert (!(tail_read && tail_write[0] && tail_write_address[6:0] == tail_read_address))
+                else $error("tail bank 0 entry read and written on one edge");
+            assert (!(tail_read && tail_write[1] && tail_write_address[13:7] == tail_read_address))
+                else $error("tail bank 1 entry read and written on one edge");
+            assert (!(tail_read && tail_write[2] && tail_write_address[20:14] == tail_read_address))
+                else $error("tail bank 2 entry read and written on one edge");
+            assert (!(tail_read && tail_write[3] && tail_write_address[27:21] == tail_read_address))
+                else $error("tail bank 3 entry read and written on one edge");
+        end
+    end
+`endif
+
     pbw_slice_readout u_readout (
         .clk               (clk),
         .reset             (reset),

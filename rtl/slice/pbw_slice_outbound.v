@@ -87,12 +87,20 @@ module pbw_slice_outbound (
     end
 
     always @(posedge clk) begin
-        if (claim && !claim_slot) begin
-            slot_index_0 <= claim_index;
+        if (reset) begin
+            slot_index_0 <= 20'd0;
+            slot_index_1 <= 20'd0;
+        end else begin
+            if (claim && !claim_slot) begin
+                slot_index_0 <= claim_index;
+            end
+            if (claim && claim_slot) begin
+                slot_index_1 <= claim_index;
+            end
         end
-        if (claim && claim_slot) begin
-            slot_index_1 <= claim_index;
-        end
+    end
+
+    always @(posedge clk) begin
         if (half0_write && !fill_slot) begin
             slot_data_0[255:0] <= half0_data;
         end

@@ -137,12 +137,14 @@ module pbw_slice_packer #(
 
 `ifndef SYNTHESIS
     always @(posedge clk) begin
-        assert (!(defer && deferred_valid))
-            else $error("write-behind word overwritten before it was written");
-        assert (!(drain && packed_write[0]))
-            else $error("tail bank 0 written twice on one edge");
-        assert (!(first_done && second_done && word[1:0] == word_up[1:0]))
-            else $error("packed words share a tail bank");
+        if (!reset) begin
+            assert (!(defer && deferred_valid))
+                else $error("write-behind word overwritten before it was written");
+            assert (!(drain && packed_write[0]))
+                else $error("tail bank 0 written twice on one edge");
+            assert (!(pack && second_done && word[1:0] == word_up[1:0]))
+                else $error("packed words share a tail bank");
+        end
     end
 `endif
 

@@ -83,8 +83,10 @@ module pbw_slice_readout (
 
 `ifndef SYNTHESIS
     always @(posedge clk) begin
-        assert (!(start && first_half))
-            else $error("tail read port asked for two addresses on one edge");
+        if (!reset) begin
+            assert (!(start && first_half))
+                else $error("tail read port asked for two addresses on one edge");
+        end
     end
 `endif
 

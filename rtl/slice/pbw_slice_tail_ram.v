@@ -58,17 +58,4 @@ module pbw_slice_tail_ram (
         .wmask_in  ({64{1'b1}})
     );
 
-`ifndef SYNTHESIS
-    always @(posedge clk) begin
-        assert (!(read && write[0] && write_address[6:0] == read_address))
-            else $error("tail bank 0 entry read and written on one edge");
-        assert (!(read && write[1] && write_address[13:7] == read_address))
-            else $error("tail bank 1 entry read and written on one edge");
-        assert (!(read && write[2] && write_address[20:14] == read_address))
-            else $error("tail bank 2 entry read and written on one edge");
-        assert (!(read && write[3] && write_address[27:21] == read_address))
-            else $error("tail bank 3 entry read and written on one edge");
-    end
-`endif
-
 endmodule
