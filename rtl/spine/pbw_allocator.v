@@ -9,6 +9,7 @@ module pbw_allocator (
     input  wire [19:0] cfg_free_index,
 
     input  wire [7:0]  live,
+    input  wire [7:0]  queue_empty,
     input  wire        marker_launched,
     input  wire        discard,
     input  wire        drain_busy,
@@ -41,6 +42,7 @@ module pbw_allocator (
     reg  [1:0]  settle;
     reg         took_q;
     reg  [7:0]  flushed_seen;
+    reg  [7:0]  marker_taken;
     reg  [7:0]  pointer_taken_q;
     reg  [7:0]  slice_flushed_q;
     reg  [2:0]  pool_count [0:7];
@@ -81,9 +83,10 @@ module pbw_allocator (
     reg  [2:0] candidate;
     integer    step;
 
+    // Keep refilling after the marker until the slice has taken it, because the words queued ahead of it can close more blocks than a pool holds
     always @(*) begin
         for (slice = 0; slice < 8; slice = slice + 1) begin
-            pool_wants[slice] = (state == STATE_OPEN) & live[slice] & (pool_count[slice] < POOL_DEPTH);
+            pool_wants[slice] = ((state == STATE_OPEN) | ((state == STATE_FLUSH) & ~marker_taken[slice])) & live[slice] & (pool_count[slice] < POOL_DEPTH);
         end
         pick_found = 1'b0;
         pick_slice = 3'd0;
@@ -112,6 +115,7 @@ module pbw_allocator (
             settle          <= 2'd0;
             took_q          <= 1'b0;
             flushed_seen    <= 8'h00;
+            marker_taken    <= 8'h00;
             pointer_taken_q <= 8'h00;
             slice_flushed_q <= 8'h00;
             pool_turn       <= 3'd7;
@@ -150,6 +154,7 @@ module pbw_allocator (
                     if (marker_launched) begin
                         state        <= STATE_FLUSH;
                         flushed_seen <= 8'h00;
+                        marker_taken <= 8'h00;
                     end
                 end
                 default: begin
@@ -159,6 +164,7 @@ module pbw_allocator (
                         state <= cfg_enable ? STATE_RESERVE : STATE_IDLE;
                     end else begin
                         flushed_seen <= flushed_seen | slice_flushed_q;
+                        marker_taken <= marker_taken | queue_empty;
                     end
                 end
             endcase

@@ -19,6 +19,7 @@ module pbw_input (
     output reg  [7:0]  launch_valid,
     output wire        launch_base,
     output wire [95:0] launch_data,
+    output reg  [7:0]  queue_empty,
     output wire        marker_launched,
     output wire        word_accepted,
     output wire        marker_accepted
@@ -82,7 +83,8 @@ module pbw_input (
 
     always @(*) begin
         for (slice = 0; slice < 8; slice = slice + 1) begin
-            has_credit[slice] = live[slice] & (credit[slice] != 3'd0);
+            has_credit[slice]  = live[slice] & (credit[slice] != 3'd0);
+            queue_empty[slice] = (credit[slice] == QUEUE_DEPTH);
         end
     end
 

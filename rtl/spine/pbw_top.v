@@ -120,6 +120,7 @@ module pbw_top (
     wire        launch_base;
     wire [95:0] launch_data;
     wire        marker_launched;
+    wire [7:0]  queue_empty;
     wire        word_accepted;
     wire        marker_accepted;
     wire        pass_ready;
@@ -143,6 +144,7 @@ module pbw_top (
         .launch_valid    (launch_valid),
         .launch_base     (launch_base),
         .launch_data     (launch_data),
+        .queue_empty     (queue_empty),
         .marker_launched (marker_launched),
         .word_accepted   (word_accepted),
         .marker_accepted (marker_accepted)
@@ -179,6 +181,7 @@ module pbw_top (
         .cfg_size        (cfg_size),
         .cfg_free_index  (cfg_free_index),
         .live            (live),
+        .queue_empty     (queue_empty),
         .marker_launched (marker_launched),
         .discard         (discard),
         .drain_busy      (draining),
