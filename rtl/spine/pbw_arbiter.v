@@ -17,7 +17,6 @@ module pbw_arbiter (
     output wire         aw_push,
     output reg  [33:0]  aw_block,
     output wire         beat_valid,
-    output wire         beat_first,
     output wire         beat_last,
     output wire [7:0]   beat_due
 );
@@ -114,7 +113,6 @@ module pbw_arbiter (
     end
 
     assign beat_valid = (beat_stage != 4'd0);
-    assign beat_first = beat_stage[0];
     assign beat_last  = beat_stage[3];
 
     // Track which slice may drive the merged bus

@@ -9,7 +9,6 @@ module pbw_axi_master (
     input  wire         aw_push,
     input  wire [33:0]  aw_block,
     input  wire         beat_valid,
-    input  wire         beat_first,
     input  wire         beat_last,
     input  wire [127:0] beat_data,
 
@@ -94,21 +93,20 @@ module pbw_axi_master (
 
     // East FIFO of merged beats
     wire         east_head_valid;
-    wire [129:0] east_head;
-    reg  [4:0]   aw_ahead;
+    wire [128:0] east_head;
+    reg  [6:0]   beats_allowed;
     reg          w_valid_q;
     reg  [128:0] w_beat_q;
     reg          w_skid_valid;
     reg  [128:0] w_skid_beat;
 
-    // A burst's first beat waits until its address has been sent
-    wire east_first = east_head[128];
-    wire w_offer    = east_head_valid & (~east_first | (aw_ahead != 5'd0));
-    wire w_pop      = w_offer & ~w_skid_valid;
-    wire w_fire     = w_valid_q & axi_wready;
+    // Every address sent lets four beats go, so no beat leaves ahead of its burst's address
+    wire w_offer = east_head_valid & (beats_allowed != 7'd0);
+    wire w_pop   = w_offer & ~w_skid_valid;
+    wire w_fire  = w_valid_q & axi_wready;
 
     pbw_fifo #(
-        .WIDTH         (130),
+        .WIDTH         (129),
         .DEPTH         (10),
         .POINTER_WIDTH (4),
         .COUNT_WIDTH   (4)
@@ -116,13 +114,11 @@ module pbw_axi_master (
         .clk        (clk),
         .reset      (reset),
         .push       (beat_valid),
-        .push_data  ({beat_last, beat_first, beat_data}),
+        .push_data  ({beat_last, beat_data}),
         .pop        (w_pop),
         .head_valid (east_head_valid),
         .head_data  (east_head)
     );
-
-    wire [128:0] east_beat = {east_head[129], east_head[127:0]};
 
     always @(posedge clk) begin
         if (reset) begin
@@ -136,12 +132,12 @@ module pbw_axi_master (
             end else begin
                 w_valid_q <= w_pop;
                 if (w_pop) begin
-                    w_beat_q <= east_beat;
+                    w_beat_q <= east_head;
                 end
             end
         end else if (w_pop) begin
             w_skid_valid <= 1'b1;
-            w_skid_beat  <= east_beat;
+            w_skid_beat  <= east_head;
         end
     end
 
@@ -181,14 +177,14 @@ module pbw_axi_master (
             beats_reserved     <= 4'd0;
             addresses_reserved <= 3'd0;
             bursts_in_flight   <= 5'd0;
-            aw_ahead           <= 5'd0;
+            beats_allowed      <= 7'd0;
             w_fire_q           <= 1'b0;
         end else begin
             w_fire_q <= w_fire;
             beats_reserved <= beats_reserved + (grant_issued ? 4'd4 : 4'd0) - (burst_cancel ? 4'd4 : 4'd0) - {3'd0, w_fire_q};
             addresses_reserved <= addresses_reserved + {2'd0, grant_issued} - {2'd0, burst_cancel} - {2'd0, aw_fire};
             bursts_in_flight <= bursts_in_flight + {4'd0, grant_issued} - {4'd0, burst_cancel} - {4'd0, burst_done & (bursts_in_flight != 5'd0)};
-            aw_ahead <= aw_ahead + {4'd0, aw_fire} - {4'd0, w_pop & east_first};
+            beats_allowed <= beats_allowed + (aw_fire ? 7'd4 : 7'd0) - {6'd0, w_pop};
         end
     end
 

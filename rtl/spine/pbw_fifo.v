@@ -33,8 +33,9 @@ module pbw_fifo #(
     wire store        = push & ~pass_through;
     wire remove       = pop & ~empty;
 
+    // Write every pushed word, so that the large enable never waits for the pop decision
     always @(posedge clk) begin
-        if (store) begin
+        if (push) begin
             entries[write_pointer] <= push_data;
         end
     end

@@ -5,12 +5,10 @@ module pbw_merge (
     input  wire          reset,
     input  wire [1023:0] slice_data,
     input  wire          beat_valid,
-    input  wire          beat_first,
     input  wire          beat_last,
     input  wire [7:0]    beat_due,
 
     output reg           merged_valid,
-    output reg           merged_first,
     output reg           merged_last,
     output reg  [127:0]  merged_data
 );
@@ -30,11 +28,9 @@ module pbw_merge (
     always @(posedge clk) begin
         if (reset) begin
             merged_valid <= 1'b0;
-            merged_first <= 1'b0;
             merged_last  <= 1'b0;
         end else begin
             merged_valid <= beat_valid;
-            merged_first <= beat_first;
             merged_last  <= beat_last;
         end
         merged_data <= merged;

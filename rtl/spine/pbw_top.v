@@ -225,11 +225,9 @@ module pbw_top (
     wire        aw_push;
     wire [33:0] aw_block;
     wire        beat_valid;
-    wire        beat_first;
     wire        beat_last;
     wire [7:0]  beat_due;
     wire        merged_valid;
-    wire        merged_first;
     wire        merged_last;
     wire [127:0] merged_data;
     wire        bresp_error;
@@ -249,7 +247,6 @@ module pbw_top (
         .aw_push       (aw_push),
         .aw_block      (aw_block),
         .beat_valid    (beat_valid),
-        .beat_first    (beat_first),
         .beat_last     (beat_last),
         .beat_due      (beat_due)
     );
@@ -259,11 +256,9 @@ module pbw_top (
         .reset        (reset),
         .slice_data   (blk_data),
         .beat_valid   (beat_valid),
-        .beat_first   (beat_first),
         .beat_last    (beat_last),
         .beat_due     (beat_due),
         .merged_valid (merged_valid),
-        .merged_first (merged_first),
         .merged_last  (merged_last),
         .merged_data  (merged_data)
     );
@@ -276,7 +271,6 @@ module pbw_top (
         .aw_push          (aw_push),
         .aw_block         (aw_block),
         .beat_valid       (merged_valid),
-        .beat_first       (merged_first),
         .beat_last        (merged_last),
         .beat_data        (merged_data),
         .grant_allowed    (grant_allowed),
