@@ -37,7 +37,6 @@ module pbw_slice_encoder #(
     localparam FIFO_WIDTH   = 20 * REUSE_DEPTH;
     localparam ENCODE_WIDTH = 45 + FIFO_WIDTH;
     localparam STATE_WIDTH  = ENCODE_WIDTH + 64;
-    localparam [69:0] LENGTHS = {7'd78, 7'd61, 7'd44, 7'd27, 7'd66, 7'd49, 7'd32, 7'd15, 7'd23, 7'd6};
 
     reg [19:0] en_block;
 
@@ -52,7 +51,7 @@ module pbw_slice_encoder #(
     wire [FIFO_WIDTH-1:0] stored_fifo   = stored[ENCODE_WIDTH-1:45];
 
     wire [8:0]            ahead_offset = en_state[8:0];
-    wire [19:0]           ahead_block  = en_state[28:9];
+    wire [19:0]           ahead_block  = en_close ? en_next : en_state[28:9];
     wire [11:0]           ahead_draw   = en_state[40:29];
     wire                  ahead_wind   = en_state[41];
     wire [2:0]            ahead_fill   = en_state[44:42];
@@ -61,13 +60,12 @@ module pbw_slice_encoder #(
     wire strip_enable = cfg_strip_en & ~st_cut;
 
     // match both copies in parallel
-    wire [2:0]  stored_hit;
-    wire [8:0]  stored_index;
     wire        stored_continue;
     wire        stored_swap;
-    wire        stored_draw_flag;
-    wire [9:0]  stored_fits;
-    wire [89:0] stored_sums;
+    wire [6:0]  stored_length;
+    wire [8:0]  stored_next_offset;
+    wire        stored_close;
+    wire [77:0] stored_code;
 
     pbw_slice_match #(
         .REUSE_DEPTH (REUSE_DEPTH)
@@ -80,22 +78,20 @@ module pbw_slice_encoder #(
         .verts          (st_verts),
         .draw           (st_draw),
         .strip_enable   (strip_enable),
-        .hit            (stored_hit),
-        .index          (stored_index),
         .strip_continue (stored_continue),
         .strip_swap     (stored_swap),
-        .draw_flag      (stored_draw_flag),
-        .fits           (stored_fits),
-        .sums           (stored_sums)
+        .length         (stored_length),
+        .next_offset    (stored_next_offset),
+        .close          (stored_close),
+        .code           (stored_code)
     );
 
-    wire [2:0]  ahead_hit;
-    wire [8:0]  ahead_index;
     wire        ahead_continue;
     wire        ahead_swap;
-    wire        ahead_draw_flag;
-    wire [9:0]  ahead_fits;
-    wire [89:0] ahead_sums;
+    wire [6:0]  ahead_length;
+    wire [8:0]  ahead_next_offset;
+    wire        ahead_close;
+    wire [77:0] ahead_code;
 
     pbw_slice_match #(
         .REUSE_DEPTH (REUSE_DEPTH)
@@ -108,79 +104,35 @@ module pbw_slice_encoder #(
         .verts          (st_verts),
         .draw           (st_draw),
         .strip_enable   (strip_enable),
-        .hit            (ahead_hit),
-        .index          (ahead_index),
         .strip_continue (ahead_continue),
         .strip_swap     (ahead_swap),
-        .draw_flag      (ahead_draw_flag),
-        .fits           (ahead_fits),
-        .sums           (ahead_sums)
+        .length         (ahead_length),
+        .next_offset    (ahead_next_offset),
+        .close          (ahead_close),
+        .code           (ahead_code)
     );
 
     // select late
     wire                  forward   = st_forward;
-    wire [2:0]            hit       = forward ? ahead_hit : stored_hit;
-    wire [8:0]            index     = forward ? ahead_index : stored_index;
     wire                  continues = forward ? ahead_continue : stored_continue;
     wire                  swaps     = forward ? ahead_swap : stored_swap;
-    wire                  draw_flag = forward ? ahead_draw_flag : stored_draw_flag;
-    wire [9:0]            fits      = forward ? ahead_fits : stored_fits;
-    wire [89:0]           sums      = forward ? ahead_sums : stored_sums;
+    wire [6:0]            length    = forward ? ahead_length : stored_length;
+    wire [8:0]            moved     = forward ? ahead_next_offset : stored_next_offset;
+    wire                  full      = forward ? ahead_close : stored_close;
     wire [8:0]            offset    = forward ? ahead_offset : stored_offset;
     wire [19:0]           block     = forward ? ahead_block : stored_block;
     wire                  winding   = forward ? ahead_wind : stored_wind;
     wire [2:0]            fill      = forward ? ahead_fill : stored_fill;
+
     // the oldest entry is dropped by every push
     /* verilator lint_off UNUSEDSIGNAL */
     wire [FIFO_WIDTH-1:0] fifo      = forward ? ahead_fifo : stored_fifo;
     /* verilator lint_on UNUSEDSIGNAL */
 
-    // code length, one hot
     wire strip = continues | swaps;
-    wire [1:0] misses = {1'b0, ~hit[0]} + {1'b0, ~hit[1]} + {1'b0, ~hit[2]};
-    wire [3:0] restart_choice = {draw_flag & misses == 2'd3, draw_flag & misses == 2'd2,
-                                 draw_flag & misses == 2'd1, draw_flag & misses == 2'd0};
-    wire [3:0] plain_choice   = {~draw_flag & misses == 2'd3, ~draw_flag & misses == 2'd2,
-                                 ~draw_flag & misses == 2'd1, ~draw_flag & misses == 2'd0};
-    wire [9:0] choice = strip ? {8'd0, ~hit[2], hit[2]} : {restart_choice, plain_choice, 2'd0};
+    wire close = st_flush | full;
 
-    reg [6:0] length;
-    reg [8:0] sum;
-    reg       fit;
-    integer   option;
-
-    always @* begin
-        length = 7'd0;
-        sum    = 9'd0;
-        fit    = 1'b0;
-        for (option = 0; option < 10; option = option + 1) begin
-            length = length | (LENGTHS[7*option +: 7] & {7{choice[option]}});
-            sum    = sum | (sums[9*option +: 9] & {9{choice[option]}});
-            fit    = fit | (fits[option] & choice[option]);
-        end
-    end
-
-    wire close = st_flush | ~fit;
-
-    // references, flag first
-    wire [20:0] reference_long_0  = {st_verts[19:0], 1'b0};
-    wire [20:0] reference_long_1  = {st_verts[39:20], 1'b0};
-    wire [20:0] reference_long_2  = {st_verts[59:40], 1'b0};
-    wire [3:0]  reference_short_0 = {index[2:0], 1'b1};
-    wire [3:0]  reference_short_1 = {index[5:3], 1'b1};
-    wire [3:0]  reference_short_2 = {index[8:6], 1'b1};
-
-    wire [20:0] last_reference = hit[2] ? {17'd0, reference_short_2} : reference_long_2;
-    wire [41:0] two_references = hit[1] ? {17'd0, last_reference, reference_short_1} :
-                                          {last_reference, reference_long_1};
-    wire [62:0] references     = hit[0] ? {17'd0, two_references, reference_short_0} :
-                                          {two_references, reference_long_0};
-
-    // opcodes 0 continue, 1 swap, 2 restart, low bit first
-    wire [77:0] strip_code   = {55'd0, last_reference, 1'b0, swaps};
-    wire [77:0] restart_code = draw_flag ? {references, st_draw, 3'b110} :
-                                           {12'd0, references, 3'b010};
-    wire [77:0] code = strip ? strip_code : restart_code;
+    wire [77:0] code = forward ? ahead_code : stored_code;
 
     // state after the code
     wire [FIFO_WIDTH-1:0] pushed_one   = {fifo[FIFO_WIDTH-21:0], st_verts[59:40]};
@@ -193,18 +145,17 @@ module pbw_slice_encoder #(
     wire [2:0]            next_fill    = strip ? (fill_one > {1'b0, depth} ? depth : fill_one[2:0]) :
                                                  (fill_three > {1'b0, depth} ? depth : fill_three[2:0]);
     wire                  next_wind    = continues ? ~winding : (swaps ? winding : 1'b1);
-    wire [8:0]            next_offset  = close ? {2'd0, length} : sum;
     wire [19:0]           open_block   = fill == 3'd0 ? st_head : block;
-    wire [19:0]           next_block   = close ? pool_head : open_block;
 
+    // the block after a close is taken from en_next by the packer and by the pair behind
     wire [ENCODE_WIDTH-1:0] next_state = st_flush ? {ENCODE_WIDTH{1'b0}} :
-                                         {next_fifo, next_fill, next_wind, st_draw, next_block, next_offset};
+                                         {next_fifo, next_fill, next_wind, st_draw, open_block, moved};
 
     // claim the outbound slot and the pointer for a close
     wire enter = ~hold;
     assign claim         = enter ? (st_valid & close & claim_ok) : claim_ok;
     assign claim_pointer = claim & ~(enter ? st_flush : en_flush);
-    assign claim_index   = enter ? open_block : en_block;
+    assign claim_index   = enter ? open_block & {20{st_valid}} : en_block;
 
     always @(posedge clk) begin
         if (reset) begin
@@ -231,8 +182,7 @@ module pbw_slice_encoder #(
             en_next   <= st_flush ? 20'd0 : pool_head;
             en_state  <= next_state;
         end else if (claim_ok && !en_flush) begin
-            en_next         <= pool_head;
-            en_state[28:9]  <= pool_head;
+            en_next <= pool_head;
         end
     end
 

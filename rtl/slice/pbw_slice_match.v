@@ -1,4 +1,4 @@
-// Reuse FIFO match and offset sums
+// Reuse FIFO match and code length
 
 module pbw_slice_match #(
     parameter REUSE_DEPTH = 6
@@ -11,16 +11,13 @@ module pbw_slice_match #(
     input  [59:0]               verts,
     input  [11:0]               draw,
     input                       strip_enable,
-    output [2:0]                hit,
-    output [8:0]                index,
     output                      strip_continue,
     output                      strip_swap,
-    output                      draw_flag,
-    output [9:0]                fits,
-    output [89:0]               sums
+    output [6:0]                length,
+    output [8:0]                next_offset,
+    output                      close,
+    output [77:0]               code
 );
-
-    localparam [99:0] LENGTHS = {10'd78, 10'd61, 10'd44, 10'd27, 10'd66, 10'd49, 10'd32, 10'd15, 10'd23, 10'd6};
 
     // vertex against entry, valid entries only
     reg [REUSE_DEPTH-1:0] equal [0:2];
@@ -42,31 +39,71 @@ module pbw_slice_match #(
         end
     end
 
-    assign hit   = {|equal[2], |equal[1], |equal[0]};
-    assign index = {found[2], found[1], found[0]};
+    wire [2:0] hit = {|equal[2], |equal[1], |equal[0]};
 
     // strip edge against entries 0 and 1
-    wire v0_is_f0 = verts[19:0] == fifo[19:0];
-    wire v0_is_f1 = verts[19:0] == fifo[39:20];
-    wire v1_is_f0 = verts[39:20] == fifo[19:0];
-    wire v1_is_f1 = verts[39:20] == fifo[39:20];
+    wire v0_is_f0  = verts[19:0] == fifo[19:0];
+    wire v0_is_f1  = verts[19:0] == fifo[39:20];
+    wire v1_is_f0  = verts[39:20] == fifo[19:0];
+    wire v1_is_f1  = verts[39:20] == fifo[39:20];
     wire same_draw = draw == last_draw;
     wire strip_ok  = strip_enable & same_draw & fill >= 3'd2;
     wire forward   = v0_is_f0 & v1_is_f1;
     wire reverse   = v0_is_f1 & v1_is_f0;
+    wire strip     = strip_continue | strip_swap;
+    wire draw_flag = fill == 3'd0 || !same_draw;
 
     assign strip_continue = strip_ok & (winding ? forward : reverse);
     assign strip_swap     = strip_ok & ~strip_continue & (winding ? reverse : forward);
-    assign draw_flag      = fill == 3'd0 || !same_draw;
 
-    // offset after each code length, so that no adder follows the match
-    genvar length;
-    generate
-        for (length = 0; length < 10; length = length + 1) begin : g_sum
-            wire [9:0] sum = {1'b0, offset} + LENGTHS[10*length +: 10];
-            assign sums[9*length +: 9] = sum[8:0];
-            assign fits[length] = sum <= 10'd477;
+    // offset after every code length, taken before the match is known
+    function [16:0] option;
+        input [8:0] start;
+        input [6:0] size;
+        reg   [9:0] sum;
+        begin
+            sum    = {1'b0, start} + {3'd0, size};
+            option = sum <= 10'd477 ? {1'b0, size, sum[8:0]} : {1'b1, size, 2'd0, size};
         end
-    endgenerate
+    endfunction
+
+    wire [16:0] strip_hit   = option(offset, 7'd6);
+    wire [16:0] strip_miss  = option(offset, 7'd23);
+    wire [16:0] restart_0   = draw_flag ? option(offset, 7'd27) : option(offset, 7'd15);
+    wire [16:0] restart_1   = draw_flag ? option(offset, 7'd44) : option(offset, 7'd32);
+    wire [16:0] restart_2   = draw_flag ? option(offset, 7'd61) : option(offset, 7'd49);
+    wire [16:0] restart_3   = draw_flag ? option(offset, 7'd78) : option(offset, 7'd66);
+
+    // select by the hits, one level per vertex, so that no adder follows the match
+    wire [16:0] after_0_0 = hit[0] ? restart_0 : restart_1;
+    wire [16:0] after_0_1 = hit[0] ? restart_1 : restart_2;
+    wire [16:0] after_0_2 = hit[0] ? restart_2 : restart_3;
+    wire [16:0] after_1_0 = hit[1] ? after_0_0 : after_0_1;
+    wire [16:0] after_1_1 = hit[1] ? after_0_1 : after_0_2;
+    wire [16:0] restart   = hit[2] ? after_1_0 : after_1_1;
+    wire [16:0] strip_one = hit[2] ? strip_hit : strip_miss;
+    wire [16:0] chosen    = strip ? strip_one : restart;
+
+    assign close       = chosen[16];
+    assign length      = chosen[15:9];
+    assign next_offset = chosen[8:0];
+
+    // references, flag first
+    wire [20:0] long_0  = {verts[19:0], 1'b0};
+    wire [20:0] long_1  = {verts[39:20], 1'b0};
+    wire [20:0] long_2  = {verts[59:40], 1'b0};
+    wire [3:0]  short_0 = {found[0], 1'b1};
+    wire [3:0]  short_1 = {found[1], 1'b1};
+    wire [3:0]  short_2 = {found[2], 1'b1};
+
+    wire [20:0] last_reference = hit[2] ? {17'd0, short_2} : long_2;
+    wire [41:0] two_references = hit[1] ? {17'd0, last_reference, short_1} : {last_reference, long_1};
+    wire [62:0] references     = hit[0] ? {17'd0, two_references, short_0} : {two_references, long_0};
+
+    // opcodes 0 continue, 1 swap, 2 restart, low bit first
+    wire [77:0] strip_code   = {55'd0, last_reference, 1'b0, strip_swap};
+    wire [77:0] restart_code = draw_flag ? {references, draw, 3'b110} : {12'd0, references, 3'b010};
+
+    assign code = strip ? strip_code : restart_code;
 
 endmodule

@@ -91,10 +91,10 @@ module pbw_slice_outbound (
             slot_index_0 <= 20'd0;
             slot_index_1 <= 20'd0;
         end else begin
-            if (claim && !claim_slot) begin
+            if (slot_ready && !claim_slot) begin
                 slot_index_0 <= claim_index;
             end
-            if (claim && claim_slot) begin
+            if (slot_ready && claim_slot) begin
                 slot_index_1 <= claim_index;
             end
         end
@@ -130,20 +130,20 @@ module pbw_slice_outbound (
         end
     end
 
-    // oldest waiting block after this edge
-    wire       next_request_slot = start_send ? ~request_slot : request_slot;
-    wire [1:0] next_waiting      = (waiting & ~({1'b0, start_send} << request_slot)) |
-                                   ({1'b0, claim} << claim_slot);
-    wire [19:0] next_index       = claim && claim_slot == next_request_slot ? claim_index :
-                                   next_request_slot ? slot_index_1 : slot_index_0;
+    // oldest waiting block after this edge, with the index of a new claim taken whether or not it comes
+    wire        next_request_slot = start_send ? ~request_slot : request_slot;
+    wire [1:0]  still_waiting     = waiting & ~({1'b0, start_send} << request_slot);
+    wire        older_waiting     = still_waiting[next_request_slot];
+    wire        claim_oldest      = claim & claim_slot == next_request_slot;
+    wire [19:0] older_index       = next_request_slot ? slot_index_1 : slot_index_0;
 
     always @(posedge clk) begin
         if (reset) begin
             blk_req       <= 1'b0;
             blk_req_index <= 20'd0;
         end else begin
-            blk_req       <= next_waiting[next_request_slot];
-            blk_req_index <= next_index;
+            blk_req       <= older_waiting | claim_oldest;
+            blk_req_index <= older_waiting ? older_index : claim_index;
         end
     end
 

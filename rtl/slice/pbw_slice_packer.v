@@ -64,7 +64,10 @@ module pbw_slice_packer #(
         end
     end
 
-    assign pk_state = {en_state, next_partial};
+    // a close moves the bin to the block taken from the pool
+    wire [19:0] block = en_close & ~en_flush ? en_next : en_state[28:9];
+
+    assign pk_state = {en_state[STATE_WIDTH-65:29], block, en_state[8:0], next_partial};
 
     always @(posedge clk) begin
         if (reset) begin

@@ -18,8 +18,10 @@ module pbw_slice_pool (
     reg [19:0] in_index;
     reg [19:0] entry [0:DEPTH-1];
     reg [2:0]  count;
+    reg        taken;
 
-    wire [2:0] kept_count = count - {2'b00, take};
+    // pop one edge after the claim, which is safe because claims are at least two edges apart
+    wire [2:0] kept_count = count - {2'b00, taken};
 
     // register the port
     always @(posedge clk) begin
@@ -36,7 +38,7 @@ module pbw_slice_pool (
         for (index = 0; index < DEPTH; index = index + 1) begin : g_entry
             wire [19:0] shifted;
             if (index < DEPTH - 1) begin : g_shift
-                assign shifted = take ? entry[index+1] : entry[index];
+                assign shifted = taken ? entry[index+1] : entry[index];
             end else begin : g_last
                 assign shifted = entry[index];
             end
@@ -61,8 +63,10 @@ module pbw_slice_pool (
 
     always @(posedge clk) begin
         if (reset) begin
+            taken     <= 1'b0;
             ptr_taken <= 1'b0;
         end else begin
+            taken     <= take;
             ptr_taken <= take;
         end
     end
