@@ -201,6 +201,8 @@ module pbw_slice #(
         .st_draw       (st_draw),
         .st_cut        (st_cut),
         .st_head       (st_head),
+        .rd_verts      (rd_verts),
+        .rd_draw       (rd_draw),
         .st_state      (st_state),
         .st_forward    (st_forward),
         .claim         (claim),
@@ -223,7 +225,6 @@ module pbw_slice #(
     wire pool_available;
     wire slot_ready;
     wire deferred_valid;
-    wire deferred_free;
 
     assign hold = en_valid & en_close & ~en_go;
     assign pack = en_valid & ~hold;
@@ -231,7 +232,7 @@ module pbw_slice #(
     wire pack_close  = pack & en_close;
     wire claim_flush = hold ? en_flush : st_flush;
 
-    assign claim_ok = ~pack_close & deferred_free & slot_ready & (pool_available | claim_flush);
+    assign claim_ok = ~pack_close & ~deferred_valid & slot_ready & (pool_available | claim_flush);
 
     // packer
     wire [3:0]   tail_write;
@@ -265,7 +266,6 @@ module pbw_slice #(
         .tail_write_address (tail_write_address),
         .tail_write_data    (tail_write_data),
         .deferred_valid     (deferred_valid),
-        .deferred_free      (deferred_free),
         .readout_start      (readout_start),
         .readout_word       (readout_word),
         .readout_last       (readout_last),

@@ -16,6 +16,8 @@ module pbw_slice_encoder #(
     input      [11:0]            st_draw,
     input                        st_cut,
     input      [19:0]            st_head,
+    input      [59:0]            rd_verts,
+    input      [11:0]            rd_draw,
     input      [20*REUSE_DEPTH+108:0] st_state,
     input                        st_forward,
     output                       claim,
@@ -39,6 +41,7 @@ module pbw_slice_encoder #(
     localparam STATE_WIDTH  = ENCODE_WIDTH + 64;
 
     reg [19:0] en_block;
+    reg        en_strip;
 
     // stored copy and the copy of the pair ahead
     wire [ENCODE_WIDTH-1:0] stored = st_state[STATE_WIDTH-1:64];
@@ -52,12 +55,64 @@ module pbw_slice_encoder #(
 
     wire [8:0]            ahead_offset = en_state[8:0];
     wire [19:0]           ahead_block  = en_close ? en_next : en_state[28:9];
-    wire [11:0]           ahead_draw   = en_state[40:29];
     wire                  ahead_wind   = en_state[41];
     wire [2:0]            ahead_fill   = en_state[44:42];
     wire [FIFO_WIDTH-1:0] ahead_fifo   = en_state[ENCODE_WIDTH-1:45];
 
     wire strip_enable = cfg_strip_en & ~st_cut;
+
+    // compare with the stored copy
+    reg [3*REUSE_DEPTH-1:0] stored_same;
+    integer vertex;
+    integer entry;
+
+    always @* begin
+        for (vertex = 0; vertex < 3; vertex = vertex + 1) begin
+            for (entry = 0; entry < REUSE_DEPTH; entry = entry + 1) begin
+                stored_same[REUSE_DEPTH*vertex + entry] = st_verts[20*vertex +: 20] == stored_fifo[20*entry +: 20];
+            end
+        end
+    end
+
+    // compare with the copy of the pair ahead one edge early, against that pair's vertices and its own FIFO,
+    // so that no comparator sits in the loop
+    reg [3*REUSE_DEPTH+5:0] early_same;
+    reg [3*REUSE_DEPTH+5:0] ahead_early;
+    reg                     ahead_same_draw;
+    reg [3*REUSE_DEPTH-1:0] ahead_same;
+
+    always @* begin
+        for (vertex = 0; vertex < 3; vertex = vertex + 1) begin
+            for (entry = 0; entry < 3; entry = entry + 1) begin
+                early_same[(REUSE_DEPTH+2)*vertex + entry] = rd_verts[20*vertex +: 20] == st_verts[40-20*entry +: 20];
+            end
+            for (entry = 0; entry < REUSE_DEPTH - 1; entry = entry + 1) begin
+                early_same[(REUSE_DEPTH+2)*vertex + 3 + entry] = rd_verts[20*vertex +: 20] == fifo[20*entry +: 20];
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!hold) begin
+            ahead_early     <= early_same;
+            ahead_same_draw <= rd_draw == st_draw;
+        end
+    end
+
+    // entries after the push of the pair ahead: one vertex for a strip code, three for a restart
+    always @* begin
+        for (vertex = 0; vertex < 3; vertex = vertex + 1) begin
+            for (entry = 0; entry < REUSE_DEPTH; entry = entry + 1) begin
+                if (entry == 0) begin
+                    ahead_same[REUSE_DEPTH*vertex + entry] = ahead_early[(REUSE_DEPTH+2)*vertex];
+                end else if (en_strip) begin
+                    ahead_same[REUSE_DEPTH*vertex + entry] = ahead_early[(REUSE_DEPTH+2)*vertex + 2 + entry];
+                end else begin
+                    ahead_same[REUSE_DEPTH*vertex + entry] = ahead_early[(REUSE_DEPTH+2)*vertex + entry];
+                end
+            end
+        end
+    end
 
     // match both copies in parallel
     wire        stored_continue;
@@ -70,10 +125,10 @@ module pbw_slice_encoder #(
     pbw_slice_match #(
         .REUSE_DEPTH (REUSE_DEPTH)
     ) u_match_stored (
-        .fifo           (stored_fifo),
+        .same           (stored_same),
         .fill           (stored_fill),
         .winding        (stored_wind),
-        .last_draw      (stored_draw),
+        .same_draw      (st_draw == stored_draw),
         .offset         (stored_offset),
         .verts          (st_verts),
         .draw           (st_draw),
@@ -96,10 +151,10 @@ module pbw_slice_encoder #(
     pbw_slice_match #(
         .REUSE_DEPTH (REUSE_DEPTH)
     ) u_match_ahead (
-        .fifo           (ahead_fifo),
+        .same           (ahead_same),
         .fill           (ahead_fill),
         .winding        (ahead_wind),
-        .last_draw      (ahead_draw),
+        .same_draw      (ahead_same_draw),
         .offset         (ahead_offset),
         .verts          (st_verts),
         .draw           (st_draw),
@@ -172,6 +227,7 @@ module pbw_slice_encoder #(
     always @(posedge clk) begin
         if (enter) begin
             en_close  <= close;
+            en_strip  <= strip;
             en_flush  <= st_flush;
             en_bin    <= st_bin;
             en_code   <= code;

@@ -3,10 +3,10 @@
 module pbw_slice_match #(
     parameter REUSE_DEPTH = 6
 ) (
-    input  [20*REUSE_DEPTH-1:0] fifo,
+    input  [3*REUSE_DEPTH-1:0]  same,
     input  [2:0]                fill,
     input                       winding,
-    input  [11:0]               last_draw,
+    input                       same_draw,
     input  [8:0]                offset,
     input  [59:0]               verts,
     input  [11:0]               draw,
@@ -19,7 +19,7 @@ module pbw_slice_match #(
     output [77:0]               code
 );
 
-    // vertex against entry, valid entries only
+    // valid entries only, newest equal entry first
     reg [REUSE_DEPTH-1:0] equal [0:2];
     reg [2:0]             found [0:2];
     integer vertex;
@@ -29,7 +29,7 @@ module pbw_slice_match #(
         for (vertex = 0; vertex < 3; vertex = vertex + 1) begin
             found[vertex] = 3'd0;
             for (entry = 0; entry < REUSE_DEPTH; entry = entry + 1) begin
-                equal[vertex][entry] = verts[20*vertex +: 20] == fifo[20*entry +: 20] && entry < fill;
+                equal[vertex][entry] = same[REUSE_DEPTH*vertex + entry] && entry < fill;
             end
             for (entry = REUSE_DEPTH - 1; entry >= 0; entry = entry - 1) begin
                 if (equal[vertex][entry]) begin
@@ -42,11 +42,10 @@ module pbw_slice_match #(
     wire [2:0] hit = {|equal[2], |equal[1], |equal[0]};
 
     // strip edge against entries 0 and 1
-    wire v0_is_f0  = verts[19:0] == fifo[19:0];
-    wire v0_is_f1  = verts[19:0] == fifo[39:20];
-    wire v1_is_f0  = verts[39:20] == fifo[19:0];
-    wire v1_is_f1  = verts[39:20] == fifo[39:20];
-    wire same_draw = draw == last_draw;
+    wire v0_is_f0  = same[0];
+    wire v0_is_f1  = same[1];
+    wire v1_is_f0  = same[REUSE_DEPTH];
+    wire v1_is_f1  = same[REUSE_DEPTH+1];
     wire strip_ok  = strip_enable & same_draw & fill >= 3'd2;
     wire forward   = v0_is_f0 & v1_is_f1;
     wire reverse   = v0_is_f1 & v1_is_f0;

@@ -58,17 +58,16 @@ module pbw_slice_outbound (
         end else begin
             if (last_beat) begin
                 busy[send_slot] <= 1'b0;
+                send_slot       <= ~send_slot;
                 sending         <= 1'b0;
             end
-            if (sending) begin
+            if (start_send || sending) begin
                 beat <= beat + 2'd1;
             end
             if (start_send) begin
                 waiting[request_slot] <= 1'b0;
                 request_slot          <= ~request_slot;
-                send_slot             <= request_slot;
                 sending               <= 1'b1;
-                beat                  <= 2'd1;
             end
             if (claim) begin
                 busy[claim_slot]    <= 1'b1;
@@ -116,14 +115,13 @@ module pbw_slice_outbound (
     end
 
     // beats of the granted block, zero otherwise
+    // Blocks leave in claim order, so the slot to send is known before the grant arrives.
     wire [511:0] send_data = send_slot ? slot_data_1 : slot_data_0;
 
     always @(posedge clk) begin
         if (reset) begin
             blk_data <= 128'd0;
-        end else if (start_send) begin
-            blk_data <= request_slot ? slot_data_1[127:0] : slot_data_0[127:0];
-        end else if (sending) begin
+        end else if (start_send || sending) begin
             blk_data <= send_data[128*beat +: 128];
         end else begin
             blk_data <= 128'd0;

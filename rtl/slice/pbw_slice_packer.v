@@ -23,7 +23,6 @@ module pbw_slice_packer #(
     output     [27:0]              tail_write_address,
     output     [255:0]             tail_write_data,
     output reg                     deferred_valid,
-    output                         deferred_free,
     output                         readout_start,
     output     [2:0]               readout_word,
     output     [127:0]             readout_last,
@@ -125,8 +124,6 @@ module pbw_slice_packer #(
             deferred_data <= en_code[63:0];
         end
     end
-
-    assign deferred_free = ~deferred_valid | drain;
 
     assign tail_write         = {packed_write[3:1], packed_write[0] | drain};
     assign tail_write_address = {packed_address[27:7], drain ? {deferred_bin, 1'b0} : packed_address[6:0]};
