@@ -42,6 +42,7 @@ module pbw_slice_encoder #(
 
     reg [19:0] en_block;
     reg        en_strip;
+    reg [REUSE_DEPTH-1:0] en_valid_entries;
 
     // stored copy and the copy of the pair ahead
     wire [ENCODE_WIDTH-1:0] stored = st_state[STATE_WIDTH-1:64];
@@ -60,6 +61,16 @@ module pbw_slice_encoder #(
     wire [FIFO_WIDTH-1:0] ahead_fifo   = en_state[ENCODE_WIDTH-1:45];
 
     wire strip_enable = cfg_strip_en & ~st_cut;
+
+    // valid entries as a mask, kept decoded for the pair ahead
+    reg [REUSE_DEPTH-1:0] stored_valid;
+    integer position;
+
+    always @* begin
+        for (position = 0; position < REUSE_DEPTH; position = position + 1) begin
+            stored_valid[position] = position < stored_fill;
+        end
+    end
 
     // compare with the stored copy
     reg [3*REUSE_DEPTH-1:0] stored_same;
@@ -126,7 +137,7 @@ module pbw_slice_encoder #(
         .REUSE_DEPTH (REUSE_DEPTH)
     ) u_match_stored (
         .same           (stored_same),
-        .fill           (stored_fill),
+        .valid          (stored_valid),
         .winding        (stored_wind),
         .same_draw      (st_draw == stored_draw),
         .offset         (stored_offset),
@@ -152,7 +163,7 @@ module pbw_slice_encoder #(
         .REUSE_DEPTH (REUSE_DEPTH)
     ) u_match_ahead (
         .same           (ahead_same),
-        .fill           (ahead_fill),
+        .valid          (en_valid_entries),
         .winding        (ahead_wind),
         .same_draw      (ahead_same_draw),
         .offset         (ahead_offset),
@@ -181,7 +192,8 @@ module pbw_slice_encoder #(
 
     // the oldest entry is dropped by every push
     /* verilator lint_off UNUSEDSIGNAL */
-    wire [FIFO_WIDTH-1:0] fifo      = forward ? ahead_fifo : stored_fifo;
+    wire [FIFO_WIDTH-1:0]  fifo          = forward ? ahead_fifo : stored_fifo;
+    wire [REUSE_DEPTH-1:0] valid_entries = forward ? en_valid_entries : stored_valid;
     /* verilator lint_on UNUSEDSIGNAL */
 
     wire strip = continues | swaps;
@@ -201,6 +213,10 @@ module pbw_slice_encoder #(
                                                  (fill_three > {1'b0, depth} ? depth : fill_three[2:0]);
     wire                  next_wind    = continues ? ~winding : (swaps ? winding : 1'b1);
     wire [19:0]           open_block   = fill == 3'd0 ? st_head : block;
+
+    wire [REUSE_DEPTH-1:0] next_valid    = st_flush ? {REUSE_DEPTH{1'b0}} :
+                                           strip ? {valid_entries[REUSE_DEPTH-2:0], 1'b1} :
+                                                   {valid_entries[REUSE_DEPTH-4:0], 3'b111};
 
     // the block after a close is taken from en_next by the packer and by the pair behind
     wire [ENCODE_WIDTH-1:0] next_state = st_flush ? {ENCODE_WIDTH{1'b0}} :
@@ -228,6 +244,7 @@ module pbw_slice_encoder #(
         if (enter) begin
             en_close  <= close;
             en_strip  <= strip;
+            en_valid_entries <= next_valid;
             en_flush  <= st_flush;
             en_bin    <= st_bin;
             en_code   <= code;

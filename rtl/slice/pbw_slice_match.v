@@ -4,7 +4,7 @@ module pbw_slice_match #(
     parameter REUSE_DEPTH = 6
 ) (
     input  [3*REUSE_DEPTH-1:0]  same,
-    input  [2:0]                fill,
+    input  [REUSE_DEPTH-1:0]    valid,
     input                       winding,
     input                       same_draw,
     input  [8:0]                offset,
@@ -29,7 +29,7 @@ module pbw_slice_match #(
         for (vertex = 0; vertex < 3; vertex = vertex + 1) begin
             found[vertex] = 3'd0;
             for (entry = 0; entry < REUSE_DEPTH; entry = entry + 1) begin
-                equal[vertex][entry] = same[REUSE_DEPTH*vertex + entry] && entry < fill;
+                equal[vertex][entry] = same[REUSE_DEPTH*vertex + entry] & valid[entry];
             end
             for (entry = REUSE_DEPTH - 1; entry >= 0; entry = entry - 1) begin
                 if (equal[vertex][entry]) begin
@@ -46,11 +46,11 @@ module pbw_slice_match #(
     wire v0_is_f1  = same[1];
     wire v1_is_f0  = same[REUSE_DEPTH];
     wire v1_is_f1  = same[REUSE_DEPTH+1];
-    wire strip_ok  = strip_enable & same_draw & fill >= 3'd2;
+    wire strip_ok  = strip_enable & same_draw & valid[1];
     wire forward   = v0_is_f0 & v1_is_f1;
     wire reverse   = v0_is_f1 & v1_is_f0;
     wire strip     = strip_continue | strip_swap;
-    wire draw_flag = fill == 3'd0 || !same_draw;
+    wire draw_flag = ~valid[0] | ~same_draw;
 
     assign strip_continue = strip_ok & (winding ? forward : reverse);
     assign strip_swap     = strip_ok & ~strip_continue & (winding ? reverse : forward);
@@ -59,10 +59,10 @@ module pbw_slice_match #(
     function [16:0] option;
         input [8:0] start;
         input [6:0] size;
-        reg   [9:0] sum;
+        reg   [8:0] sum;
         begin
-            sum    = {1'b0, start} + {3'd0, size};
-            option = sum <= 10'd477 ? {1'b0, size, sum[8:0]} : {1'b1, size, 2'd0, size};
+            sum    = start + {2'd0, size};
+            option = start <= 9'd477 - {2'd0, size} ? {1'b0, size, sum} : {1'b1, size, 2'd0, size};
         end
     endfunction
 
