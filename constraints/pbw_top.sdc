@@ -1,0 +1,152 @@
+# pbw_top constraints
+
+# Select the mode
+# Sign-off sets SIGNOFF_MODE to func_on, func_off or shift. The flow leaves it unset and
+# times one mode with scan_en and pwr_iso_en free, so that shift paths get hold repair.
+if {[info exists ::SIGNOFF_MODE]} {
+    set mode $::SIGNOFF_MODE
+} elseif {[info exists ::env(SIGNOFF_MODE)]} {
+    set mode $::env(SIGNOFF_MODE)
+} else {
+    set mode flow
+}
+if {$mode ni {flow func_on func_off shift}} {
+    error "pbw_top.sdc: unknown mode $mode"
+}
+set tree_built [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
+puts "pbw_top.sdc: mode $mode, clock tree [expr {$tree_built ? {built} : {ideal}}]"
+
+# Find the slices
+set slices [get_cells -hierarchical -filter "ref_name == pbw_slice" *]
+if {[llength $slices] != 8} {
+    error "pbw_top.sdc: expected 8 pbw_slice instances, found [llength $slices]"
+}
+
+# Core clock
+set core_period [expr {$mode eq "shift" ? 10000.0 : 1176.0}]
+create_clock -name clk -period $core_period [get_ports clk]
+
+# Configuration ring clock
+create_clock -name ring_clk -period 10000.0 [get_ports ring_clk]
+
+# Uncertainty
+set_clock_uncertainty -setup 35 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# Clock the slices early by their own insertion delay until the tree exists.
+# The top's tree is balanced that way, so placement sees the paths across the
+# slice edge as they will be after the tree. The figure comes from the slice views.
+if {!$tree_built && [info exists ::env(SLICE_CLOCK_INSERTION_PS)]} {
+    set_clock_latency [expr {-1.0 * $::env(SLICE_CLOCK_INSERTION_PS)}] \
+        [get_pins -of_objects $slices -filter "name == clk"]
+}
+
+# Hold the mode pins
+# Each sign-off mode is a static setting of these two inputs. The flow keeps them free.
+switch $mode {
+    func_on {
+        set_case_analysis 0 [get_ports scan_en]
+        set_case_analysis 0 [get_ports pwr_iso_en]
+    }
+    func_off {
+        set_case_analysis 0 [get_ports scan_en]
+        set_case_analysis 1 [get_ports pwr_iso_en]
+    }
+    shift {
+        set_case_analysis 1 [get_ports scan_en]
+        set_case_analysis 0 [get_ports pwr_iso_en]
+    }
+}
+
+# Drive and load the ports
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [get_ports -filter "direction == output" {prim_* ring_out_* scan_out*}]
+set_load 10 [get_ports -filter "direction == output" axi_*]
+
+# Derate for on-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# Count port budgets from the mean clock arrival
+source /opt/signoff/sdc.tcl
+set core_edge [at_mean_arrival clk]
+set ring_edge [at_mean_arrival ring_clk]
+
+# Front-end port, west edge
+set prim_in [get_ports -filter "direction == input" prim_*]
+set prim_out [get_ports -filter "direction == output" prim_*]
+set_input_delay {*}$core_edge -max 470 $prim_in
+set_input_delay {*}$core_edge -min 0 $prim_in
+set_output_delay {*}$core_edge -max 470 $prim_out
+set_output_delay {*}$core_edge -min 0 $prim_out
+
+# AXI4 write master, east edge
+set axi_in [get_ports -filter "direction == input" axi_*]
+set axi_out [get_ports -filter "direction == output" axi_*]
+set_input_delay {*}$core_edge -max 590 $axi_in
+set_input_delay {*}$core_edge -min 0 $axi_in
+set_output_delay {*}$core_edge -max 590 $axi_out
+set_output_delay {*}$core_edge -min 0 $axi_out
+
+# Configuration ring, north edge
+set ring_in [get_ports ring_in_*]
+set ring_out [get_ports ring_out_*]
+set_input_delay {*}$ring_edge -max 4500 $ring_in
+set_input_delay {*}$ring_edge -min 0 $ring_in
+set_output_delay {*}$ring_edge -max 4500 $ring_out
+set_output_delay {*}$ring_edge -min 0 $ring_out
+
+# Scan ports
+# Chains 0 to 8 shift on clk and chain 9 on ring_clk. A fifth of the shift period
+# is left to the tester on each side.
+set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8]}]
+set_input_delay {*}$core_edge -max 2000 $core_scan_in
+set_input_delay {*}$core_edge -min 0 $core_scan_in
+set_output_delay {*}$core_edge -max 2000 $core_scan_out
+set_output_delay {*}$core_edge -min 0 $core_scan_out
+set_input_delay {*}$ring_edge -max 2000 [get_ports {scan_in[9]}]
+set_input_delay {*}$ring_edge -min 0 [get_ports {scan_in[9]}]
+set_output_delay {*}$ring_edge -max 2000 [get_ports {scan_out[9]}]
+set_output_delay {*}$ring_edge -min 0 [get_ports {scan_out[9]}]
+
+# Scan enable
+# It changes only while the clocks are stopped or slow, and is timed like a register input.
+set_input_delay {*}$core_edge -max 0 [get_ports scan_en]
+set_input_delay {*}$core_edge -min 0 [get_ports scan_en]
+
+# Scan paths at core speed
+# The tester shifts at 10 ns, so the scan ports have no setup check at 1.176 ns. Their
+# hold checks stay. The budgets above are timed in shift.
+if {$mode ne "shift"} {
+    set_false_path -setup -from $core_scan_in
+    set_false_path -setup -to $core_scan_out
+}
+
+# Asynchronous inputs
+# Each one enters a two-flop synchronizer, so only its wire and buffer delay is bounded
+# (one core cycle) and its hold check is removed.
+set_input_delay 0 -clock clk [get_ports rst_n]
+set_input_delay 0 -clock ring_clk [get_ports ring_rst_n]
+set_max_delay -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}] 1176
+set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+
+# Isolation enable
+# pwr_iso_en also closes the clamps directly, ahead of its synchronizer. The controller
+# raises it only once the block is drained, so a bound of one core cycle keeps all
+# clamps within a cycle of each other. In sign-off modes it is a constant.
+if {$mode eq "flow"} {
+    set_input_delay 0 -clock clk [get_ports pwr_iso_en]
+    set_max_delay -ignore_clock_latency -from [get_ports pwr_iso_en] 1176
+    set_false_path -hold -from [get_ports pwr_iso_en]
+}
+
+# Crossings between clk and ring_clk
+# The configuration goes through a committed copy and a synchronized toggle, and status
+# through a request and acknowledge, so the data needs only a bound of one core cycle.
+set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk] 1176
+set_max_delay -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk] 1176
+set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]

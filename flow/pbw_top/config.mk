@@ -1,0 +1,85 @@
+# pbw_top flow settings
+
+PBW_ROOT := $(abspath $(dir $(DESIGN_CONFIG))/../..)
+TOP_FLOW := $(PBW_ROOT)/flow/pbw_top
+export PBW_SCRIPTS = $(PBW_ROOT)/flow/scripts
+
+# Design
+export DESIGN_NAME     = pbw_top
+export DESIGN_NICKNAME = pbw_top
+export PLATFORM        = asap7
+
+# Slice views
+# The slice's flow writes them. Point SLICE_VIEWS elsewhere only for a trial.
+SLICE_VIEWS ?= $(PBW_ROOT)/build/pbw_slice/views
+export SLICE_LEF     = $(SLICE_VIEWS)/pbw_slice.lef
+export SLICE_LIB_SS  = $(SLICE_VIEWS)/pbw_slice_ss.lib
+export SLICE_LIB_FF  = $(SLICE_VIEWS)/pbw_slice_ff.lib
+export ADDITIONAL_LEFS = $(SLICE_LEF)
+export ADDITIONAL_LIBS = $(SLICE_LIB_SS)
+
+# Synthesis
+export VERILOG_FILES ?= $(sort $(wildcard $(PBW_ROOT)/rtl/lib/*.v)) \
+                        $(sort $(wildcard $(PBW_ROOT)/rtl/spine/*.v))
+export SDC_FILE       = $(PBW_ROOT)/constraints/pbw_top.sdc
+export PBW_SDC_FILE   = $(SDC_FILE)
+export CORNER         = WC
+export ASAP7_USE_VT   = RVT LVT
+export ABC_CLOCK_PERIOD_IN_PS = 1176
+export SYNTH_HIERARCHICAL = 0
+
+# Corners for repair
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(SLICE_LIB_SS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(SLICE_LIB_FF)
+
+# Floorplan
+# The outline follows from the slice size: four slices and three channels across,
+# two slices and the spine up. The derivation is in the floorplan chapter of the
+# specification. Slice positions are multiples of 0.432 um, the common step of the
+# 0.054 um sites and the 0.048 um M5 tracks of the slice pins, and of the 0.27 um rows.
+export SLICE_CHANNEL_UM = 6.048
+export SPINE_END_UM     = 4.752
+export SPINE_HEIGHT_UM  = 27.0
+SLICE_SIZE_UM := $(shell awk '/^ *SIZE /{print $$2, $$4; exit}' $(SLICE_LEF) 2>/dev/null)
+DIE_WIDTH_UM  := $(shell echo $(SLICE_SIZE_UM) | awk '{printf "%.3f", 2*$(SPINE_END_UM) + 4*$$1 + 3*$(SLICE_CHANNEL_UM)}')
+DIE_HEIGHT_UM := $(shell echo $(SLICE_SIZE_UM) | awk '{printf "%.3f", 2*$$2 + $(SPINE_HEIGHT_UM)}')
+export DIE_AREA  = 0 0 $(DIE_WIDTH_UM) $(DIE_HEIGHT_UM)
+export CORE_AREA = 0 0 $(DIE_WIDTH_UM) $(DIE_HEIGHT_UM)
+export FOOTPRINT_TCL   = $(TOP_FLOW)/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/macro_place.tcl
+export POST_MACRO_PLACE_TCL = $(PBW_SCRIPTS)/check_macros.tcl
+export TAPCELL_TCL     = $(TOP_FLOW)/tapcell.tcl
+export PDN_TCL         = $(TOP_FLOW)/pdn.tcl
+export POST_PDN_TCL    = $(TOP_FLOW)/power_join.tcl
+export MACRO_ROWS_HALO_X = 1.0
+export MACRO_ROWS_HALO_Y = 1.0
+
+# Routing layers
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M7
+export MIN_CLK_ROUTING_LAYER = M4
+
+# Scan
+# Chains 0 to 7 are inside the slices. Chain 8 takes the spine's clk registers and
+# chain 9 its ring_clk registers.
+export SCAN_ENABLE     = scan_en
+export SCAN_FLOP_MAP   = DFFHQN SDFH DFFLQN SDFL
+export SCAN_CHAINS     = {spine clk scan_in[8] scan_out[8]} {ring ring_clk scan_in[9] scan_out[9]}
+export SCAN_SYNC_FIRST = *stage_1*
+export POST_FLOORPLAN_TCL = $(PBW_SCRIPTS)/scan_swap.tcl
+
+# Placement
+export PLACE_DENSITY = 0.45
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/global_place.tcl
+export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/detail_place.tcl
+
+# Clock tree
+# Port budgets follow the tree, so the SDC is read again after it and the repair runs there.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(TOP_FLOW)/cts.tcl
+export HOLD_SLACK_MARGIN      = 15
+export SETUP_SLACK_MARGIN     = 0
+
+# Reports
+export SKIP_REPORT_METRICS = 0

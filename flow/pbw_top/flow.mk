@@ -1,0 +1,32 @@
+# pbw_top flow targets
+
+FLOW_HOME ?= /opt/orfs/flow
+TOP_WORK := $(CURDIR)/build/pbw_top
+TOP_RESULTS := $(TOP_WORK)/results/asap7/pbw_top/base
+
+# Run ORFS on the top
+# The platform sets DONT_USE_CELLS itself, so the extra entry goes on the command line.
+# DFFHQx4 has no scan twin and would stay outside the chains.
+TOP_ORFS = $(MAKE) -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/pbw_top/config.mk \
+	WORK_HOME=$(TOP_WORK) \
+	NUM_CORES=3 \
+	DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*"
+
+.PHONY: top-synth top-floorplan top-place top-cts top-early
+
+top-synth:
+	$(TOP_ORFS) synth
+	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_synth.v
+
+top-floorplan: top-synth
+	$(TOP_ORFS) floorplan
+
+top-place: top-floorplan
+	$(TOP_ORFS) place
+
+top-cts: top-place
+	$(TOP_ORFS) cts
+
+top-early:
+	signoff run signoff/pbw_top.toml --early $(TOP_RESULTS)/3_place.odb --out build/signoff/early_top
