@@ -15,8 +15,6 @@ SLICE_VIEWS ?= $(PBW_ROOT)/build/pbw_slice/views
 export SLICE_LEF     = $(SLICE_VIEWS)/pbw_slice.lef
 export SLICE_LIB_SS  = $(SLICE_VIEWS)/pbw_slice_ss.lib
 export SLICE_LIB_FF  = $(SLICE_VIEWS)/pbw_slice_ff.lib
-export ADDITIONAL_LEFS = $(SLICE_LEF)
-export ADDITIONAL_LIBS = $(SLICE_LIB_SS)
 
 # Synthesis
 export VERILOG_FILES ?= $(sort $(wildcard $(PBW_ROOT)/rtl/lib/*.v)) \
@@ -27,6 +25,17 @@ export CORNER         = WC
 export ASAP7_USE_VT   = RVT LVT
 export ABC_CLOCK_PERIOD_IN_PS = 1176
 export SYNTH_HIERARCHICAL = 0
+
+# Take the slice from its views, or from its RTL as a black box while they are missing.
+# Without views only the netlist can be built, which serves the early sign-off run.
+ifneq ($(wildcard $(SLICE_LEF)),)
+export ADDITIONAL_LEFS = $(SLICE_LEF)
+export ADDITIONAL_LIBS = $(SLICE_LIB_SS)
+else
+export VERILOG_FILES += $(sort $(wildcard $(PBW_ROOT)/rtl/slice/*.v)) \
+                        $(sort $(wildcard $(PBW_ROOT)/models/*.v))
+export SYNTH_BLACKBOXES = pbw_slice
+endif
 
 # Corners for repair
 export CORNERS         = slow fast

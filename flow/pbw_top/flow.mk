@@ -3,6 +3,8 @@
 FLOW_HOME ?= /opt/orfs/flow
 TOP_WORK := $(CURDIR)/build/pbw_top
 TOP_RESULTS := $(TOP_WORK)/results/asap7/pbw_top/base
+TOP_PLACED_ODB := $(TOP_RESULTS)/3_place.odb
+TOP_EARLY_INPUT := $(TOP_RESULTS)/1_synth.v
 
 # Run ORFS on the top
 # The platform sets DONT_USE_CELLS itself, so the extra entry goes on the command line.
@@ -16,7 +18,7 @@ TOP_ORFS = $(MAKE) -C $(FLOW_HOME) \
 .PHONY: top-synth top-floorplan top-place top-cts top-early
 
 top-synth:
-	$(TOP_ORFS) synth
+	$(TOP_ORFS) $(TOP_RESULTS)/1_2_yosys.v
 	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_synth.v
 
 top-floorplan: top-synth
@@ -28,5 +30,5 @@ top-place: top-floorplan
 top-cts: top-place
 	$(TOP_ORFS) cts
 
-top-early:
-	signoff run signoff/pbw_top.toml --early $(TOP_RESULTS)/3_place.odb --out build/signoff/early_top
+top-early: top-synth
+	signoff run signoff/pbw_top.toml --early $(TOP_EARLY_INPUT) --out build/signoff/early_top
