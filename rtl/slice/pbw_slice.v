@@ -50,10 +50,11 @@ module pbw_slice #(
     wire        queue_empty;
     wire        pop;
 
+    // take no word while the bin states are cleared
     pbw_slice_queue u_queue (
         .clk        (clk),
         .reset      (reset),
-        .in_valid   (bc_valid),
+        .in_valid   (bc_valid & sts_ready),
         .in_base    (bc_base),
         .in_data    (bc_data),
         .pop        (pop),
