@@ -72,6 +72,15 @@ module pbw_slice_encoder #(
         end
     end
 
+    // copy chosen for the pair in EN, known from registers alone
+    wire forward = st_forward;
+
+    // the oldest entry is dropped by every push
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [FIFO_WIDTH-1:0]  fifo          = forward ? ahead_fifo : stored_fifo;
+    wire [REUSE_DEPTH-1:0] valid_entries = forward ? en_valid_entries : stored_valid;
+    /* verilator lint_on UNUSEDSIGNAL */
+
     // compare with the stored copy
     reg [3*REUSE_DEPTH-1:0] stored_same;
     integer vertex;
@@ -179,7 +188,6 @@ module pbw_slice_encoder #(
     );
 
     // select late
-    wire                  forward   = st_forward;
     wire                  continues = forward ? ahead_continue : stored_continue;
     wire                  swaps     = forward ? ahead_swap : stored_swap;
     wire [6:0]            length    = forward ? ahead_length : stored_length;
@@ -190,11 +198,6 @@ module pbw_slice_encoder #(
     wire                  winding   = forward ? ahead_wind : stored_wind;
     wire [2:0]            fill      = forward ? ahead_fill : stored_fill;
 
-    // the oldest entry is dropped by every push
-    /* verilator lint_off UNUSEDSIGNAL */
-    wire [FIFO_WIDTH-1:0]  fifo          = forward ? ahead_fifo : stored_fifo;
-    wire [REUSE_DEPTH-1:0] valid_entries = forward ? en_valid_entries : stored_valid;
-    /* verilator lint_on UNUSEDSIGNAL */
 
     wire strip = continues | swaps;
     wire close = st_flush | full;
