@@ -63,14 +63,14 @@ module pbw_slice_encoder #(
     wire strip_enable = cfg_strip_en & ~st_cut;
 
     // valid entries as a mask, kept decoded for the pair ahead
-    reg [REUSE_DEPTH-1:0] stored_valid;
-    integer position;
+    wire [REUSE_DEPTH-1:0] stored_valid;
 
-    always @* begin
-        for (position = 0; position < REUSE_DEPTH; position = position + 1) begin
-            stored_valid[position] = position < stored_fill;
+    genvar position;
+    generate
+        for (position = 0; position < REUSE_DEPTH; position = position + 1) begin : g_valid
+            assign stored_valid[position] = position < stored_fill;
         end
-    end
+    endgenerate
 
     // copy chosen for the pair in EN, known from registers alone
     wire forward = st_forward;
@@ -82,55 +82,45 @@ module pbw_slice_encoder #(
     /* verilator lint_on UNUSEDSIGNAL */
 
     // compare with the stored copy
-    reg [3*REUSE_DEPTH-1:0] stored_same;
-    integer vertex;
-    integer entry;
-
-    always @* begin
-        for (vertex = 0; vertex < 3; vertex = vertex + 1) begin
-            for (entry = 0; entry < REUSE_DEPTH; entry = entry + 1) begin
-                stored_same[REUSE_DEPTH*vertex + entry] = st_verts[20*vertex +: 20] == stored_fifo[20*entry +: 20];
-            end
-        end
-    end
+    wire [3*REUSE_DEPTH-1:0] stored_same;
 
     // compare with the copy of the pair ahead one edge early, against that pair's vertices and its own FIFO,
     // so that no comparator sits in the loop
-    reg [3*REUSE_DEPTH+5:0] early_same;
-    reg [3*REUSE_DEPTH+5:0] ahead_early;
-    reg                     ahead_same_draw;
-    reg [3*REUSE_DEPTH-1:0] ahead_same;
+    wire [3*REUSE_DEPTH+5:0] early_same;
+    reg  [3*REUSE_DEPTH+5:0] ahead_early;
+    reg                      ahead_same_draw;
+    wire [3*REUSE_DEPTH-1:0] ahead_same;
 
-    always @* begin
-        for (vertex = 0; vertex < 3; vertex = vertex + 1) begin
-            for (entry = 0; entry < 3; entry = entry + 1) begin
-                early_same[(REUSE_DEPTH+2)*vertex + entry] = rd_verts[20*vertex +: 20] == st_verts[40-20*entry +: 20];
+    genvar vertex;
+    genvar entry;
+    generate
+        for (vertex = 0; vertex < 3; vertex = vertex + 1) begin : g_vertex
+            for (entry = 0; entry < REUSE_DEPTH; entry = entry + 1) begin : g_stored
+                assign stored_same[REUSE_DEPTH*vertex + entry] = st_verts[20*vertex +: 20] == stored_fifo[20*entry +: 20];
             end
-            for (entry = 0; entry < REUSE_DEPTH - 1; entry = entry + 1) begin
-                early_same[(REUSE_DEPTH+2)*vertex + 3 + entry] = rd_verts[20*vertex +: 20] == fifo[20*entry +: 20];
+            for (entry = 0; entry < 3; entry = entry + 1) begin : g_early_vertex
+                assign early_same[(REUSE_DEPTH+2)*vertex + entry] = rd_verts[20*vertex +: 20] == st_verts[40-20*entry +: 20];
+            end
+            for (entry = 0; entry < REUSE_DEPTH - 1; entry = entry + 1) begin : g_early_entry
+                assign early_same[(REUSE_DEPTH+2)*vertex + 3 + entry] = rd_verts[20*vertex +: 20] == fifo[20*entry +: 20];
+            end
+
+            // entries after the push of the pair ahead: one vertex for a strip code, three for a restart
+            for (entry = 0; entry < REUSE_DEPTH; entry = entry + 1) begin : g_ahead
+                if (entry == 0) begin : g_newest
+                    assign ahead_same[REUSE_DEPTH*vertex] = ahead_early[(REUSE_DEPTH+2)*vertex];
+                end else begin : g_older
+                    assign ahead_same[REUSE_DEPTH*vertex + entry] = en_strip ? ahead_early[(REUSE_DEPTH+2)*vertex + 2 + entry] :
+                                                                               ahead_early[(REUSE_DEPTH+2)*vertex + entry];
+                end
             end
         end
-    end
+    endgenerate
 
     always @(posedge clk) begin
         if (!hold) begin
             ahead_early     <= early_same;
             ahead_same_draw <= rd_draw == st_draw;
-        end
-    end
-
-    // entries after the push of the pair ahead: one vertex for a strip code, three for a restart
-    always @* begin
-        for (vertex = 0; vertex < 3; vertex = vertex + 1) begin
-            for (entry = 0; entry < REUSE_DEPTH; entry = entry + 1) begin
-                if (entry == 0) begin
-                    ahead_same[REUSE_DEPTH*vertex + entry] = ahead_early[(REUSE_DEPTH+2)*vertex];
-                end else if (en_strip) begin
-                    ahead_same[REUSE_DEPTH*vertex + entry] = ahead_early[(REUSE_DEPTH+2)*vertex + 2 + entry];
-                end else begin
-                    ahead_same[REUSE_DEPTH*vertex + entry] = ahead_early[(REUSE_DEPTH+2)*vertex + entry];
-                end
-            end
         end
     end
 
