@@ -21,7 +21,7 @@ module fakeregfile_128x64 (
         end
     end
 
-    // read, unknown when the same word is written on this edge
+    // Return unknown data when the word read is written on the same edge.
     always @(posedge rclk) begin
         if (ren_in) begin
             if (wen_in && waddr_in == raddr_in) begin

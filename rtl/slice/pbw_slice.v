@@ -31,7 +31,7 @@ module pbw_slice #(
     localparam ENCODE_WIDTH = 45 + FIFO_WIDTH;
     localparam STATE_WIDTH  = ENCODE_WIDTH + 64;
 
-    // scan chains are stitched after synthesis
+    // The scan chain is stitched after synthesis, so its output is tied low here.
     assign scan_out = 1'b0;
 
     // register reset and configuration at the port
@@ -43,7 +43,7 @@ module pbw_slice #(
         strip_enable <= cfg_strip_en;
     end
 
-    // input queue
+    // queue the broadcast words
     wire        head_valid;
     wire        head_base;
     wire [95:0] head_data;
@@ -65,7 +65,7 @@ module pbw_slice #(
         .credit     (bc_credit)
     );
 
-    // walker
+    // walk the bins
     wire        hold;
     wire        marker_done;
     wire        state_read;
@@ -99,13 +99,13 @@ module pbw_slice #(
         .rd_head     (rd_head)
     );
 
-    // bin-state RAM, cleared after reset
+    // store the bin states
     wire                   clear;
     wire [5:0]             clear_bin;
     wire                   pack;
     wire [5:0]             en_bin;
     wire [STATE_WIDTH-1:0] pk_state;
-    // the bits above the state word are written as zero and never read back
+    // The bits above the state word are written as zero and never read.
     /* verilator lint_off UNUSEDSIGNAL */
     wire [255:0]           state_read_data;
     /* verilator lint_on UNUSEDSIGNAL */
@@ -124,7 +124,7 @@ module pbw_slice #(
         .write_data (state_write_data)
     );
 
-    // forwarding into the encoder input
+    // forward the newest bin state
     wire                   kept_valid;
     wire [5:0]             kept_bin;
     wire [STATE_WIDTH-1:0] kept_state;
@@ -169,7 +169,7 @@ module pbw_slice #(
         .st_forward (st_forward)
     );
 
-    // encoder
+    // encode one pair a cycle
     wire                    claim_ok;
     wire [19:0]             pool_head;
     wire                    claim;
@@ -222,7 +222,8 @@ module pbw_slice #(
         .en_state      (en_state)
     );
 
-    // hold WK, RD and EN while a close waits for the read port, a slot, a pointer or the write-behind register
+    // Hold WK, RD and EN, and give PK a bubble, while a close waits for the read port, an outbound slot,
+    // a pointer or an empty write-behind register. Every term is a register, so the hold stays out of the loop.
     wire pool_available;
     wire slot_ready;
     wire deferred_valid;
@@ -235,7 +236,7 @@ module pbw_slice #(
 
     assign claim_ok = ~pack_close & ~deferred_valid & slot_ready & (pool_available | claim_flush);
 
-    // packer
+    // pack codes into words
     wire [3:0]   tail_write;
     wire [27:0]  tail_write_address;
     wire [255:0] tail_write_data;
@@ -273,7 +274,7 @@ module pbw_slice #(
         .readout_next       (readout_next)
     );
 
-    // tail RAM and readout
+    // read closed blocks out
     wire         tail_read;
     wire [6:0]   tail_read_address;
     wire [255:0] tail_read_data;
@@ -296,6 +297,8 @@ module pbw_slice #(
 `ifndef SYNTHESIS
     always @(posedge clk) begin
         if (!reset) begin
+            assert (REUSE_DEPTH >= 4 && REUSE_DEPTH <= 7)
+                else $error("REUSE_DEPTH must be 4 to 7");
             assert (!(tail_read && tail_write[0] && tail_write_address[6:0] == tail_read_address))
                 else $error("tail bank 0 entry read and written on one edge");
             assert (!(tail_read && tail_write[1] && tail_write_address[13:7] == tail_read_address))
@@ -326,7 +329,7 @@ module pbw_slice #(
         .busy              (readout_busy)
     );
 
-    // outbound buffer
+    // buffer and send blocks
     wire outbound_empty;
 
     pbw_slice_outbound u_outbound (
@@ -346,7 +349,7 @@ module pbw_slice #(
         .empty         (outbound_empty)
     );
 
-    // pointer pool
+    // keep the block pointers
     wire pool_drop;
 
     pbw_slice_pool u_pool (
@@ -361,7 +364,7 @@ module pbw_slice #(
         .ptr_taken (ptr_taken)
     );
 
-    // status
+    // clear and report status
     wire idle = queue_empty & ~rd_valid & ~st_valid & ~en_valid & ~readout_busy & outbound_empty & ~deferred_valid;
 
     pbw_slice_status u_status (

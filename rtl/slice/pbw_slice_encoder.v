@@ -44,7 +44,7 @@ module pbw_slice_encoder #(
     reg        en_strip;
     reg [REUSE_DEPTH-1:0] en_valid_entries;
 
-    // stored copy and the copy of the pair ahead
+    // split both copies into fields
     wire [ENCODE_WIDTH-1:0] stored = st_state[STATE_WIDTH-1:64];
 
     wire [8:0]            stored_offset = stored[8:0];
@@ -62,7 +62,7 @@ module pbw_slice_encoder #(
 
     wire strip_enable = cfg_strip_en & ~st_cut;
 
-    // valid entries as a mask, kept decoded for the pair ahead
+    // decode the stored fill
     wire [REUSE_DEPTH-1:0] stored_valid;
 
     genvar position;
@@ -72,10 +72,10 @@ module pbw_slice_encoder #(
         end
     endgenerate
 
-    // copy chosen for the pair in EN, known from registers alone
+    // choose the copy early
     wire forward = st_forward;
 
-    // the oldest entry is dropped by every push
+    // The oldest entry is dropped by every push.
     /* verilator lint_off UNUSEDSIGNAL */
     wire [FIFO_WIDTH-1:0]  fifo          = forward ? ahead_fifo : stored_fifo;
     wire [REUSE_DEPTH-1:0] valid_entries = forward ? en_valid_entries : stored_valid;
@@ -84,8 +84,8 @@ module pbw_slice_encoder #(
     // compare with the stored copy
     wire [3*REUSE_DEPTH-1:0] stored_same;
 
-    // compare with the copy of the pair ahead one edge early, against that pair's vertices and its own FIFO,
-    // so that no comparator sits in the loop
+    // Compare with the pair ahead one edge early, against its vertices and its own FIFO,
+    // so that no comparator sits in the loop.
     wire [3*REUSE_DEPTH+5:0] early_same;
     reg  [3*REUSE_DEPTH+5:0] ahead_early;
     reg                      ahead_same_draw;
@@ -105,7 +105,7 @@ module pbw_slice_encoder #(
                 assign early_same[(REUSE_DEPTH+2)*vertex + 3 + entry] = rd_verts[20*vertex +: 20] == fifo[20*entry +: 20];
             end
 
-            // entries after the push of the pair ahead: one vertex for a strip code, three for a restart
+            // Shift by the push of the pair ahead. A strip code pushes one vertex and a restart three.
             for (entry = 0; entry < REUSE_DEPTH; entry = entry + 1) begin : g_ahead
                 if (entry == 0) begin : g_newest
                     assign ahead_same[REUSE_DEPTH*vertex] = ahead_early[(REUSE_DEPTH+2)*vertex];
@@ -194,7 +194,7 @@ module pbw_slice_encoder #(
 
     wire [77:0] code = forward ? ahead_code : stored_code;
 
-    // state after the code
+    // update the state
     wire [FIFO_WIDTH-1:0] pushed_one   = {fifo[FIFO_WIDTH-21:0], st_verts[59:40]};
     wire [FIFO_WIDTH-1:0] pushed_three = {fifo[FIFO_WIDTH-61:0], st_verts[19:0], st_verts[39:20], st_verts[59:40]};
     wire [3:0]            fill_one     = {1'b0, fill} + 4'd1;
@@ -211,11 +211,11 @@ module pbw_slice_encoder #(
                                            strip ? {valid_entries[REUSE_DEPTH-2:0], 1'b1} :
                                                    {valid_entries[REUSE_DEPTH-4:0], 3'b111};
 
-    // the block after a close is taken from en_next by the packer and by the pair behind
+    // The block after a close is taken from en_next by the packer and by the pair behind.
     wire [ENCODE_WIDTH-1:0] next_state = st_flush ? {ENCODE_WIDTH{1'b0}} :
                                          {next_fifo, next_fill, next_wind, st_draw, open_block, moved};
 
-    // claim the outbound slot and the pointer for a close
+    // claim slot and pointer
     wire enter = ~hold;
     assign claim         = enter ? (st_valid & close & claim_ok) : claim_ok;
     assign claim_pointer = claim & ~(enter ? st_flush : en_flush);

@@ -31,7 +31,7 @@ module pbw_slice_forward #(
     output reg                   st_forward
 );
 
-    // newest copy first: the pair packed now, then the write of the read edge, then the RAM
+    // Take the newest copy, which is the pair packed now, then the write made on the read edge, then the RAM.
     wire from_packer = pk_valid & pk_bin == rd_bin;
     wire from_kept   = kept_valid & kept_bin == rd_bin;
 

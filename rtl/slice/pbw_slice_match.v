@@ -19,7 +19,7 @@ module pbw_slice_match #(
     output [77:0]               code
 );
 
-    // valid entries only, newest equal entry first
+    // match valid entries, newest first
     reg [REUSE_DEPTH-1:0] equal [0:2];
     reg [2:0]             found [0:2];
     integer vertex;
@@ -41,7 +41,7 @@ module pbw_slice_match #(
 
     wire [2:0] hit = {|equal[2], |equal[1], |equal[0]};
 
-    // strip edge against entries 0 and 1
+    // check the strip edge
     wire v0_is_f0  = same[0];
     wire v0_is_f1  = same[1];
     wire v1_is_f0  = same[REUSE_DEPTH];
@@ -55,7 +55,7 @@ module pbw_slice_match #(
     assign strip_continue = strip_ok & (winding ? forward : reverse);
     assign strip_swap     = strip_ok & ~strip_continue & (winding ? reverse : forward);
 
-    // offset after every code length, taken before the match is known
+    // Compute the offset for every code length before the match is known.
     function [16:0] option;
         input [8:0] start;
         input [6:0] size;
@@ -73,7 +73,7 @@ module pbw_slice_match #(
     wire [16:0] restart_2   = draw_flag ? option(offset, 7'd61) : option(offset, 7'd49);
     wire [16:0] restart_3   = draw_flag ? option(offset, 7'd78) : option(offset, 7'd66);
 
-    // select by the hits, one level per vertex, so that no adder follows the match
+    // Select by the hits, one mux level per vertex, so that no adder follows the match.
     wire [16:0] after_0_0 = hit[0] ? restart_0 : restart_1;
     wire [16:0] after_0_1 = hit[0] ? restart_1 : restart_2;
     wire [16:0] after_0_2 = hit[0] ? restart_2 : restart_3;
@@ -87,7 +87,7 @@ module pbw_slice_match #(
     assign length      = chosen[15:9];
     assign next_offset = chosen[8:0];
 
-    // references, flag first
+    // build the references
     wire [20:0] long_0  = {verts[19:0], 1'b0};
     wire [20:0] long_1  = {verts[39:20], 1'b0};
     wire [20:0] long_2  = {verts[59:40], 1'b0};
@@ -99,7 +99,7 @@ module pbw_slice_match #(
     wire [41:0] two_references = hit[1] ? {17'd0, last_reference, short_1} : {last_reference, long_1};
     wire [62:0] references     = hit[0] ? {17'd0, two_references, short_0} : {two_references, long_0};
 
-    // opcodes 0 continue, 1 swap, 2 restart, low bit first
+    // assemble the code
     wire [77:0] strip_code   = {55'd0, last_reference, 1'b0, strip_swap};
     wire [77:0] restart_code = draw_flag ? {references, draw, 3'b110} : {12'd0, references, 3'b010};
 

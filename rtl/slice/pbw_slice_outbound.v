@@ -34,7 +34,7 @@ module pbw_slice_outbound (
 
     wire last_beat = sending & beat == 2'd3;
 
-    // slot order follows the claims
+    // send in claim order
     wire start_send = grant & waiting[request_slot];
 
     always @(posedge clk) begin
@@ -78,7 +78,7 @@ module pbw_slice_outbound (
         end
     end
 
-    // the next claim can move the fill slot before half 1 arrives
+    // The next claim can move the fill slot before half 1 arrives, so half 1 keeps its own slot.
     always @(posedge clk) begin
         if (half0_write) begin
             second_slot <= fill_slot;
@@ -114,7 +114,7 @@ module pbw_slice_outbound (
         end
     end
 
-    // beats of the granted block, zero otherwise
+    // drive beats, zero otherwise
     // Blocks leave in claim order, so the slot to send is known before the grant arrives.
     wire [511:0] send_data = send_slot ? slot_data_1 : slot_data_0;
 
@@ -128,7 +128,8 @@ module pbw_slice_outbound (
         end
     end
 
-    // oldest waiting block after this edge, with the index of a new claim taken whether or not it comes
+    // Show the oldest waiting block. The index of a new claim is loaded whether or not the claim comes,
+    // so only blk_req waits for the close decision.
     wire        next_request_slot = start_send ? ~request_slot : request_slot;
     wire [1:0]  still_waiting     = waiting & ~({1'b0, start_send} << request_slot);
     wire        older_waiting     = still_waiting[next_request_slot];

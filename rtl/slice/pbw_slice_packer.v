@@ -29,7 +29,7 @@ module pbw_slice_packer #(
     output     [19:0]              readout_next
 );
 
-    // partial word of the pair packed just before, when it has the same bin
+    // Use the partial word of the pair packed just before when it has the same bin.
     wire        kept_same = kept_valid & kept_bin == en_bin;
     wire [63:0] partial   = kept_same ? kept_state[63:0] : en_pw;
 
@@ -37,7 +37,7 @@ module pbw_slice_packer #(
     wire [2:0] word     = en_offset[8:6];
     wire [2:0] word_up  = word + 3'd1;
 
-    // a close appends only its link code, the code itself opens the next block
+    // A close appends only its link code here, and its own code opens the next block.
     wire [2:0]   link     = en_flush ? 3'b111 : 3'b011;
     wire [77:0]  appended = en_close ? {75'd0, link} : en_code;
     wire [141:0] shifted  = {64'd0, appended} << position;
@@ -63,7 +63,7 @@ module pbw_slice_packer #(
         end
     end
 
-    // a close moves the bin to the block taken from the pool
+    // move a closed bin on
     wire [19:0] block = en_close & ~en_flush ? en_next : en_state[28:9];
 
     assign pk_state = {en_state[STATE_WIDTH-65:29], block, en_state[8:0], next_partial};
@@ -83,7 +83,7 @@ module pbw_slice_packer #(
         end
     end
 
-    // completed words, word w in bank w mod 4
+    // write completed words, word w to bank w mod 4
     reg [3:0]   packed_write;
     reg [27:0]  packed_address;
     reg [255:0] packed_data;
@@ -103,7 +103,7 @@ module pbw_slice_packer #(
         end
     end
 
-    // hold word 0 of the next block while its entry is read, and write it once bank 0 is free
+    // Hold word 0 of the next block while its entry is read, and write it once bank 0 is free.
     reg [5:0]  deferred_bin;
     reg [63:0] deferred_data;
 
@@ -129,7 +129,7 @@ module pbw_slice_packer #(
     assign tail_write_address = {packed_address[27:7], drain ? {deferred_bin, 1'b0} : packed_address[6:0]};
     assign tail_write_data    = {packed_data[255:64], drain ? deferred_data : packed_data[63:0]};
 
-    // last words of a closed block go to the readout, not to the RAM
+    // Send the last words of a closed block to the readout, since the RAM is read on the same edges.
     assign readout_start = pack & en_close;
     assign readout_word  = word;
     assign readout_last  = merged[127:0];

@@ -20,7 +20,7 @@ module pbw_slice_pool (
     reg [2:0]  count;
     reg        taken;
 
-    // pop one edge after the claim, which is safe because claims are at least two edges apart
+    // Pop one edge after the claim, which is safe because claims are at least two edges apart.
     wire [2:0] kept_count = count - {2'b00, taken};
 
     // register the port
@@ -52,7 +52,7 @@ module pbw_slice_pool (
         end
     endgenerate
 
-    // the pool is dropped at the end of a pass
+    // drop the pool at pass end
     always @(posedge clk) begin
         if (reset || drop) begin
             count <= 3'd0;

@@ -22,7 +22,7 @@ module pbw_slice_queue (
 
     wire [2:0] kept_count = count - {2'b00, pop};
 
-    // shift on pop, entry 0 is the head
+    // shift down on pop
     genvar index;
     generate
         for (index = 0; index < DEPTH; index = index + 1) begin : g_entry

@@ -44,11 +44,11 @@ module pbw_slice_readout (
         end
     end
 
-    // half 0 on the closing edge, half 1 on the next
+    // read half 0, then half 1
     assign tail_read         = start | first_half;
     assign tail_read_address = first_half ? {bin, 1'b1} : {start_bin, 1'b0};
 
-    // words before the last come from the RAM, words after it are zero
+    // Merge the RAM words with the bypass. Words after the last written one are zero, because the RAM keeps older blocks.
     reg [511:0] merged;
     integer     half;
     integer     slot;

@@ -32,12 +32,12 @@ module pbw_slice_walker (
     wire [1:0] slice_column = slice_id[1:0];
     wire       slice_row    = slice_id[2];
 
-    // word type
+    // decode the word type
     wire is_base   = head_valid & head_base;
     wire is_marker = head_valid & ~head_base & head_data[90];
     wire is_prim   = head_valid & ~head_base & ~head_data[90];
 
-    // local columns and rows of this slice inside the rectangle
+    // find this slice's columns and rows
     wire [4:0] x0 = head_data[64:60];
     wire [4:0] x1 = head_data[69:65];
     wire [3:0] y0 = head_data[73:70];
@@ -59,7 +59,7 @@ module pbw_slice_walker (
     wire no_row    = y1_off[4] | (first_row > {1'b0, last_row});
     wire no_bin    = no_column | no_row;
 
-    // current bin and the step after it
+    // step through the rectangle
     wire [2:0] bin_column = walking ? column : first_column[2:0];
     wire [2:0] bin_row    = walking ? row : first_row[2:0];
     wire       row_end    = bin_column == last_column;
@@ -75,7 +75,7 @@ module pbw_slice_walker (
     assign pop = step & (is_base | (is_prim & (no_bin | last_bin)) | (is_marker & flush_bin == 6'd63));
     assign marker_done = step & is_marker & flush_bin == 6'd63;
 
-    // re-read the held pair so that it never loses a write made while it waits
+    // Re-read the held pair's bin on every held edge, so that it never misses a write made while it waits.
     assign read     = hold ? rd_valid : issue;
     assign read_bin = hold ? rd_bin : issue_bin;
 
@@ -104,7 +104,7 @@ module pbw_slice_walker (
         end
     end
 
-    // pair register, loaded on the edge that reads its bin state
+    // load the pair with its read
     always @(posedge clk) begin
         if (reset) begin
             rd_valid <= 1'b0;
