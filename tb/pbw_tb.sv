@@ -165,14 +165,6 @@ module pbw_tb;
   always @(posedge ring_clk)
     ring_cycle <= ring_cycle + 1;
 
-  task automatic wait_cycles(int count);
-    repeat (count) @(posedge clk);
-  endtask
-
-  task automatic wait_ring_cycles(int count);
-    repeat (count) @(posedge ring_clk);
-  endtask
-
   // Reset and isolation state seen by the checks
   int core_reset_cycles;
   int ring_reset_cycles;
@@ -188,7 +180,7 @@ module pbw_tb;
     reset_seen = 0;
     accept_allowed = 0;
     iso_rise_cycle = 0;
-    last_activity = 0;
+    last_activity <= 0;
     discarding = 0;
   end
 
@@ -241,7 +233,7 @@ module pbw_tb;
     offer = 1;
     words_accepted = 0;
     last_accept_cycle = 0;
-    ends_accepted = 0;
+    ends_accepted <= 0;
     ends_put = 0;
   end
 
@@ -265,41 +257,6 @@ module pbw_tb;
       prim_data <= {next_random(axi_rng_state), next_random(axi_rng_state), next_random(axi_rng_state)};
     end
   end
-
-  // Queue one word and take it into the model
-  task automatic put(prim_t word);
-    model.accept(word);
-    send_queue.push_back(word);
-    if (word[90])
-      ends_put++;
-  endtask
-
-  task automatic put_throttled(prim_t word, int depth = 8);
-    while (send_queue.size() >= depth)
-      @(posedge clk);
-    put(word);
-  endtask
-
-  // Drop every word not yet sent
-  task automatic flush_words();
-    offer = 0;
-    @(posedge clk);
-    send_queue.delete();
-    @(posedge clk);
-    offer = 1;
-  endtask
-
-  task automatic wait_words_sent(int limit = 100000);
-    longint deadline;
-    deadline = cycle + limit;
-    while (send_queue.size() > 0) begin
-      @(posedge clk);
-      if (cycle > deadline) begin
-        fail($sformatf("%0d primitive words were not accepted in %0d cycles", send_queue.size(), limit));
-        return;
-      end
-    end
-  endtask
 
   // AXI4 write slave and memory
   bit [511:0] memory[bit [33:0]];
@@ -477,31 +434,6 @@ module pbw_tb;
     return low + int'(next_random(axi_rng_state) % (high - low + 1));
   endfunction
 
-  // Wait until the write port has been quiet for a while
-  task automatic wait_axi_quiet(int quiet, int limit = 50000);
-    longint deadline;
-    longint since;
-    deadline = cycle + limit;
-    since = cycle;
-    while (cycle - since < quiet) begin
-      @(posedge clk);
-      if (axi_awvalid || axi_wvalid || axi_bvalid || send_queue.size() > 0 || prim_valid)
-        since = cycle;
-      if (cycle > deadline) begin
-        fail($sformatf("the write port did not fall quiet in %0d cycles", limit));
-        return;
-      end
-    end
-  endtask
-
-  // Every address has its four beats and its response
-  task automatic check_slave_idle(string when);
-    if (aw_queue.size() != 0 || beat != 0)
-      fail($sformatf("%s: %0d bursts lack W beats (beat %0d)", when, aw_queue.size(), beat));
-    if (outstanding != 0)
-      fail($sformatf("%s: %0d bursts without a response", when, outstanding));
-  endtask
-
   // Ring controller
   bit [7:0] rx_current[$];
   bit [7:0] rx_bytes[$];
@@ -534,59 +466,11 @@ module pbw_tb;
     end
   end
 
-  task automatic ring_lock();
-    while (ring_busy)
-      @(posedge ring_clk);
-    ring_busy = 1;
-  endtask
-
-  task automatic ring_unlock();
-    ring_busy = 0;
-  endtask
-
-  // Drive a burst of bytes with one idle cycle after it
-  task automatic ring_send(bit [7:0] bytes[$], output longint first_cycle);
-    @(posedge ring_clk);
-    first_cycle = ring_cycle;
-    foreach (bytes[i]) begin
-      ring_in_valid <= 1;
-      ring_in_data <= bytes[i];
-      @(posedge ring_clk);
-    end
-    ring_in_valid <= 0;
-    ring_in_data <= 0;
-    @(posedge ring_clk);
-  endtask
-
-  // Take the next burst that comes back, or nothing within the limit
-  task automatic ring_receive(output bit [7:0] bytes[$], output longint first_cycle, input int limit = 24);
-    int count;
-    bytes.delete();
-    first_cycle = 0;
-    count = 0;
-    while (rx_lengths.size() == 0 && count < limit) begin
-      @(posedge ring_clk);
-      count++;
-    end
-    if (rx_lengths.size() == 0)
-      return;
-    repeat (rx_lengths[0])
-      bytes.push_back(rx_bytes.pop_front());
-    first_cycle = rx_first_cycle.pop_front();
-    void'(rx_lengths.pop_front());
-    last_activity = cycle;
-  endtask
-
   function automatic void ring_clear();
     rx_bytes.delete();
     rx_lengths.delete();
     rx_first_cycle.delete();
   endfunction
-
-  task automatic ring_flush();
-    wait_ring_cycles(4);
-    ring_clear();
-  endtask
 
   function automatic bit same_bytes(bit [7:0] first[$], bit [7:0] second[$]);
     if (first.size() != second.size())
@@ -597,91 +481,15 @@ module pbw_tb;
     return 1;
   endfunction
 
-  // One frame out and back
-  task automatic ring_frame(bit [7:0] bytes[$], output bit [7:0] reply[$]);
-    longint sent;
-    longint returned;
-    ring_lock();
-    ring_send(bytes, sent);
-    ring_receive(reply, returned);
-    ring_unlock();
-    ring_frames++;
-  endtask
-
   function automatic bit [7:0] header(int node, bit write);
     return 8'(node & 15) | (write ? 8'h10 : 8'h00);
   endfunction
-
-  task automatic ring_write(int number, bit [31:0] value);
-    bit [7:0] bytes[$];
-    bit [7:0] reply[$];
-    bytes = {header(NODE_ID, 1), 8'(number), value[7:0], value[15:8], value[23:16], value[31:24]};
-    ring_frame(bytes, reply);
-    if (reply.size() != 6)
-      fail($sformatf("ring write of register %0d came back with %0d bytes", number, reply.size()));
-    else if (reply[0] != (bytes[0] | 8'h40))
-      fail($sformatf("ring write of register %0d came back with header %h, no acknowledge", number, reply[0]));
-    else
-      for (int i = 1; i < 6; i++)
-        if (reply[i] != bytes[i])
-          fail($sformatf("ring write of register %0d came back with byte %0d changed", number, i));
-  endtask
-
-  task automatic ring_read(int number, output bit [31:0] value);
-    bit [7:0] bytes[$];
-    bit [7:0] reply[$];
-    bytes = {header(NODE_ID, 0), 8'(number), 8'h5a, 8'ha5, 8'h3c, 8'hc3};
-    ring_frame(bytes, reply);
-    value = 0;
-    if (reply.size() != 6)
-      fail($sformatf("ring read of register %0d came back with %0d bytes", number, reply.size()));
-    else if (reply[0] != (bytes[0] | 8'h40) || reply[1] != bytes[1])
-      fail($sformatf("ring read of register %0d came back with header %h and number %h", number, reply[0], reply[1]));
-    else
-      value = {reply[5], reply[4], reply[3], reply[2]};
-  endtask
-
-  task automatic expect_register(int number, bit [31:0] expected, bit [31:0] mask, string what);
-    bit [31:0] value;
-    ring_read(number, value);
-    if ((value & mask) != (expected & mask))
-      fail($sformatf("%s: register %0d reads %h, expected %h under mask %h", what, number, value, expected, mask));
-  endtask
-
-  task automatic read_status(output bit [31:0] status);
-    // Let the ring side's copy catch up with the core first
-    wait_ring_cycles(18);
-    ring_read(REG_STATUS, status);
-  endtask
 
   // Configuration
   bit [39:0] wr_base;
   int wr_size;
   int wr_free;
   bit [1:0] wr_ctrl;
-
-  task automatic write_config(bit [39:0] base, int size, int free_index, bit strip, bit enable);
-    ring_write(REG_PB_BASE_LO, base[31:0]);
-    ring_write(REG_PB_BASE_HI, 32'(base[39:32]));
-    ring_write(REG_PB_SIZE, 32'(size));
-    ring_write(REG_FREE_INDEX, 32'(free_index));
-    ring_write(REG_CTRL, {30'b0, strip, enable});
-    wr_base = base;
-    wr_size = size;
-    wr_free = free_index;
-    wr_ctrl = {strip, enable};
-  endtask
-
-  task automatic commit();
-    cfg_base = {wr_base[39:6], 6'b0};
-    cfg_first = wr_base[39:6];
-    cfg_size = wr_size;
-    model.set_strip_en(wr_ctrl[1]);
-    if (wr_ctrl[0])
-      accept_allowed = 1;
-    ring_write(REG_COMMIT, rand32());
-    wait_cycles(16);
-  endtask
 
   // Pass bookkeeping and list checks
   longint pass_done_count;
@@ -698,7 +506,7 @@ module pbw_tb;
   int last_end;
 
   initial begin
-    pass_done_count = 0;
+    pass_done_count <= 0;
     passes_checked = 0;
     passes_since_reset = 0;
     serial = 0;
@@ -719,134 +527,9 @@ module pbw_tb;
         fail("prim_pass_done pulsed for a discarded pass");
     end
 
-  initial begin
-    forever begin
-      wait (passes_checked < pass_done_count);
-      check_pass();
-      passes_checked++;
-    end
-  end
-
   function automatic int span(int from, int to);
     return (to - from + cfg_size) % cfg_size;
   endfunction
-
-  task automatic check_pass();
-    pbw_pass pass;
-    bit [31:0] base_value;
-    bit [31:0] end_value;
-    bit [31:0] count_value;
-    int base;
-    int pass_end;
-    int used;
-    int index;
-    int seen[int];
-    bit [33:0] block;
-    bit [511:0] data;
-    string problem;
-
-    if (ends_accepted <= passes_checked)
-      fail("prim_pass_done pulsed before its end-of-pass marker was accepted");
-    if (model.finished.size() == 0) begin
-      fail("prim_pass_done pulsed with no pass ended");
-      return;
-    end
-    pass = model.finished.pop_front();
-    passes_since_reset++;
-    serial++;
-
-    // Read the pass registers once the ring copy is fresh
-    wait_ring_cycles(18);
-    ring_read(REG_LAST_PASS_BASE, base_value);
-    ring_read(REG_LAST_PASS_END, end_value);
-    ring_read(REG_PASS_COUNT, count_value);
-    base = int'(base_value[19:0]);
-    pass_end = int'(end_value[19:0]);
-    last_base = base;
-    last_end = pass_end;
-    if (count_value[15:0] != 16'(passes_since_reset))
-      fail($sformatf("PASS_COUNT is %0d after %0d passes", count_value[15:0], passes_since_reset));
-    if (base_value[31:20] != 0 || end_value[31:20] != 0)
-      fail("LAST_PASS_BASE or LAST_PASS_END has bits above 19 set");
-    if (base_known && base != expected_base)
-      fail($sformatf("pass %0d has base %0d, expected %0d", serial, base, expected_base));
-    if (base + BINS > cfg_size)
-      fail($sformatf("pass %0d has base %0d, so its head blocks pass the region's end (%0d blocks)", serial, base, cfg_size));
-    if (pass_end >= cfg_size)
-      fail($sformatf("LAST_PASS_END %0d is outside the region", pass_end));
-    used = span(base, pass_end);
-    if (used < pass.total_blocks || used > pass.total_blocks + POOL_BLOCKS)
-      fail($sformatf("pass %0d took %0d blocks from the allocator for %0d blocks of lists", serial, used, pass.total_blocks));
-
-    // Follow every list from its head block
-    problem = "";
-    for (int g = 0; g < BINS && problem == ""; g++) begin
-      index = base + g;
-      foreach (pass.blocks[g][j]) begin
-        if (index < 0 || index >= cfg_size) begin
-          problem = $sformatf("bin %0d block %0d has index %0d, outside the region", g, j, index);
-          break;
-        end
-        if (span(base, index) >= used) begin
-          problem = $sformatf("bin %0d block %0d has index %0d, outside the pass (%0d to %0d)", g, j, index, base, pass_end);
-          break;
-        end
-        if (seen.exists(index)) begin
-          problem = $sformatf("bin %0d block %0d has index %0d, already in the list of bin %0d", g, j, index, seen[index]);
-          break;
-        end
-        if (live_pass_of.exists(index)) begin
-          problem = $sformatf("bin %0d block %0d has index %0d, already in checked pass %0d", g, j, index, live_pass_of[index]);
-          break;
-        end
-        seen[index] = g;
-        block = cfg_first + 34'(index);
-        if (!memory.exists(block) || !write_count.exists(block)) begin
-          problem = $sformatf("bin %0d block %0d (index %0d) was never written", g, j, index);
-          break;
-        end
-        if (write_count[block] != 1) begin
-          problem = $sformatf("bin %0d block %0d (index %0d) was written %0d times", g, j, index, write_count[block]);
-          break;
-        end
-        data = memory[block];
-        if (data[479:0] != pass.blocks[g][j]) begin
-          problem = describe_mismatch(g, j, index, data[479:0], pass.blocks[g][j]);
-          break;
-        end
-        if (data[511:500] != 0) begin
-          problem = $sformatf("bin %0d block %0d (index %0d) has bits 511:500 = %h", g, j, index, data[511:500]);
-          break;
-        end
-        if (j == pass.blocks[g].size() - 1 && data[499:480] != 0) begin
-          problem = $sformatf("bin %0d last block (index %0d) has next index %0d, not 0", g, index, data[499:480]);
-          break;
-        end
-        index = int'(data[499:480]);
-      end
-    end
-    if (problem != "") begin
-      fail($sformatf("pass %0d: %s", serial, problem));
-      return;
-    end
-
-    // Keep the blocks until software frees the pass
-    foreach (seen[i]) begin
-      live_pass_of[i] = int'(serial);
-      void'(write_count.delete(cfg_first + 34'(i)));
-    end
-    blocks_checked += pass.total_blocks;
-    pairs_checked += pass.total_pairs;
-    problem = self_check(pass);
-    if (problem != "")
-      fail(problem);
-    $display("pass %0d checked: base %0d, end %0d, %0d pairs in %0d blocks", serial, base, pass_end, pass.total_pairs, pass.total_blocks);
-
-    expected_base = pass_end + BINS <= cfg_size ? pass_end : 0;
-    base_known = 1;
-    if (free_as_read)
-      free_through(pass_end, serial);
-  endtask
 
   function automatic string describe_mismatch(int g, int j, int index, code_area_t got, code_area_t expected);
     int first;
@@ -863,49 +546,6 @@ module pbw_tb;
                      g, slice_of(g), local_of(g), j, index, first, got[first / 32 * 32 +: 32], expected[first / 32 * 32 +: 32],
                      pairs.size(), reader.error == "" ? "" : ", then ", reader.error);
   endfunction
-
-  // Free every checked pass up to one that ended at pass_end
-  task automatic free_through(int pass_end, longint last_serial);
-    int stale[$];
-    foreach (live_pass_of[i])
-      if (live_pass_of[i] <= last_serial)
-        stale.push_back(i);
-    foreach (stale[i])
-      live_pass_of.delete(stale[i]);
-    ring_write(REG_FREE_INDEX, 32'(pass_end));
-    wr_free = pass_end;
-    ring_write(REG_COMMIT, 0);
-  endtask
-
-  // Wait until every pass put so far has pulsed and been checked
-  task automatic wait_checks(int limit = 200000);
-    longint deadline;
-    deadline = cycle + limit;
-    while (passes_checked < ends_put) begin
-      @(posedge clk);
-      if (cycle > deadline) begin
-        fail($sformatf("prim_pass_done came for %0d of %0d passes", pass_done_count, ends_put));
-        return;
-      end
-    end
-  endtask
-
-  task automatic end_pass();
-    wait_checks();
-    put(make_end_of_pass() | (prim_t'(rand32()) & ~(prim_t'(1) << 90)) | (prim_t'(rand32()) << 60));
-  endtask
-
-  task automatic wait_pass_done(longint count, int limit = 200000);
-    longint deadline;
-    deadline = cycle + limit;
-    while (pass_done_count < count) begin
-      @(posedge clk);
-      if (cycle > deadline) begin
-        fail($sformatf("prim_pass_done %0d did not come", count));
-        return;
-      end
-    end
-  endtask
 
   // Primitive builders
   bit [19:0] vertex_counter;
@@ -971,215 +611,9 @@ module pbw_tb;
     return make_prim(20'(rand32()), 20'(rand32()), 20'(rand32()), x0, x0 + width - 1, y0, y0 + height - 1, draw);
   endfunction
 
-  // Bring a bin to hold exactly the given number of whole 64-bit words
-  task automatic fill_words(int g, int words);
-    int gap;
-    while (model.words_held(g) < words) begin
-      gap = 64 * words - model.offset[g];
-      if (!strip_ready(g) || gap >= 66)
-        put(restart_on(g));
-      else
-        put(strip_on(g, chance(50), 0));
-    end
-  endtask
-
   function automatic bit fits(int g, prim_t word);
     return model.offset[g] + model.code_length(g, word) <= CLOSE_LIMIT;
   endfunction
-
-  // Bring a bin's open block to at least the given offset without closing it
-  task automatic fill_to(int g, int offset);
-    prim_t word;
-    while (model.offset[g] < offset) begin
-      word = restart_on(g);
-      if (!fits(g, word) && strip_ready(g)) begin
-        word = strip_on(g, 0, 0);
-        if (!fits(g, word))
-          word = strip_on(g, 0, 1);
-      end
-      if (!fits(g, word))
-        break;
-      put(word);
-    end
-  endtask
-
-  // Power control
-  task automatic raise_iso(real fraction);
-    #(period_ns * fraction);
-    pwr_iso_en = 1;
-    iso_rise_cycle = cycle;
-  endtask
-
-  task automatic power_up(int limit = 5000);
-    longint deadline;
-    pwr_iso_en = 0;
-    deadline = cycle + limit;
-    wait_cycles(8);
-    while (!prim_ready) begin
-      @(posedge clk);
-      if (cycle > deadline) begin
-        fail($sformatf("prim_ready did not rise within %0d cycles of power-up", limit));
-        return;
-      end
-    end
-  endtask
-
-  // Start a run: both resets, then a configuration that enables the core
-  task automatic boot(bit [39:0] base, int size, bit strip);
-    longint deadline;
-    bit [31:0] status;
-    rst_n = 0;
-    ring_rst_n = 0;
-    pwr_iso_en = 0;
-    scan_en = 0;
-    scan_in = 0;
-    #80.3;
-    ring_rst_n = 1;
-    #7.9;
-    rst_n = 1;
-    wait_ring_cycles(4);
-    ring_flush();
-    write_config(base, size, 0, strip, 1);
-    commit();
-    deadline = cycle + 3000;
-    while (!prim_ready) begin
-      @(posedge clk);
-      if (cycle > deadline) begin
-        fail("prim_ready did not rise after the first commit");
-        return;
-      end
-    end
-    read_status(status);
-    if (!status[ST_ENABLED] || !status[ST_SLICES_READY] || status[ST_ISO_ERROR] || status[ST_BRESP_ERROR] || status[ST_PASS_OPEN])
-      fail($sformatf("STATUS after the first commit is %h", status));
-    expect_register(REG_PASS_BASE, 0, 32'hfffff, "base of the first pass");
-  endtask
-
-  // Core reset in the middle of whatever runs
-  task automatic core_reset();
-    rst_n = 0;
-    #(period_ns * 20.3);
-    offer = 0;
-    send_queue.delete();
-    model.discard();
-    live_pass_of.delete();
-    write_count.delete();
-    accept_allowed = 0;
-    passes_since_reset = 0;
-    pass_done_count = passes_checked;
-    ends_put = passes_checked;
-    ends_accepted = passes_checked;
-    expected_base = 0;
-    base_known = 1;
-    wait_ring_cycles(6);
-    offer = 1;
-  endtask
-
-  // End of a run
-  task automatic finish_run();
-    wait_checks();
-    wait_axi_quiet(64);
-    check_slave_idle("end of run");
-    if (write_count.size() != 0)
-      fail($sformatf("%0d blocks were written that belong to no checked list", write_count.size()));
-    $display("run %s: %0d passes, %0d words, %0d pairs and %0d blocks checked, %0d W beats, %0d ring frames, codes %0d continue %0d swap %0d restart %0d link",
-             test, serial, words_accepted, pairs_checked, blocks_checked, w_beats, ring_frames,
-             model.codes_by_op[0], model.codes_by_op[1], model.codes_by_op[2], model.codes_by_op[3]);
-    $display("FIGURE cycles %0d", cycle);
-    if (errors == 0)
-      $display("BENCH PASS");
-    else
-      $display("BENCH FAIL: %0d errors", errors);
-    $finish;
-  endtask
-
-  // Hand-worked codes, so that a wrong model fails every run
-  task automatic check_model_by_hand();
-    pbw_model hand;
-    pbw_pass pass;
-    code_area_t expected;
-    hand = new();
-
-    // Restart with draw ID on an empty bin, continue, swap with a hit, restart with two hits
-    hand.accept(make_prim(20'h1, 20'h2, 20'h3, 0, 0, 0, 0, 12'h0a5));
-    hand.accept(make_prim(20'h3, 20'h2, 20'h4, 0, 0, 0, 0, 12'h0a5));
-    hand.accept(make_prim(20'h4, 20'h3, 20'h1, 0, 0, 0, 0, 12'h0a5));
-    hand.accept(make_prim(20'h9, 20'h1, 20'h3, 0, 0, 0, 0, 12'h0a5));
-
-    // Eight restarts with draw ID changes off: the eighth closes the head block at 474
-    for (int i = 0; i < 8; i++)
-      hand.accept(make_prim(20'(100 + 3 * i), 20'(101 + 3 * i), 20'(102 + 3 * i), 1, 1, 0, 0, 12'h7));
-
-    // A full FIFO whose oldest entry is hit and pushed again, then a swap over it
-    hand.accept(make_prim(20'h11, 20'h12, 20'h13, 2, 2, 0, 0, 12'h1));
-    hand.accept(make_prim(20'h14, 20'h15, 20'h16, 2, 2, 0, 0, 12'h1));
-    hand.accept(make_prim(20'h17, 20'h18, 20'h11, 2, 2, 0, 0, 12'h1));
-    hand.accept(make_prim(20'h18, 20'h11, 20'h19, 2, 2, 0, 0, 12'h1));
-    hand.accept(make_end_of_pass());
-    pass = hand.finished.pop_front();
-
-    expected = 480'h0c00_0040_0001_052e;
-    expected |= 480'h20 << 78;
-    expected |= 480'h1d << 101;
-    expected |= 480'h5100_0092 << 107;
-    expected |= 480'h7 << 139;
-    if (pass.blocks[0].size() != 1 || pass.blocks[0][0] != expected)
-      fail("model: hand-worked codes of bin 0 differ");
-
-    if (pass.blocks[1].size() != 2 || pass.blocks[1][0][479:474] != 6'b000011 || pass.blocks[1][1][68:66] != 3'b111 ||
-        pass.blocks[1][1][65:0] != {20'(123), 1'b0, 20'(122), 1'b0, 20'(121), 1'b0, 1'b0, 2'b10})
-      fail("model: the close at offset 474 of bin 1 differs");
-
-    // Third restart hits entry 5; the swap hits entry 0 and carries 0x19
-    expected = pass.blocks[2][0];
-    if (expected[78 + 66 + 3 +: 21] != {20'h17, 1'b0} || expected[78 + 66 + 3 + 42 +: 4] != 4'b1011 ||
-        expected[78 + 66 + 49 +: 2] != 2'b01 || expected[78 + 66 + 49 + 2 +: 21] != {20'h19, 1'b0})
-      fail("model: the hit on a pushed-again entry of bin 2 differs");
-
-    if (pass.blocks[3].size() != 1 || pass.blocks[3][0] != 480'h7)
-      fail("model: an empty bin's head block differs");
-    if (self_check(pass) != "")
-      fail($sformatf("model: %s", self_check(pass)));
-  endtask
-
-  // Runs
-  initial begin
-    rst_n = 0;
-    ring_rst_n = 0;
-    pwr_iso_en = 0;
-    scan_en = 0;
-    scan_in = 0;
-    errors = 0;
-    model = new();
-    draw = 12'h123;
-    if (!$value$plusargs("test=%s", test))
-      test = "workload";
-    if (!$value$plusargs("seed=%d", seed))
-      seed = 1;
-    rng_state = 64'h9e37_79b9_7f4a_7c15 ^ (64'(seed) * 64'h1000_0001);
-    axi_rng_state = 64'hc2b2_ae3d_27d4_eb4f ^ (64'(seed) * 64'h0100_0003);
-    vertex_counter = 20'(rand32());
-    wait (period_ns > 0.0);
-    $display("run %s, seed %0d, clk period %0.3f ns", test, seed, period_ns);
-    check_model_by_hand();
-
-    case (test)
-      "workload": run_workload();
-      "encode_rate": run_encode_rate();
-      "latency": run_latency();
-      "backpressure": run_backpressure();
-      "end_of_pass": run_end_of_pass();
-      "alloc_full": run_alloc_full();
-      "reset_core": run_reset_core();
-      "reset_ring": run_reset_ring();
-      "power_cycle": run_power_cycle();
-      "ring_access": run_ring_access();
-      "iso_busy": run_iso_busy();
-      "random_mix": run_random_mix();
-      default: fail($sformatf("unknown test %s", test));
-    endcase
-    finish_run();
-  end
 
   localparam bit [39:0] BASE_A = 40'h5a_8000_1240;
   localparam bit [39:0] BASE_B = 40'h07_c3f0_0000;
@@ -1197,774 +631,1352 @@ module pbw_tb;
   longint window_beats_before;
   longint window_beats_at_start;
 
-  task measure_write_window();
-    window_done = 0;
-    wait (w_beats > window_beats_before);
-    wait_cycles(window_warm_up);
-    window_beats_at_start = w_beats;
-    window_from = cycle;
-    wait (words_accepted >= window_last_word);
-    window_beats = w_beats - window_beats_at_start;
-    window_to = cycle;
-    window_cycles = window_to - window_from;
-    window_done = 1;
-  endtask
-
-  task automatic run_workload();
-    boot(BASE_A, SIZE_LARGE, 1);
-
-    // The window runs from 100 cycles after the first W beat to the transfer of the last
-    // primitive before the marker; blocks wait for the port for all of it.
-    $display("workload: 64 large rectangles of random size and position");
-    window_last_word = words_accepted + 64;
-    window_warm_up = 100;
-    window_beats_before = w_beats;
-    fork
-      measure_write_window();
-    join_none
-    for (int i = 0; i < 64; i++) begin
-      if (chance(5))
-        draw = draw + 1;
-      put_throttled(random_rectangle(6, 32, 3, 16), 4);
-    end
-    wait (window_done);
-    $display("workload window: cycles %0d to %0d, %0d W beats in %0d cycles", window_from, window_to, window_beats, window_cycles);
-    $display("FIGURE write_beats_pct %0d", window_cycles > 0 ? 100 * window_beats / window_cycles : 0);
-    $display("FIGURE workload_from_ns %0d", longint'(real'(window_from) * period_ns));
-    $display("FIGURE workload_to_ns %0d", longint'(real'(window_to) * period_ns));
-    end_pass();
-    wait_checks();
-
-    // Full-screen primitives close every bin in step, for the record only. This window runs
-    // from the pass's first W beat to the transfer of its last primitive.
-    $display("workload: 15 full-screen restart primitives");
-    window_last_word = words_accepted + 15;
-    window_warm_up = 0;
-    window_beats_before = w_beats;
-    fork
-      measure_write_window();
-    join_none
-    for (int i = 0; i < 15; i++)
-      put_throttled(make_prim(20'(rand32()), 20'(rand32()), 20'(rand32()), 0, 31, 0, 15, draw), 4);
-    wait (window_done);
-    $display("FIGURE fullscreen_write_beats_pct %0d", window_cycles > 0 ? 100 * window_beats / window_cycles : 0);
-    end_pass();
-  endtask
-
   // Encode rate of one slice, fed single-bin primitives of its own bins
   longint rate_first_word;
   longint rate_from_cycle;
   longint rate_to_cycle;
 
-  task measure_rate();
-    wait (words_accepted >= rate_first_word + 100);
-    rate_from_cycle = last_accept_cycle;
-    wait (words_accepted >= rate_first_word + 700);
-    rate_to_cycle = last_accept_cycle;
-  endtask
+  // Bench steps, kept in a class so that Verilator compiles them once instead of at every call
+  class bench_steps;
 
-  task automatic run_encode_rate();
-    int g;
-    boot(BASE_A, SIZE_LARGE, 1);
-    $display("encode_rate: 800 single-bin primitives on slice 0, 40 back to back on each bin");
-    rate_first_word = words_accepted;
-    rate_from_cycle = 0;
-    rate_to_cycle = 0;
-    fork
-      measure_rate();
-    join_none
-    for (int i = 0; i < 800; i++) begin
-      g = bin_of_slice(0, (i / 40) * 3 % 64);
-      put_throttled(mixed_on(g), 12);
-    end
-    wait_words_sent();
-    $display("encode_rate window: 600 primitives from cycle %0d to %0d", rate_from_cycle, rate_to_cycle);
-    if (rate_to_cycle <= rate_from_cycle)
-      fail("the encode rate window was not measured");
-    $display("FIGURE slice_pairs_pct %0d", rate_to_cycle > rate_from_cycle ? 100 * 600 / (rate_to_cycle - rate_from_cycle) : 0);
-    end_pass();
-  endtask
+    task automatic wait_cycles(int count);
+      repeat (count) @(posedge clk);
+    endtask
 
-  // Close latency of a single-bin primitive on the outer slices
-  task automatic run_latency();
-    int slices[4] = '{0, 3, 4, 7};
-    int worst;
-    int g;
-    longint accepted;
-    longint beats;
-    longint latency;
-    boot(BASE_A, SIZE_LARGE, 1);
-    worst = 0;
-    foreach (slices[s]) begin
-      for (int k = 0; k < 2; k++) begin
-        g = bin_of_slice(slices[s], k == 0 ? 0 : 63);
-        fill_to(g, CLOSE_LIMIT - 66 + 1);
-        wait_words_sent();
-        wait_axi_quiet(40);
-        accepted = words_accepted;
-        beats = first_beats;
-        put(restart_on(g));
-        wait (words_accepted > accepted);
-        wait (first_beats > beats);
-        latency = first_beat_cycle - last_accept_cycle;
-        if (last_aw_block != cfg_first + 34'(expected_base + g))
-          fail($sformatf("the closed head block of bin %0d went to block %h, not %h", g, last_aw_block, cfg_first + 34'(expected_base + g)));
-        $display("latency: slice %0d bin %0d closes in %0d cycles", slices[s], g, latency);
-        if (latency > worst)
-          worst = int'(latency);
-      end
-    end
-    $display("FIGURE close_latency_cycles %0d", worst);
-    end_pass();
-  endtask
+    task automatic wait_ring_cycles(int count);
+      repeat (count) @(posedge ring_clk);
+    endtask
 
-  // Backpressure on both request channels, with same-bin pairs held behind a close
-  task automatic run_backpressure();
-    int a;
-    int b;
-    int c;
-    int pattern;
-    int slice;
-    boot(BASE_A, SIZE_LARGE, 1);
-    b_latency_min = 1;
-    b_latency_max = 40;
-    for (int pass_number = 0; pass_number < 3; pass_number++) begin
-      $display("backpressure: pass %0d", pass_number);
-      aw_ready_percent = 50;
-      w_ready_percent = 40;
-      for (int i = 0; i < 30; i++)
-        put_throttled(random_rectangle(2, 12, 1, 6), 6);
+    // Queue one word and take it into the model
+    task automatic put(prim_t word);
+      model.accept(word);
+      send_queue.push_back(word);
+      if (word[90])
+        ends_put++;
+    endtask
 
-      for (int round = 0; round < 16; round++) begin
-        slice = urange(0, 7);
-        a = bin_of_slice(slice, urange(0, 20));
-        b = bin_of_slice(slice, urange(21, 41));
-        c = bin_of_slice(slice, urange(42, 63));
-        pattern = urange(0, 2);
-
-        // Fill the outbound path with closes, then hold the port
-        if (pattern == 1)
-          fill_to(b, CLOSE_LIMIT - 66 + 1);
-        else
-          fill_to(c, CLOSE_LIMIT - 66 + 1);
-        wait_words_sent();
-        w_low_until = cycle + urange(100, 400);
-        aw_low_until = cycle + urange(0, 300);
-        for (int k = 0; k < 6; k++) begin
-          int p;
-          p = bin_of_slice(slice, urange(0, 63));
-          if (p != a && p != b && p != c) begin
-            fill_to(p, CLOSE_LIMIT - 66 + 1);
-            put(restart_on(p));
-          end
-        end
-
-        // A A A; A B A with B closing; A B C A with C closing
-        put(restart_on(a));
-        if (pattern == 0) begin
-          put(strip_on(a, 0, 0));
-          put(strip_on(a, 1, 1));
-        end else begin
-          put(restart_on(b));
-          if (pattern == 2)
-            put(restart_on(c));
-          put(strip_on(a, 0, 0));
-        end
-        wait_words_sent();
-      end
-      aw_ready_percent = 70;
-      w_ready_percent = 70;
-      end_pass();
-    end
-    aw_ready_percent = 100;
-    w_ready_percent = 100;
-  endtask
-
-  // End of pass over partly filled blocks and over closes in consecutive cycles
-  task automatic run_end_of_pass();
-    int targets[4] = '{0, 1, 3, 7};
-    int g;
-    int a;
-    int b;
-    boot(BASE_B, SIZE_LARGE, 1);
-
-    $display("end_of_pass: bins holding 0, 1, 3 and 7 words at the marker");
-    for (int i = 0; i < 96; i++) begin
-      g = urange(0, BINS - 1);
-      if (targets[i % 4] == 0) begin
-        // Close a block and open the next one with a 23-bit strip code
-        fill_to(g, CLOSE_LIMIT - 17);
-        if (strip_ready(g))
-          put(strip_on(g, 0, 0));
-      end else begin
-        fill_words(g, targets[i % 4]);
-      end
-    end
-    end_pass();
-
-    $display("end_of_pass: two-bin restart primitives over bins of one slice");
-    for (int i = 0; i < 120; i++) begin
-      int x;
-      int y;
-      x = urange(0, 27);
-      y = urange(0, 15);
-      put_throttled(make_prim(20'(rand32()), 20'(rand32()), 20'(rand32()), x, x + 4, y, y, draw), 6);
-    end
-    for (int i = 0; i < 120; i++) begin
-      a = bin_of_slice(5, 10);
-      b = bin_of_slice(5, 11);
-      put_throttled(restart_on(i % 2 == 0 ? a : b), 6);
-    end
-    end_pass();
-
-    $display("end_of_pass: a single-bin stream of restart codes");
-    g = bin_of_slice(2, 33);
-    for (int i = 0; i < 80; i++)
-      put_throttled(mixed_on(g), 6);
-    for (int k = 1; k <= 6; k++) begin
-      // Bin A closes and fills word 0 of its next block while bin B completes a word
-      a = bin_of_slice(3, 2 * k);
-      b = bin_of_slice(3, 2 * k + 1);
-      wait_words_sent();
-      for (int i = 0; i < 7; i++)
-        put(restart_on(a));
-      for (int i = 0; i < k; i++)
-        put(restart_on(b));
-      wait_words_sent();
-      wait_cycles(20);
-      put(restart_on(a));
-      put(restart_on(b));
-    end
-    for (int i = 0; i < 20; i++)
-      put(restart_on(g));
-    end_pass();
-
-    $display("end_of_pass: an empty pass");
-    end_pass();
-  endtask
-
-  // A small region: a pass that nearly fills it, then light passes freed as read
-  task automatic run_alloc_full();
-    int region;
-    bit [31:0] status;
-    longint accepted;
-    region = 1100;
-    boot(BASE_A, region, 1);
-
-    $display("alloc_full: one pass that leaves fewer than 100 free blocks");
-    while (BINS + model.current.total_blocks < region - 100)
-      put_throttled(random_rectangle(4, 10, 2, 6), 6);
-    end_pass();
-    wait_checks();
-    if (region - last_end - 1 >= 100)
-      fail($sformatf("the pass left %0d free blocks, so the case is not reached", region - last_end - 1));
-
-    // The next heads wait for software to free the pass
-    accepted = words_accepted;
-    put(restart_on(5));
-    wait_cycles(1500);
-    if (words_accepted != accepted)
-      fail("a word of the next pass was accepted before its heads could be reserved");
-    read_status(status);
-    if (!status[ST_ALLOC_STALL])
-      fail($sformatf("STATUS is %h while the next heads wait, ALLOC_STALL is clear", status));
-    $display("alloc_full: heads of the next pass wait with %0d blocks free", region - last_end - 1);
-    free_through(last_end, serial);
-    wait_words_sent(3000);
-
-    // Light passes, each freed once checked, until the allocator has wrapped twice
-    free_as_read = 1;
-    for (int p = 0; p < 7; p++) begin
-      $display("alloc_full: light pass %0d", p);
-      for (int i = 0; i < 12; i++)
-        put_throttled(random_rectangle(1, 6, 1, 4), 6);
-      for (int i = 0; i < 40; i++)
-        put_throttled(restart_on(bin_of_slice(i % 8, urange(0, 63))), 6);
-      end_pass();
-    end
-  endtask
-
-  // Core reset in mid-traffic with a configuration written but not committed
-  task automatic run_reset_core();
-    bit [31:0] status;
-    boot(BASE_A, SIZE_LARGE, 1);
-    for (int i = 0; i < 40; i++)
-      put_throttled(random_rectangle(2, 10, 1, 6), 6);
-    end_pass();
-    wait_checks();
-
-    $display("reset_core: new base and size written, not committed, then rst_n in mid-traffic");
-    write_config(BASE_B, 1 << 15, 0, 1, 1);
-    aw_ready_percent = 70;
-    w_ready_percent = 60;
-    for (int i = 0; i < 200; i++)
-      put(random_rectangle(2, 16, 1, 8));
-    wait_cycles(1500);
-    core_reset();
-
-    // Offer the next pass's words through the reset and in its first cycle after
-    for (int i = 0; i < 20; i++)
-      put(random_rectangle(2, 16, 1, 8));
-    offer = 1;
-    expect_register(REG_PB_BASE_LO, BASE_B[31:0], 32'hffff_ffc0, "working PB_BASE_LO through rst_n");
-    #(period_ns * 0.37);
-    rst_n = 1;
-    wait_cycles(400);
-    if (send_queue.size() != 20)
-      fail("a word was accepted after rst_n before the configuration was committed again");
-    read_status(status);
-    if (status[ST_ENABLED] || status[ST_ISO_ERROR] || status[ST_BRESP_ERROR] || status[ST_PASS_OPEN])
-      fail($sformatf("STATUS after rst_n is %h", status));
-    expect_register(REG_PASS_COUNT, 0, 32'hffff, "PASS_COUNT after rst_n");
-    expect_register(REG_PB_SIZE, 1 << 15, 32'hfffff, "working PB_SIZE after rst_n");
-    expect_register(REG_CTRL, 3, 32'h3, "working CTRL after rst_n");
-
-    // A commit with no new writes takes the half-written configuration
-    commit();
-    wait_words_sent(5000);
-    aw_ready_percent = 100;
-    w_ready_percent = 100;
-    for (int i = 0; i < 40; i++)
-      put_throttled(random_rectangle(2, 10, 1, 6), 6);
-    end_pass();
-    wait_checks();
-
-    $display("reset_core: a second rst_n with bursts waiting on the port");
-    w_ready_percent = 20;
-    for (int i = 0; i < 100; i++)
-      put(random_rectangle(4, 16, 2, 8));
-    wait_cycles(900);
-    core_reset();
-    put(restart_on(7));
-    offer = 1;
-    #(period_ns * 0.61);
-    rst_n = 1;
-    wait_cycles(200);
-    if (send_queue.size() != 1)
-      fail("a word was accepted after the second rst_n before the commit");
-    w_ready_percent = 100;
-    commit();
-    for (int i = 0; i < 30; i++)
-      put_throttled(random_rectangle(2, 10, 1, 6), 6);
-    end_pass();
-  endtask
-
-  // Ring reset in mid-traffic: the core keeps its committed copy
-  task automatic run_reset_ring();
-    bit [7:0] bytes[$];
-    bit [7:0] reply[$];
-    longint first_cycle;
-    bit [31:0] value;
-    boot(BASE_B, SIZE_LARGE, 1);
-
-    $display("reset_ring: ring_rst_n with a frame in flight and primitives streaming");
-    for (int i = 0; i < 60; i++)
-      put(random_rectangle(2, 12, 1, 6));
-    wait_cycles(300);
-    ring_lock();
-    fork
-      begin
-        bytes = {header(NODE_ID, 1), 8'(REG_PB_SIZE), 8'h11, 8'h22, 8'h03, 8'h00};
-        ring_send(bytes, first_cycle);
-      end
-      begin
-        wait_ring_cycles(3);
-        #1.3;
-        ring_rst_n = 0;
-      end
-    join
-    wait_ring_cycles(6);
-    #2.1;
-    ring_rst_n = 1;
-    ring_clear();
-
-    // A frame in the first ring cycle after the reset may be dropped whole, never half-served
-    bytes = {header(NODE_ID, 0), 8'(REG_CTRL), 8'h00, 8'h00, 8'h00, 8'h00};
-    ring_send(bytes, first_cycle);
-    ring_receive(reply, first_cycle);
-    if (reply.size() == 6 && (reply[0] != 8'h42 || reply[1] != REG_CTRL || reply[2] != 8'h02))
-      fail($sformatf("the read in the first ring cycle after ring_rst_n came back as %h %h %h", reply[0], reply[1], reply[2]));
-    $display("reset_ring: the frame in the first cycle after the reset came back with %0d bytes", reply.size());
-    ring_flush();
-    ring_unlock();
-
-    expect_register(REG_CTRL, 2, 32'hffff_ffff, "CTRL after ring_rst_n");
-    expect_register(REG_PB_BASE_LO, 0, 32'hffff_ffff, "PB_BASE_LO after ring_rst_n");
-    expect_register(REG_PB_SIZE, 0, 32'hffff_ffff, "PB_SIZE after ring_rst_n");
-    wr_base = 0;
-    wr_size = 0;
-    wr_ctrl = 2'b10;
-    for (int i = 0; i < 30; i++)
-      put_throttled(random_rectangle(2, 12, 1, 6), 6);
-    end_pass();
-    wait_checks();
-
-    $display("reset_ring: a write in the first ring cycle after a second reset");
-    for (int i = 0; i < 40; i++)
-      put(random_rectangle(2, 12, 1, 6));
-    ring_lock();
-    #1.7;
-    ring_rst_n = 0;
-    wait_ring_cycles(5);
-    #3.3;
-    ring_rst_n = 1;
-    ring_clear();
-    bytes = {header(NODE_ID, 1), 8'(REG_FREE_INDEX), 8'h34, 8'h12, 8'h00, 8'h00};
-    ring_send(bytes, first_cycle);
-    ring_receive(reply, first_cycle);
-    ring_flush();
-    ring_unlock();
-    ring_read(REG_FREE_INDEX, value);
-    if (value != 0 && value != 32'h1234)
-      fail($sformatf("FREE_INDEX is %h after a write in the first ring cycle after reset", value));
-    if (reply.size() == 6 && reply[0] == 8'h52 && value != 32'h1234)
-      fail("a write in the first ring cycle after reset was acknowledged but not taken");
-    $display("reset_ring: that write was %s", value == 32'h1234 ? "taken" : "dropped");
-    end_pass();
-  endtask
-
-  // Slice power cycles between passes, at several times after prim_pass_done
-  task automatic run_power_cycle();
-    int offsets[8] = '{1, 2, 3, 5, 9, 17, 60, -1};
-    bit [31:0] status;
-    int g;
-    boot(BASE_A, SIZE_LARGE, 1);
-    foreach (offsets[k]) begin
-      $display("power_cycle: pass %0d, slices off %0d cycles after prim_pass_done", k, offsets[k]);
-      // The first words of each pass reuse the draw ID that ended the pass before
-      for (int i = 0; i < 8; i++)
-        put_throttled(random_rectangle(1, 32, 1, 16), 6);
-      for (int i = 0; i < 24; i++) begin
-        g = bin_of_slice(i % 8, urange(0, 63));
-        put_throttled(mixed_on(g), 6);
-      end
-      for (int i = 0; i < 10; i++)
-        put_throttled(random_rectangle(2, 8, 1, 4), 6);
-      end_pass();
-      wait_pass_done(pass_done_count + 1);
-      if (offsets[k] < 0)
-        continue;
-      wait_cycles(offsets[k] - 1);
-      raise_iso(0.1 + 0.8 * real'(k) / 8.0);
-      wait_cycles(urange(40, 200));
-      power_up();
-      read_status(status);
-      if (!status[ST_SLICES_READY] || status[ST_ISO_ERROR])
-        fail($sformatf("STATUS after power-up is %h", status));
-    end
-  endtask
-
-  // Every register, reserved numbers, other nodes' frames and cut frames
-  task automatic run_ring_access();
-    bit [7:0] bytes[$];
-    bit [7:0] reply[$];
-    longint sent;
-    longint returned;
-    bit [31:0] value;
-    bit [31:0] patterns[3] = '{32'hffff_ffff, 32'ha5a5_5a5a, 32'h5a5a_a5a5};
-    bit [31:0] masks[5] = '{32'h3, 32'hffff_ffc0, 32'hff, 32'hfffff, 32'hfffff};
-    int reserved[5] = '{6, 7, 13, 14, 15};
-    rst_n = 0;
-    ring_rst_n = 0;
-    #80.3;
-    ring_rst_n = 1;
-    #7.9;
-    rst_n = 1;
-    wait_ring_cycles(4);
-    ring_flush();
-
-    $display("ring_access: reset values");
-    expect_register(REG_CTRL, 2, 32'hffff_ffff, "CTRL reset value");
-    for (int r = 1; r <= 5; r++)
-      expect_register(r, 0, 32'hffff_ffff, "reset value");
-    for (int r = 9; r <= 12; r++)
-      expect_register(r, 0, 32'hffff_ffff, "reset value");
-    read_status(value);
-    if (value[ST_ENABLED] || value[ST_ISO_ERROR] || value[ST_BRESP_ERROR] || value[ST_PASS_OPEN] || value[31:6] != 0)
-      fail($sformatf("STATUS after reset is %h", value));
-
-    // Check the forwarding delay of one ring cycle
-    ring_lock();
-    bytes = {header(NODE_ID, 0), 8'(REG_CTRL), 8'h0, 8'h0, 8'h0, 8'h0};
-    ring_send(bytes, sent);
-    ring_receive(reply, returned);
-    ring_unlock();
-    if (reply.size() != 6 || returned - sent != 2)
-      fail($sformatf("a frame came back %0d ring cycles after it was sent, not 1", returned - sent - 1));
-
-    $display("ring_access: working registers written and read back");
-    foreach (patterns[p])
-      for (int r = 0; r < 5; r++) begin
-        ring_write(r, patterns[p]);
-        expect_register(r, patterns[p] & masks[r], 32'hffff_ffff, "read back");
-      end
-
-    $display("ring_access: reserved numbers and read-only registers");
-    foreach (reserved[i]) begin
-      ring_write(reserved[i], 32'hdead_beef);
-      expect_register(reserved[i], 0, 32'hffff_ffff, "reserved number");
-    end
-    for (int r = 8; r <= 12; r++) begin
-      bit [31:0] old_value;
-      ring_read(r, old_value);
-      ring_write(r, ~old_value);
-      expect_register(r, old_value, r == REG_STATUS ? 32'hffff_ffed : 32'hffff_ffff, "write to a read-only register");
-    end
-    expect_register(REG_FREE_INDEX, patterns[2] & masks[4], 32'hffff_ffff, "FREE_INDEX after reserved writes");
-
-    $display("ring_access: frames for other nodes and cut frames");
-    for (int node = 0; node < 16; node++) begin
-      if (node == NODE_ID)
-        continue;
-      for (int write = 0; write < 2; write++) begin
-        bytes = {header(node, write), 8'(REG_CTRL), 8'(rand32()), 8'(rand32()), 8'(rand32()), 8'(rand32())};
-        ring_frame(bytes, reply);
-        if (!same_bytes(reply, bytes))
-          fail($sformatf("a frame for node %0d came back changed", node));
-      end
-    end
-    expect_register(REG_CTRL, patterns[2] & masks[0], 32'hffff_ffff, "CTRL after frames for other nodes");
-    for (int length = 1; length <= 9; length++) begin
-      if (length == 6)
-        continue;
-      bytes = {header(NODE_ID, 1), 8'(REG_PB_SIZE), 8'h77, 8'h66, 8'h05, 8'h00, 8'h11, 8'h22, 8'h33};
-      while (bytes.size() > length)
-        void'(bytes.pop_back());
-      ring_frame(bytes, reply);
-      if (!same_bytes(reply, bytes))
-        fail($sformatf("a cut frame of %0d bytes came back changed", length));
-      expect_register(REG_PB_SIZE, patterns[2] & masks[3], 32'hffff_ffff, "PB_SIZE after a cut frame");
-    end
-
-    $display("ring_access: status through a pass with strip codes off and a bad response");
-    write_config(BASE_B, SIZE_LARGE, 0, 0, 1);
-    commit();
-    wait_cycles(200);
-    read_status(value);
-    if (!value[ST_ENABLED] || !value[ST_SLICES_READY] || value[ST_PASS_OPEN])
-      fail($sformatf("STATUS after commit is %h", value));
-    bresp_error_burst = bursts + 3;
-    for (int i = 0; i < 20; i++)
-      put(random_rectangle(1, 8, 1, 4));
-    for (int i = 0; i < 20; i++)
-      put(mixed_on(bin_of_slice(1, 9)));
-    wait_words_sent();
-    read_status(value);
-    if (!value[ST_PASS_OPEN])
-      fail($sformatf("STATUS in an open pass is %h, PASS_OPEN is clear", value));
-    expect_register(REG_PASS_BASE, 0, 32'hffff_ffff, "PASS_BASE of the first pass");
-    end_pass();
-    wait_checks();
-    read_status(value);
-    if (value[ST_PASS_OPEN] || !value[ST_BRESP_ERROR] || value[ST_ISO_ERROR])
-      fail($sformatf("STATUS after the pass is %h, expected BRESP_ERROR alone", value));
-    expect_register(REG_PASS_BASE, last_end + BINS <= SIZE_LARGE ? last_end : 0, 32'hffff_ffff, "PASS_BASE of the second pass");
-
-    // Strip codes on again; the error stays until rst_n
-    write_config(BASE_B, SIZE_LARGE, 0, 1, 1);
-    commit();
-    for (int i = 0; i < 30; i++)
-      put(mixed_on(bin_of_slice(6, 17)));
-    end_pass();
-    wait_checks();
-    read_status(value);
-    if (!value[ST_BRESP_ERROR])
-      fail("BRESP_ERROR did not stay set");
-    wait_axi_quiet(32);
-    core_reset();
-    #(period_ns * 0.5);
-    rst_n = 1;
-    wait_cycles(100);
-    read_status(value);
-    if (value[ST_BRESP_ERROR] || value[ST_ENABLED])
-      fail($sformatf("STATUS after rst_n is %h", value));
-    commit();
-    for (int i = 0; i < 10; i++)
-      put(random_rectangle(1, 8, 1, 4));
-    end_pass();
-  endtask
-
-  // Isolation while busy, at several phases of a burst
-  task automatic run_iso_busy();
-    bit [31:0] status;
-    bit [31:0] value;
-    int discarded_base;
-    longint beats;
-    boot(BASE_A, SIZE_LARGE, 1);
-    for (int i = 0; i < 20; i++)
-      put_throttled(random_rectangle(2, 10, 1, 6), 6);
-    end_pass();
-    wait_checks();
-
-    for (int phase = 0; phase < 6; phase++) begin
-      $display("iso_busy: isolation at burst phase %0d", phase);
-      aw_ready_percent = phase >= 4 ? 60 : 100;
-      w_ready_percent = phase >= 4 ? 70 : 100;
-      for (int i = 0; i < 40; i++)
-        put(random_rectangle(4, 20, 2, 10));
-      wait (bursts > 0 && w_beats > 0);
-      wait_cycles(200 + 37 * phase);
-      ring_read(REG_PASS_BASE, value);
-      discarded_base = int'(value[19:0]);
-
-      // Raise the enable just after the chosen beat's edge or just before the next one
-      beats = cycle;
-      while (!(axi_wvalid && axi_wready && beat == phase % 4) && cycle < beats + 20000)
+    task automatic put_throttled(prim_t word, int depth = 8);
+      while (send_queue.size() >= depth)
         @(posedge clk);
-      if (cycle >= beats + 20000)
-        fail("no W beat to raise the isolation at");
-      discarding = 1;
-      raise_iso(phase % 2 == 0 ? 0.05 : 0.95);
+      put(word);
+    endtask
+
+    // Drop every word not yet sent
+    task automatic flush_words();
       offer = 0;
-      wait_cycles(300);
+      @(posedge clk);
+      send_queue.delete();
+      @(posedge clk);
+      offer = 1;
+    endtask
+
+    task automatic wait_words_sent(int limit = 100000);
+      longint deadline;
+      deadline = cycle + limit;
+      while (send_queue.size() > 0) begin
+        @(posedge clk);
+        if (cycle > deadline) begin
+          fail($sformatf("%0d primitive words were not accepted in %0d cycles", send_queue.size(), limit));
+          return;
+        end
+      end
+    endtask
+
+    // Wait until the write port has been quiet for a while
+    task automatic wait_axi_quiet(int quiet, int limit = 50000);
+      longint deadline;
+      longint since;
+      deadline = cycle + limit;
+      since = cycle;
+      while (cycle - since < quiet) begin
+        @(posedge clk);
+        if (axi_awvalid || axi_wvalid || axi_bvalid || send_queue.size() > 0 || prim_valid)
+          since = cycle;
+        if (cycle > deadline) begin
+          fail($sformatf("the write port did not fall quiet in %0d cycles", limit));
+          return;
+        end
+      end
+    endtask
+
+    // Every address has its four beats and its response
+    task automatic check_slave_idle(string when);
+      if (aw_queue.size() != 0 || beat != 0)
+        fail($sformatf("%s: %0d bursts lack W beats (beat %0d)", when, aw_queue.size(), beat));
+      if (outstanding != 0)
+        fail($sformatf("%s: %0d bursts without a response", when, outstanding));
+    endtask
+
+    task automatic ring_lock();
+      while (ring_busy)
+        @(posedge ring_clk);
+      ring_busy = 1;
+    endtask
+
+    task automatic ring_unlock();
+      ring_busy = 0;
+    endtask
+
+    // Drive a burst of bytes with one idle cycle after it
+    task automatic ring_send(bit [7:0] bytes[$], output longint first_cycle);
+      @(posedge ring_clk);
+      first_cycle = ring_cycle;
+      foreach (bytes[i]) begin
+        ring_in_valid <= 1;
+        ring_in_data <= bytes[i];
+        @(posedge ring_clk);
+      end
+      ring_in_valid <= 0;
+      ring_in_data <= 0;
+      @(posedge ring_clk);
+    endtask
+
+    // Take the next burst that comes back, or nothing within the limit
+    task automatic ring_receive(output bit [7:0] bytes[$], output longint first_cycle, input int limit = 24);
+      int count;
+      bytes.delete();
+      first_cycle = 0;
+      count = 0;
+      while (rx_lengths.size() == 0 && count < limit) begin
+        @(posedge ring_clk);
+        count++;
+      end
+      if (rx_lengths.size() == 0)
+        return;
+      repeat (rx_lengths[0])
+        bytes.push_back(rx_bytes.pop_front());
+      first_cycle = rx_first_cycle.pop_front();
+      void'(rx_lengths.pop_front());
+      last_activity <= cycle;
+    endtask
+
+    task automatic ring_flush();
+      wait_ring_cycles(4);
+      ring_clear();
+    endtask
+
+    // One frame out and back
+    task automatic ring_frame(bit [7:0] bytes[$], output bit [7:0] reply[$]);
+      longint sent;
+      longint returned;
+      ring_lock();
+      ring_send(bytes, sent);
+      ring_receive(reply, returned);
+      ring_unlock();
+      ring_frames++;
+    endtask
+
+    task automatic ring_write(int number, bit [31:0] value);
+      bit [7:0] bytes[$];
+      bit [7:0] reply[$];
+      bytes = {header(NODE_ID, 1), 8'(number), value[7:0], value[15:8], value[23:16], value[31:24]};
+      ring_frame(bytes, reply);
+      if (reply.size() != 6)
+        fail($sformatf("ring write of register %0d came back with %0d bytes", number, reply.size()));
+      else if (reply[0] != (bytes[0] | 8'h40))
+        fail($sformatf("ring write of register %0d came back as %h %h %h %h %h %h, with no acknowledge", number,
+                       reply[0], reply[1], reply[2], reply[3], reply[4], reply[5]));
+      else
+        for (int i = 1; i < 6; i++)
+          if (reply[i] != bytes[i])
+            fail($sformatf("ring write of register %0d came back with byte %0d changed", number, i));
+    endtask
+
+    task automatic ring_read(int number, output bit [31:0] value);
+      bit [7:0] bytes[$];
+      bit [7:0] reply[$];
+      bytes = {header(NODE_ID, 0), 8'(number), 8'h5a, 8'ha5, 8'h3c, 8'hc3};
+      ring_frame(bytes, reply);
+      value = 0;
+      if (reply.size() != 6)
+        fail($sformatf("ring read of register %0d came back with %0d bytes", number, reply.size()));
+      else if (reply[0] != (bytes[0] | 8'h40) || reply[1] != bytes[1])
+        fail($sformatf("ring read of register %0d came back with header %h and number %h", number, reply[0], reply[1]));
+      else
+        value = {reply[5], reply[4], reply[3], reply[2]};
+    endtask
+
+    task automatic expect_register(int number, bit [31:0] expected, bit [31:0] mask, string what);
+      bit [31:0] value;
+      ring_read(number, value);
+      if ((value & mask) != (expected & mask))
+        fail($sformatf("%s: register %0d reads %h, expected %h under mask %h", what, number, value, expected, mask));
+    endtask
+
+    task automatic read_status(output bit [31:0] status);
+      // Let the ring side's copy catch up with the core first
+      wait_ring_cycles(18);
+      ring_read(REG_STATUS, status);
+    endtask
+
+    task automatic write_config(bit [39:0] base, int size, int free_index, bit strip, bit enable);
+      ring_write(REG_PB_BASE_LO, base[31:0]);
+      ring_write(REG_PB_BASE_HI, 32'(base[39:32]));
+      ring_write(REG_PB_SIZE, 32'(size));
+      ring_write(REG_FREE_INDEX, 32'(free_index));
+      ring_write(REG_CTRL, {30'b0, strip, enable});
+      wr_base = base;
+      wr_size = size;
+      wr_free = free_index;
+      wr_ctrl = {strip, enable};
+    endtask
+
+    task automatic commit();
+      cfg_base = {wr_base[39:6], 6'b0};
+      cfg_first = wr_base[39:6];
+      cfg_size = wr_size;
+      model.set_strip_en(wr_ctrl[1]);
+      if (wr_ctrl[0])
+        accept_allowed = 1;
+      ring_write(REG_COMMIT, rand32());
+      wait_cycles(16);
+    endtask
+
+    task automatic check_pass();
+      pbw_pass pass;
+      bit [31:0] base_value;
+      bit [31:0] end_value;
+      bit [31:0] count_value;
+      int base;
+      int pass_end;
+      int used;
+      int index;
+      int seen[int];
+      bit [33:0] block;
+      bit [511:0] data;
+      string problem;
+
+      if (ends_accepted <= passes_checked)
+        fail("prim_pass_done pulsed before its end-of-pass marker was accepted");
+      if (model.finished.size() == 0) begin
+        fail("prim_pass_done pulsed with no pass ended");
+        return;
+      end
+      pass = model.finished.pop_front();
+      passes_since_reset++;
+      serial++;
+
+      // Read the pass registers once the ring copy is fresh
+      wait_ring_cycles(18);
+      ring_read(REG_LAST_PASS_BASE, base_value);
+      ring_read(REG_LAST_PASS_END, end_value);
+      ring_read(REG_PASS_COUNT, count_value);
+      base = int'(base_value[19:0]);
+      pass_end = int'(end_value[19:0]);
+      last_base = base;
+      last_end = pass_end;
+      if (count_value[15:0] != 16'(passes_since_reset))
+        fail($sformatf("PASS_COUNT is %0d after %0d passes", count_value[15:0], passes_since_reset));
+      if (base_value[31:20] != 0 || end_value[31:20] != 0)
+        fail("LAST_PASS_BASE or LAST_PASS_END has bits above 19 set");
+      if (base_known && base != expected_base)
+        fail($sformatf("pass %0d has base %0d, expected %0d", serial, base, expected_base));
+      if (base + BINS > cfg_size)
+        fail($sformatf("pass %0d has base %0d, so its head blocks pass the region's end (%0d blocks)", serial, base, cfg_size));
+      if (pass_end >= cfg_size)
+        fail($sformatf("LAST_PASS_END %0d is outside the region", pass_end));
+      used = span(base, pass_end);
+      if (used < pass.total_blocks || used > pass.total_blocks + POOL_BLOCKS)
+        fail($sformatf("pass %0d took %0d blocks from the allocator for %0d blocks of lists", serial, used, pass.total_blocks));
+
+      // Follow every list from its head block
+      problem = "";
+      for (int g = 0; g < BINS && problem == ""; g++) begin
+        index = base + g;
+        foreach (pass.blocks[g][j]) begin
+          if (index < 0 || index >= cfg_size) begin
+            problem = $sformatf("bin %0d block %0d has index %0d, outside the region", g, j, index);
+            break;
+          end
+          if (span(base, index) >= used) begin
+            problem = $sformatf("bin %0d block %0d has index %0d, outside the pass (%0d to %0d)", g, j, index, base, pass_end);
+            break;
+          end
+          if (seen.exists(index)) begin
+            problem = $sformatf("bin %0d block %0d has index %0d, already in the list of bin %0d", g, j, index, seen[index]);
+            break;
+          end
+          if (live_pass_of.exists(index)) begin
+            problem = $sformatf("bin %0d block %0d has index %0d, already in checked pass %0d", g, j, index, live_pass_of[index]);
+            break;
+          end
+          seen[index] = g;
+          block = cfg_first + 34'(index);
+          if (!memory.exists(block) || !write_count.exists(block)) begin
+            problem = $sformatf("bin %0d block %0d (index %0d) was never written", g, j, index);
+            break;
+          end
+          if (write_count[block] != 1) begin
+            problem = $sformatf("bin %0d block %0d (index %0d) was written %0d times", g, j, index, write_count[block]);
+            break;
+          end
+          data = memory[block];
+          if (data[479:0] != pass.blocks[g][j]) begin
+            problem = describe_mismatch(g, j, index, data[479:0], pass.blocks[g][j]);
+            break;
+          end
+          if (data[511:500] != 0) begin
+            problem = $sformatf("bin %0d block %0d (index %0d) has bits 511:500 = %h", g, j, index, data[511:500]);
+            break;
+          end
+          if (j == pass.blocks[g].size() - 1 && data[499:480] != 0) begin
+            problem = $sformatf("bin %0d last block (index %0d) has next index %0d, not 0", g, index, data[499:480]);
+            break;
+          end
+          index = int'(data[499:480]);
+        end
+      end
+      if (problem != "") begin
+        fail($sformatf("pass %0d: %s", serial, problem));
+        return;
+      end
+
+      // Keep the blocks until software frees the pass
+      foreach (seen[i]) begin
+        live_pass_of[i] = int'(serial);
+        void'(write_count.delete(cfg_first + 34'(i)));
+      end
+      blocks_checked += pass.total_blocks;
+      pairs_checked += pass.total_pairs;
+      problem = self_check(pass);
+      if (problem != "")
+        fail(problem);
+      $display("pass %0d checked: base %0d, end %0d, %0d pairs in %0d blocks", serial, base, pass_end, pass.total_pairs, pass.total_blocks);
+
+      expected_base = pass_end + BINS <= cfg_size ? pass_end : 0;
+      base_known = 1;
+      if (free_as_read)
+        free_through(pass_end, serial);
+    endtask
+
+    // Free every checked pass up to one that ended at pass_end
+    task automatic free_through(int pass_end, longint last_serial);
+      int stale[$];
+      foreach (live_pass_of[i])
+        if (live_pass_of[i] <= last_serial)
+          stale.push_back(i);
+      foreach (stale[i])
+        live_pass_of.delete(stale[i]);
+      ring_write(REG_FREE_INDEX, 32'(pass_end));
+      wr_free = pass_end;
+      ring_write(REG_COMMIT, 0);
+    endtask
+
+    // Wait until every pass put so far has pulsed and been checked
+    task automatic wait_checks(int limit = 200000);
+      longint deadline;
+      deadline = cycle + limit;
+      while (passes_checked < ends_put) begin
+        @(posedge clk);
+        if (cycle > deadline) begin
+          fail($sformatf("prim_pass_done came for %0d of %0d passes", pass_done_count, ends_put));
+          return;
+        end
+      end
+    endtask
+
+    task automatic end_pass();
+      wait_checks();
+      put(make_end_of_pass() | (prim_t'(rand32()) & ~(prim_t'(1) << 90)) | (prim_t'(rand32()) << 60));
+    endtask
+
+    task automatic wait_pass_done(longint count, int limit = 200000);
+      longint deadline;
+      deadline = cycle + limit;
+      while (pass_done_count < count) begin
+        @(posedge clk);
+        if (cycle > deadline) begin
+          fail($sformatf("prim_pass_done %0d did not come", count));
+          return;
+        end
+      end
+    endtask
+
+    // Bring a bin to hold exactly the given number of whole 64-bit words
+    task automatic fill_words(int g, int words);
+      int gap;
+      while (model.words_held(g) < words) begin
+        gap = 64 * words - model.offset[g];
+        if (!strip_ready(g) || gap >= 66)
+          put(restart_on(g));
+        else
+          put(strip_on(g, chance(50), 0));
+      end
+    endtask
+
+    // Bring a bin's open block to at least the given offset without closing it
+    task automatic fill_to(int g, int offset);
+      prim_t word;
+      while (model.offset[g] < offset) begin
+        word = restart_on(g);
+        if (!fits(g, word) && strip_ready(g)) begin
+          word = strip_on(g, 0, 0);
+          if (!fits(g, word))
+            word = strip_on(g, 0, 1);
+        end
+        if (!fits(g, word))
+          break;
+        put(word);
+      end
+    endtask
+
+    // Power control
+    task automatic raise_iso(real fraction);
+      #(period_ns * fraction);
+      pwr_iso_en = 1;
+      iso_rise_cycle = cycle;
+    endtask
+
+    task automatic power_up(int limit = 5000);
+      longint deadline;
+      pwr_iso_en = 0;
+      deadline = cycle + limit;
+      wait_cycles(8);
+      while (!prim_ready) begin
+        @(posedge clk);
+        if (cycle > deadline) begin
+          fail($sformatf("prim_ready did not rise within %0d cycles of power-up", limit));
+          return;
+        end
+      end
+    endtask
+
+    // Start a run: both resets, then a configuration that enables the core
+    task automatic boot(bit [39:0] base, int size, bit strip);
+      longint deadline;
+      bit [31:0] status;
+      rst_n = 0;
+      ring_rst_n = 0;
+      pwr_iso_en = 0;
+      scan_en = 0;
+      scan_in = 0;
+      #80.3;
+      ring_rst_n = 1;
+      #7.9;
+      rst_n = 1;
+      wait_ring_cycles(4);
+      ring_flush();
+      write_config(base, size, 0, strip, 1);
+      commit();
+      deadline = cycle + 3000;
+      while (!prim_ready) begin
+        @(posedge clk);
+        if (cycle > deadline) begin
+          fail("prim_ready did not rise after the first commit");
+          return;
+        end
+      end
+      read_status(status);
+      if (!status[ST_ENABLED] || !status[ST_SLICES_READY] || status[ST_ISO_ERROR] || status[ST_BRESP_ERROR] || status[ST_PASS_OPEN])
+        fail($sformatf("STATUS after the first commit is %h", status));
+      expect_register(REG_PASS_BASE, 0, 32'hfffff, "base of the first pass");
+    endtask
+
+    // Core reset in the middle of whatever runs
+    task automatic core_reset();
+      rst_n = 0;
+      #(period_ns * 20.3);
+      offer = 0;
       send_queue.delete();
       model.discard();
+      live_pass_of.delete();
+      write_count.delete();
+      accept_allowed = 0;
+      passes_since_reset = 0;
+      pass_done_count <= passes_checked;
       ends_put = passes_checked;
+      ends_accepted <= passes_checked;
+      expected_base = 0;
+      base_known = 1;
+      wait_ring_cycles(6);
+      offer = 1;
+    endtask
+
+    // End of a run
+    task automatic finish_run();
+      wait_checks();
+      wait_axi_quiet(64);
+      check_slave_idle("end of run");
+      if (write_count.size() != 0)
+        fail($sformatf("%0d blocks were written that belong to no checked list", write_count.size()));
+      $display("run %s: %0d passes, %0d words, %0d pairs and %0d blocks checked, %0d W beats, %0d ring frames, codes %0d continue %0d swap %0d restart %0d link",
+               test, serial, words_accepted, pairs_checked, blocks_checked, w_beats, ring_frames,
+               model.codes_by_op[0], model.codes_by_op[1], model.codes_by_op[2], model.codes_by_op[3]);
+      $display("FIGURE cycles %0d", cycle);
+      if (errors == 0)
+        $display("BENCH PASS");
+      else
+        $display("BENCH FAIL: %0d errors", errors);
+      $finish;
+    endtask
+
+    // Hand-worked codes, so that a wrong model fails every run
+    task automatic check_model_by_hand();
+      pbw_model hand;
+      pbw_pass pass;
+      code_area_t expected;
+      hand = new();
+
+      // Restart with draw ID on an empty bin, continue, swap with a hit, restart with two hits
+      hand.accept(make_prim(20'h1, 20'h2, 20'h3, 0, 0, 0, 0, 12'h0a5));
+      hand.accept(make_prim(20'h3, 20'h2, 20'h4, 0, 0, 0, 0, 12'h0a5));
+      hand.accept(make_prim(20'h4, 20'h3, 20'h1, 0, 0, 0, 0, 12'h0a5));
+      hand.accept(make_prim(20'h9, 20'h1, 20'h3, 0, 0, 0, 0, 12'h0a5));
+
+      // Eight restarts with draw ID changes off: the eighth closes the head block at 474
+      for (int i = 0; i < 8; i++)
+        hand.accept(make_prim(20'(100 + 3 * i), 20'(101 + 3 * i), 20'(102 + 3 * i), 1, 1, 0, 0, 12'h7));
+
+      // A full FIFO whose oldest entry is hit and pushed again, then a swap over it
+      hand.accept(make_prim(20'h11, 20'h12, 20'h13, 2, 2, 0, 0, 12'h1));
+      hand.accept(make_prim(20'h14, 20'h15, 20'h16, 2, 2, 0, 0, 12'h1));
+      hand.accept(make_prim(20'h17, 20'h18, 20'h11, 2, 2, 0, 0, 12'h1));
+      hand.accept(make_prim(20'h18, 20'h11, 20'h19, 2, 2, 0, 0, 12'h1));
+      hand.accept(make_end_of_pass());
+      pass = hand.finished.pop_front();
+
+      expected = 480'h0c00_0040_0001_052e;
+      expected |= 480'h20 << 78;
+      expected |= 480'h1d << 101;
+      expected |= 480'h5100_0092 << 107;
+      expected |= 480'h7 << 139;
+      if (pass.blocks[0].size() != 1 || pass.blocks[0][0] != expected)
+        fail("model: hand-worked codes of bin 0 differ");
+
+      if (pass.blocks[1].size() != 2 || pass.blocks[1][0][479:474] != 6'b000011 || pass.blocks[1][1][68:66] != 3'b111 ||
+          pass.blocks[1][1][65:0] != {20'(123), 1'b0, 20'(122), 1'b0, 20'(121), 1'b0, 1'b0, 2'b10})
+        fail("model: the close at offset 474 of bin 1 differs");
+
+      // Third restart hits entry 5; the swap hits entry 0 and carries 0x19
+      expected = pass.blocks[2][0];
+      if (expected[78 + 66 + 3 +: 21] != {20'h17, 1'b0} || expected[78 + 66 + 3 + 42 +: 4] != 4'b1011 ||
+          expected[78 + 66 + 49 +: 2] != 2'b01 || expected[78 + 66 + 49 + 2 +: 21] != {20'h19, 1'b0})
+        fail("model: the hit on a pushed-again entry of bin 2 differs");
+
+      if (pass.blocks[3].size() != 1 || pass.blocks[3][0] != 480'h7)
+        fail("model: an empty bin's head block differs");
+      if (self_check(pass) != "")
+        fail($sformatf("model: %s", self_check(pass)));
+    endtask
+
+    task measure_write_window();
+      window_done = 0;
+      wait (w_beats > window_beats_before);
+      wait_cycles(window_warm_up);
+      window_beats_at_start = w_beats;
+      window_from = cycle;
+      wait (words_accepted >= window_last_word);
+      window_beats = w_beats - window_beats_at_start;
+      window_to = cycle;
+      window_cycles = window_to - window_from;
+      window_done = 1;
+    endtask
+
+    task automatic run_workload();
+      boot(BASE_A, SIZE_LARGE, 1);
+
+      // The window runs from 100 cycles after the first W beat to the transfer of the last
+      // primitive before the marker; blocks wait for the port for all of it.
+      $display("workload: 64 large rectangles of random size and position");
+      window_last_word = words_accepted + 64;
+      window_warm_up = 100;
+      window_beats_before = w_beats;
+      fork
+        measure_write_window();
+      join_none
+      for (int i = 0; i < 64; i++) begin
+        if (chance(5))
+          draw = draw + 1;
+        put_throttled(random_rectangle(6, 32, 3, 16), 4);
+      end
+      wait (window_done);
+      $display("workload window: cycles %0d to %0d, %0d W beats in %0d cycles", window_from, window_to, window_beats, window_cycles);
+      $display("FIGURE write_beats_pct %0d", window_cycles > 0 ? 100 * window_beats / window_cycles : 0);
+      $display("FIGURE workload_from_ns %0d", longint'(real'(window_from) * period_ns));
+      $display("FIGURE workload_to_ns %0d", longint'(real'(window_to) * period_ns));
+      end_pass();
+      wait_checks();
+
+      // Full-screen primitives close every bin in step, for the record only. This window runs
+      // from the pass's first W beat to the transfer of its last primitive.
+      $display("workload: 15 full-screen restart primitives");
+      window_last_word = words_accepted + 15;
+      window_warm_up = 0;
+      window_beats_before = w_beats;
+      fork
+        measure_write_window();
+      join_none
+      for (int i = 0; i < 15; i++)
+        put_throttled(make_prim(20'(rand32()), 20'(rand32()), 20'(rand32()), 0, 31, 0, 15, draw), 4);
+      wait (window_done);
+      $display("FIGURE fullscreen_write_beats_pct %0d", window_cycles > 0 ? 100 * window_beats / window_cycles : 0);
+      end_pass();
+    endtask
+
+    task measure_rate();
+      wait (words_accepted >= rate_first_word + 100);
+      rate_from_cycle = last_accept_cycle;
+      wait (words_accepted >= rate_first_word + 700);
+      rate_to_cycle = last_accept_cycle;
+    endtask
+
+    task automatic run_encode_rate();
+      int g;
+      boot(BASE_A, SIZE_LARGE, 1);
+      $display("encode_rate: 800 single-bin primitives on slice 0, 40 back to back on each bin");
+      rate_first_word = words_accepted;
+      rate_from_cycle = 0;
+      rate_to_cycle = 0;
+      fork
+        measure_rate();
+      join_none
+      for (int i = 0; i < 800; i++) begin
+        g = bin_of_slice(0, (i / 40) * 3 % 64);
+        put_throttled(mixed_on(g), 12);
+      end
+      wait_words_sent();
+      $display("encode_rate window: 600 primitives from cycle %0d to %0d", rate_from_cycle, rate_to_cycle);
+      if (rate_to_cycle <= rate_from_cycle)
+        fail("the encode rate window was not measured");
+      $display("FIGURE slice_pairs_pct %0d", rate_to_cycle > rate_from_cycle ? 100 * 600 / (rate_to_cycle - rate_from_cycle) : 0);
+      end_pass();
+    endtask
+
+    // Close latency of a single-bin primitive on the outer slices
+    task automatic run_latency();
+      int slices[4] = '{0, 3, 4, 7};
+      int worst;
+      int g;
+      longint accepted;
+      longint beats;
+      longint latency;
+      boot(BASE_A, SIZE_LARGE, 1);
+      worst = 0;
+      foreach (slices[s]) begin
+        for (int k = 0; k < 2; k++) begin
+          g = bin_of_slice(slices[s], k == 0 ? 0 : 63);
+          fill_to(g, CLOSE_LIMIT - 66 + 1);
+          wait_words_sent();
+          wait_axi_quiet(40);
+          accepted = words_accepted;
+          beats = first_beats;
+          put(restart_on(g));
+          wait (words_accepted > accepted);
+          wait (first_beats > beats);
+          latency = first_beat_cycle - last_accept_cycle;
+          if (last_aw_block != cfg_first + 34'(expected_base + g))
+            fail($sformatf("the closed head block of bin %0d went to block %h, not %h", g, last_aw_block, cfg_first + 34'(expected_base + g)));
+          $display("latency: slice %0d bin %0d closes in %0d cycles", slices[s], g, latency);
+          if (latency > worst)
+            worst = int'(latency);
+        end
+      end
+      $display("FIGURE close_latency_cycles %0d", worst);
+      end_pass();
+    endtask
+
+    // Backpressure on both request channels, with same-bin pairs held behind a close
+    task automatic run_backpressure();
+      int a;
+      int b;
+      int c;
+      int pattern;
+      int slice;
+      boot(BASE_A, SIZE_LARGE, 1);
+      b_latency_min = 1;
+      b_latency_max = 40;
+      for (int pass_number = 0; pass_number < 3; pass_number++) begin
+        $display("backpressure: pass %0d", pass_number);
+        aw_ready_percent = 50;
+        w_ready_percent = 40;
+        for (int i = 0; i < 30; i++)
+          put_throttled(random_rectangle(2, 12, 1, 6), 6);
+
+        for (int round = 0; round < 16; round++) begin
+          slice = urange(0, 7);
+          a = bin_of_slice(slice, urange(0, 20));
+          b = bin_of_slice(slice, urange(21, 41));
+          c = bin_of_slice(slice, urange(42, 63));
+          pattern = urange(0, 2);
+
+          // Fill the outbound path with closes, then hold the port
+          if (pattern == 1)
+            fill_to(b, CLOSE_LIMIT - 66 + 1);
+          else
+            fill_to(c, CLOSE_LIMIT - 66 + 1);
+          wait_words_sent();
+          w_low_until = cycle + urange(100, 400);
+          aw_low_until = cycle + urange(0, 300);
+          for (int k = 0; k < 6; k++) begin
+            int p;
+            p = bin_of_slice(slice, urange(0, 63));
+            if (p != a && p != b && p != c) begin
+              fill_to(p, CLOSE_LIMIT - 66 + 1);
+              put(restart_on(p));
+            end
+          end
+
+          // A A A; A B A with B closing; A B C A with C closing
+          put(restart_on(a));
+          if (pattern == 0) begin
+            put(strip_on(a, 0, 0));
+            put(strip_on(a, 1, 1));
+          end else begin
+            put(restart_on(b));
+            if (pattern == 2)
+              put(restart_on(c));
+            put(strip_on(a, 0, 0));
+          end
+          wait_words_sent();
+        end
+        aw_ready_percent = 70;
+        w_ready_percent = 70;
+        end_pass();
+      end
       aw_ready_percent = 100;
       w_ready_percent = 100;
-      wait_axi_quiet(40);
-      check_slave_idle("after isolation");
-      read_status(status);
-      if (!status[ST_ISO_ERROR])
-        fail($sformatf("STATUS after isolation while busy is %h, ISO_ERROR is clear", status));
+    endtask
 
-      // Power up: the next pass starts at the discarded pass's base
-      power_up();
-      write_count.delete();
-      discarding = 0;
+    // End of pass over partly filled blocks and over closes in consecutive cycles
+    task automatic run_end_of_pass();
+      int targets[4] = '{0, 1, 3, 7};
+      int g;
+      int a;
+      int b;
+      boot(BASE_B, SIZE_LARGE, 1);
+
+      $display("end_of_pass: bins holding 0, 1, 3 and 7 words at the marker");
+      for (int i = 0; i < 96; i++) begin
+        g = urange(0, BINS - 1);
+        if (targets[i % 4] == 0) begin
+          // Close a block and open the next one with a 23-bit strip code
+          fill_to(g, CLOSE_LIMIT - 17);
+          if (strip_ready(g))
+            put(strip_on(g, 0, 0));
+        end else begin
+          fill_words(g, targets[i % 4]);
+        end
+      end
+      end_pass();
+
+      $display("end_of_pass: two-bin restart primitives over bins of one slice");
+      for (int i = 0; i < 120; i++) begin
+        int x;
+        int y;
+        x = urange(0, 27);
+        y = urange(0, 15);
+        put_throttled(make_prim(20'(rand32()), 20'(rand32()), 20'(rand32()), x, x + 4, y, y, draw), 6);
+      end
+      for (int i = 0; i < 120; i++) begin
+        a = bin_of_slice(5, 10);
+        b = bin_of_slice(5, 11);
+        put_throttled(restart_on(i % 2 == 0 ? a : b), 6);
+      end
+      end_pass();
+
+      $display("end_of_pass: a single-bin stream of restart codes");
+      g = bin_of_slice(2, 33);
+      for (int i = 0; i < 80; i++)
+        put_throttled(mixed_on(g), 6);
+      for (int k = 1; k <= 6; k++) begin
+        // Bin A closes and fills word 0 of its next block while bin B completes a word
+        a = bin_of_slice(3, 2 * k);
+        b = bin_of_slice(3, 2 * k + 1);
+        wait_words_sent();
+        for (int i = 0; i < 7; i++)
+          put(restart_on(a));
+        for (int i = 0; i < k; i++)
+          put(restart_on(b));
+        wait_words_sent();
+        wait_cycles(20);
+        put(restart_on(a));
+        put(restart_on(b));
+      end
+      for (int i = 0; i < 20; i++)
+        put(restart_on(g));
+      end_pass();
+
+      $display("end_of_pass: an empty pass");
+      end_pass();
+    endtask
+
+    // A small region: a pass that nearly fills it, then light passes freed as read
+    task automatic run_alloc_full();
+      int region;
+      bit [31:0] status;
+      longint accepted;
+      region = 1100;
+      boot(BASE_A, region, 1);
+
+      $display("alloc_full: one pass that leaves fewer than 100 free blocks");
+      while (BINS + model.current.total_blocks < region - 100)
+        put_throttled(random_rectangle(4, 10, 2, 6), 6);
+      end_pass();
+      wait_checks();
+      if (region - last_end - 1 >= 100)
+        fail($sformatf("the pass left %0d free blocks, so the case is not reached", region - last_end - 1));
+
+      // The next heads wait for software to free the pass
+      accepted = words_accepted;
+      put(restart_on(5));
+      wait_cycles(1500);
+      if (words_accepted != accepted)
+        fail("a word of the next pass was accepted before its heads could be reserved");
+      read_status(status);
+      if (!status[ST_ALLOC_STALL])
+        fail($sformatf("STATUS is %h while the next heads wait, ALLOC_STALL is clear", status));
+      $display("alloc_full: heads of the next pass wait with %0d blocks free", region - last_end - 1);
+      free_through(last_end, serial);
+      wait_words_sent(3000);
+
+      // Light passes, each freed once checked, until the allocator has wrapped twice
+      free_as_read = 1;
+      for (int p = 0; p < 7; p++) begin
+        $display("alloc_full: light pass %0d", p);
+        for (int i = 0; i < 12; i++)
+          put_throttled(random_rectangle(1, 6, 1, 4), 6);
+        for (int i = 0; i < 384; i++)
+          put_throttled(restart_on(bin_of_slice((i / 16) % 8, (7 * (i / 16) + p) % 64)), 6);
+        end_pass();
+      end
+    endtask
+
+    // Core reset in mid-traffic with a configuration written but not committed
+    task automatic run_reset_core();
+      bit [31:0] status;
+      boot(BASE_A, SIZE_LARGE, 1);
+      for (int i = 0; i < 40; i++)
+        put_throttled(random_rectangle(2, 10, 1, 6), 6);
+      end_pass();
+      wait_checks();
+
+      $display("reset_core: new base and size written, not committed, then rst_n in mid-traffic");
+      write_config(BASE_B, 1 << 15, 0, 1, 1);
+      aw_ready_percent = 70;
+      w_ready_percent = 60;
+      for (int i = 0; i < 200; i++)
+        put(random_rectangle(2, 16, 1, 8));
+      wait_cycles(1500);
+      core_reset();
+
+      // Offer the next pass's words through the reset and in its first cycle after
+      for (int i = 0; i < 20; i++)
+        put(random_rectangle(2, 16, 1, 8));
       offer = 1;
-      expect_register(REG_PASS_BASE, discarded_base, 32'hfffff, "PASS_BASE after recovery");
+      expect_register(REG_PB_BASE_LO, BASE_B[31:0], 32'hffff_ffc0, "working PB_BASE_LO through rst_n");
+      #(period_ns * 0.37);
+      rst_n = 1;
+      wait_cycles(400);
+      if (send_queue.size() != 20)
+        fail("a word was accepted after rst_n before the configuration was committed again");
+      read_status(status);
+      if (status[ST_ENABLED] || status[ST_ISO_ERROR] || status[ST_BRESP_ERROR] || status[ST_PASS_OPEN])
+        fail($sformatf("STATUS after rst_n is %h", status));
+      expect_register(REG_PASS_COUNT, 0, 32'hffff, "PASS_COUNT after rst_n");
+      expect_register(REG_PB_SIZE, 1 << 15, 32'hfffff, "working PB_SIZE after rst_n");
+      expect_register(REG_CTRL, 3, 32'h3, "working CTRL after rst_n");
+
+      // A commit with no new writes takes the half-written configuration
+      commit();
+      wait_words_sent(5000);
+      aw_ready_percent = 100;
+      w_ready_percent = 100;
+      for (int i = 0; i < 40; i++)
+        put_throttled(random_rectangle(2, 10, 1, 6), 6);
+      end_pass();
+      wait_checks();
+
+      $display("reset_core: a second rst_n with bursts waiting on the port");
+      w_ready_percent = 20;
+      for (int i = 0; i < 100; i++)
+        put(random_rectangle(4, 16, 2, 8));
+      wait_cycles(900);
+      core_reset();
+      put(restart_on(7));
+      offer = 1;
+      #(period_ns * 0.61);
+      rst_n = 1;
+      wait_cycles(200);
+      if (send_queue.size() != 1)
+        fail("a word was accepted after the second rst_n before the commit");
+      w_ready_percent = 100;
+      commit();
+      for (int i = 0; i < 30; i++)
+        put_throttled(random_rectangle(2, 10, 1, 6), 6);
+      end_pass();
+    endtask
+
+    // Ring reset in mid-traffic: the core keeps its committed copy
+    task automatic run_reset_ring();
+      bit [7:0] bytes[$];
+      bit [7:0] reply[$];
+      longint first_cycle;
+      bit [31:0] value;
+      boot(BASE_B, SIZE_LARGE, 1);
+
+      $display("reset_ring: ring_rst_n with a frame in flight and primitives streaming");
+      for (int i = 0; i < 60; i++)
+        put(random_rectangle(2, 12, 1, 6));
+      wait_cycles(300);
+      ring_lock();
+      fork
+        begin
+          bytes = {header(NODE_ID, 1), 8'(REG_PB_SIZE), 8'h11, 8'h22, 8'h03, 8'h00};
+          ring_send(bytes, first_cycle);
+        end
+        begin
+          wait_ring_cycles(3);
+          #1.3;
+          ring_rst_n = 0;
+        end
+      join
+      wait_ring_cycles(6);
+      #2.1;
+      ring_rst_n = 1;
+      ring_clear();
+
+      // A frame in the first ring cycle after the reset may be dropped whole, never half-served
+      bytes = {header(NODE_ID, 0), 8'(REG_CTRL), 8'h00, 8'h00, 8'h00, 8'h00};
+      ring_send(bytes, first_cycle);
+      ring_receive(reply, first_cycle);
+      if (reply.size() == 6 && (reply[0] != 8'h42 || reply[1] != REG_CTRL || reply[2] != 8'h02))
+        fail($sformatf("the read in the first ring cycle after ring_rst_n came back as %h %h %h", reply[0], reply[1], reply[2]));
+      $display("reset_ring: the frame in the first cycle after the reset came back with %0d bytes", reply.size());
+      ring_flush();
+      ring_unlock();
+
+      expect_register(REG_CTRL, 2, 32'hffff_ffff, "CTRL after ring_rst_n");
+      expect_register(REG_PB_BASE_LO, 0, 32'hffff_ffff, "PB_BASE_LO after ring_rst_n");
+      expect_register(REG_PB_SIZE, 0, 32'hffff_ffff, "PB_SIZE after ring_rst_n");
+      wr_base = 0;
+      wr_size = 0;
+      wr_ctrl = 2'b10;
+      for (int i = 0; i < 30; i++)
+        put_throttled(random_rectangle(2, 12, 1, 6), 6);
+      end_pass();
+      wait_checks();
+
+      $display("reset_ring: a write in the first ring cycle after a second reset");
+      for (int i = 0; i < 40; i++)
+        put(random_rectangle(2, 12, 1, 6));
+      ring_lock();
+      #1.7;
+      ring_rst_n = 0;
+      wait_ring_cycles(5);
+      #3.3;
+      ring_rst_n = 1;
+      ring_clear();
+      bytes = {header(NODE_ID, 1), 8'(REG_FREE_INDEX), 8'h34, 8'h12, 8'h00, 8'h00};
+      ring_send(bytes, first_cycle);
+      ring_receive(reply, first_cycle);
+      ring_flush();
+      ring_unlock();
+      ring_read(REG_FREE_INDEX, value);
+      if (value != 0 && value != 32'h1234)
+        fail($sformatf("FREE_INDEX is %h after a write in the first ring cycle after reset", value));
+      if (reply.size() == 6 && reply[0] == 8'h52 && value != 32'h1234)
+        fail("a write in the first ring cycle after reset was acknowledged but not taken");
+      $display("reset_ring: that write was %s", value == 32'h1234 ? "taken" : "dropped");
+      end_pass();
+    endtask
+
+    // Slice power cycles between passes, at several times after prim_pass_done
+    task automatic run_power_cycle();
+      int offsets[8] = '{1, 2, 3, 5, 9, 17, 60, -1};
+      bit [31:0] status;
+      int g;
+      boot(BASE_A, SIZE_LARGE, 1);
+      foreach (offsets[k]) begin
+        $display("power_cycle: pass %0d, slices off %0d cycles after prim_pass_done", k, offsets[k]);
+        // The first words of each pass reuse the draw ID that ended the pass before
+        for (int i = 0; i < 8; i++)
+          put_throttled(random_rectangle(1, 32, 1, 16), 6);
+        for (int i = 0; i < 24; i++) begin
+          g = bin_of_slice(i % 8, urange(0, 63));
+          put_throttled(mixed_on(g), 6);
+        end
+        for (int i = 0; i < 10; i++)
+          put_throttled(random_rectangle(2, 8, 1, 4), 6);
+        end_pass();
+        wait_pass_done(pass_done_count + 1);
+        if (offsets[k] < 0)
+          continue;
+        wait_cycles(offsets[k] - 1);
+        raise_iso(0.1 + 0.8 * real'(k) / 8.0);
+        wait_cycles(urange(40, 200));
+        power_up();
+        read_status(status);
+        if (!status[ST_SLICES_READY] || status[ST_ISO_ERROR])
+          fail($sformatf("STATUS after power-up is %h", status));
+      end
+    endtask
+
+    // Every register, reserved numbers, other nodes' frames and cut frames
+    task automatic run_ring_access();
+      bit [7:0] bytes[$];
+      bit [7:0] reply[$];
+      longint sent;
+      longint returned;
+      bit [31:0] value;
+      bit [31:0] patterns[3] = '{32'hffff_ffff, 32'ha5a5_5a5a, 32'h5a5a_a5a5};
+      bit [31:0] masks[5] = '{32'h3, 32'hffff_ffc0, 32'hff, 32'hfffff, 32'hfffff};
+      int reserved[5] = '{6, 7, 13, 14, 15};
+      rst_n = 0;
+      ring_rst_n = 0;
+      #80.3;
+      ring_rst_n = 1;
+      #7.9;
+      rst_n = 1;
+      wait_ring_cycles(4);
+      ring_flush();
+
+      $display("ring_access: reset values");
+      expect_register(REG_CTRL, 2, 32'hffff_ffff, "CTRL reset value");
+      for (int r = 1; r <= 5; r++)
+        expect_register(r, 0, 32'hffff_ffff, "reset value");
+      for (int r = 9; r <= 12; r++)
+        expect_register(r, 0, 32'hffff_ffff, "reset value");
+      read_status(value);
+      if (value[ST_ENABLED] || value[ST_ISO_ERROR] || value[ST_BRESP_ERROR] || value[ST_PASS_OPEN] || value[31:6] != 0)
+        fail($sformatf("STATUS after reset is %h", value));
+
+      // Check the forwarding delay of one ring cycle
+      ring_lock();
+      bytes = {header(NODE_ID, 0), 8'(REG_CTRL), 8'h0, 8'h0, 8'h0, 8'h0};
+      ring_send(bytes, sent);
+      ring_receive(reply, returned);
+      ring_unlock();
+      if (reply.size() != 6 || returned - sent != 2)
+        fail($sformatf("a frame came back %0d ring cycles after it was sent, not 1", returned - sent - 1));
+
+      $display("ring_access: working registers written and read back");
+      foreach (patterns[p])
+        for (int r = 0; r < 5; r++) begin
+          ring_write(r, patterns[p]);
+          expect_register(r, patterns[p] & masks[r], 32'hffff_ffff, "read back");
+        end
+
+      $display("ring_access: reserved numbers and read-only registers");
+      foreach (reserved[i]) begin
+        ring_write(reserved[i], 32'hdead_beef);
+        expect_register(reserved[i], 0, 32'hffff_ffff, "reserved number");
+      end
+      for (int r = 8; r <= 12; r++) begin
+        bit [31:0] old_value;
+        ring_read(r, old_value);
+        ring_write(r, ~old_value);
+        expect_register(r, old_value, r == REG_STATUS ? 32'hffff_ffed : 32'hffff_ffff, "write to a read-only register");
+      end
+      expect_register(REG_FREE_INDEX, patterns[2] & masks[4], 32'hffff_ffff, "FREE_INDEX after reserved writes");
+
+      $display("ring_access: frames for other nodes and cut frames");
+      for (int node = 0; node < 16; node++) begin
+        if (node == NODE_ID)
+          continue;
+        for (int write = 0; write < 2; write++) begin
+          bytes = {header(node, write), 8'(REG_CTRL), 8'(rand32()), 8'(rand32()), 8'(rand32()), 8'(rand32())};
+          ring_frame(bytes, reply);
+          if (!same_bytes(reply, bytes))
+            fail($sformatf("a frame for node %0d came back changed", node));
+        end
+      end
+      expect_register(REG_CTRL, patterns[2] & masks[0], 32'hffff_ffff, "CTRL after frames for other nodes");
+      for (int length = 1; length <= 9; length++) begin
+        if (length == 6)
+          continue;
+        bytes = {header(NODE_ID, 1), 8'(REG_PB_SIZE), 8'h77, 8'h66, 8'h05, 8'h00, 8'h11, 8'h22, 8'h33};
+        while (bytes.size() > length)
+          void'(bytes.pop_back());
+        // The header goes out before the burst's length is known, so it may carry the acknowledge
+        ring_frame(bytes, reply);
+        if (reply.size() > 0 && reply[0] == (bytes[0] | 8'h40))
+          reply[0] = bytes[0];
+        if (!same_bytes(reply, bytes))
+          fail($sformatf("a cut frame of %0d bytes came back changed", length));
+        expect_register(REG_PB_SIZE, patterns[2] & masks[3], 32'hffff_ffff, "PB_SIZE after a cut frame");
+      end
+
+      $display("ring_access: status through a pass with strip codes off and a bad response");
+      write_config(BASE_B, SIZE_LARGE, 0, 0, 1);
+      commit();
+      wait_cycles(200);
+      read_status(value);
+      if (!value[ST_ENABLED] || !value[ST_SLICES_READY] || value[ST_PASS_OPEN])
+        fail($sformatf("STATUS after commit is %h", value));
+      bresp_error_burst = bursts + 3;
+      for (int i = 0; i < 20; i++)
+        put(random_rectangle(1, 8, 1, 4));
+      for (int i = 0; i < 20; i++)
+        put(mixed_on(bin_of_slice(1, 9)));
+      wait_words_sent();
+      read_status(value);
+      if (!value[ST_PASS_OPEN])
+        fail($sformatf("STATUS in an open pass is %h, PASS_OPEN is clear", value));
+      expect_register(REG_PASS_BASE, 0, 32'hffff_ffff, "PASS_BASE of the first pass");
+      end_pass();
+      wait_checks();
+      read_status(value);
+      if (value[ST_PASS_OPEN] || !value[ST_BRESP_ERROR] || value[ST_ISO_ERROR])
+        fail($sformatf("STATUS after the pass is %h, expected BRESP_ERROR alone", value));
+      expect_register(REG_PASS_BASE, last_end + BINS <= SIZE_LARGE ? last_end : 0, 32'hffff_ffff, "PASS_BASE of the second pass");
+
+      // Strip codes on again; the error stays until rst_n
+      write_config(BASE_B, SIZE_LARGE, 0, 1, 1);
+      commit();
+      for (int i = 0; i < 30; i++)
+        put(mixed_on(bin_of_slice(6, 17)));
+      end_pass();
+      wait_checks();
+      read_status(value);
+      if (!value[ST_BRESP_ERROR])
+        fail("BRESP_ERROR did not stay set");
+      wait_axi_quiet(32);
+      core_reset();
+      #(period_ns * 0.5);
+      rst_n = 1;
+      wait_cycles(100);
+      read_status(value);
+      if (value[ST_BRESP_ERROR] || value[ST_ENABLED])
+        fail($sformatf("STATUS after rst_n is %h", value));
+      commit();
+      for (int i = 0; i < 10; i++)
+        put(random_rectangle(1, 8, 1, 4));
+      end_pass();
+    endtask
+
+    // Isolation while busy, at several phases of a burst
+    task automatic run_iso_busy();
+      bit [31:0] status;
+      bit [31:0] value;
+      int discarded_base;
+      longint beats;
+      boot(BASE_A, SIZE_LARGE, 1);
       for (int i = 0; i < 20; i++)
         put_throttled(random_rectangle(2, 10, 1, 6), 6);
       end_pass();
       wait_checks();
-      read_status(status);
-      if (!status[ST_ISO_ERROR])
-        fail("ISO_ERROR did not stay set");
-    end
 
-    // Only rst_n clears the error
-    wait_axi_quiet(32);
-    core_reset();
-    #(period_ns * 0.5);
-    rst_n = 1;
-    wait_cycles(100);
-    read_status(status);
-    if (status[ST_ISO_ERROR])
-      fail("ISO_ERROR survived rst_n");
-    commit();
-    for (int i = 0; i < 10; i++)
-      put_throttled(random_rectangle(2, 10, 1, 6), 6);
-    end_pass();
-  endtask
+      for (int phase = 0; phase < 6; phase++) begin
+        $display("iso_busy: isolation at burst phase %0d", phase);
+        aw_ready_percent = phase >= 4 ? 60 : 100;
+        w_ready_percent = phase >= 4 ? 70 : 100;
+        for (int i = 0; i < 40; i++)
+          put(random_rectangle(4, 20, 2, 10));
+        wait (bursts > 0 && w_beats > 0);
+        wait_cycles(200 + 37 * phase);
+        ring_read(REG_PASS_BASE, value);
+        discarded_base = int'(value[19:0]);
 
-  // Seeded mix of everything
-  task automatic run_random_mix();
-    int g;
-    int a;
-    int b;
-    int c;
-    int slice;
-    int choice;
-    bit [31:0] status;
-    boot(BASE_B, SIZE_LARGE, 1);
-    free_as_read = chance(50);
-    for (int pass_number = 0; pass_number < 6; pass_number++) begin
-      $display("random_mix: pass %0d", pass_number);
-      aw_ready_percent = urange(40, 100);
-      w_ready_percent = urange(40, 100);
-      b_latency_min = 1;
-      b_latency_max = urange(1, 30);
-      for (int step = 0; step < 60; step++) begin
-        choice = urange(0, 9);
-        if (chance(10))
-          draw = draw + 1;
-        case (choice)
-          0: put_throttled(random_rectangle(8, 32, 4, 16), 6);
-          1: put_throttled(random_rectangle(1, 4, 1, 3), 6);
-          2, 3: begin
-            // A B C A over bins of one slice
-            slice = urange(0, 7);
-            a = bin_of_slice(slice, urange(0, 63));
-            b = bin_of_slice(slice, urange(0, 63));
-            c = bin_of_slice(slice, urange(0, 63));
-            repeat (urange(1, 4)) begin
-              put_throttled(mixed_on(a), 8);
-              put_throttled(mixed_on(b), 8);
-              if (chance(60))
-                put_throttled(mixed_on(c), 8);
-              put_throttled(mixed_on(a), 8);
-            end
-          end
-          4: begin
-            // Strips of continue and swap codes
-            g = urange(0, BINS - 1);
-            put_throttled(restart_on(g), 8);
-            repeat (urange(2, 12))
-              put_throttled(strip_ready(g) ? strip_on(g, chance(30), chance(30)) : restart_on(g), 8);
-          end
-          5: begin
-            // Fill a FIFO, then restarts that hit its oldest entries and push them again
-            g = urange(0, BINS - 1);
-            put_throttled(restart_on(g), 8);
-            put_throttled(restart_on(g), 8);
-            put_throttled(single(g, fresh_vertex(), fresh_vertex(), model.fifo[g][REUSE_DEPTH - 1]), 8);
-            if (strip_ready(g))
-              put_throttled(strip_on(g, 1, 1), 8);
-            if (strip_ready(g))
-              put_throttled(strip_on(g, 0, 0), 8);
-          end
-          6: begin
-            // Strip cut, empty rectangles and reserved bits
-            g = urange(0, BINS - 1);
-            if (strip_ready(g)) begin
-              prim_t word;
-              word = strip_on(g, 0, 0);
-              word[91] = 1;
-              put_throttled(word, 8);
-            end
-            put_throttled(make_prim(20'(rand32()), 20'(rand32()), 20'(rand32()), 9, 8, 0, 15, draw), 8);
-            put_throttled(make_prim(20'(rand32()), 20'(rand32()), 20'(rand32()), 0, 31, 7, 6, draw), 8);
-            put_throttled(mixed_on(g) | (prim_t'(urange(1, 15)) << 92), 8);
-          end
-          7: begin
-            // Back to back on one bin
-            g = urange(0, BINS - 1);
-            repeat (urange(5, 30))
-              put_throttled(mixed_on(g), 8);
-          end
-          8: begin
-            // Two bins of one slice closing together
-            int x;
-            x = urange(0, 27);
-            repeat (urange(3, 10))
-              put_throttled(make_prim(20'(rand32()), 20'(rand32()), 20'(rand32()), x, x + 4, 3, 3, draw), 8);
-          end
-          default: put_throttled(random_rectangle(2, 12, 1, 8), 6);
-        endcase
-      end
-      end_pass();
+        // Raise the enable just after the chosen beat's edge or just before the next one
+        beats = cycle;
+        while (!(axi_wvalid && axi_wready && beat == phase % 4) && cycle < beats + 20000)
+          @(posedge clk);
+        if (cycle >= beats + 20000)
+          fail("no W beat to raise the isolation at");
+        discarding = 1;
+        raise_iso(phase % 2 == 0 ? 0.05 : 0.95);
+        offer = 0;
+        wait_cycles(300);
+        send_queue.delete();
+        model.discard();
+        ends_put = passes_checked;
+        aw_ready_percent = 100;
+        w_ready_percent = 100;
+        wait_axi_quiet(40);
+        check_slave_idle("after isolation");
+        read_status(status);
+        if (!status[ST_ISO_ERROR])
+          fail($sformatf("STATUS after isolation while busy is %h, ISO_ERROR is clear", status));
 
-      // Between passes: strip codes switched, slices power-cycled
-      if (chance(40) || pass_number == 2) begin
-        wait_pass_done(pass_done_count + 1);
-        wait_cycles(urange(1, 40));
-        raise_iso(real'(urange(5, 95)) / 100.0);
-        wait_cycles(urange(20, 150));
+        // Power up: the next pass starts at the discarded pass's base
         power_up();
-      end
-      if (chance(40) || pass_number == 3) begin
+        write_count.delete();
+        discarding = 0;
+        offer = 1;
+        expect_register(REG_PASS_BASE, discarded_base, 32'hfffff, "PASS_BASE after recovery");
+        for (int i = 0; i < 20; i++)
+          put_throttled(random_rectangle(2, 10, 1, 6), 6);
+        end_pass();
         wait_checks();
-        wait_words_sent();
-        write_config(BASE_B, SIZE_LARGE, wr_free, !wr_ctrl[1], 1);
-        commit();
+        read_status(status);
+        if (!status[ST_ISO_ERROR])
+          fail("ISO_ERROR did not stay set");
       end
+
+      // Only rst_n clears the error
+      wait_axi_quiet(32);
+      core_reset();
+      #(period_ns * 0.5);
+      rst_n = 1;
+      wait_cycles(100);
+      read_status(status);
+      if (status[ST_ISO_ERROR])
+        fail("ISO_ERROR survived rst_n");
+      commit();
+      for (int i = 0; i < 10; i++)
+        put_throttled(random_rectangle(2, 10, 1, 6), 6);
+      end_pass();
+    endtask
+
+    // Seeded mix of everything
+    task automatic run_random_mix();
+      int g;
+      int a;
+      int b;
+      int c;
+      int slice;
+      int choice;
+      bit [31:0] status;
+      boot(BASE_B, SIZE_LARGE, 1);
+      free_as_read = chance(50);
+      for (int pass_number = 0; pass_number < 6; pass_number++) begin
+        $display("random_mix: pass %0d", pass_number);
+        aw_ready_percent = urange(40, 100);
+        w_ready_percent = urange(40, 100);
+        b_latency_min = 1;
+        b_latency_max = urange(1, 30);
+        for (int step = 0; step < 60; step++) begin
+          choice = urange(0, 9);
+          if (chance(10))
+            draw = draw + 1;
+          case (choice)
+            0: put_throttled(random_rectangle(8, 32, 4, 16), 6);
+            1: put_throttled(random_rectangle(1, 4, 1, 3), 6);
+            2, 3: begin
+              // A B C A over bins of one slice
+              slice = urange(0, 7);
+              a = bin_of_slice(slice, urange(0, 63));
+              b = bin_of_slice(slice, urange(0, 63));
+              c = bin_of_slice(slice, urange(0, 63));
+              repeat (urange(1, 4)) begin
+                put_throttled(mixed_on(a), 8);
+                put_throttled(mixed_on(b), 8);
+                if (chance(60))
+                  put_throttled(mixed_on(c), 8);
+                put_throttled(mixed_on(a), 8);
+              end
+            end
+            4: begin
+              // Strips of continue and swap codes
+              g = urange(0, BINS - 1);
+              put_throttled(restart_on(g), 8);
+              repeat (urange(2, 12))
+                put_throttled(strip_ready(g) ? strip_on(g, chance(30), chance(30)) : restart_on(g), 8);
+            end
+            5: begin
+              // Fill a FIFO, then restarts that hit its oldest entries and push them again
+              g = urange(0, BINS - 1);
+              put_throttled(restart_on(g), 8);
+              put_throttled(restart_on(g), 8);
+              put_throttled(single(g, fresh_vertex(), fresh_vertex(), model.fifo[g][REUSE_DEPTH - 1]), 8);
+              if (strip_ready(g))
+                put_throttled(strip_on(g, 1, 1), 8);
+              if (strip_ready(g))
+                put_throttled(strip_on(g, 0, 0), 8);
+            end
+            6: begin
+              // Strip cut, empty rectangles and reserved bits
+              g = urange(0, BINS - 1);
+              if (strip_ready(g)) begin
+                prim_t word;
+                word = strip_on(g, 0, 0);
+                word[91] = 1;
+                put_throttled(word, 8);
+              end
+              put_throttled(make_prim(20'(rand32()), 20'(rand32()), 20'(rand32()), 9, 8, 0, 15, draw), 8);
+              put_throttled(make_prim(20'(rand32()), 20'(rand32()), 20'(rand32()), 0, 31, 7, 6, draw), 8);
+              put_throttled(mixed_on(g) | (prim_t'(urange(1, 15)) << 92), 8);
+            end
+            7: begin
+              // Back to back on one bin
+              g = urange(0, BINS - 1);
+              repeat (urange(5, 30))
+                put_throttled(mixed_on(g), 8);
+            end
+            8: begin
+              // Two bins of one slice closing together
+              int x;
+              x = urange(0, 27);
+              repeat (urange(3, 10))
+                put_throttled(make_prim(20'(rand32()), 20'(rand32()), 20'(rand32()), x, x + 4, 3, 3, draw), 8);
+            end
+            default: put_throttled(random_rectangle(2, 12, 1, 8), 6);
+          endcase
+        end
+        end_pass();
+
+        // Between passes: strip codes switched, slices power-cycled
+        if (chance(40) || pass_number == 2) begin
+          wait_pass_done(pass_done_count + 1);
+          wait_cycles(urange(1, 40));
+          raise_iso(real'(urange(5, 95)) / 100.0);
+          wait_cycles(urange(20, 150));
+          power_up();
+        end
+        if (chance(40) || pass_number == 3) begin
+          wait_checks();
+          wait_words_sent();
+          write_config(BASE_B, SIZE_LARGE, wr_free, !wr_ctrl[1], 1);
+          commit();
+        end
+      end
+      aw_ready_percent = 100;
+      w_ready_percent = 100;
+      read_status(status);
+      if (status[ST_ISO_ERROR] || status[ST_BRESP_ERROR])
+        fail($sformatf("STATUS after the mix is %h", status));
+    endtask
+  endclass
+
+  bench_steps steps;
+
+  // Check each pass as it ends
+  initial begin
+    forever begin
+      wait (passes_checked < pass_done_count);
+      steps.check_pass();
+      passes_checked++;
     end
-    aw_ready_percent = 100;
-    w_ready_percent = 100;
-    read_status(status);
-    if (status[ST_ISO_ERROR] || status[ST_BRESP_ERROR])
-      fail($sformatf("STATUS after the mix is %h", status));
-  endtask
+  end
+
+  // Run the chosen test
+  initial begin
+    rst_n = 0;
+    ring_rst_n = 0;
+    pwr_iso_en = 0;
+    scan_en = 0;
+    scan_in = 0;
+    errors = 0;
+    model = new();
+    steps = new();
+    draw = 12'h123;
+    if (!$value$plusargs("test=%s", test))
+      test = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    rng_state = 64'h9e37_79b9_7f4a_7c15 ^ (64'(seed) * 64'h1000_0001);
+    axi_rng_state = 64'hc2b2_ae3d_27d4_eb4f ^ (64'(seed) * 64'h0100_0003);
+    vertex_counter = 20'(rand32());
+    wait (period_ns > 0.0);
+    $display("run %s, seed %0d, clk period %0.3f ns", test, seed, period_ns);
+    steps.check_model_by_hand();
+
+    case (test)
+      "workload": steps.run_workload();
+      "encode_rate": steps.run_encode_rate();
+      "latency": steps.run_latency();
+      "backpressure": steps.run_backpressure();
+      "end_of_pass": steps.run_end_of_pass();
+      "alloc_full": steps.run_alloc_full();
+      "reset_core": steps.run_reset_core();
+      "reset_ring": steps.run_reset_ring();
+      "power_cycle": steps.run_power_cycle();
+      "ring_access": steps.run_ring_access();
+      "iso_busy": steps.run_iso_busy();
+      "random_mix": steps.run_random_mix();
+      default: fail($sformatf("unknown test %s", test));
+    endcase
+    steps.finish_run();
+  end
 
 endmodule
