@@ -619,7 +619,7 @@ module pbw_tb;
   localparam bit [39:0] BASE_B = 40'h07_c3f0_0000;
   localparam int SIZE_LARGE = 1 << 16;
 
-  // Peak workload: large rectangles under restart codes
+  // Write window of the peak workload
   longint window_beats;
   longint window_cycles;
   longint window_from;
@@ -631,7 +631,7 @@ module pbw_tb;
   longint window_beats_before;
   longint window_beats_at_start;
 
-  // Encode rate of one slice, fed single-bin primitives of its own bins
+  // Rate window of one slice
   longint rate_first_word;
   longint rate_from_cycle;
   longint rate_to_cycle;
@@ -1172,6 +1172,7 @@ module pbw_tb;
       window_done = 1;
     endtask
 
+    // Run the peak workload: large rectangles under restart codes
     task automatic run_workload();
       boot(BASE_A, SIZE_LARGE, 1);
 
@@ -1220,6 +1221,7 @@ module pbw_tb;
       rate_to_cycle = last_accept_cycle;
     endtask
 
+    // Measure one slice's rate on single-bin primitives of its own bins
     task automatic run_encode_rate();
       int g;
       boot(BASE_A, SIZE_LARGE, 1);
@@ -1345,7 +1347,8 @@ module pbw_tb;
       int b;
       boot(BASE_B, SIZE_LARGE, 1);
 
-      $display("end_of_pass: bins holding 0, 1, 3 and 7 words at the marker");
+      $display("end_of_pass: every bin non-empty, then bins holding 0, 1, 3 and 7 words at the marker");
+      put(make_prim(20'(rand32()), 20'(rand32()), 20'(rand32()), 0, 31, 0, 15, draw));
       for (int i = 0; i < 96; i++) begin
         g = urange(0, BINS - 1);
         if (targets[i % 4] == 0) begin
@@ -1912,6 +1915,18 @@ module pbw_tb;
           raise_iso(real'(urange(5, 95)) / 100.0);
           wait_cycles(urange(20, 150));
           power_up();
+        end
+        // Reset the ring and write its working registers again before any further commit
+        if (chance(25) || pass_number == 1) begin
+          wait_checks();
+          ring_lock();
+          ring_rst_n = 0;
+          wait_ring_cycles(5);
+          #1.9;
+          ring_rst_n = 1;
+          ring_clear();
+          ring_unlock();
+          write_config(BASE_B, SIZE_LARGE, wr_free, wr_ctrl[1], 1);
         end
         if (chance(40) || pass_number == 3) begin
           wait_checks();
