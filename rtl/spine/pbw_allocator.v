@@ -39,6 +39,7 @@ module pbw_allocator (
     reg  [20:0] free_q;
     reg  [20:0] need_q;
     reg  [19:0] base_candidate_q;
+    reg         heads_end_q;
     reg  [1:0]  settle;
     reg         took_q;
     reg  [7:0]  flushed_seen;
@@ -64,6 +65,8 @@ module pbw_allocator (
         free_q           <= free_d;
         need_q           <= need_d;
         base_candidate_q <= heads_fit ? next : 20'd0;
+        // Wrap next when the heads end exactly at the region's end
+        heads_end_q      <= heads_fit ? ({1'b0, next} + HEAD_BLOCKS == {1'b0, cfg_size}) : (HEAD_BLOCKS == {1'b0, cfg_size});
     end
 
     // Free space lags next by one cycle, so discount a block taken on the last edge
@@ -146,7 +149,7 @@ module pbw_allocator (
                     end else if (reserve_go) begin
                         state     <= STATE_OPEN;
                         pass_base <= base_candidate_q;
-                        next      <= base_candidate_q + HEAD_BLOCKS[19:0];
+                        next      <= heads_end_q ? 20'd0 : base_candidate_q + HEAD_BLOCKS[19:0];
                         settle    <= 2'd2;
                     end
                 end
@@ -190,6 +193,7 @@ module pbw_allocator (
     always @(posedge clk) begin
         if (!reset) begin
             assert (!(take && reserve_go)) else $error("pbw_allocator: pool refill during a reservation");
+            assert (!(state != STATE_IDLE && next >= cfg_size)) else $error("pbw_allocator: next index outside the region");
             for (check = 0; check < 8; check = check + 1) begin
                 assert (!(live[check] && !slice_flushed_q[check] && pointer_taken_q[check] && pool_count[check] == 3'd0 && !pool_pick[check])) else $error("pbw_allocator: slice %0d took an index that it was never sent", check);
                 assert (pool_count[check] <= POOL_DEPTH) else $error("pbw_allocator: pool count of slice %0d above four", check);

@@ -39,19 +39,19 @@ module pbw_input (
     wire       x_some = (x_last >= x_first);
     wire       y_some = (y_last >= y_first);
 
-    reg  [3:0] column_hit;
-    reg  [1:0] row_hit;
-    reg  [1:0] column_offset;
-    integer    column;
+    wire [3:0] column_hit;
+    wire [1:0] row_hit;
 
-    always @(*) begin
-        for (column = 0; column < 4; column = column + 1) begin
-            column_offset = column[1:0] - x_first[1:0];
-            column_hit[column] = x_some & ((x_span >= 5'd3) | ({3'b000, column_offset} <= x_span));
+    genvar column;
+    generate
+        for (column = 0; column < 4; column = column + 1) begin : g_column
+            wire [1:0] offset = column[1:0] - x_first[1:0];
+            assign column_hit[column] = x_some & ((x_span >= 5'd3) | ({3'b000, offset} <= x_span));
         end
-        row_hit[0] = y_some & ((y_span != 4'd0) | ~y_first[0]);
-        row_hit[1] = y_some & ((y_span != 4'd0) | y_first[0]);
-    end
+    endgenerate
+
+    assign row_hit[0] = y_some & ((y_span != 4'd0) | ~y_first[0]);
+    assign row_hit[1] = y_some & ((y_span != 4'd0) | y_first[0]);
 
     wire [7:0] touch_mask = marker ? 8'hff : {column_hit & {4{row_hit[1]}}, column_hit & {4{row_hit[0]}}};
 

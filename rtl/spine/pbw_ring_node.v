@@ -41,6 +41,7 @@ module pbw_ring_node (
     reg  [4:0]  header;
     reg  [7:0]  register_number;
     reg  [31:0] write_data;
+    reg         write_now;
 
     wire addressed = (header[3:0] == NODE_ID);
     wire is_write  = header[4];
@@ -75,37 +76,36 @@ module pbw_ring_node (
         endcase
     end
 
-    // Mark and fill frames addressed to this node as they pass
-    reg [7:0] forward_data;
-
-    always @(*) begin
-        forward_data = ring_in_data;
-        if (position == 3'd0) begin
-            if (ring_in_data[3:0] == NODE_ID) begin
-                forward_data = ring_in_data | 8'h40;
-            end
-        end else if ((position >= 3'd2) & (position <= 3'd5) & addressed & ~is_write) begin
-            forward_data = read_byte;
-        end
-    end
-
-    // Apply a write once the idle cycle after the sixth byte shows that the frame was exactly six long
-    wire frame_end = ~ring_in_valid & (position == 3'd6);
-    wire write_now = frame_end & addressed & is_write;
-
-    assign commit = write_now & (register_number == REG_COMMIT);
+    // Sample each input once per edge, because every decision below must see the same byte
+    wire header_byte = (position == 3'd0);
+    wire data_byte   = (position >= 3'd2) & (position <= 3'd5);
+    wire read_frame  = addressed & ~is_write;
+    wire frame_end   = (position == 3'd6);
 
     always @(posedge ring_clk) begin
         if (ring_reset) begin
-            ring_out_valid <= 1'b0;
-            ring_out_data  <= 8'd0;
-            position       <= 3'd0;
-            header         <= 5'd0;
+            ring_out_valid  <= 1'b0;
+            ring_out_data   <= 8'd0;
+            position        <= 3'd0;
+            header          <= 5'd0;
             register_number <= 8'd0;
-            write_data     <= 32'd0;
+            write_data      <= 32'd0;
+            write_now       <= 1'b0;
         end else begin
             ring_out_valid <= ring_in_valid;
-            ring_out_data  <= ring_in_valid ? forward_data : 8'd0;
+
+            // Mark and fill frames addressed to this node as they pass
+            if (~ring_in_valid) begin
+                ring_out_data <= 8'd0;
+            end else if (header_byte) begin
+                ring_out_data <= ring_in_data | ((ring_in_data[3:0] == NODE_ID) ? 8'h40 : 8'h00);
+            end else if (data_byte & read_frame) begin
+                ring_out_data <= read_byte;
+            end else begin
+                ring_out_data <= ring_in_data;
+            end
+
+            // Capture the frame
             if (ring_in_valid) begin
                 position <= (position == 3'd7) ? 3'd7 : position + 3'd1;
                 case (position)
@@ -117,8 +117,13 @@ module pbw_ring_node (
             end else begin
                 position <= 3'd0;
             end
+
+            // Write once the idle cycle after the sixth byte shows that the frame was exactly six long
+            write_now <= ~ring_in_valid & frame_end & addressed & is_write;
         end
     end
+
+    assign commit = write_now & (register_number == REG_COMMIT);
 
     // Working registers
     always @(posedge ring_clk) begin
