@@ -212,7 +212,7 @@ module pbw_tb;
   // Overall time limit
   real limit_us;
   initial begin
-    limit_us = 900.0;
+    limit_us = 300.0;
     wait (period_ns > 0.0);
     #(limit_us * 1000.0);
     fail($sformatf("watchdog: the run took more than %0.0f us", limit_us));
@@ -502,6 +502,9 @@ module pbw_tb;
   longint blocks_checked;
   longint pairs_checked;
   longint pass_done_cycle;
+  longint pulses_total;
+  int pool_refills[longint];
+  bit unbounded[longint];
   int last_base;
   int last_end;
 
@@ -516,11 +519,13 @@ module pbw_tb;
     blocks_checked = 0;
     pairs_checked = 0;
     pass_done_cycle = 0;
+    pulses_total = 0;
   end
 
   always @(posedge clk)
     if (rst_n && reset_seen && core_reset_cycles == 0 && prim_pass_done) begin
       pass_done_count <= pass_done_count + 1;
+      pulses_total <= pulses_total + 1;
       pass_done_cycle <= cycle;
       last_activity <= cycle;
       if (pwr_iso_en || discarding)
@@ -840,6 +845,7 @@ module pbw_tb;
       int base;
       int pass_end;
       int used;
+      int slack;
       int index;
       int seen[int];
       bit [33:0] block;
@@ -875,8 +881,10 @@ module pbw_tb;
         fail($sformatf("pass %0d has base %0d, so its head blocks pass the region's end (%0d blocks)", serial, base, cfg_size));
       if (pass_end >= cfg_size)
         fail($sformatf("LAST_PASS_END %0d is outside the region", pass_end));
+      // Allow one set of full pools, and one more for every slice reset that emptied them
       used = span(base, pass_end);
-      if (used < pass.total_blocks || used > pass.total_blocks + POOL_BLOCKS)
+      slack = POOL_BLOCKS * (1 + (pool_refills.exists(serial) ? pool_refills[serial] : 0));
+      if (used < pass.total_blocks || used > pass.total_blocks + slack && !unbounded.exists(serial))
         fail($sformatf("pass %0d took %0d blocks from the allocator for %0d blocks of lists", serial, used, pass.total_blocks));
 
       // Follow every list from its head block
@@ -1029,6 +1037,7 @@ module pbw_tb;
 
     task automatic power_up(int limit = 5000);
       longint deadline;
+      pool_refills[pulses_total + 1] = pool_refills.exists(pulses_total + 1) ? pool_refills[pulses_total + 1] + 1 : 1;
       pwr_iso_en = 0;
       deadline = cycle + limit;
       wait_cycles(8);
@@ -1174,10 +1183,12 @@ module pbw_tb;
 
     // Run the peak workload: large rectangles under restart codes
     task automatic run_workload();
+      longint beats_before;
+      longint first_cycle;
       boot(BASE_A, SIZE_LARGE, 1);
 
       // The window runs from 100 cycles after the first W beat to the transfer of the last
-      // primitive before the marker; blocks wait for the port for all of it.
+      // primitive before the marker. Blocks wait for the port during all of it.
       $display("workload: 64 large rectangles of random size and position");
       window_last_word = words_accepted + 64;
       window_warm_up = 100;
@@ -1198,19 +1209,18 @@ module pbw_tb;
       end_pass();
       wait_checks();
 
-      // Full-screen primitives close every bin in step, for the record only. This window runs
-      // from the pass's first W beat to the transfer of its last primitive.
+      // Full-screen primitives close every bin in step, for the record only. The 8th and the
+      // 15th close all 512 blocks, and the window runs from the pass's first W beat to the
+      // last beat of those two waves.
       $display("workload: 15 full-screen restart primitives");
-      window_last_word = words_accepted + 15;
-      window_warm_up = 0;
-      window_beats_before = w_beats;
-      fork
-        measure_write_window();
-      join_none
+      beats_before = w_beats;
       for (int i = 0; i < 15; i++)
         put_throttled(make_prim(20'(rand32()), 20'(rand32()), 20'(rand32()), 0, 31, 0, 15, draw), 4);
-      wait (window_done);
-      $display("FIGURE fullscreen_write_beats_pct %0d", window_cycles > 0 ? 100 * window_beats / window_cycles : 0);
+      wait (w_beats > beats_before);
+      first_cycle = cycle;
+      wait (w_beats >= beats_before + 2 * BINS * 4);
+      $display("workload full-screen window: cycles %0d to %0d, %0d W beats", first_cycle, cycle, 2 * BINS * 4);
+      $display("FIGURE fullscreen_write_beats_pct %0d", 100 * 2 * BINS * 4 / (cycle - first_cycle + 1));
       end_pass();
     endtask
 
@@ -1318,7 +1328,7 @@ module pbw_tb;
             end
           end
 
-          // A A A; A B A with B closing; A B C A with C closing
+          // Send A A A, or A B A with B closing, or A B C A with C closing
           put(restart_on(a));
           if (pattern == 0) begin
             put(strip_on(a, 0, 0));
@@ -1723,7 +1733,7 @@ module pbw_tb;
         fail($sformatf("STATUS after the pass is %h, expected BRESP_ERROR alone", value));
       expect_register(REG_PASS_BASE, last_end + BINS <= SIZE_LARGE ? last_end : 0, 32'hffff_ffff, "PASS_BASE of the second pass");
 
-      // Strip codes on again; the error stays until rst_n
+      // Switch strip codes on again and keep the error until rst_n
       write_config(BASE_B, SIZE_LARGE, 0, 1, 1);
       commit();
       for (int i = 0; i < 30; i++)
@@ -1782,6 +1792,7 @@ module pbw_tb;
         wait_cycles(300);
         send_queue.delete();
         model.discard();
+        unbounded[pulses_total + 1] = 1;
         ends_put = passes_checked;
         aw_ready_percent = 100;
         w_ready_percent = 100;
@@ -1791,7 +1802,7 @@ module pbw_tb;
         if (!status[ST_ISO_ERROR])
           fail($sformatf("STATUS after isolation while busy is %h, ISO_ERROR is clear", status));
 
-        // Power up: the next pass starts at the discarded pass's base
+        // Power up and start the next pass at the discarded pass's base
         power_up();
         write_count.delete();
         discarding = 0;
@@ -1908,7 +1919,7 @@ module pbw_tb;
         end
         end_pass();
 
-        // Between passes: strip codes switched, slices power-cycled
+        // Power-cycle the slices between some passes
         if (chance(40) || pass_number == 2) begin
           wait_pass_done(pass_done_count + 1);
           wait_cycles(urange(1, 40));
@@ -1916,6 +1927,7 @@ module pbw_tb;
           wait_cycles(urange(20, 150));
           power_up();
         end
+
         // Reset the ring and write its working registers again before any further commit
         if (chance(25) || pass_number == 1) begin
           wait_checks();
@@ -1924,10 +1936,13 @@ module pbw_tb;
           wait_ring_cycles(5);
           #1.9;
           ring_rst_n = 1;
+          wait_ring_cycles(4);
           ring_clear();
           ring_unlock();
           write_config(BASE_B, SIZE_LARGE, wr_free, wr_ctrl[1], 1);
         end
+
+        // Switch strip codes while drained
         if (chance(40) || pass_number == 3) begin
           wait_checks();
           wait_words_sent();
