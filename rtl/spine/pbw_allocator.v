@@ -10,6 +10,7 @@ module pbw_allocator (
 
     input  wire [7:0]  live,
     input  wire [7:0]  queue_empty,
+    input  wire        word_accepted,
     input  wire        marker_launched,
     input  wire        discard,
     input  wire        drain_busy,
@@ -44,6 +45,7 @@ module pbw_allocator (
     reg         took_q;
     reg  [7:0]  flushed_seen;
     reg  [7:0]  marker_taken;
+    reg         pass_started;
     reg  [7:0]  pointer_taken_q;
     reg  [7:0]  slice_flushed_q;
     reg  [2:0]  pool_count [0:7];
@@ -69,6 +71,9 @@ module pbw_allocator (
         heads_end_q      <= heads_fit ? ({1'b0, next} + HEAD_BLOCKS == {1'b0, cfg_size}) : (HEAD_BLOCKS == {1'b0, cfg_size});
     end
 
+    wire [20:0] heads_end   = {1'b0, pass_base} + HEAD_BLOCKS;
+    wire [19:0] rewind_next = (heads_end == {1'b0, cfg_size}) ? 20'd0 : heads_end[19:0];
+
     // Free space lags next by one cycle, so discount a block taken on the last edge
     wire fresh        = (settle == 2'd0);
     wire reserve_wait = (state == STATE_RESERVE) & fresh & ~took_q;
@@ -86,10 +91,11 @@ module pbw_allocator (
     reg  [2:0] candidate;
     integer    step;
 
-    // Keep refilling after the marker until the slice has taken it, because the words queued ahead of it can close more blocks than a pool holds
+    // Fill the pools only once the pass has a word, so that slices switched off between passes lose no indices.
+    // Keep refilling after the marker until the slice has taken it, because the words queued ahead of it can close more blocks than a pool holds.
     always @(*) begin
         for (slice = 0; slice < 8; slice = slice + 1) begin
-            pool_wants[slice] = ((state == STATE_OPEN) | ((state == STATE_FLUSH) & ~marker_taken[slice])) & live[slice] & (pool_count[slice] < POOL_DEPTH);
+            pool_wants[slice] = (((state == STATE_OPEN) & pass_started) | ((state == STATE_FLUSH) & ~marker_taken[slice])) & live[slice] & (pool_count[slice] < POOL_DEPTH);
         end
         pick_found = 1'b0;
         pick_slice = 3'd0;
@@ -119,6 +125,7 @@ module pbw_allocator (
             took_q          <= 1'b0;
             flushed_seen    <= 8'h00;
             marker_taken    <= 8'h00;
+            pass_started    <= 1'b0;
             pointer_taken_q <= 8'h00;
             slice_flushed_q <= 8'h00;
             pool_turn       <= 3'd7;
@@ -177,6 +184,18 @@ module pbw_allocator (
                 ptr_index <= next;
                 next      <= (next == cfg_size - 20'd1) ? 20'd0 : next + 20'd1;
                 pool_turn <= pick_slice;
+            end
+
+            // Restart a discarded pass above its own heads
+            if (discard & ((state == STATE_OPEN) | (state == STATE_FLUSH))) begin
+                next   <= rewind_next;
+                settle <= 2'd2;
+            end
+
+            if (heads_reserved | discard) begin
+                pass_started <= 1'b0;
+            end else if (word_accepted) begin
+                pass_started <= 1'b1;
             end
 
             for (entry = 0; entry < 8; entry = entry + 1) begin

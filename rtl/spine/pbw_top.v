@@ -182,6 +182,7 @@ module pbw_top (
         .cfg_free_index  (cfg_free_index),
         .live            (live),
         .queue_empty     (queue_empty),
+        .word_accepted   (word_accepted),
         .marker_launched (marker_launched),
         .discard         (discard),
         .drain_busy      (draining),
