@@ -1,0 +1,81 @@
+# pbw_slice flow settings
+
+PBW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+PBW_SLICE_FLOW := $(PBW_ROOT)/flow/pbw_slice
+PBW_SCRIPTS := $(PBW_ROOT)/flow/scripts
+
+export PLATFORM = asap7
+export DESIGN_NAME = pbw_slice
+export DESIGN_NICKNAME = pbw_slice
+
+# Design
+export VERILOG_FILES ?= $(sort $(wildcard $(PBW_ROOT)/rtl/lib/*.v)) $(sort $(wildcard $(PBW_ROOT)/rtl/slice/*.v))
+export SDC_FILE = $(PBW_ROOT)/constraints/pbw_slice.sdc
+export PBW_SDC_FILE = $(SDC_FILE)
+export PBW_SCRIPTS
+
+# Register files
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef \
+                        $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib \
+                        $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# Libraries and corners
+# LVT is named first, so flops and clock buffers are LVT. SLVT is kept
+# under 28% of the cells, which the floorplan check counts.
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Synthesis
+export ABC_CLOCK_PERIOD_IN_PS = 1176
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+
+# Floorplan
+# The slice is 103.68 um square, a multiple of 2.16 um (the common step of
+# the 0.27 um rows and the 0.048 um M4 tracks of the register file pins).
+# The core of 99.36 um square holds about 3,300 um2 of placed cells and
+# 2,060 um2 of register files at 53%.
+export DIE_AREA = 0 0 103.68 103.68
+export CORE_AREA = 2.16 2.16 101.52 101.52
+export MAX_ROUTING_LAYER = M6
+export MIN_ROUTING_LAYER = M2
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+export FOOTPRINT_TCL = $(PBW_SLICE_FLOW)/pins.tcl
+export POST_SYNTH_TCL = $(PBW_SLICE_FLOW)/synth_checks.tcl
+export POST_FLOORPLAN_TCL = $(PBW_SLICE_FLOW)/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(PBW_SLICE_FLOW)/macros.tcl
+export POST_MACRO_PLACE_TCL = $(PBW_SCRIPTS)/check_macros.tcl
+export TAPCELL_TCL = $(PBW_SLICE_FLOW)/tapcell.tcl
+export PDN_TCL = $(PBW_SLICE_FLOW)/pdn.tcl
+export POST_PDN_TCL = $(PBW_SCRIPTS)/check_supplies.tcl
+
+# Scan
+export SCAN_ENABLE = scan_en
+export SCAN_FLOP_MAP = DFFHQN SDFH DFFLQN SDFL
+export SCAN_CHAINS = {slice clk scan_in scan_out}
+export SCAN_SYNC_FIRST =
+
+# Placement
+export PLACE_DENSITY = 0.62
+export POST_GLOBAL_PLACE_TCL = $(PBW_SLICE_FLOW)/global_place.tcl
+export POST_RESIZE_TCL = $(PBW_SLICE_FLOW)/repair.tcl
+export PRE_DETAIL_PLACE_TCL = $(PBW_SLICE_FLOW)/legalize.tcl
+export POST_DETAIL_PLACE_TCL = $(PBW_SLICE_FLOW)/detail_place.tcl
+export PBW_SETUP_MARGIN = 0
+export TNS_END_PERCENT = 100
+
+# Clock tree
+# Port delays count from the mean clock arrival, so the SDC is read again
+# once the tree is built and before timing repair.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PBW_SLICE_FLOW)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 15
+
+# Reports
+export SKIP_REPORT_METRICS = 1

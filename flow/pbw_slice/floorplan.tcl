@@ -1,0 +1,3 @@
+# Floorplan hook
+
+source $::env(PBW_SCRIPTS)/scan_swap.tcl

@@ -1,0 +1,3 @@
+# Synthesis checks
+
+source $::env(PBW_SCRIPTS)/check_sdc.tcl
