@@ -354,8 +354,8 @@ package pbw_model_pkg;
       return 1;
     endfunction
 
-    // Decode a whole list into its pairs; returns 0 with error set on a fault
-    function automatic bit decode(code_area_t blocks[$], ref triangle_t pairs[$]);
+    // Decode a list into its pairs, or return 0 with the first fault in error
+    function automatic bit decode(code_area_t blocks[$], ref triangle_t pairs[$], input bit whole = 1);
       int position;
       int start;
       int op;
@@ -403,7 +403,7 @@ package pbw_model_pkg;
               error = $sformatf("block %0d has bits set after its link code at %0d", b, start);
               return 0;
             end
-            if (!ended && b == blocks.size() - 1) begin
+            if (!ended && b == blocks.size() - 1 && whole) begin
               error = $sformatf("block %0d ends with a continuing link", b);
               return 0;
             end
@@ -472,7 +472,7 @@ package pbw_model_pkg;
           pairs.push_back(pair);
         end
       end
-      if (!ended) begin
+      if (!ended && whole) begin
         error = "the list has no end";
         return 0;
       end

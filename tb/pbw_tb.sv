@@ -536,20 +536,23 @@ module pbw_tb;
     return (to - from + cfg_size) % cfg_size;
   endfunction
 
-  function automatic string describe_mismatch(int g, int j, int index, code_area_t got, code_area_t expected);
+  // Describe the first differing bit and how far the design's list decodes
+  function automatic string describe_mismatch(int g, int j, int index, code_area_t blocks[$], code_area_t expected);
     int first;
     pbw_reader reader;
-    code_area_t blocks[$];
+    code_area_t got;
     triangle_t pairs[$];
+    string suffix;
+    got = blocks[blocks.size() - 1];
     first = 0;
     while (first < CODE_BITS && got[first] == expected[first])
       first++;
     reader = new();
-    blocks.push_back(got);
-    void'(reader.decode(blocks, pairs));
-    return $sformatf("bin %0d (slice %0d, local %0d) block %0d (index %0d) differs from bit %0d: got %h, expected %h around it; the block decodes to %0d pairs%s%s",
+    void'(reader.decode(blocks, pairs, 0));
+    suffix = reader.error == "" ? "" : {" before this fault: ", reader.error};
+    return $sformatf("bin %0d (slice %0d, local %0d) block %0d (index %0d) differs from bit %0d, reading %h where %h is expected, and the list decodes to %0d pairs%s",
                      g, slice_of(g), local_of(g), j, index, first, got[first / 32 * 32 +: 32], expected[first / 32 * 32 +: 32],
-                     pairs.size(), reader.error == "" ? "" : ", then ", reader.error);
+                     pairs.size(), suffix);
   endfunction
 
   // Primitive builders
@@ -851,6 +854,7 @@ module pbw_tb;
       bit [33:0] block;
       bit [511:0] data;
       string problem;
+      code_area_t read_blocks[$];
 
       if (ends_accepted <= passes_checked)
         fail("prim_pass_done pulsed before its end-of-pass marker was accepted");
@@ -882,6 +886,9 @@ module pbw_tb;
       if (pass_end >= cfg_size)
         fail($sformatf("LAST_PASS_END %0d is outside the region", pass_end));
       // Allow one set of full pools, and one more for every slice reset that emptied them
+      expected_base = pass_end + BINS <= cfg_size ? pass_end : 0;
+      base_known = 1;
+
       used = span(base, pass_end);
       slack = POOL_BLOCKS * (1 + (pool_refills.exists(serial) ? pool_refills[serial] : 0));
       if (used < pass.total_blocks || used > pass.total_blocks + slack && !unbounded.exists(serial))
@@ -891,6 +898,7 @@ module pbw_tb;
       problem = "";
       for (int g = 0; g < BINS && problem == ""; g++) begin
         index = base + g;
+        read_blocks.delete();
         foreach (pass.blocks[g][j]) begin
           if (index < 0 || index >= cfg_size) begin
             problem = $sformatf("bin %0d block %0d has index %0d, outside the region", g, j, index);
@@ -919,8 +927,9 @@ module pbw_tb;
             break;
           end
           data = memory[block];
+          read_blocks.push_back(data[479:0]);
           if (data[479:0] != pass.blocks[g][j]) begin
-            problem = describe_mismatch(g, j, index, data[479:0], pass.blocks[g][j]);
+            problem = describe_mismatch(g, j, index, read_blocks, pass.blocks[g][j]);
             break;
           end
           if (data[511:500] != 0) begin
@@ -951,8 +960,6 @@ module pbw_tb;
         fail(problem);
       $display("pass %0d checked: base %0d, end %0d, %0d pairs in %0d blocks", serial, base, pass_end, pass.total_pairs, pass.total_blocks);
 
-      expected_base = pass_end + BINS <= cfg_size ? pass_end : 0;
-      base_known = 1;
       if (free_as_read)
         free_through(pass_end, serial);
     endtask
