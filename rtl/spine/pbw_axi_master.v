@@ -96,7 +96,8 @@ module pbw_axi_master (
     wire [128:0] east_head;
     reg  [6:0]   beats_allowed;
     reg          w_valid_q;
-    reg  [128:0] w_beat_q;
+    reg          w_last_q;
+    reg  [127:0] w_data_q;
     reg          w_skid_valid;
     reg  [128:0] w_skid_beat;
 
@@ -120,30 +121,40 @@ module pbw_axi_master (
         .head_data  (east_head)
     );
 
+    wire w_load = ~w_valid_q | axi_wready;
+
     always @(posedge clk) begin
         if (reset) begin
             w_valid_q    <= 1'b0;
+            w_last_q     <= 1'b0;
             w_skid_valid <= 1'b0;
-        end else if (~w_valid_q | axi_wready) begin
+        end else if (w_load) begin
             if (w_skid_valid) begin
                 w_valid_q    <= 1'b1;
-                w_beat_q     <= w_skid_beat;
+                w_last_q     <= w_skid_beat[128];
                 w_skid_valid <= 1'b0;
             end else begin
                 w_valid_q <= w_pop;
-                if (w_pop) begin
-                    w_beat_q <= east_head;
-                end
+                w_last_q  <= w_pop & east_head[128];
             end
         end else if (w_pop) begin
             w_skid_valid <= 1'b1;
-            w_skid_beat  <= east_head;
+        end
+    end
+
+    // Beat data needs no reset
+    always @(posedge clk) begin
+        if (w_load & (w_skid_valid | w_pop)) begin
+            w_data_q <= w_skid_valid ? w_skid_beat[127:0] : east_head[127:0];
+        end
+        if (~w_load & w_pop) begin
+            w_skid_beat <= east_head;
         end
     end
 
     assign axi_wvalid = w_valid_q;
-    assign axi_wdata  = w_beat_q[127:0];
-    assign axi_wlast  = w_beat_q[128];
+    assign axi_wdata  = w_data_q;
+    assign axi_wlast  = w_last_q;
     assign axi_wstrb  = 16'hffff;
 
     // Responses
