@@ -1,5 +1,6 @@
 # Detailed placement hook
 
+global_connect
 set ::supply_check_placed 1
 source $::env(PBW_SCRIPTS)/check_supplies.tcl
 

@@ -15,7 +15,7 @@ TOP_ORFS = $(MAKE) -C $(FLOW_HOME) \
 	NUM_CORES=3 \
 	DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*"
 
-.PHONY: top-synth top-floorplan top-place top-cts top-early
+.PHONY: top-synth top-floorplan top-place top-cts top-early top-picture
 
 top-synth:
 	$(TOP_ORFS) $(TOP_RESULTS)/1_2_yosys.v
@@ -32,3 +32,8 @@ top-cts: top-place
 
 top-early: top-synth
 	signoff run signoff/pbw_top.toml --early $(TOP_EARLY_INPUT) --out build/signoff/early_top
+
+# Draw the placed top
+top-picture:
+	PICTURE_ODB=$(TOP_PLACED_ODB) PICTURE_PNG=$(TOP_WORK)/pbw_top_placed.png QT_QPA_PLATFORM=offscreen \
+		openroad -gui -no_splash -exit flow/pbw_top/picture.tcl
