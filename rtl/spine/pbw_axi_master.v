@@ -37,7 +37,7 @@ module pbw_axi_master (
     localparam [4:0] MAX_IN_FLIGHT  = 5'd16;
     localparam [2:0] ADDRESS_SPACE  = 3'd4;
 
-    // Address queue and output stage
+    // Queue the addresses
     wire        aw_head_valid;
     wire [33:0] aw_head_block;
     reg         aw_valid_q;
@@ -91,7 +91,7 @@ module pbw_axi_master (
     assign axi_awsize  = 3'd4;
     assign axi_awburst = 2'd1;
 
-    // East FIFO of merged beats
+    // Buffer the merged beats
     wire         east_head_valid;
     wire [128:0] east_head;
     reg  [6:0]   beats_allowed;
@@ -142,7 +142,7 @@ module pbw_axi_master (
         end
     end
 
-    // Beat data needs no reset
+    // Load beat data without reset
     always @(posedge clk) begin
         if (w_load & (w_skid_valid | w_pop)) begin
             w_data_q <= w_skid_valid ? w_skid_beat[127:0] : east_head[127:0];
@@ -157,7 +157,7 @@ module pbw_axi_master (
     assign axi_wlast  = w_last_q;
     assign axi_wstrb  = 16'hffff;
 
-    // Responses
+    // Take the responses
     reg bready_q;
 
     always @(posedge clk) begin

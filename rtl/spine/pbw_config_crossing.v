@@ -19,7 +19,7 @@ module pbw_config_crossing (
     output reg  [19:0] cfg_free_index
 );
 
-    // Committed copy on the ring side, reset only by the core reset
+    // Commit on the ring side, reset only by the core reset
     reg  [75:0] committed;
     reg         commit_toggle;
 

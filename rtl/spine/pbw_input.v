@@ -55,7 +55,7 @@ module pbw_input (
 
     wire [7:0] touch_mask = marker ? 8'hff : {column_hit & {4{row_hit[1]}}, column_hit & {4{row_hit[0]}}};
 
-    // Two-word skid buffer
+    // Buffer two words
     reg  [95:0] head_data;
     reg  [7:0]  head_mask;
     reg  [95:0] second_data;
@@ -71,7 +71,7 @@ module pbw_input (
     assign word_accepted   = push;
     assign marker_accepted = push & marker;
 
-    // Credits and pending bases
+    // Track credits and pending bases
     reg  [2:0] credit [0:7];
     reg  [7:0] credit_return_q;
     reg  [7:0] live_q;
@@ -144,7 +144,7 @@ module pbw_input (
         end
     end
 
-    // Count credits per entry
+    // Count credits per slice
     always @(posedge clk) begin
         if (reset) begin
             credit_return_q <= 8'h00;

@@ -76,7 +76,8 @@ module pbw_ring_node (
         endcase
     end
 
-    // Sample each input once per edge, because every decision below must see the same byte
+    // Use the ring inputs only inside the clocked block, because Verilator with timing can give
+    // combinational logic a stale view of an input that a bench drives from a task
     wire header_byte = (position == 3'd0);
     wire data_byte   = (position >= 3'd2) & (position <= 3'd5);
     wire read_frame  = addressed & ~is_write;
@@ -125,7 +126,7 @@ module pbw_ring_node (
 
     assign commit = write_now & (register_number == REG_COMMIT);
 
-    // Working registers
+    // Write the working registers
     always @(posedge ring_clk) begin
         if (ring_reset) begin
             ctrl         <= 2'b10;

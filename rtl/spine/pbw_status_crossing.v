@@ -10,7 +10,7 @@ module pbw_status_crossing (
     output reg  [81:0] ring_status
 );
 
-    // Core side: answer each request with a fresh snapshot
+    // Answer each request with a fresh snapshot
     wire       request_sync;
     reg        acknowledge;
     reg [81:0] snapshot;
@@ -25,7 +25,7 @@ module pbw_status_crossing (
         end
     end
 
-    // Ring side: copy the snapshot and ask again
+    // Copy the snapshot on the ring side and ask again
     reg  request;
     wire acknowledge_sync;
 
