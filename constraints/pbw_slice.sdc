@@ -42,10 +42,13 @@ set_timing_derate -early 0.90 -cell_delay $register_files
 set_timing_derate -late 1.10 -cell_delay $register_files
 
 # Port environment
-set inputs [all_inputs -no_clocks]
-set outputs [all_outputs]
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $inputs
-set_load 10 $outputs
+# The timing views are written without the clock's driver, because its delay
+# would enter every arc of the model. views.tcl sets pbw_timing_views.
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+if {![info exists ::pbw_timing_views]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports clk]
+}
+set_load 10 [all_outputs]
 
 # Spine interface
 # Every port is registered in the slice and in the spine, and the spine hop
@@ -55,12 +58,20 @@ set_load 10 $outputs
 # port register and its setup or clock-to-output.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
+set inputs {}
+foreach port [all_inputs -no_clocks] {
+  if {![string match slice_id* [get_full_name $port]]} {
+    lappend inputs $port
+  }
+}
 set_input_delay {*}$outside -max 700 $inputs
 set_input_delay {*}$outside -min 0 $inputs
-set_output_delay {*}$outside -max 700 $outputs
-set_output_delay {*}$outside -min 0 $outputs
+set_output_delay {*}$outside -max 700 [all_outputs]
+set_output_delay {*}$outside -min 0 [all_outputs]
 
 # Slice number
-# slice_id is tied to a constant at the top, so it never switches and its
-# paths into the walker's bin decode are false.
-set_false_path -from [get_ports slice_id*]
+# slice_id is tied to a constant at the top and never switches, and the
+# walker decodes it without a port register. It keeps a bound of one period
+# from the port instead of a port budget, and no hold check.
+set_max_delay 1176 -ignore_clock_latency -from [get_ports slice_id*]
+set_false_path -hold -from [get_ports slice_id*]

@@ -24,6 +24,7 @@ read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
 # Read the placed slice and its constraints
 read_db $::env(PBW_ODB)
 cd $::env(PBW_ROOT)
+set ::pbw_timing_views 1
 read_sdc constraints/pbw_slice.sdc
 source $platform/setRC.tcl
 estimate_parasitics -placement
