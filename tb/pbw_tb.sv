@@ -221,6 +221,8 @@ module pbw_tb;
 
   // Front-end driver
   prim_t send_queue[$];
+  logic prim_valid_next;
+  logic [95:0] prim_data_next;
   bit offer;
   longint words_accepted;
   longint last_accept_cycle;
@@ -230,6 +232,8 @@ module pbw_tb;
   initial begin
     prim_valid = 0;
     prim_data = '0;
+    prim_valid_next = 0;
+    prim_data_next = '0;
     offer = 1;
     words_accepted = 0;
     last_accept_cycle = 0;
@@ -250,15 +254,29 @@ module pbw_tb;
         ends_accepted <= ends_accepted + 1;
     end
     if (offer && send_queue.size() > 0) begin
-      prim_valid <= 1;
-      prim_data <= send_queue[0];
+      prim_valid_next <= 1;
+      prim_data_next <= send_queue[0];
     end else begin
-      prim_valid <= 0;
-      prim_data <= {next_random(axi_rng_state), next_random(axi_rng_state), next_random(axi_rng_state)};
+      prim_valid_next <= 0;
+      prim_data_next <= {next_random(axi_rng_state), next_random(axi_rng_state), next_random(axi_rng_state)};
     end
   end
 
+  // Drive every input on the falling edge, so that clock buffers in a netlist cannot race the bench
+  always @(negedge clk) begin
+    prim_valid = prim_valid_next;
+    prim_data = prim_data_next;
+    axi_awready = awready_next;
+    axi_wready = wready_next;
+    axi_bvalid = bvalid_next;
+    axi_bresp = bresp_next;
+  end
+
   // AXI4 write slave and memory
+  logic awready_next;
+  logic wready_next;
+  logic bvalid_next;
+  logic [1:0] bresp_next;
   bit [511:0] memory[bit [33:0]];
   int write_count[bit [33:0]];
   bit [33:0] aw_queue[$];
@@ -267,6 +285,7 @@ module pbw_tb;
   bit [511:0] burst_data;
   int beat;
   int outstanding;
+  int most_outstanding;
   longint w_beats;
   longint bursts;
   longint first_beats;
@@ -299,8 +318,13 @@ module pbw_tb;
     axi_wready = 0;
     axi_bvalid = 0;
     axi_bresp = 0;
+    awready_next = 0;
+    wready_next = 0;
+    bvalid_next = 0;
+    bresp_next = 0;
     beat = 0;
     outstanding = 0;
+    most_outstanding = 0;
     w_beats = 0;
     bursts = 0;
     first_beats = 0;
@@ -348,7 +372,7 @@ module pbw_tb;
       b_resp.delete();
       beat <= 0;
       outstanding <= 0;
-      axi_bvalid <= 0;
+      bvalid_next <= 0;
       previous_awvalid <= 0;
       previous_wvalid <= 0;
     end else if (reset_seen) begin
@@ -405,10 +429,10 @@ module pbw_tb;
         last_activity <= cycle;
       end
       if (b_due.size() > 0 && b_due[0] <= cycle) begin
-        axi_bvalid <= 1;
-        axi_bresp <= b_resp[0];
+        bvalid_next <= 1;
+        bresp_next <= b_resp[0];
       end else begin
-        axi_bvalid <= 0;
+        bvalid_next <= 0;
       end
       b_wait <= axi_bvalid && !axi_bready ? b_wait + 1 : 0;
       if (b_wait > 200)
@@ -417,6 +441,8 @@ module pbw_tb;
       outstanding <= outstanding + (axi_awvalid && axi_awready ? 1 : 0) - (axi_bvalid && axi_bready ? 1 : 0);
       if (outstanding > MAX_OUTSTANDING)
         fail($sformatf("%0d bursts outstanding", outstanding));
+      if (outstanding > most_outstanding)
+        most_outstanding <= outstanding;
 
       previous_awvalid <= axi_awvalid;
       previous_awready <= axi_awready;
@@ -426,8 +452,8 @@ module pbw_tb;
       previous_w <= {axi_wlast, axi_wdata};
     end
 
-    axi_awready <= cycle >= aw_low_until && int'(next_random(axi_rng_state) % 100) < aw_ready_percent;
-    axi_wready <= cycle >= w_low_until && int'(next_random(axi_rng_state) % 100) < w_ready_percent;
+    awready_next <= cycle >= aw_low_until && int'(next_random(axi_rng_state) % 100) < aw_ready_percent;
+    wready_next <= cycle >= w_low_until && int'(next_random(axi_rng_state) % 100) < w_ready_percent;
   end
 
   function automatic int urange_axi(int low, int high);
@@ -725,18 +751,24 @@ module pbw_tb;
       ring_busy = 0;
     endtask
 
-    // Drive a burst of bytes with one idle cycle after it
-    task automatic ring_send(bit [7:0] bytes[$], output longint first_cycle);
-      @(posedge ring_clk);
+    // Drive a burst of bytes a quarter period after each rising edge, then an idle cycle.
+    // With now set, the first byte goes out at once, for the first cycle after a reset.
+    task automatic ring_send(bit [7:0] bytes[$], output longint first_cycle, input bit now = 0);
+      if (!now) begin
+        @(posedge ring_clk);
+        #2.5;
+      end
       first_cycle = ring_cycle;
       foreach (bytes[i]) begin
-        ring_in_valid <= 1;
-        ring_in_data <= bytes[i];
+        ring_in_valid = 1;
+        ring_in_data = bytes[i];
         @(posedge ring_clk);
+        #2.5;
       end
-      ring_in_valid <= 0;
-      ring_in_data <= 0;
+      ring_in_valid = 0;
+      ring_in_data = 0;
       @(posedge ring_clk);
+      #2.5;
     endtask
 
     // Take the next burst that comes back, or nothing within the limit
@@ -1045,6 +1077,7 @@ module pbw_tb;
     task automatic power_up(int limit = 5000);
       longint deadline;
       pool_refills[pulses_total + 1] = pool_refills.exists(pulses_total + 1) ? pool_refills[pulses_total + 1] + 1 : 1;
+      #(period_ns * 0.43);
       pwr_iso_en = 0;
       deadline = cycle + limit;
       wait_cycles(8);
@@ -1068,7 +1101,7 @@ module pbw_tb;
       scan_in = 0;
       #80.3;
       ring_rst_n = 1;
-      #7.9;
+      #7.77;
       rst_n = 1;
       wait_ring_cycles(4);
       ring_flush();
@@ -1090,6 +1123,7 @@ module pbw_tb;
 
     // Core reset in the middle of whatever runs
     task automatic core_reset();
+      #(period_ns * 0.31);
       rst_n = 0;
       #(period_ns * 20.3);
       offer = 0;
@@ -1115,8 +1149,8 @@ module pbw_tb;
       check_slave_idle("end of run");
       if (write_count.size() != 0)
         fail($sformatf("%0d blocks were written that belong to no checked list", write_count.size()));
-      $display("run %s: %0d passes, %0d words, %0d pairs and %0d blocks checked, %0d W beats, %0d ring frames, codes %0d continue %0d swap %0d restart %0d link",
-               test, serial, words_accepted, pairs_checked, blocks_checked, w_beats, ring_frames,
+      $display("run %s: %0d passes, %0d words, %0d pairs and %0d blocks checked, %0d W beats, at most %0d bursts outstanding, %0d ring frames, codes %0d continue %0d swap %0d restart %0d link",
+               test, serial, words_accepted, pairs_checked, blocks_checked, w_beats, most_outstanding, ring_frames,
                model.codes_by_op[0], model.codes_by_op[1], model.codes_by_op[2], model.codes_by_op[3]);
       $display("FIGURE cycles %0d", cycle);
       if (errors == 0)
@@ -1557,7 +1591,7 @@ module pbw_tb;
 
       // A frame in the first ring cycle after the reset may be dropped whole, never half-served
       bytes = {header(NODE_ID, 0), 8'(REG_CTRL), 8'h00, 8'h00, 8'h00, 8'h00};
-      ring_send(bytes, first_cycle);
+      ring_send(bytes, first_cycle, 1);
       ring_receive(reply, first_cycle);
       if (reply.size() == 6 && (reply[0] != 8'h42 || reply[1] != REG_CTRL || reply[2] != 8'h02))
         fail($sformatf("the read in the first ring cycle after ring_rst_n came back as %h %h %h", reply[0], reply[1], reply[2]));
@@ -1587,7 +1621,7 @@ module pbw_tb;
       ring_rst_n = 1;
       ring_clear();
       bytes = {header(NODE_ID, 1), 8'(REG_FREE_INDEX), 8'h34, 8'h12, 8'h00, 8'h00};
-      ring_send(bytes, first_cycle);
+      ring_send(bytes, first_cycle, 1);
       ring_receive(reply, first_cycle);
       ring_flush();
       ring_unlock();
@@ -1645,7 +1679,7 @@ module pbw_tb;
       ring_rst_n = 0;
       #80.3;
       ring_rst_n = 1;
-      #7.9;
+      #7.77;
       rst_n = 1;
       wait_ring_cycles(4);
       ring_flush();
@@ -1666,8 +1700,8 @@ module pbw_tb;
       ring_send(bytes, sent);
       ring_receive(reply, returned);
       ring_unlock();
-      if (reply.size() != 6 || returned - sent != 2)
-        fail($sformatf("a frame came back %0d ring cycles after it was sent, not 1", returned - sent - 1));
+      if (reply.size() != 6 || returned - sent != 1)
+        fail($sformatf("a frame came back %0d ring cycles after it was sent, not 1", returned - sent));
 
       $display("ring_access: working registers written and read back");
       foreach (patterns[p])
@@ -1752,7 +1786,7 @@ module pbw_tb;
         fail("BRESP_ERROR did not stay set");
       wait_axi_quiet(32);
       core_reset();
-      #(period_ns * 0.5);
+      #(period_ns * 0.45);
       rst_n = 1;
       wait_cycles(100);
       read_status(value);
@@ -1827,7 +1861,7 @@ module pbw_tb;
       // Only rst_n clears the error
       wait_axi_quiet(32);
       core_reset();
-      #(period_ns * 0.5);
+      #(period_ns * 0.45);
       rst_n = 1;
       wait_cycles(100);
       read_status(status);
@@ -1939,6 +1973,7 @@ module pbw_tb;
         if (chance(25) || pass_number == 1) begin
           wait_checks();
           ring_lock();
+          #1.3;
           ring_rst_n = 0;
           wait_ring_cycles(5);
           #1.9;
