@@ -67,6 +67,7 @@ module pbw_axi_master (
     always @(posedge clk) begin
         if (reset) begin
             aw_valid_q    <= 1'b0;
+            aw_block_q    <= 34'd0;
             aw_skid_valid <= 1'b0;
         end else if (~aw_valid_q | axi_awready) begin
             if (aw_skid_valid) begin
@@ -142,9 +143,11 @@ module pbw_axi_master (
         end
     end
 
-    // Load beat data without reset
+    // Clear the beat data at reset so that no output is ever unknown
     always @(posedge clk) begin
-        if (w_load & (w_skid_valid | w_pop)) begin
+        if (reset) begin
+            w_data_q <= 128'd0;
+        end else if (w_load & (w_skid_valid | w_pop)) begin
             w_data_q <= w_skid_valid ? w_skid_beat[127:0] : east_head[127:0];
         end
         if (~w_load & w_pop) begin
