@@ -2,7 +2,7 @@ include = "signoff/pbw_slice.limits.toml"
 design = "designs/pbw_slice.json"
 
 [files]
-synth = "build/pbw_slice/results/asap7/pbw_slice/base/1_synth.v"
+synth = "build/pbw_slice/results/asap7/pbw_slice/base/1_2_yosys.v"
 odb = "build/pbw_slice/results/asap7/pbw_slice/base/6_final.odb"
 gds = "build/pbw_slice/results/asap7/pbw_slice/base/6_final.gds"
 

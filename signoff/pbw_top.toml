@@ -2,7 +2,7 @@ include = "signoff/pbw_top.limits.toml"
 design = "designs/pbw_top.json"
 
 [files]
-synth = "build/pbw_top/results/asap7/pbw_top/base/1_synth.v"
+synth = "build/pbw_top/results/asap7/pbw_top/base/1_2_yosys.v"
 odb = "build/pbw_top/results/asap7/pbw_top/base/6_final.odb"
 gds = "build/pbw_top/results/asap7/pbw_top/base/6_final.gds"
 
@@ -19,3 +19,87 @@ name = "pbw_slice"
 lef = "build/pbw_slice/views/pbw_slice.lef"
 gds = "build/pbw_slice/results/asap7/pbw_slice/base/6_final.gds"
 lib = { slow = "build/pbw_slice/views/pbw_slice_ss.lib", typical = "build/pbw_slice/views/pbw_slice_tt.lib", fast = "build/pbw_slice/views/pbw_slice_ff.lib" }
+
+# Modes, one constraint file that reads SIGNOFF_MODE
+[[mode]]
+name = "func_on"
+sdc = ["constraints/pbw_top.sdc"]
+
+[[mode]]
+name = "func_off"
+sdc = ["constraints/pbw_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pbw_top.sdc"]
+
+# core and ring clocks, west and north edges
+[[timing.port]]
+name = "clk"
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "ring_clk"
+driver = "BUFx2_ASAP7_75t_R"
+
+# asynchronous inputs, bounded by set_max_delay into their synchronizers
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.0, 0.0]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "ring_rst_n"
+input_ns = [0.0, 0.0]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "pwr_iso_en"
+driver = "BUFx2_ASAP7_75t_R"
+
+# scan ports, a fifth of the 10 ns shift period for the tester on each side
+[[timing.port]]
+name = "scan_en"
+input_ns = [0.0, 0.0]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_in*"
+input_ns = [0.0, 2.0]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_out*"
+output_ns = [0.0, 2.0]
+load_ff = 5.0
+
+# functional ports keep their budgets in scan shift
+[[timing.port]]
+name = "prim_*"
+modes = ["shift"]
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "axi_*"
+modes = ["shift"]
+input_ns = [0.0, 0.590]
+output_ns = [0.0, 0.590]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name = "ring_in_*"
+modes = ["shift"]
+input_ns = [0.0, 4.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "ring_out_*"
+modes = ["shift"]
+output_ns = [0.0, 4.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
