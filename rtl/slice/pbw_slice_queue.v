@@ -22,7 +22,8 @@ module pbw_slice_queue (
 
     wire [2:0] kept_count = count - {2'b00, pop};
 
-    // shift down on pop
+    // Write the incoming word into the first free entry whether or not it is valid, so that bc_valid
+    // reaches only the count and not the enables of every entry.
     genvar index;
     generate
         for (index = 0; index < DEPTH; index = index + 1) begin : g_entry
@@ -33,7 +34,7 @@ module pbw_slice_queue (
                 assign shifted = entry[index];
             end
             always @(posedge clk) begin
-                if (in_valid && kept_count == index) begin
+                if (kept_count == index) begin
                     entry[index] <= {in_base, in_data};
                 end else begin
                     entry[index] <= shifted;
