@@ -1342,6 +1342,14 @@ module pbw_tb;
         $display("backpressure: pass %0d", pass_number);
         aw_ready_percent = 50;
         w_ready_percent = 40;
+
+        // Hold responses back in the last pass to reach the limit of outstanding bursts
+        if (pass_number == 2) begin
+          aw_ready_percent = 100;
+          w_ready_percent = 100;
+          b_latency_min = 60;
+          b_latency_max = 120;
+        end
         for (int i = 0; i < 30; i++)
           put_throttled(random_rectangle(2, 12, 1, 6), 6);
 
