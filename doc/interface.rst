@@ -559,6 +559,6 @@ The slice is hardened once and placed eight times. All its ports face the spine,
      - 1
      - pulse once the end-of-pass lists are written and the pool is dropped
 
-The input queue holds six words. The spine starts with six credits for each slice once ``sts_ready`` is 1, spends one for each word it sends to the slice, and regains one for each ``bc_credit`` pulse. The pool holds four indices and the spine keeps its own count of each pool. After sending an end-of-pass marker to a slice the spine sends it no index until ``sts_flushed``, when the count goes to 0. The spine sends a base before the first primitive after every slice reset and every pass end.
+The input queue holds six words. The spine starts with six credits for each slice once ``sts_ready`` is 1, spends one for each word it sends to the slice, and regains one for each ``bc_credit`` pulse. The pool holds four indices and the spine keeps its own count of each pool. After sending an end-of-pass marker to a slice, the spine keeps filling that slice's pool until all six of its credits are back, because the words queued ahead of the marker can close more blocks than a pool holds. The slice returns the marker's credit only once every step of its end-of-pass walk has been issued, so no later close needs an index. The spine then sends the slice no index until ``sts_flushed``, when the count goes to 0. The spine sends a base before the first primitive after every slice reset and every pass end.
 
 When the slice's grant register loads a grant on edge ``t``, its output register drives the four beats of the oldest waiting block on edges ``t + 1`` to ``t + 4``, and ``blk_req`` and ``blk_req_index`` show the next waiting block from edge ``t + 1``. The spine grants at most one burst in any four cycles, and each grant follows from a request that the spine registered after the previous grant to the same slice took effect.
