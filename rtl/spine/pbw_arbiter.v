@@ -15,7 +15,7 @@ module pbw_arbiter (
     output wire         grant_issued,
     output wire         burst_cancel,
     output wire         aw_push,
-    output reg  [33:0]  aw_block,
+    output wire [33:0]  aw_block,
     output wire         beat_valid,
     output wire         beat_last,
     output wire [7:0]   beat_due
@@ -87,7 +87,10 @@ module pbw_arbiter (
 
     assign grant_issued = (grant != 8'h00);
 
-    // Form the block address from the arbiter's copy of the index
+    // Form the block address from the arbiter's copy of the index, in two steps to keep the carry chain short
+    reg  [20:0] address_low;
+    reg  [13:0] address_high;
+
     always @(posedge clk) begin
         if (reset) begin
             address_valid <= 1'b0;
@@ -95,9 +98,12 @@ module pbw_arbiter (
             address_valid <= grant_issued;
         end
         if (grant_issued) begin
-            aw_block <= cfg_base + {14'd0, grant_index};
+            address_low  <= {1'b0, cfg_base[19:0]} + {1'b0, grant_index};
+            address_high <= cfg_base[33:20];
         end
     end
+
+    assign aw_block = {address_high + {13'd0, address_low[20]}, address_low[19:0]};
 
     // A burst whose request may have been captured as the clamps closed never gets an address
     assign aw_push      = address_valid & ~iso_sync;
