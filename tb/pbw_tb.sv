@@ -527,11 +527,9 @@ module pbw_tb;
   bit free_as_read;
   longint blocks_checked;
   longint pairs_checked;
-  longint pass_done_cycle;
   longint pulses_total;
   int pool_refills[longint];
   bit unbounded[longint];
-  int last_base;
   int last_end;
 
   initial begin
@@ -544,7 +542,6 @@ module pbw_tb;
     free_as_read = 0;
     blocks_checked = 0;
     pairs_checked = 0;
-    pass_done_cycle = 0;
     pulses_total = 0;
   end
 
@@ -552,7 +549,6 @@ module pbw_tb;
     if (rst_n && reset_seen && core_reset_cycles == 0 && prim_pass_done) begin
       pass_done_count <= pass_done_count + 1;
       pulses_total <= pulses_total + 1;
-      pass_done_cycle <= cycle;
       last_activity <= cycle;
       if (pwr_iso_en || discarding)
         fail("prim_pass_done pulsed for a discarded pass");
@@ -866,8 +862,7 @@ module pbw_tb;
       cfg_first = wr_base[39:6];
       cfg_size = wr_size;
       model.set_strip_en(wr_ctrl[1]);
-      if (wr_ctrl[0])
-        accept_allowed = 1;
+      accept_allowed = wr_ctrl[0];
       ring_write(REG_COMMIT, rand32());
       wait_cycles(16);
     endtask
@@ -905,7 +900,6 @@ module pbw_tb;
       ring_read(REG_PASS_COUNT, count_value);
       base = int'(base_value[19:0]);
       pass_end = int'(end_value[19:0]);
-      last_base = base;
       last_end = pass_end;
       if (count_value[15:0] != 16'(passes_since_reset))
         fail($sformatf("PASS_COUNT is %0d after %0d passes", count_value[15:0], passes_since_reset));
@@ -1782,9 +1776,18 @@ module pbw_tb;
         fail($sformatf("STATUS after the pass is %h, expected BRESP_ERROR alone", value));
       expect_register(REG_PASS_BASE, last_end + BINS <= SIZE_LARGE ? last_end : 0, 32'hffff_ffff, "PASS_BASE of the second pass");
 
-      // Switch strip codes on again and keep the error until rst_n
+      // Disable the core between passes, then enable it with strip codes on again. The
+      // specification leaves the next base after this open, so it is not predicted.
+      write_config(BASE_B, SIZE_LARGE, 0, 1, 0);
+      commit();
+      read_status(value);
+      if (value[ST_ENABLED])
+        fail($sformatf("STATUS after a commit with ENABLE clear is %h", value));
       write_config(BASE_B, SIZE_LARGE, 0, 1, 1);
       commit();
+      base_known = 0;
+
+      // Keep the response error until rst_n
       for (int i = 0; i < 30; i++)
         put(mixed_on(bin_of_slice(6, 17)));
       end_pass();
