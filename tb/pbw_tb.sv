@@ -1289,9 +1289,9 @@ module pbw_tb;
       end_pass();
     endtask
 
-    // Close latency of a single-bin primitive on the outer slices
+    // Measure the close latency of a single-bin primitive, outer slices first
     task automatic run_latency();
-      int slices[4] = '{0, 3, 4, 7};
+      int slices[8] = '{0, 3, 4, 7, 1, 2, 5, 6};
       int worst;
       int g;
       longint accepted;
