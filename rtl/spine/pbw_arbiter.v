@@ -87,9 +87,10 @@ module pbw_arbiter (
 
     assign grant_issued = (grant != 8'h00);
 
-    // Form the block address from the arbiter's copy of the index, in two steps to keep the carry chain short
-    reg  [20:0] address_low;
-    reg  [13:0] address_high;
+    // Form the block address from the arbiter's copy of the index, in two halves to keep each carry chain short
+    reg  [17:0] address_low;
+    reg  [16:0] address_high;
+    reg  [2:0]  index_high;
 
     always @(posedge clk) begin
         if (reset) begin
@@ -98,12 +99,13 @@ module pbw_arbiter (
             address_valid <= grant_issued;
         end
         if (grant_issued) begin
-            address_low  <= {1'b0, cfg_base[19:0]} + {1'b0, grant_index};
-            address_high <= cfg_base[33:20];
+            address_low  <= {1'b0, cfg_base[16:0]} + {1'b0, grant_index[16:0]};
+            address_high <= cfg_base[33:17];
+            index_high   <= grant_index[19:17];
         end
     end
 
-    assign aw_block = {address_high + {13'd0, address_low[20]}, address_low[19:0]};
+    assign aw_block = {address_high + {14'd0, index_high} + {16'd0, address_low[17]}, address_low[16:0]};
 
     // A burst whose request may have been captured as the clamps closed never gets an address
     assign aw_push      = address_valid & ~iso_sync;
