@@ -2,3 +2,8 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 top_floorplan_power,2026-12-22,pbw_top,floorplan,,,,,,,18457,PDN-0179 channels then PSM-0069 on VDD_PB; fixed by zero tap halo and M9 bridges across the spine (estimated slice abstract)
 top_place_first,2026-12-22,pbw_top,detail_place,-452,-7478,-6,,,2700,19848,estimated slice abstract; worst path is the arbiter's AW address adder mapped as a half-adder ripple
 top_floorplan_views,2026-12-22,pbw_top,floorplan,,,,,,,18264,first floorplan on the slice's own views (103.68 um square) with ADDER_MAP_FILE empty; macros legal and every supply connected
+slice_floorplan_slice_id,2026-12-22,pbw_slice,floorplan,-91,-46714,,,,4745,21709,tied slice_id timed as a 700 ps port into the walker decode; bounded by set_max_delay instead
+slice_place_channels,2026-12-22,pbw_slice,detail_place,77,0,,,,,,DPL-0036 on 342 cells left in the pin channels; channels made soft before legalization
+slice_place_supplies,2026-12-22,pbw_slice,detail_place,6,0,-7,,,,,supply check found 2534 repair cells without VDD and VSS; global_connect added before the check
+slice_place_first,2026-12-22,pbw_slice,detail_place,55,0,-7,,,5193,22555,first placed slice with 3241 scan flops in one chain; SLVT 14.7%; first views written
+slice_route_arrangement,2026-12-22,pbw_slice,global_route,,,,0,,,,two rows of register files with 10 um pin channels; no overflow at a 0.5 layer derate; M3 busiest at 61%

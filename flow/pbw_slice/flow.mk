@@ -13,6 +13,7 @@ SLICE_ORFS = $(MAKE) -C $(FLOW_HOME) \
 	DONT_USE_CELLS="$(SLICE_DONT_USE)"
 SLICE_RESULTS = $(PBW_SLICE_ROOT)/build/pbw_slice/results/asap7/pbw_slice/base
 SLICE_VIEWS = $(PBW_SLICE_ROOT)/build/pbw_slice/views
+SLICE_PLACED_ODB = $(SLICE_RESULTS)/3_place.odb
 
 .PHONY: slice-synth slice-floorplan slice-gp slice-place slice-cts slice-views slice-check slice-clean
 
@@ -37,13 +38,14 @@ slice-views: slice-place
 	mkdir -p $(SLICE_VIEWS)
 	for corner in ss tt ff; do \
 	  PBW_VIEW_CORNER=$$corner PBW_VIEWS=$(SLICE_VIEWS) PBW_ROOT=$(PBW_SLICE_ROOT) \
-	  PBW_ODB=$(SLICE_RESULTS)/3_place.odb \
+	  PBW_ODB=$(SLICE_PLACED_ODB) \
 	  openroad -exit -no_init -threads 4 $(PBW_SLICE_ROOT)/flow/pbw_slice/views.tcl \
 	    > $(SLICE_VIEWS)/pbw_slice_$$corner.log 2>&1 || exit 1; \
 	done
 
-slice-check:
-	cd $(PBW_SLICE_ROOT) && openroad -exit -no_init -threads 4 scripts/check_floorplan.tcl
+# Floorplan and scan targets on the placed slice
+slice-check: slice-place
+	cd $(PBW_SLICE_ROOT) && FLOORPLAN_ODB=$(SLICE_PLACED_ODB) openroad -exit -no_init -threads 4 scripts/check_floorplan.tcl
 
 slice-clean:
 	rm -rf $(PBW_SLICE_ROOT)/build/pbw_slice
