@@ -1238,6 +1238,8 @@ module pbw_tb;
       end
       wait (window_done);
       $display("workload window: cycles %0d to %0d, %0d W beats in %0d cycles", window_from, window_to, window_beats, window_cycles);
+      if (window_cycles < 2000)
+        fail($sformatf("the workload window is %0d cycles long, too short to measure", window_cycles));
       $display("FIGURE write_beats_pct %0d", window_cycles > 0 ? 100 * window_beats / window_cycles : 0);
       $display("FIGURE workload_from_ns %0d", longint'(real'(window_from) * period_ns));
       $display("FIGURE workload_to_ns %0d", longint'(real'(window_to) * period_ns));
