@@ -113,7 +113,7 @@ module pbw_top (
     );
 
     // The hold flop is in a scan chain, so it must not close the clamps during shift
-    wire clamp_open = ~(pwr_iso_en | (clamp_hold & ~scan_en));
+    wire clamp_hold_functional = clamp_hold & ~scan_en;
 
     // Input and launch
     wire [7:0]  launch_valid;
@@ -400,7 +400,8 @@ module pbw_top (
         .WIDTH (154)
     ) u_clamp_0 (
         .data_in  ({raw_scan_out[0], raw_sts_flushed[0], raw_sts_ready[0], raw_blk_data[127:0], raw_blk_req_index[19:0], raw_blk_req[0], raw_ptr_taken[0], raw_bc_credit[0]}),
-        .open     (clamp_open),
+        .isolate  (pwr_iso_en),
+        .hold     (clamp_hold_functional),
         .data_out ({slice_scan_out[0], sts_flushed[0], sts_ready[0], blk_data[127:0], blk_req_index[19:0], blk_req[0], ptr_taken[0], bc_credit[0]})
     );
 
@@ -439,7 +440,8 @@ module pbw_top (
         .WIDTH (154)
     ) u_clamp_1 (
         .data_in  ({raw_scan_out[1], raw_sts_flushed[1], raw_sts_ready[1], raw_blk_data[255:128], raw_blk_req_index[39:20], raw_blk_req[1], raw_ptr_taken[1], raw_bc_credit[1]}),
-        .open     (clamp_open),
+        .isolate  (pwr_iso_en),
+        .hold     (clamp_hold_functional),
         .data_out ({slice_scan_out[1], sts_flushed[1], sts_ready[1], blk_data[255:128], blk_req_index[39:20], blk_req[1], ptr_taken[1], bc_credit[1]})
     );
 
@@ -478,7 +480,8 @@ module pbw_top (
         .WIDTH (154)
     ) u_clamp_2 (
         .data_in  ({raw_scan_out[2], raw_sts_flushed[2], raw_sts_ready[2], raw_blk_data[383:256], raw_blk_req_index[59:40], raw_blk_req[2], raw_ptr_taken[2], raw_bc_credit[2]}),
-        .open     (clamp_open),
+        .isolate  (pwr_iso_en),
+        .hold     (clamp_hold_functional),
         .data_out ({slice_scan_out[2], sts_flushed[2], sts_ready[2], blk_data[383:256], blk_req_index[59:40], blk_req[2], ptr_taken[2], bc_credit[2]})
     );
 
@@ -517,7 +520,8 @@ module pbw_top (
         .WIDTH (154)
     ) u_clamp_3 (
         .data_in  ({raw_scan_out[3], raw_sts_flushed[3], raw_sts_ready[3], raw_blk_data[511:384], raw_blk_req_index[79:60], raw_blk_req[3], raw_ptr_taken[3], raw_bc_credit[3]}),
-        .open     (clamp_open),
+        .isolate  (pwr_iso_en),
+        .hold     (clamp_hold_functional),
         .data_out ({slice_scan_out[3], sts_flushed[3], sts_ready[3], blk_data[511:384], blk_req_index[79:60], blk_req[3], ptr_taken[3], bc_credit[3]})
     );
 
@@ -556,7 +560,8 @@ module pbw_top (
         .WIDTH (154)
     ) u_clamp_4 (
         .data_in  ({raw_scan_out[4], raw_sts_flushed[4], raw_sts_ready[4], raw_blk_data[639:512], raw_blk_req_index[99:80], raw_blk_req[4], raw_ptr_taken[4], raw_bc_credit[4]}),
-        .open     (clamp_open),
+        .isolate  (pwr_iso_en),
+        .hold     (clamp_hold_functional),
         .data_out ({slice_scan_out[4], sts_flushed[4], sts_ready[4], blk_data[639:512], blk_req_index[99:80], blk_req[4], ptr_taken[4], bc_credit[4]})
     );
 
@@ -595,7 +600,8 @@ module pbw_top (
         .WIDTH (154)
     ) u_clamp_5 (
         .data_in  ({raw_scan_out[5], raw_sts_flushed[5], raw_sts_ready[5], raw_blk_data[767:640], raw_blk_req_index[119:100], raw_blk_req[5], raw_ptr_taken[5], raw_bc_credit[5]}),
-        .open     (clamp_open),
+        .isolate  (pwr_iso_en),
+        .hold     (clamp_hold_functional),
         .data_out ({slice_scan_out[5], sts_flushed[5], sts_ready[5], blk_data[767:640], blk_req_index[119:100], blk_req[5], ptr_taken[5], bc_credit[5]})
     );
 
@@ -634,7 +640,8 @@ module pbw_top (
         .WIDTH (154)
     ) u_clamp_6 (
         .data_in  ({raw_scan_out[6], raw_sts_flushed[6], raw_sts_ready[6], raw_blk_data[895:768], raw_blk_req_index[139:120], raw_blk_req[6], raw_ptr_taken[6], raw_bc_credit[6]}),
-        .open     (clamp_open),
+        .isolate  (pwr_iso_en),
+        .hold     (clamp_hold_functional),
         .data_out ({slice_scan_out[6], sts_flushed[6], sts_ready[6], blk_data[895:768], blk_req_index[139:120], blk_req[6], ptr_taken[6], bc_credit[6]})
     );
 
@@ -673,7 +680,8 @@ module pbw_top (
         .WIDTH (154)
     ) u_clamp_7 (
         .data_in  ({raw_scan_out[7], raw_sts_flushed[7], raw_sts_ready[7], raw_blk_data[1023:896], raw_blk_req_index[159:140], raw_blk_req[7], raw_ptr_taken[7], raw_bc_credit[7]}),
-        .open     (clamp_open),
+        .isolate  (pwr_iso_en),
+        .hold     (clamp_hold_functional),
         .data_out ({slice_scan_out[7], sts_flushed[7], sts_ready[7], blk_data[1023:896], blk_req_index[159:140], blk_req[7], ptr_taken[7], bc_credit[7]})
     );
 
