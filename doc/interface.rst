@@ -295,7 +295,7 @@ Allocator and passes
 
 The parameter buffer region holds ``N = PB_SIZE`` blocks, indices 0 to N - 1. The allocator keeps the index ``next`` of the next free block, and software keeps ``FREE_INDEX``, the index of the oldest block still in use. The free space is ``(FREE_INDEX - next - 1) mod N``, so the region is empty when the two are equal. A core reset sets ``next`` to 0.
 
-Each pass first reserves 512 contiguous head blocks. If ``next + 512 <= N`` the base is ``next``. Otherwise the blocks from ``next`` to N - 1 are skipped and the base is 0. The reservation waits until the free space covers the 512 blocks and any skipped ones, and then sets ``next`` to base + 512. Blocks for the slices' pools are taken one at a time from ``next`` onwards, wrapping from N - 1 to 0, while the free space is at least 1.
+Each pass first reserves 512 contiguous head blocks. If ``next + 512 <= N`` the base is ``next``. Otherwise the blocks from ``next`` to N - 1 are skipped and the base is 0. The reservation waits until the free space covers the 512 blocks and any skipped ones, and then sets ``next`` to base + 512. Blocks for the slices' pools are taken one at a time from ``next`` onwards, wrapping from N - 1 to 0, while the free space is at least 1. The pools are filled from the first accepted word of a pass, so a slice power cycle between passes wastes no block.
 
 The first pass reserves its heads once ``CTRL.ENABLE`` is 1 in the core. Each later pass reserves its heads once every slice has ended the lists of the pass before. ``prim_pass_done`` does not wait for that reservation, but no primitive of the new pass is accepted before it.
 
@@ -306,7 +306,7 @@ The region must hold at least 1,024 blocks.
 Configuration ring
 ------------------
 
-The ring carries frames of six bytes on six consecutive cycles of ``ring_clk`` with ``ring_in_valid`` high, and at least one idle cycle between frames. The node forwards every byte one ``ring_clk`` cycle later on ``ring_out_*``. It changes only frames addressed to it, and a burst of valid bytes that is not exactly six long is forwarded unchanged and otherwise ignored.
+The ring carries frames of six bytes on six consecutive cycles of ``ring_clk`` with ``ring_in_valid`` high, and at least one idle cycle between frames. The node forwards every byte one ``ring_clk`` cycle later on ``ring_out_*``. It changes only frames addressed to it. A burst of valid bytes that is not exactly six long is forwarded as it passes, with the acknowledge bit and read data inserted as in a whole frame when it carries this node's ID, and it writes nothing.
 
 .. list-table::
    :header-rows: 1
@@ -320,7 +320,7 @@ The ring carries frames of six bytes on six consecutive cycles of ``ring_clk`` w
    * - 2 to 5
      - data, least significant byte first
 
-The node's ID is 2. In a frame with that ID the node sets the acknowledge bit in the forwarded header. A write takes effect when its sixth byte arrives. A read forwards the register's value in place of bytes 2 to 5. Frames with another ID pass unchanged.
+The node's ID is 2. In a frame with that ID the node sets the acknowledge bit in the forwarded header. A write takes effect on the second ``ring_clk`` edge after its sixth byte, once the idle cycle shows that the frame was exactly six bytes long. A read forwards the register's value in place of bytes 2 to 5. Frames with another ID pass unchanged.
 
 Registers
 ~~~~~~~~~
@@ -439,7 +439,7 @@ Where two requests meet on one resource, the outcome is as follows.
    * - a ring write during a commit
      - the commit takes the working registers as they stood before the write
    * - ``pwr_iso_en`` rising during a burst
-     - the burst completes with its address; its beats carry zeros from the cycle that the clamps close
+     - a burst whose grant came before the synchronized ``pwr_iso_en`` completes with its address and carries zeros from the cycle that the clamps close; a burst granted in the last cycle before it is seen is dropped whole, with no AW, because its index may have been captured as the clamps closed
    * - a burst and the response of an older one
      - independent
 
@@ -451,7 +451,7 @@ Slice power cycle
 
 The slices can be switched off once the block is drained, which means that ``PASS_OPEN`` is 0 and no word is being offered. The controller then raises ``pwr_iso_en``, which closes the clamps at once and makes ``prim_ready`` fall within four cycles, and removes ``VDD_PB``. To switch on, it restores ``VDD_PB`` and lowers ``pwr_iso_en``. The spine then runs the slice clocks with the slice reset asserted while the clamps stay closed, opens the clamps, releases the slice reset, and waits until every slice has cleared its 64 bin states. It then sends the current pass base and fills the pointer pools again, and ``prim_ready`` rises. A pass whose heads were reserved before the power cycle keeps them.
 
-If ``pwr_iso_en`` rises while ``PASS_OPEN`` is 1, ``STATUS.ISO_ERROR`` is set and the current pass is discarded. Bursts already granted complete, with zeros once the clamps close, no new burst is granted, and primitives not yet sent to the slices are dropped. ``prim_pass_done`` does not pulse for the discarded pass. After power-up the next pass begins at the same base, and the discarded pass's lists are overwritten.
+If ``pwr_iso_en`` rises while ``PASS_OPEN`` is 1, ``STATUS.ISO_ERROR`` is set and the current pass is discarded. Bursts granted before that complete, with zeros once the clamps close, except one granted in the last cycle before the synchronized ``pwr_iso_en``, which is dropped whole. No new burst is granted, and primitives not yet sent to the slices are dropped. ``prim_pass_done`` does not pulse for the discarded pass. The allocator's ``next`` returns to the pass base plus 512. After power-up the next pass begins at the same base, and the discarded pass's lists are overwritten.
 
 Resets
 ~~~~~~
@@ -474,7 +474,7 @@ Resets
 
 After ``rst_n``, software must commit again. A commit without new writes gives the core the working registers that survived the reset.
 
-No port accepts a transfer while the logic behind it is in reset or clearing. ``prim_ready`` and ``axi_bready`` are 0 then, ``axi_awvalid`` and ``axi_wvalid`` are 0, and the ring node forwards nothing while ``ring_rst_n`` is asserted.
+No port accepts a transfer while the logic behind it is in reset or clearing. ``prim_ready`` and ``axi_bready`` are 0 then, ``axi_awvalid`` and ``axi_wvalid`` are 0, and the ring node forwards nothing while its reset is asserted. Both resets are synchronized inside, so the logic enters and leaves reset two to three cycles of its own clock after the reset input changes, and the ports follow the logic. A ring byte that arrives in the first two ``ring_clk`` cycles after ``ring_rst_n`` rises is lost.
 
 ``rst_n`` must stay low for at least 16 ``clk`` cycles and 4 ``ring_clk`` cycles, with both clocks running. ``ring_rst_n`` must stay low for at least 4 ``ring_clk`` cycles.
 
