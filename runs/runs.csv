@@ -7,3 +7,4 @@ slice_place_channels,2026-12-22,pbw_slice,detail_place,77,0,,,,,,DPL-0036 on 342
 slice_place_supplies,2026-12-22,pbw_slice,detail_place,6,0,-7,,,,,supply check found 2534 repair cells without VDD and VSS; global_connect added before the check
 slice_place_first,2026-12-22,pbw_slice,detail_place,55,0,-7,,,5193,22555,first placed slice with 3241 scan flops in one chain; SLVT 14.7%; first views written
 slice_route_arrangement,2026-12-22,pbw_slice,global_route,,,,0,,,,two rows of register files with 10 um pin channels; no overflow at a 0.5 layer derate; M3 busiest at 61%
+slice_reuse_depth,2026-12-22,pbw_slice,synthesis,,,,,,4825,22635,REUSE_DEPTH 4 to 7 synthesized (21248 21914 22635 22923 cells); 6 kept as nearest to 22000 placed
