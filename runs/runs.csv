@@ -8,3 +8,5 @@ slice_place_supplies,2026-12-22,pbw_slice,detail_place,6,0,-7,,,,,supply check f
 slice_place_first,2026-12-22,pbw_slice,detail_place,55,0,-7,,,5193,22555,first placed slice with 3241 scan flops in one chain; SLVT 14.7%; first views written
 slice_route_arrangement,2026-12-22,pbw_slice,global_route,,,,0,,,,two rows of register files with 10 um pin channels; no overflow at a 0.5 layer derate; M3 busiest at 61%
 slice_reuse_depth,2026-12-22,pbw_slice,synthesis,,,,,,4825,22635,REUSE_DEPTH 4 to 7 synthesized (21248 21914 22635 22923 cells); 6 kept as nearest to 22000 placed
+slice_place_second,2026-12-22,pbw_slice,detail_place,39,0,-6,,,5197,22590,slice_id bound by max delay and clk given a driver; views rewritten; floorplan check and early run (with modes and port entries) pass
+slice_cts_trial,2026-12-22,pbw_slice,cts,5,0,15,,,,,trial of the clock tree hook on the placed slice; SDC read again after the tree with reference pins; 479 hold buffers; skew 67 ps

@@ -38,14 +38,12 @@ export SYNTH_ARGS = -noabc
 # Floorplan
 # The slice is 103.68 um square, a multiple of 2.16 um (the common step of
 # the 0.27 um rows and the 0.048 um M4 tracks of the register file pins).
-# The core of 99.36 um square holds about 3,300 um2 of placed cells and
-# 2,060 um2 of register files at 53%.
+# The core of 99.36 um square holds about 3,100 um2 of placed cells and taps
+# and 2,060 um2 of register files at 53%.
 export DIE_AREA = 0 0 103.68 103.68
 export CORE_AREA = 2.16 2.16 101.52 101.52
 export MAX_ROUTING_LAYER = M6
 export MIN_ROUTING_LAYER = M2
-export IO_PLACER_H = M4
-export IO_PLACER_V = M5
 export FOOTPRINT_TCL = $(PBW_SLICE_FLOW)/pins.tcl
 export POST_SYNTH_TCL = $(PBW_SLICE_FLOW)/synth_checks.tcl
 export POST_FLOORPLAN_TCL = $(PBW_SLICE_FLOW)/floorplan.tcl
@@ -59,6 +57,7 @@ export POST_PDN_TCL = $(PBW_SCRIPTS)/check_supplies.tcl
 export SCAN_ENABLE = scan_en
 export SCAN_FLOP_MAP = DFFHQN SDFH DFFLQN SDFL
 export SCAN_CHAINS = {slice clk scan_in scan_out}
+# The slice holds no synchronizer.
 export SCAN_SYNC_FIRST =
 
 # Placement
@@ -75,6 +74,8 @@ export TNS_END_PERCENT = 100
 # once the tree is built and before timing repair.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PBW_SLICE_FLOW)/post_cts.tcl
+# Hold is repaired 15 ps past zero, because flat timing at the top reads hold
+# inside a block 4 to 6 ps worse and extraction moves it again.
 export HOLD_SLACK_MARGIN = 15
 
 # Reports
