@@ -58,6 +58,27 @@ module pbw_tb;
   logic ring_rst_n;
   logic ring_in_valid;
   logic [7:0] ring_in_data;
+  // Drive pins that the class writes from module processes
+  // A class method that writes a module variable does not wake the continuous assignments behind
+  // it in this simulator (Yosys output, netlists), so the class writes these copies instead.
+  logic ring_tx_valid;
+  logic [7:0] ring_tx_data;
+  logic rst_n_tx;
+  logic ring_rst_n_tx;
+  logic pwr_iso_en_tx;
+  logic scan_en_tx;
+  initial forever begin
+    rst_n = rst_n_tx;
+    ring_rst_n = ring_rst_n_tx;
+    pwr_iso_en = pwr_iso_en_tx;
+    scan_en = scan_en_tx;
+    @(rst_n_tx or ring_rst_n_tx or pwr_iso_en_tx or scan_en_tx);
+  end
+  initial forever begin
+    ring_in_valid = ring_tx_valid;
+    ring_in_data = ring_tx_data;
+    @(ring_tx_valid or ring_tx_data);
+  end
   logic ring_out_valid;
   logic [7:0] ring_out_data;
 
@@ -472,6 +493,8 @@ module pbw_tb;
   initial begin
     ring_in_valid = 0;
     ring_in_data = 0;
+    ring_tx_valid = 0;
+    ring_tx_data = 0;
     ring_busy = 0;
     ring_frames = 0;
   end
@@ -756,13 +779,13 @@ module pbw_tb;
       end
       first_cycle = ring_cycle;
       foreach (bytes[i]) begin
-        ring_in_valid = 1;
-        ring_in_data = bytes[i];
+        ring_tx_valid = 1;
+        ring_tx_data = bytes[i];
         @(posedge ring_clk);
         #2.5;
       end
-      ring_in_valid = 0;
-      ring_in_data = 0;
+      ring_tx_valid = 0;
+      ring_tx_data = 0;
       @(posedge ring_clk);
       #2.5;
     endtask
@@ -1064,7 +1087,7 @@ module pbw_tb;
     // Power control
     task automatic raise_iso(real fraction);
       #(period_ns * fraction);
-      pwr_iso_en = 1;
+      pwr_iso_en_tx = 1;
       iso_rise_cycle = cycle;
     endtask
 
@@ -1072,7 +1095,7 @@ module pbw_tb;
       longint deadline;
       pool_refills[pulses_total + 1] = pool_refills.exists(pulses_total + 1) ? pool_refills[pulses_total + 1] + 1 : 1;
       #(period_ns * 0.43);
-      pwr_iso_en = 0;
+      pwr_iso_en_tx = 0;
       deadline = cycle + limit;
       wait_cycles(8);
       while (!prim_ready) begin
@@ -1088,15 +1111,15 @@ module pbw_tb;
     task automatic boot(bit [39:0] base, int size, bit strip);
       longint deadline;
       bit [31:0] status;
-      rst_n = 0;
-      ring_rst_n = 0;
-      pwr_iso_en = 0;
-      scan_en = 0;
+      rst_n_tx = 0;
+      ring_rst_n_tx = 0;
+      pwr_iso_en_tx = 0;
+      scan_en_tx = 0;
       scan_in = 0;
       #80.3;
-      ring_rst_n = 1;
+      ring_rst_n_tx = 1;
       #7.77;
-      rst_n = 1;
+      rst_n_tx = 1;
       wait_ring_cycles(4);
       ring_flush();
       write_config(base, size, 0, strip, 1);
@@ -1118,7 +1141,7 @@ module pbw_tb;
     // Core reset in the middle of whatever runs
     task automatic core_reset();
       #(period_ns * 0.31);
-      rst_n = 0;
+      rst_n_tx = 0;
       #(period_ns * 20.3);
       offer = 0;
       send_queue.delete();
@@ -1523,7 +1546,7 @@ module pbw_tb;
       offer = 1;
       expect_register(REG_PB_BASE_LO, BASE_B[31:0], 32'hffff_ffc0, "working PB_BASE_LO through rst_n");
       #(period_ns * 0.37);
-      rst_n = 1;
+      rst_n_tx = 1;
       wait_cycles(400);
       if (send_queue.size() != 20)
         fail("a word was accepted after rst_n before the configuration was committed again");
@@ -1553,7 +1576,7 @@ module pbw_tb;
       put(restart_on(7));
       offer = 1;
       #(period_ns * 0.61);
-      rst_n = 1;
+      rst_n_tx = 1;
       wait_cycles(200);
       if (send_queue.size() != 1)
         fail("a word was accepted after the second rst_n before the commit");
@@ -1585,12 +1608,12 @@ module pbw_tb;
         begin
           wait_ring_cycles(3);
           #1.3;
-          ring_rst_n = 0;
+          ring_rst_n_tx = 0;
         end
       join
       wait_ring_cycles(6);
       #2.1;
-      ring_rst_n = 1;
+      ring_rst_n_tx = 1;
       ring_clear();
 
       // A frame in the first ring cycle after the reset may be dropped whole, never half-served
@@ -1619,10 +1642,10 @@ module pbw_tb;
         put(random_rectangle(2, 12, 1, 6));
       ring_lock();
       #1.7;
-      ring_rst_n = 0;
+      ring_rst_n_tx = 0;
       wait_ring_cycles(5);
       #3.3;
-      ring_rst_n = 1;
+      ring_rst_n_tx = 1;
       ring_clear();
       bytes = {header(NODE_ID, 1), 8'(REG_FREE_INDEX), 8'h34, 8'h12, 8'h00, 8'h00};
       ring_send(bytes, first_cycle, 1);
@@ -1679,12 +1702,12 @@ module pbw_tb;
       bit [31:0] patterns[3] = '{32'hffff_ffff, 32'ha5a5_5a5a, 32'h5a5a_a5a5};
       bit [31:0] masks[5] = '{32'h3, 32'hffff_ffc0, 32'hff, 32'hfffff, 32'hfffff};
       int reserved[5] = '{6, 7, 13, 14, 15};
-      rst_n = 0;
-      ring_rst_n = 0;
+      rst_n_tx = 0;
+      ring_rst_n_tx = 0;
       #80.3;
-      ring_rst_n = 1;
+      ring_rst_n_tx = 1;
       #7.77;
-      rst_n = 1;
+      rst_n_tx = 1;
       wait_ring_cycles(4);
       ring_flush();
 
@@ -1800,7 +1823,7 @@ module pbw_tb;
       wait_axi_quiet(32);
       core_reset();
       #(period_ns * 0.45);
-      rst_n = 1;
+      rst_n_tx = 1;
       wait_cycles(100);
       read_status(value);
       if (value[ST_BRESP_ERROR] || value[ST_ENABLED])
@@ -1875,7 +1898,7 @@ module pbw_tb;
       wait_axi_quiet(32);
       core_reset();
       #(period_ns * 0.45);
-      rst_n = 1;
+      rst_n_tx = 1;
       wait_cycles(100);
       read_status(status);
       if (status[ST_ISO_ERROR])
@@ -1987,10 +2010,10 @@ module pbw_tb;
           wait_checks();
           ring_lock();
           #1.3;
-          ring_rst_n = 0;
+          ring_rst_n_tx = 0;
           wait_ring_cycles(5);
           #1.9;
-          ring_rst_n = 1;
+          ring_rst_n_tx = 1;
           wait_ring_cycles(4);
           ring_clear();
           ring_unlock();
@@ -2026,10 +2049,10 @@ module pbw_tb;
 
   // Run the chosen test
   initial begin
-    rst_n = 0;
-    ring_rst_n = 0;
-    pwr_iso_en = 0;
-    scan_en = 0;
+    rst_n_tx = 0;
+    ring_rst_n_tx = 0;
+    pwr_iso_en_tx = 0;
+    scan_en_tx = 0;
     scan_in = 0;
     errors = 0;
     model = new();

@@ -295,8 +295,13 @@ module pbw_slice #(
     );
 
 `ifndef SYNTHESIS
+    // Arm the checks once a reset has been seen, because a random start can break them before
+    reg checks_armed = 1'b0;
+
     always @(posedge clk) begin
-        if (!reset) begin
+        if (reset)
+            checks_armed <= 1'b1;
+        if (checks_armed && !reset) begin
             assert (REUSE_DEPTH >= 4 && REUSE_DEPTH <= 7)
                 else $error("REUSE_DEPTH must be 4 to 7");
             assert (!(tail_read && tail_write[0] && tail_write_address[6:0] == tail_read_address))

@@ -136,8 +136,13 @@ module pbw_slice_packer #(
     assign readout_next  = en_next;
 
 `ifndef SYNTHESIS
+    // Arm the checks once a reset has been seen, because a random start can break them before
+    reg checks_armed = 1'b0;
+
     always @(posedge clk) begin
-        if (!reset) begin
+        if (reset)
+            checks_armed <= 1'b1;
+        if (checks_armed && !reset) begin
             assert (!(defer && deferred_valid))
                 else $error("write-behind word overwritten before it was written");
             assert (!(drain && packed_write[0]))

@@ -82,8 +82,13 @@ module pbw_slice_readout (
     assign busy = first_half | second_half;
 
 `ifndef SYNTHESIS
+    // Arm the checks once a reset has been seen, because a random start can break them before
+    reg checks_armed = 1'b0;
+
     always @(posedge clk) begin
-        if (!reset) begin
+        if (reset)
+            checks_armed <= 1'b1;
+        if (checks_armed && !reset) begin
             assert (!(start && first_half))
                 else $error("tail read port asked for two addresses on one edge");
         end

@@ -209,8 +209,13 @@ module pbw_allocator (
     end
 
 `ifndef SYNTHESIS
+    // Arm the checks once a reset has been seen, because a random start can break them before
+    reg checks_armed = 1'b0;
+
     always @(posedge clk) begin
-        if (!reset) begin
+        if (reset)
+            checks_armed <= 1'b1;
+        if (checks_armed && !reset) begin
             assert (!(take && reserve_go)) else $error("pbw_allocator: pool refill during a reservation");
             assert (!(state != STATE_IDLE && next >= cfg_size)) else $error("pbw_allocator: next index outside the region");
             for (check = 0; check < 8; check = check + 1) begin

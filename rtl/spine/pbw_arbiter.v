@@ -144,8 +144,13 @@ module pbw_arbiter (
     assign beat_due = due_stage[0] | due_stage[1] | due_stage[2] | due_stage[3];
 
 `ifndef SYNTHESIS
+    // Arm the checks once a reset has been seen, because a random start can break them before
+    reg checks_armed = 1'b0;
+
     always @(posedge clk) begin
-        if (!reset) begin
+        if (reset)
+            checks_armed <= 1'b1;
+        if (checks_armed && !reset) begin
             assert (!(grant_now && gap != 2'd0)) else $error("pbw_arbiter: grants closer than four cycles");
             assert ((grant & (grant - 8'd1)) == 8'h00) else $error("pbw_arbiter: two slices granted at once");
         end

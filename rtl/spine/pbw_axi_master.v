@@ -203,8 +203,13 @@ module pbw_axi_master (
     end
 
 `ifndef SYNTHESIS
+    // Arm the checks once a reset has been seen, because a random start can break them before
+    reg checks_armed = 1'b0;
+
     always @(posedge clk) begin
-        if (!reset) begin
+        if (reset)
+            checks_armed <= 1'b1;
+        if (checks_armed && !reset) begin
             assert (beats_reserved <= BEAT_SPACE) else $error("pbw_axi_master: beat space overbooked");
             assert (bursts_in_flight <= MAX_IN_FLIGHT) else $error("pbw_axi_master: more than 16 bursts in flight");
             assert (!(aw_push && burst_cancel)) else $error("pbw_axi_master: burst both sent and cancelled");

@@ -61,8 +61,13 @@ module pbw_fifo #(
     end
 
 `ifndef SYNTHESIS
+    // Arm the checks once a reset has been seen, because a random start can break them before
+    reg checks_armed = 1'b0;
+
     always @(posedge clk) begin
-        if (!reset) begin
+        if (reset)
+            checks_armed <= 1'b1;
+        if (checks_armed && !reset) begin
             assert (!(store && !remove && count == FULL_COUNT)) else $error("pbw_fifo: push into a full FIFO");
             assert (!(pop && !head_valid)) else $error("pbw_fifo: pop from an empty FIFO");
         end

@@ -174,8 +174,13 @@ module pbw_input (
     end
 
 `ifndef SYNTHESIS
+    // Arm the checks once a reset has been seen, because a random start can break them before
+    reg checks_armed = 1'b0;
+
     always @(posedge clk) begin
-        if (!reset) begin
+        if (reset)
+            checks_armed <= 1'b1;
+        if (checks_armed && !reset) begin
             assert (!(push && count == 2'd2)) else $error("pbw_input: word accepted into a full buffer");
             for (check = 0; check < 8; check = check + 1) begin
                 assert (!(live_q[check] && launch_valid[check] && credit[check] == 3'd0)) else $error("pbw_input: word sent to slice %0d without a credit", check);

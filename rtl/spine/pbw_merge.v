@@ -37,8 +37,13 @@ module pbw_merge (
     end
 
 `ifndef SYNTHESIS
+    // Arm the checks once a reset has been seen, because a random start can break them before
+    reg checks_armed = 1'b0;
+
     always @(posedge clk) begin
-        if (!reset) begin
+        if (reset)
+            checks_armed <= 1'b1;
+        if (checks_armed && !reset) begin
             for (check = 0; check < 8; check = check + 1) begin
                 assert (!(slice_data[128*check +: 128] != 128'd0 && !beat_due[check])) else $error("pbw_merge: slice %0d drives the merged bus out of its beat slot", check);
             end

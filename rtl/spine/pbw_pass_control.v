@@ -90,8 +90,13 @@ module pbw_pass_control (
     end
 
 `ifndef SYNTHESIS
+    // Arm the checks once a reset has been seen, because a random start can break them before
+    reg checks_armed = 1'b0;
+
     always @(posedge clk) begin
-        if (!reset) begin
+        if (reset)
+            checks_armed <= 1'b1;
+        if (checks_armed && !reset) begin
             assert (!(pass_end && draining)) else $error("pbw_pass_control: a pass ended while the one before was still draining");
             assert (!(drained && ending == 2'd0)) else $error("pbw_pass_control: pass done without a marker");
         end
