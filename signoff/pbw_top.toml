@@ -103,3 +103,10 @@ modes = ["shift"]
 output_ns = [0.0, 4.5]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
+
+# Scan chains are stitched after placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by location after global placement; scan_en is 0 in functional use"
