@@ -2,17 +2,21 @@
 
 SHELL := /bin/bash
 .DEFAULT_GOAL := all
+export FLOW_HOME ?= /opt/orfs/flow
 
 SIGNOFF ?= signoff
-SIGNOFF_JOBS ?= 8
+SIGNOFF_JOBS ?= 4
 OUT := build/signoff
 
 include flow/pbw_slice/flow.mk
 include flow/pbw_top/flow.mk
 
-.PHONY: all bench bench-slice bench-top early early-slice early-top ci signoff signoff-slice signoff-top clean
+SLICE_GP_ODB = $(SLICE_RESULTS)/3_3_place_gp.odb
 
-all: slice-place top-place
+.PHONY: all bench bench-slice bench-top mutants early early-slice early-top signoff signoff-slice signoff-top
+.PHONY: ci ci-bench-top ci-bench-slice ci-slice-flow ci-top-synth clean
+
+all: slice-views top-place
 
 # Bench on the RTL at both levels
 bench: bench-top bench-slice
@@ -22,6 +26,11 @@ bench-top:
 
 bench-slice:
 	$(SIGNOFF) run signoff/pbw_slice.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(OUT)/bench_slice
+
+# Bench, coverage and mutants at both levels
+mutants:
+	$(SIGNOFF) run signoff/pbw_top.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(OUT)/mutants_top
+	$(SIGNOFF) run signoff/pbw_slice.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(OUT)/mutants_slice
 
 # Constraints and taps before routing
 early: early-slice early-top
@@ -40,6 +49,22 @@ signoff-slice:
 
 signoff-top: signoff-slice
 	$(SIGNOFF) run signoff/pbw_top.toml -j $(SIGNOFF_JOBS) --out $(OUT)/pbw_top
+
+# Continuous integration, in four groups that .ci/run starts side by side
+ci-bench-top:
+	$(SIGNOFF) run signoff/pbw_top.toml -j 4 --only lock,design,bench,mutants --out $(OUT)/ci_top
+
+ci-bench-slice:
+	$(SIGNOFF) run signoff/pbw_slice.toml -j 4 --only lock,design,bench,mutants --out $(OUT)/ci_slice
+
+ci-slice-flow: slice-gp
+	FLOORPLAN_ODB=$(SLICE_GP_ODB) openroad -exit -no_init -threads 4 scripts/check_floorplan.tcl
+	$(SIGNOFF) run signoff/pbw_slice.toml -j 2 --early $(SLICE_GP_ODB) --out $(OUT)/ci_early_slice
+
+ci-top-synth: top-synth
+	$(SIGNOFF) run signoff/pbw_top.toml -j 2 --early $(TOP_EARLY_INPUT) --out $(OUT)/ci_early_top
+
+ci: ci-bench-top ci-bench-slice ci-slice-flow ci-top-synth
 
 clean:
 	rm -rf build/pbw_slice build/pbw_top build/signoff

@@ -1,6 +1,9 @@
 include = "signoff/pbw_top.limits.toml"
 design = "designs/pbw_top.json"
 
+[vars]
+slice_views = "build/pbw_slice/views"
+
 [files]
 synth = "build/pbw_top/results/asap7/pbw_top/base/1_2_yosys.v"
 odb = "build/pbw_top/results/asap7/pbw_top/base/6_final.odb"
@@ -16,9 +19,9 @@ model = ["models/fakeregfile_128x64.v"]
 
 [[macro]]
 name = "pbw_slice"
-lef = "build/pbw_slice/views/pbw_slice.lef"
+lef = "$slice_views/pbw_slice.lef"
 gds = "build/pbw_slice/results/asap7/pbw_slice/base/6_final.gds"
-lib = { slow = "build/pbw_slice/views/pbw_slice_ss.lib", typical = "build/pbw_slice/views/pbw_slice_tt.lib", fast = "build/pbw_slice/views/pbw_slice_ff.lib" }
+lib = { slow = "$slice_views/pbw_slice_ss.lib", typical = "$slice_views/pbw_slice_tt.lib", fast = "$slice_views/pbw_slice_ff.lib" }
 
 # Modes, one constraint file that reads SIGNOFF_MODE
 [[mode]]
