@@ -30,6 +30,14 @@ if {$mode eq "func"} {
   set_case_analysis 1 [get_ports scan_en]
 }
 
+# Scan enable in the flow
+# scan_en changes only between shift and capture, and both sign-off modes
+# hold it constant. The flow cuts its setup to the SE pins, which would
+# otherwise be the worst path at 1.176 ns, and keeps its hold check.
+if {$mode eq "flow"} {
+  set_false_path -setup -from [get_ports scan_en]
+}
+
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
