@@ -11,8 +11,6 @@ OUT := build/signoff
 include flow/pbw_slice/flow.mk
 include flow/pbw_top/flow.mk
 
-SLICE_GP_ODB = $(SLICE_RESULTS)/3_3_place_gp.odb
-
 .PHONY: all bench bench-slice bench-top mutants early early-slice early-top signoff signoff-slice signoff-top
 .PHONY: ci ci-bench-top ci-bench-slice ci-slice-flow ci-top-synth clean
 
@@ -57,9 +55,10 @@ ci-bench-top:
 ci-bench-slice:
 	$(SIGNOFF) run signoff/pbw_slice.toml -j 4 --only lock,design,bench,mutants --out $(OUT)/ci_slice
 
-ci-slice-flow: slice-gp
-	FLOORPLAN_ODB=$(SLICE_GP_ODB) openroad -exit -no_init -threads 4 scripts/check_floorplan.tcl
-	$(SIGNOFF) run signoff/pbw_slice.toml -j 2 --early $(SLICE_GP_ODB) --out $(OUT)/ci_early_slice
+# The keep-outs hold only after legalization, so the slice is checked once detail-placed.
+ci-slice-flow: slice-place
+	FLOORPLAN_ODB=$(SLICE_PLACED_ODB) openroad -exit -no_init -threads 4 scripts/check_floorplan.tcl
+	$(SIGNOFF) run signoff/pbw_slice.toml -j 2 --early $(SLICE_PLACED_ODB) --out $(OUT)/ci_early_slice
 
 ci-top-synth: top-synth
 	$(SIGNOFF) run signoff/pbw_top.toml -j 2 --early $(TOP_EARLY_INPUT) --out $(OUT)/ci_early_top
