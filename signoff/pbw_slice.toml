@@ -20,3 +20,23 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by location after global placement; scan_en is 0 in functional use"
+
+# Modes, one constraint file that reads SIGNOFF_MODE
+[[mode]]
+name = "func"
+sdc = ["constraints/pbw_slice.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pbw_slice.sdc"]
+
+# Slice port budget: every slice port is registered in the spine too, and the
+# spine's hop of up to 400 um takes about 60% of the period, so 700 ps is the
+# spine's share on each side and the slice keeps the other 476 ps.
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.7]
+output_ns = [0.0, 0.7]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+against = "mean"
