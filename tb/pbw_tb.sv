@@ -300,6 +300,8 @@ module pbw_tb;
   logic [1:0] bresp_next;
   bit [511:0] memory[bit [33:0]];
   int write_count[bit [33:0]];
+  bit [33:0] response_queue[$];
+  longint response_cycle[bit [33:0]];
   bit [33:0] aw_queue[$];
   longint b_due[$];
   bit [1:0] b_resp[$];
@@ -391,6 +393,7 @@ module pbw_tb;
       aw_queue.delete();
       b_due.delete();
       b_resp.delete();
+      response_queue.delete();
       beat <= 0;
       outstanding <= 0;
       bvalid_next <= 0;
@@ -433,6 +436,8 @@ module pbw_tb;
           if (aw_queue.size() > 0) begin
             memory[aw_queue[0]] = burst_data;
             write_count[aw_queue[0]] = write_count.exists(aw_queue[0]) ? write_count[aw_queue[0]] + 1 : 1;
+            response_queue.push_back(aw_queue[0]);
+            void'(response_cycle.delete(aw_queue[0]));
             void'(aw_queue.pop_front());
           end
           b_due.push_back(cycle + urange_axi(b_latency_min, b_latency_max));
@@ -447,6 +452,8 @@ module pbw_tb;
       if (axi_bvalid && axi_bready) begin
         void'(b_due.pop_front());
         void'(b_resp.pop_front());
+        if (response_queue.size() > 0)
+          response_cycle[response_queue.pop_front()] = cycle;
         last_activity <= cycle;
       end
       if (b_due.size() > 0 && b_due[0] <= cycle) begin
@@ -554,6 +561,7 @@ module pbw_tb;
   int pool_refills[longint];
   bit unbounded[longint];
   int last_end;
+  longint pulse_cycle_of[longint];
 
   initial begin
     pass_done_count <= 0;
@@ -571,6 +579,7 @@ module pbw_tb;
   always @(posedge clk)
     if (rst_n && reset_seen && core_reset_cycles == 0 && prim_pass_done) begin
       pass_done_count <= pass_done_count + 1;
+      pulse_cycle_of[pass_done_count + 1] = cycle;
       pulses_total <= pulses_total + 1;
       last_activity <= cycle;
       if (pwr_iso_en || discarding)
@@ -905,6 +914,7 @@ module pbw_tb;
       bit [511:0] data;
       string problem;
       code_area_t read_blocks[$];
+      longint pulse_cycle;
 
       if (ends_accepted <= passes_checked)
         fail("prim_pass_done pulsed before its end-of-pass marker was accepted");
@@ -913,6 +923,7 @@ module pbw_tb;
         return;
       end
       pass = model.finished.pop_front();
+      pulse_cycle = pulse_cycle_of[passes_checked + 1];
       passes_since_reset++;
       serial++;
 
@@ -973,6 +984,13 @@ module pbw_tb;
           end
           if (write_count[block] != 1) begin
             problem = $sformatf("bin %0d block %0d (index %0d) was written %0d times", g, j, index, write_count[block]);
+            break;
+          end
+
+          // The whole pass is in memory, with every response, before prim_pass_done
+          if (!response_cycle.exists(block) || response_cycle[block] >= pulse_cycle) begin
+            problem = $sformatf("bin %0d block %0d (index %0d) had no write response before prim_pass_done at cycle %0d",
+                                g, j, index, pulse_cycle);
             break;
           end
           data = memory[block];
@@ -1417,9 +1435,10 @@ module pbw_tb;
       w_ready_percent = 100;
     endtask
 
-    // End of pass over partly filled blocks and over closes in consecutive cycles
+    // End of pass over partly filled blocks, over closes in consecutive cycles and with markers back to back
     task automatic run_end_of_pass();
       int targets[4] = '{0, 1, 3, 7};
+      int closing[8];
       int g;
       int a;
       int b;
@@ -1477,25 +1496,86 @@ module pbw_tb;
         put(restart_on(g));
       end_pass();
 
+      $display("end_of_pass: a close on every slice right before the marker, each filling word 0 of its next block");
+      foreach (closing[s]) begin
+        closing[s] = bin_of_slice(s, urange(0, 63));
+        fill_to(closing[s], CLOSE_LIMIT - 66 + 1);
+      end
+      wait_words_sent();
+      wait_cycles(20);
+      foreach (closing[s])
+        put(restart_on(closing[s]));
+      end_pass();
+
       $display("end_of_pass: an empty pass");
       end_pass();
+
+      // Markers close together, with one slice still busy when the others have flushed
+      for (int round = 0; round < 3; round++) begin
+        $display("end_of_pass: three markers back to back, round %0d", round);
+        wait_checks();
+        if (round < 2) begin
+          g = bin_of_slice(urange(0, 7), urange(0, 63));
+          for (int i = 0; i < 40 + 40 * round; i++)
+            put(restart_on(g));
+        end
+        put(make_end_of_pass());
+        if (round == 1)
+          put(restart_on(urange(0, BINS - 1)));
+        put(make_end_of_pass());
+        put(make_end_of_pass());
+      end
     endtask
 
-    // A small region: a pass that nearly fills it, then light passes freed as read
+    // A small region: pools that run dry in mid-pass, a pass that nearly fills the region, then light passes freed as read
     task automatic run_alloc_full();
       int region;
+      int left;
+      int held_end;
+      longint held_serial;
+      int closing[8];
       bit [31:0] status;
       longint accepted;
       region = 1100;
       boot(BASE_A, region, 1);
+
+      $display("alloc_full: a light pass, kept in use");
+      for (int i = 0; i < 12; i++)
+        put_throttled(random_rectangle(1, 6, 1, 4), 6);
+      end_pass();
+      wait_checks();
+      held_end = last_end;
+      held_serial = serial;
+
+      // Ten closes on one bin of every slice need more blocks than the region has left,
+      // so every pool runs dry in mid-pass until software frees the pass before
+      $display("alloc_full: a pass that runs the pools dry while the pass before is still in use");
+      foreach (closing[s])
+        closing[s] = bin_of_slice(s, urange(0, 63));
+      for (int i = 0; i < 72; i++)
+        foreach (closing[s])
+          put(restart_on(closing[s]));
+      wait_cycles(1500);
+      if (send_queue.size() == 0)
+        fail("every word was accepted, so the pools never ran dry");
+      read_status(status);
+      if (!status[ST_ALLOC_STALL])
+        fail($sformatf("STATUS is %h while the pools wait for free space, ALLOC_STALL is clear", status));
+      $display("alloc_full: %0d words wait with the pools empty, then the pass before is freed", send_queue.size());
+      free_through(held_end, held_serial);
+      wait_words_sent(5000);
+      end_pass();
+      wait_checks();
+      free_through(last_end, serial);
 
       $display("alloc_full: one pass that leaves fewer than 100 free blocks");
       while (BINS + model.current.total_blocks < region - 100)
         put_throttled(random_rectangle(4, 10, 2, 6), 6);
       end_pass();
       wait_checks();
-      if (region - last_end - 1 >= 100)
-        fail($sformatf("the pass left %0d free blocks, so the case is not reached", region - last_end - 1));
+      left = (wr_free - last_end - 1 + region) % region;
+      if (left >= 100)
+        fail($sformatf("the pass left %0d free blocks, so the case is not reached", left));
 
       // The next heads wait for software to free the pass
       accepted = words_accepted;
@@ -1506,7 +1586,7 @@ module pbw_tb;
       read_status(status);
       if (!status[ST_ALLOC_STALL])
         fail($sformatf("STATUS is %h while the next heads wait, ALLOC_STALL is clear", status));
-      $display("alloc_full: heads of the next pass wait with %0d blocks free", region - last_end - 1);
+      $display("alloc_full: heads of the next pass wait with %0d blocks free", left);
       free_through(last_end, serial);
       wait_words_sent(3000);
 
