@@ -11,3 +11,4 @@ slice_reuse_depth,2026-12-22,pbw_slice,synthesis,,,,,,4825,22635,REUSE_DEPTH 4 t
 slice_place_second,2026-12-22,pbw_slice,detail_place,39,0,-6,,,5197,22590,slice_id bound by max delay and clk given a driver; views rewritten; floorplan check and early run (with modes and port entries) pass
 slice_cts_trial,2026-12-22,pbw_slice,cts,5,0,15,,,,,trial of the clock tree hook on the placed slice; SDC read again after the tree with reference pins; 479 hold buffers; skew 67 ps
 slice_grid_estimate,2026-12-22,pbw_slice,detail_place,,,,,,,,static drop 0.87% (VDD) at 68.5 mW of Liberty power with 20% activity; about 0.36% at the planned 28 mW; grid kept
+slice_place_third,2026-12-22,pbw_slice,detail_place,196,0,-9,,,5134,22205,flow mode cuts setup from scan_en (worst path at +9 ps); floorplan check and early sign-off pass; views rewritten
