@@ -657,7 +657,8 @@ module pbw_tb;
       return strip_on(g, kind == 3, chance(40));
     if (model.fill[g] > 0 && kind < 7)
       return single(g, chance(50) ? model.fifo[g][urange(0, model.fill[g] - 1)] : fresh_vertex(),
-                    fresh_vertex(), chance(50) ? model.fifo[g][urange(0, model.fill[g] - 1)] : fresh_vertex());
+                    chance(30) ? model.fifo[g][urange(0, model.fill[g] - 1)] : fresh_vertex(),
+                    chance(50) ? model.fifo[g][urange(0, model.fill[g] - 1)] : fresh_vertex());
     return restart_on(g);
   endfunction
 
@@ -1102,6 +1103,58 @@ module pbw_tb;
       end
     endtask
 
+    // Put a word on g behind spacing - 1 words on other bins of its slice, so that the pair
+    // ahead of it is one, two, three or more stages away
+    task automatic spaced(int g, int spacing, prim_t word);
+      for (int k = 1; k < spacing; k++)
+        put(restart_on(bin_of_slice(slice_of(g), urange(40, 63))));
+      put(word);
+    endtask
+
+    // Restarts that hit the oldest valid FIFO entries at fills of 3 to 6, then, in the next pass,
+    // strip codes on vertices that the bin held before its list ended
+    task automatic fifo_edges();
+      int g;
+      int fill;
+      bit [19:0] old[160][REUSE_DEPTH];
+      for (int s = 0; s < 8; s++)
+        for (int route = 0; route < 4; route++)
+          for (int spacing = 1; spacing <= 5; spacing++) begin
+            g = bin_of_slice(s, 5 * route + spacing - 1);
+            spaced(g, spacing, restart_on(g));
+            if (route == 3)
+              spaced(g, spacing, restart_on(g));
+            else
+              for (int k = 0; k < route; k++)
+                spaced(g, spacing, strip_on(g, 0, 0));
+            fill = model.fill[g];
+            spaced(g, spacing, single(g, fresh_vertex(), model.fifo[g][fill - 1], model.fifo[g][fill - 2]));
+            spaced(g, spacing, single(g, fresh_vertex(), model.fifo[g][0], model.fifo[g][model.fill[g] - 1]));
+          end
+      for (int s = 0; s < 8; s++)
+        for (int c = 0; c < 20; c++)
+          for (int e = 0; e < REUSE_DEPTH; e++)
+            old[20 * s + c][e] = model.fifo[bin_of_slice(s, c)][e];
+      end_pass();
+
+      // Entries past the fill are stale and must never hit, whether they kept old vertices or were
+      // zeroed, so strip codes probe each old vertex and zero at fills of 3 to 5
+      for (int s = 0; s < 8; s++)
+        for (int c = 0; c < 20; c++) begin
+          bit [39:0] edge_pair;
+          g = bin_of_slice(s, c);
+          if (c % 4 == 0)
+            spaced(g, c % 5 + 1, single(g, old[20 * s + c][3], old[20 * s + c][4], old[20 * s + c][5]));
+          else
+            spaced(g, c % 5 + 1, restart_on(g));
+          for (int k = 0; k < 4; k++) begin
+            edge_pair = model.strip_edge(g);
+            spaced(g, c % 5 + 1, single(g, edge_pair[39:20], edge_pair[19:0],
+                                        k == c % 4 ? 20'h0 : old[20 * s + c][(c + k) % REUSE_DEPTH]));
+          end
+        end
+    endtask
+
     // Power control
     task automatic raise_iso(real fraction);
       #(period_ns * fraction);
@@ -1312,23 +1365,41 @@ module pbw_tb;
     // Measure one slice's rate on single-bin primitives of its own bins
     task automatic run_encode_rate();
       int g;
+      int percent;
+      int worst;
       boot(BASE_A, SIZE_LARGE, 1);
-      $display("encode_rate: 800 single-bin primitives on slice 0, 40 back to back on each bin");
-      rate_first_word = words_accepted;
-      rate_from_cycle = 0;
-      rate_to_cycle = 0;
-      fork
-        measure_rate();
-      join_none
-      for (int i = 0; i < 800; i++) begin
-        g = bin_of_slice(0, (i / 40) * 3 % 64);
-        put_throttled(mixed_on(g), 12);
+      worst = 100;
+      for (int s = -1; s < 8; s++) begin
+        if (s < 0)
+          $display("encode_rate: 800 single-bin primitives on slice 0, 40 back to back on each bin");
+        else
+          $display("encode_rate: 800 restart primitives back to back on one bin of slice %0d", s);
+        wait_words_sent();
+        wait_axi_quiet(20);
+        rate_first_word = words_accepted;
+        rate_from_cycle = 0;
+        rate_to_cycle = 0;
+        fork
+          measure_rate();
+        join_none
+
+        // Restart codes close a block every seven pairs, which keeps the outbound buffer busiest
+        g = bin_of_slice(s < 0 ? 0 : s, urange(0, 63));
+        for (int i = 0; i < 800; i++) begin
+          if (s < 0)
+            g = bin_of_slice(0, (i / 40) * 3 % 64);
+          put_throttled(s < 0 ? mixed_on(g) : restart_on(g), 12);
+        end
+        wait_words_sent();
+        wait (rate_to_cycle > 0);
+        percent = rate_to_cycle > rate_from_cycle ? int'(100 * 600 / (rate_to_cycle - rate_from_cycle)) : 0;
+        $display("encode_rate window: 600 primitives from cycle %0d to %0d, %0d%%", rate_from_cycle, rate_to_cycle, percent);
+        if (percent < worst)
+          worst = percent;
       end
-      wait_words_sent();
-      $display("encode_rate window: 600 primitives from cycle %0d to %0d", rate_from_cycle, rate_to_cycle);
-      if (rate_to_cycle <= rate_from_cycle)
-        fail("the encode rate window was not measured");
-      $display("FIGURE slice_pairs_pct %0d", rate_to_cycle > rate_from_cycle ? 100 * 600 / (rate_to_cycle - rate_from_cycle) : 0);
+      $display("FIGURE slice_pairs_pct %0d", worst);
+      if (worst < 98)
+        fail($sformatf("a slice encoded %0d%% of cycles, below the 98%% that one pair a cycle allows for", worst));
       end_pass();
     endtask
 
@@ -1505,6 +1576,10 @@ module pbw_tb;
       wait_cycles(20);
       foreach (closing[s])
         put(restart_on(closing[s]));
+      end_pass();
+
+      $display("end_of_pass: restarts on the oldest valid FIFO entries, then on entries that the end of pass left stale");
+      fifo_edges();
       end_pass();
 
       $display("end_of_pass: an empty pass");
