@@ -117,6 +117,13 @@ set_output_delay {*}$ring_edge -min 0 [get_ports {scan_out[9]}]
 set_input_delay {*}$core_edge -max 0 [get_ports scan_en]
 set_input_delay {*}$core_edge -min 0 [get_ports scan_en]
 
+# Cut the flow's setup check from scan_en, which sign-off holds constant in both
+# functional modes and times at 10 ns in shift. At 1.176 ns its 3,342 SE pins set
+# the placed top's worst paths. The hold check stays.
+if {$mode eq "flow"} {
+    set_false_path -setup -from [get_ports scan_en]
+}
+
 # Scan paths at core speed
 # The tester shifts at 10 ns, so the scan ports have no setup check at 1.176 ns. Their
 # hold checks stay. The budgets above are timed in shift.

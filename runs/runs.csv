@@ -12,3 +12,6 @@ slice_place_second,2026-12-22,pbw_slice,detail_place,39,0,-6,,,5197,22590,slice_
 slice_cts_trial,2026-12-22,pbw_slice,cts,5,0,15,,,,,trial of the clock tree hook on the placed slice; SDC read again after the tree with reference pins; 479 hold buffers; skew 67 ps
 slice_grid_estimate,2026-12-22,pbw_slice,detail_place,,,,,,,,static drop 0.87% (VDD) at 68.5 mW of Liberty power with 20% activity; about 0.36% at the planned 28 mW; grid kept
 slice_place_third,2026-12-22,pbw_slice,detail_place,196,0,-9,,,5134,22205,flow mode cuts setup from scan_en (worst path at +9 ps); floorplan check and early sign-off pass; views rewritten
+top_place_diverged,2026-12-22,pbw_top,global_place,,,,,,,,slice views; GPL-0305 divergence after 13 routability rounds inflated the spine by 35%; routability mode turned off
+top_place_views,2026-12-22,pbw_top,detail_place,0,0,-10,0,,2760,19214,slice views; clamps fixed beside their pins before placement; prefix adders; setup repair after resizing; global route clean but -100 ps with its parasitics
+top_place_second,2026-12-22,pbw_top,detail_place,-29,-340,2,0,,2907,19932,new slice views; scan_en setup cut in the flow mode; slew margin 30; worst path axi_awready to the AW register; early sign-off PARTIAL with 5 passed

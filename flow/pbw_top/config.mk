@@ -26,6 +26,10 @@ export ASAP7_USE_VT   = RVT LVT
 export ABC_CLOCK_PERIOD_IN_PS = 1176
 export SYNTH_HIERARCHICAL = 0
 
+# Map sums by the parallel-prefix carry of the generic map. The platform's adder
+# map gives a ripple of half adders, which was 450 ps too slow on the AXI address.
+export ADDER_MAP_FILE =
+
 # Take the slice from its views, or from its RTL as a black box while they are missing.
 # Without views only the netlist can be built, which serves the early sign-off run.
 ifneq ($(wildcard $(SLICE_LEF)),)
@@ -59,6 +63,7 @@ export FOOTPRINT_TCL   = $(TOP_FLOW)/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/macro_place.tcl
 export POST_MACRO_PLACE_TCL = $(PBW_SCRIPTS)/check_macros.tcl
 export TAPCELL_TCL     = $(TOP_FLOW)/tapcell.tcl
+export POST_TAPCELL_TCL = $(TOP_FLOW)/clamp_place.tcl
 export PDN_TCL         = $(TOP_FLOW)/pdn.tcl
 export POST_PDN_TCL    = $(TOP_FLOW)/power_join.tcl
 export MACRO_ROWS_HALO_X = 1.0
@@ -79,9 +84,21 @@ export SCAN_SYNC_FIRST = *stage_1*
 export POST_FLOORPLAN_TCL = $(PBW_SCRIPTS)/scan_swap.tcl
 
 # Placement
+# The placer's congestion estimate spans the whole die, where the slices leave only
+# M7, and its cell inflation drove the thin spine to diverge (GPL-0305). Congestion
+# is judged at global route instead.
 export PLACE_DENSITY = 0.45
+export GPL_ROUTABILITY_DRIVEN = 0
+
+# Repair slew to 70% of the limit before the tree. Long spine nets routed on M2
+# and M4 are slower than the placement estimate, and at global route the first
+# placement showed 342 pins over the 320 ps limit that placement had left clean.
+export SLEW_MARGIN = 30
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/global_place.tcl
+export POST_RESIZE_TCL       = $(TOP_FLOW)/repair.tcl
+export PRE_DETAIL_PLACE_TCL  = $(TOP_FLOW)/legalize.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/detail_place.tcl
+export TOP_SETUP_MARGIN      = 0
 
 # Clock tree
 # Port budgets follow the tree, so the SDC is read again after it and the repair runs there.
