@@ -73,6 +73,7 @@ export TNS_END_PERCENT = 100
 # Port delays count from the mean clock arrival, so the SDC is read again
 # once the tree is built and before timing repair.
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(PBW_SLICE_FLOW)/pre_cts.tcl
 export POST_CTS_TCL = $(PBW_SLICE_FLOW)/post_cts.tcl
 # Hold is repaired 15 ps past zero, because flat timing at the top reads hold
 # inside a block 4 to 6 ps worse and extraction moves it again.

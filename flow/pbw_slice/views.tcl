@@ -9,7 +9,7 @@ set corner $::env(PBW_VIEW_CORNER)
 set views $::env(PBW_VIEWS)
 set platform /opt/orfs/flow/platforms/asap7
 set process [dict get {ss SS tt TT ff FF} $corner]
-puts "views: writing the $corner view from [file tail $::env(PBW_ODB)]"
+puts "views: writing the $corner view from [file tail $::env(PBW_ODB)] and [file tail $::env(PBW_SPEF)]"
 
 # Read the corner's libraries
 foreach vt {LVT RVT SLVT} {
@@ -21,16 +21,20 @@ foreach vt {LVT RVT SLVT} {
 read_liberty $platform/lib/NLDM/fakeregfile_64x64.lib
 read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
 
-# Read the placed slice and its constraints
+# Read the routed slice and its constraints
+# The clock is propagated, so the arcs carry the slice's own insertion
+# delay, which the top's tree balances against.
 read_db $::env(PBW_ODB)
 cd $::env(PBW_ROOT)
 set ::pbw_timing_views 1
+set ::clock_tree_built 1
 read_sdc constraints/pbw_slice.sdc
-source $platform/setRC.tcl
-estimate_parasitics -placement
+read_spef $::env(PBW_SPEF)
+set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 report_worst_slack -max
 report_worst_slack -min
+report_clock_min_period
 
 # Write the views
 write_timing_model -library_name pbw_slice_$corner $views/pbw_slice_$corner.lib
