@@ -16,4 +16,4 @@ gui::set_display_controls "Misc/Regions" visible false
 # Save the whole die
 puts "picture: writing $::env(PICTURE_PNG)"
 save_image -area [list 0 0 [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]] \
-  -width 900 $::env(PICTURE_PNG)
+  -width 600 $::env(PICTURE_PNG)
