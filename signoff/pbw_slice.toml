@@ -40,3 +40,15 @@ output_ns = [0.0, 0.7]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 against = "mean"
+
+# Reserved flag bits of the primitive word, which the slice ignores
+[[allow]]
+what = "unread_input"
+names = ["bc_data[92]", "bc_data[93]", "bc_data[94]", "bc_data[95]"]
+reason = "bits 95:92 of the primitive word are reserved and ignored (Interface, primitive word)"
+
+# Slice number, tied at the top
+[[crossing]]
+scheme = "static"
+from = ["slice_id"]
+reason = "slice_id is tied to a constant for each instance at the top and never changes"
