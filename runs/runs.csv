@@ -16,3 +16,5 @@ top_place_diverged,2026-12-22,pbw_top,global_place,,,,,,,,slice views; GPL-0305 
 top_place_views,2026-12-22,pbw_top,detail_place,0,0,-10,0,,2760,19214,slice views; clamps fixed beside their pins before placement; prefix adders; setup repair after resizing; global route clean but -100 ps with its parasitics
 top_place_second,2026-12-22,pbw_top,detail_place,-29,-340,2,0,,2907,19932,new slice views; scan_en setup cut in the flow mode; slew margin 30; worst path axi_awready to the AW register; early sign-off PARTIAL with 5 passed
 slice_route_first,2026-12-22,pbw_slice,final,143,0,6,0,0,,23814,register files hung two levels above their nearest leaf; 1055 hold buffers after the tree; detailed route clean; figures from the views' sessions with extracted parasitics; sign-off not finished
+slice_route_first,2026-12-22,pbw_slice,route,191,0,14,0,0,,,clock tree with register files on the register tree; 1055 hold buffers; detailed route 0 violations and 0 antenna violations in 29 min on 8 threads; GDS written
+slice_signoff_first,2026-12-22,pbw_slice,signoff,143,0,5.6,0,0,3213,,whole sign-off run: 23 checks pass; structure (reserved bc_data bits) and crossings (slice_id) then listed; electrical (scan_out port buffer) ir (0.86% VDD) and record open

@@ -2,27 +2,29 @@
 
 Ouistreham-PBW is the parameter-buffer writer of a tile-based mobile GPU. It takes one binned primitive a cycle from the front end, encodes a strip-continue, swap or restart code for every bin that the primitive covers, and writes a control list for each of the 512 screen bins into memory over a 128-bit AXI4 write master. It is built in ASAP7 at 850 MHz as eight placements of one hardened slice (`pbw_slice`, 64 bins and eight register-file macros each) beside a spine (`pbw_top`) that broadcasts primitives, hands out block pointers and merges the slices' bursts. The slices sit on a switched rail (`VDD_PB`) and the spine on the GPU rail (`VDD`).
 
-![Placed slice, run slice_place_third](doc/images/pbw_slice_placed.png)
+![Routed slice, run slice_route_first](doc/images/pbw_slice_routed.png)
 
-The picture shows the detail-placed slice of run `slice_place_third` (103.68 um square): the eight register files in two groups along the bottom edge with their pin channels, and the ports on the top edge, which faces the spine.
+The picture shows the routed slice of run `slice_route_first` (103.68 um square): the eight register files in two groups along the bottom edge with their pin channels, and the ports on the top edge, which faces the spine.
 
-The design is not signed off. Both levels are placed at full size; clock trees, routing, GDS and a whole sign-off run are the next work, and the open items stand in `signoff/pending`.
+The design is not signed off. Both levels are placed at full size. The slice is also routed and has had one whole sign-off run, whose misses stand in `signoff/pending`. The top's clock tree, routing, GDS and sign-off run are the next work.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock at SS, slice | 1.176 ns | setup WNS +196 ps after detailed placement, ideal clock | `slice_place_third` |
-| core clock at SS, top | 1.176 ns | see the top placement record | `top_place_views` |
+| core clock at SS, slice, signed-off timing | 1.176 ns | setup +143 ps, hold +5.6 ps over all modes and corners, routed and extracted | `slice_signoff_first` |
+| core clock at SS, top | 1.176 ns | setup WNS -29 ps, TNS -340 ps after detailed placement (worst path `axi_awready` into the AW register) | `top_place_second` |
 | SLVT share | at most 28% | 13.1% in the slice | `slice_place_third` |
 | slice utilization | 53% | 52.0% | `slice_place_third` |
 | channels between slices | at most 10 um | 6.048 um | `top_floorplan_views` |
-| placed instances | about 22,000 a slice, 190,000 in all | 22,205 a slice without taps | `slice_place_third` |
+| placed instances | about 22,000 a slice, 190,000 in all | 22,205 a slice without taps, 19,932 in the spine, about 197,600 in all | `slice_place_third`, `top_place_second` |
 | W beats in the peak workload | at least 95% | 100% | bench `test=workload` |
 | slice encode rate | at least 98% | 100% | bench `test=encode_rate` |
 | close latency | at most 14 cycles | 12 cycles on all eight slices | bench `test=latency` |
-| static IR drop | 3% per rail at 1.25 times peak power | not measured yet; the slice grid's estimate is 0.36% at 28 mW | `slice_grid_estimate` |
-| sign-off | SIGNOFF PASS at both levels | not run yet | |
+| static IR drop, slice share | 0.6% at the workload's power | 0.86% on VDD, 0.64% on VSS at 59.2 mW (missed) | `slice_signoff_first` |
+| static IR drop, top share | 1.8% | not measured yet | |
+| sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF FAIL, 23 checks passed (drc, lvs, routing, slack, equiv, gatesim, mutants, coverage among them), failed structure, crossings, electrical, ir, record; top: not run | `slice_signoff_first` |
 
 The bench figures come from `signoff run signoff/pbw_top.toml --only lock,design,bench` on the current RTL. Figures that rest on the register files' typical-only model, and the IR estimate, are estimates.
 
