@@ -50,10 +50,10 @@ signoff-top: signoff-slice
 
 # Continuous integration, in four groups that .ci/run starts side by side
 ci-bench-top:
-	$(SIGNOFF) run signoff/pbw_top.toml -j 4 --only lock,design,bench,mutants --out $(OUT)/ci_top
+	$(SIGNOFF) run signoff/pbw_top.toml -j 4 --only lock,design,bench,coverage,mutants --out $(OUT)/ci_top
 
 ci-bench-slice:
-	$(SIGNOFF) run signoff/pbw_slice.toml -j 4 --only lock,design,bench,mutants --out $(OUT)/ci_slice
+	$(SIGNOFF) run signoff/pbw_slice.toml -j 4 --only lock,design,bench,coverage,mutants --out $(OUT)/ci_slice
 
 # The keep-outs hold only after legalization, so the slice is checked once detail-placed.
 ci-slice-flow: slice-place

@@ -431,26 +431,43 @@ All figures in this section are estimates, before the first synthesis. Once you 
 Slice outline
 ~~~~~~~~~~~~~
 
-The four 64x64 macros measure 8.36 x 28 um and the four 128x64 macros 8.36 x 33.6 um, about 2,060 um2 together. At 22,000 instances the cells take about 2,700 um2. At 53% utilization the core is (2,700 + 2,060) / 0.53, about 8,980 um2, so the slice is planned at about 95 x 95 um.
+The four 64x64 macros measure 8.36 x 28 um and the four 128x64 macros 8.36 x 33.6 um, about 2,060 um2 together. The first synthesis and placement of the slice gave about 3,100 um2 of placed cells and tap cells for about 22,000 instances. At 53% utilization the core is (3,100 + 2,060) / 0.53, about 9,740 um2, which is 98.7 um square. The core is rounded up to 99.36 um, a multiple of 2.16 um, which is the common step of the 0.27 um rows and the 0.048 um M4 tracks of the macro pins. A ring of 2.16 um around the core for the pins and the grid's ends makes the slice 103.68 um square.
+
+The outline was frozen at that size. The placed slice fills 52.0% of its core, and the figure in the README gives the latest run.
 
 Macro arrangement
 ~~~~~~~~~~~~~~~~~
 
 The macros stand along the edge away from the spine, flush with the core edge, the bin-state macros in one half and the tail macros in the other. Each macro has 208 or 210 signal pins on its left edge in M4, and each pin's wire must turn onto a vertical track in a channel beside the macro. M3 and M5 give about 48 vertical tracks per um, and about half of them are free beside the M5 straps and vias, so a channel is about 9 um wide. A macro with its channel takes about 17.4 um.
 
-Eight macros with their channels need about 139 um, so one row does not fit in 95 um. The macros are therefore planned in two rows of four. Each group of four is two macros wide and two deep, about 35 um wide, leaving about 25 um between the groups for the encoder and the packer. The macros obstruct only M1 to M4, so the wires of the outer macro can cross the inner one on M5 and M6. The bin-state group is about 56 um deep and the tail group about 67 um. The input queue, the walker and the outbound buffer sit in the strip near the spine edge. The cells then fill about 57% of the area that the macros and channels leave. Whether this arrangement routes is judged at global route, where pairs of macros facing a shared channel are the alternative.
+Eight macros with their channels need about 136 um, so one row does not fit in the 99.36 um core. The macros therefore stand in two groups of two columns, each column two macros high with a 10 um pin channel on its left, the bin-state macros at the bottom left and the tail macros at the bottom right, with about 26 um between the groups for the encoder and the packer. The macros obstruct only M1 to M4, so the wires of the lower macro cross the upper one on M5 and M6. The input queue, the walker and the outbound buffer sit in the strip near the spine edge. A global route of the first placed slice judged this arrangement without overflow, with M3 the busiest layer at 61%.
 
 The slice has about 280 signal pins, all on its spine edge.
 
 Spine height
 ~~~~~~~~~~~~
 
-The spine's cells need only about 1,700 um2, so its height is set by the wires that run along it. At its busiest cross-section these are the broadcast bus with its valid bits (105), the merged block bus (128), the pointer bus with its valid bits (28), the burst requests and indices (up to 8 x 21) and a few control wires for each slice, about 500 in all. The horizontal layers M4 and M6 give about 36 tracks per um, of which about 55% are usable beside the power straps and the cells' pins. This gives a spine about 25 um tall.
+The spine's cells need only about 2,900 um2, so its height is set by the wires that run along it. At its busiest cross-section these are the broadcast bus with its valid bits (105), the merged block bus (128), the pointer bus with its valid bits (28), the burst requests and indices (up to 8 x 21) and a few control wires for each slice, about 500 in all. The horizontal layers M4 and M6 give about 36 tracks per um, of which about 55% are usable beside the power straps and the cells' pins, which gives about 25 um. The spine is 27 um tall, 100 rows of 0.27 um, which leaves a margin for the long nets' repeaters.
 
 Die size
 ~~~~~~~~
 
-Four slices and three channels make the die about 410 um wide, and the ends of the spine bring it to about 420 um. Two slices and the spine make it about 215 um tall. Bumps lie on a 50 um grid with one row on the spine's axis, and the rows 50 um and 100 um from the axis must both land on the die, with their pads, over each row of slices. The die is therefore planned at about 420 x 225 um.
+The die is built from the slice outline:
+
+.. list-table::
+   :header-rows: 1
+
+   * - dimension
+     - derivation
+     - um
+   * - width
+     - 4 slices of 103.68, 3 channels of 6.048 and 2 spine ends of 4.752
+     - 442.368
+   * - height
+     - 2 slices of 103.68 and the spine of 27.0
+     - 234.36
+
+The channels are 6.048 um, a multiple of 0.432 um (the common step of the 0.054 um sites and the 0.048 um M5 tracks of the slice pins), and carry only the top's power straps and the slice clocks. Bumps lie on a 50 um grid with one row on the spine's axis, at 117.18 um. The rows 50 um and 100 um from the axis land on the die with their 16 um pads, so each row of slices gets two bump rows. The upper slices are mirrored about the x axis, so that every slice faces the spine with its pin edge.
 
 Layers and bumps
 ~~~~~~~~~~~~~~~~

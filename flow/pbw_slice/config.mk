@@ -59,6 +59,8 @@ export SCAN_FLOP_MAP = DFFHQN SDFH DFFLQN SDFL
 export SCAN_CHAINS = {slice clk scan_in scan_out}
 # The slice holds no synchronizer.
 export SCAN_SYNC_FIRST =
+# Drives scan_out where the flow left the tied output without a port buffer
+export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_L
 
 # Placement
 export PLACE_DENSITY = 0.62

@@ -59,10 +59,12 @@ slice-views: $(SLICE_ROUTED_ODB)
 	  openroad -exit -no_init -threads 8 $(PBW_SLICE_ROOT)/flow/pbw_slice/views.tcl \
 	    > $(SLICE_VIEWS)/new/pbw_slice_$$corner.log 2>&1 || exit 1; \
 	done
-	for file in pbw_slice.lef pbw_slice_ss.lib pbw_slice_tt.lib pbw_slice_ff.lib; do \
+	for file in pbw_slice.lef pbw_slice_ss.lib pbw_slice_tt.lib pbw_slice_ff.lib \
+	            pbw_slice_ss.latency pbw_slice_tt.latency pbw_slice_ff.latency; do \
 	  test -s $(SLICE_VIEWS)/new/$$file || exit 1; \
 	done
 	for file in pbw_slice.lef pbw_slice_ss.lib pbw_slice_tt.lib pbw_slice_ff.lib \
+	            pbw_slice_ss.latency pbw_slice_tt.latency pbw_slice_ff.latency \
 	            pbw_slice_ss.log pbw_slice_tt.log pbw_slice_ff.log; do \
 	  if [ -f $(SLICE_VIEWS)/$$file ]; then cp -p $(SLICE_VIEWS)/$$file $(SLICE_VIEWS)/$$file.previous; fi; \
 	  mv $(SLICE_VIEWS)/new/$$file $(SLICE_VIEWS)/$$file; \

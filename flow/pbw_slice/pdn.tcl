@@ -7,13 +7,16 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Standard cell grid
-# Rails on M1 and M2 follow the rows. M5 straps run upright and M6 straps
-# across, 5.4 um apart. The M6 straps are the slice's supply pins, where the
-# top's M7 straps land.
+# Rails on M1 and M2 follow the rows. M5 straps run upright 2.7 um apart and
+# M6 straps across 5.4 um apart. The M6 straps are the slice's supply pins,
+# where the top's M7 straps land. The M5 pitch was 5.4 um in the first
+# routed slice, whose drop the sign-off read at 0.86% on VDD, mostly along
+# the thin rails between straps at the clock buffers; halving the distance
+# between straps cuts the rails' share of the drop to about a quarter.
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

@@ -36,6 +36,14 @@ report_worst_slack -max
 report_worst_slack -min
 report_clock_min_period
 
+# Write the mean clock arrival at the slice's registers
+# The top's tree clocks each slice pin this much ahead of the spine's
+# registers, so that the registers on both sides of the slice edge line up.
+set latency [open $views/pbw_slice_$corner.latency w]
+puts $latency [format %.1f [mean_clock_arrival clk]]
+close $latency
+puts "views: mean clock arrival at the registers [format %.1f [mean_clock_arrival clk]] ps"
+
 # Write the views
 write_timing_model -library_name pbw_slice_$corner $views/pbw_slice_$corner.lib
 if {$corner eq "ss"} {

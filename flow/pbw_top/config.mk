@@ -81,6 +81,8 @@ export SCAN_ENABLE     = scan_en
 export SCAN_FLOP_MAP   = DFFHQN SDFH DFFLQN SDFL
 export SCAN_CHAINS     = {spine clk scan_in[8] scan_out[8]} {ring ring_clk scan_in[9] scan_out[9]}
 export SCAN_SYNC_FIRST = *stage_1*
+# Drives scan_out where the flow left the tied output without a port buffer
+export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_L
 export POST_FLOORPLAN_TCL = $(PBW_SCRIPTS)/scan_swap.tcl
 
 # Placement
@@ -102,7 +104,12 @@ export TOP_SETUP_MARGIN      = 0
 
 # Clock tree
 # Port budgets follow the tree, so the SDC is read again after it and the repair runs there.
+# Until the tree is built, the slices are clocked early by their own insertion delay,
+# which the slice's views session measured at its registers.
+export SLICE_CLOCK_INSERTION_PS := $(shell cat $(SLICE_VIEWS)/pbw_slice_ss.latency 2>/dev/null)
+export SLICE_CLOCK_DELAY_CELL = BUFx2_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(TOP_FLOW)/pre_cts.tcl
 export POST_CTS_TCL           = $(TOP_FLOW)/cts.tcl
 export HOLD_SLACK_MARGIN      = 15
 export SETUP_SLACK_MARGIN     = 0

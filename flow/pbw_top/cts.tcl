@@ -1,10 +1,132 @@
 # Clock tree hook
 
-# Read the constraints again with the tree in place, so that port delays count
-# from the mean clock arrival, then repair and legalize.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Read the constraints again with the tree in place
+# Port delays count from the mean clock arrival, which exists only once the
+# tree is built.
 set ::clock_tree_built 1
-source $::env(PBW_SDC_FILE)
 estimate_parasitics -placement
+source $::env(PBW_SDC_FILE)
+
+# Balance each slice's clock pin
+# The slice's registers clock their own insertion delay after its clk pin, as
+# its views give it. Each pin is therefore timed that much ahead of the
+# spine's mean arrival: delay cells go behind the slice's clock gate where the
+# pin is early, and the gate moves up the tree where it is late.
+set corner slow
+set slice_latency [expr {[string trim [read [open $::env(SLICE_VIEWS)/pbw_slice_ss.latency]]]}]
+set spine_mean [mean_clock_arrival clk $corner]
+set target [expr {$spine_mean - $slice_latency}]
+puts "cts: spine mean arrival [format %.1f $spine_mean] ps, slice insertion [format %.1f $slice_latency] ps, slice pin target [format %.1f $target] ps"
+set delay_master [[ord::get_db] findMaster $::env(SLICE_CLOCK_DELAY_CELL)]
+set tolerance 6.0
+
+proc pin_arrival {pin_name corner} {
+    set pin [get_pins $pin_name]
+    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    return [sta::time_sta_ui [dict get $times clk $corner]]
+}
+
+proc net_driver_inst {net} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+        return NULL
+    }
+    return [$driver getInst]
+}
+
+proc input_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+            return [$iterm getNet]
+        }
+    }
+    return NULL
+}
+
+# Trace back from a slice's clock pin, through the tree's buffers, to its clock gate
+proc find_gate {block slice_inst} {
+    set net [[[$block findInst $slice_inst] findITerm clk] getNet]
+    for {set depth 0} {$depth < 20} {incr depth} {
+        set driver [net_driver_inst $net]
+        if {$driver eq "NULL"} break
+        if {[string match ICG* [[$driver getMaster] getName]]} {
+            return [$driver findITerm CLK]
+        }
+        set net [input_net $driver]
+        if {$net eq "NULL"} break
+    }
+    error "cts: no clock gate drives $slice_inst/clk"
+}
+
+foreach slice_inst [lsort [lmap inst [$block getInsts] {expr {[[$inst getMaster] getName] eq "pbw_slice" ? [$inst getName] : [continue]}}]] {
+    set slice_pin $slice_inst/clk
+    set arrival [pin_arrival $slice_pin $corner]
+    set gate_iterm [find_gate $block $slice_inst]
+
+    # Move the gate up the tree while its slice is late
+    while {$arrival > $target + $tolerance} {
+        set gate_net [$gate_iterm getNet]
+        set driver [net_driver_inst $gate_net]
+        if {$driver eq "NULL"} {
+            puts "cts: $slice_inst is late by [format %.1f [expr {$arrival - $target}]] ps at the root"
+            break
+        }
+        set upper_net [input_net $driver]
+        if {$upper_net eq "NULL"} {
+            puts "cts: $slice_inst is late by [format %.1f [expr {$arrival - $target}]] ps at the root"
+            break
+        }
+        $gate_iterm disconnect
+        $gate_iterm connect $upper_net
+        estimate_parasitics -placement
+        set arrival [pin_arrival $slice_pin $corner]
+        puts "cts: $slice_inst gate moved to [$upper_net getName], pin at [format %.1f $arrival] ps"
+    }
+
+    # Add delay cells behind the gate while its slice is early
+    set added 0
+    while {$arrival < $target - $tolerance && $added < 12} {
+        set pin_iterm [[$block findInst $slice_inst] findITerm clk]
+        set pin_net [$pin_iterm getNet]
+        lassign [[$pin_iterm getBBox] xMin] x
+        set y [[$pin_iterm getBBox] yMin]
+        set name ${slice_inst}_clock_delay_$added
+        set cell [odb::dbInst_create $block $delay_master $name]
+        set net [odb::dbNet_create $block ${name}_net]
+        $net setSigType CLOCK
+        foreach iterm [$cell getITerms] {
+            if {[$iterm isInputSignal]} {
+                $iterm connect $pin_net
+            } elseif {[$iterm isOutputSignal]} {
+                $iterm connect $net
+            }
+        }
+        $pin_iterm disconnect
+        $pin_iterm connect $net
+        $cell setLocation $x [expr {$y + 2 * $dbu}]
+        $cell setPlacementStatus PLACED
+        incr added
+        estimate_parasitics -placement
+        set arrival [pin_arrival $slice_pin $corner]
+    }
+    puts "cts: $slice_inst pin at [format %.1f $arrival] ps against [format %.1f $target] ps, $added delay cells"
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
+
+# Repair and legalize
 repair_timing_helper
 detailed_placement
 check_placement
+global_connect
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_tns

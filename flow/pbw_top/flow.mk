@@ -17,7 +17,7 @@ TOP_ORFS = $(MAKE) -C $(FLOW_HOME) \
 	NUM_CORES=4 \
 	DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*"
 
-.PHONY: top-views top-synth top-floorplan top-place top-cts top-early top-picture
+.PHONY: top-views top-synth top-floorplan top-place top-cts top-grt top-route top-final top-bumps top-early top-picture
 
 # Take a copy of the slice views for one run
 # The slice's flow may write new views while the top runs, so every step of a
@@ -25,8 +25,8 @@ TOP_ORFS = $(MAKE) -C $(FLOW_HOME) \
 top-views:
 	mkdir -p $(TOP_SLICE_VIEWS)
 	if [ -f build/pbw_slice/views/pbw_slice.lef ]; then \
-	  cp -p build/pbw_slice/views/pbw_slice.lef build/pbw_slice/views/pbw_slice_*.lib $(TOP_SLICE_VIEWS)/ && \
-	  md5sum $(TOP_SLICE_VIEWS)/pbw_slice.lef $(TOP_SLICE_VIEWS)/pbw_slice_*.lib | tee $(TOP_SLICE_VIEWS)/views.md5; \
+	  cp -p build/pbw_slice/views/pbw_slice.lef build/pbw_slice/views/pbw_slice_*.lib build/pbw_slice/views/pbw_slice_*.latency $(TOP_SLICE_VIEWS)/ && \
+	  md5sum $(TOP_SLICE_VIEWS)/pbw_slice.lef $(TOP_SLICE_VIEWS)/pbw_slice_*.lib $(TOP_SLICE_VIEWS)/pbw_slice_*.latency | tee $(TOP_SLICE_VIEWS)/views.md5; \
 	else \
 	  echo "top-views: no slice views yet, the slice stays a black box"; \
 	fi
@@ -44,10 +44,26 @@ top-place: top-floorplan
 top-cts: top-place
 	$(TOP_ORFS) cts
 
+top-grt: top-cts
+	$(TOP_ORFS) $(TOP_RESULTS)/5_1_grt.odb
+
+top-route: top-grt
+	$(TOP_ORFS) route
+
+top-final: top-route
+	$(TOP_ORFS) finish
+
+# Bump feed points for the drop analysis, from the floorplan's M9 straps
+# The table is committed; this target writes it again and fails on a difference.
+top-bumps: top-floorplan
+	BUMPS_ODB=$(TOP_RESULTS)/2_floorplan.odb BUMPS_TOML=$(TOP_WORK)/pbw_top.bumps.toml \
+	  openroad -exit -no_init -threads 1 scripts/bump_sources.tcl
+	diff -u signoff/pbw_top.bumps.toml $(TOP_WORK)/pbw_top.bumps.toml
+
 top-early: top-synth
 	signoff run signoff/pbw_top.toml --early $(TOP_EARLY_INPUT) --out build/signoff/early_top
 
-# Draw the placed top
+# Draw the routed top
 top-picture:
-	PICTURE_ODB=$(TOP_PLACED_ODB) PICTURE_PNG=$(TOP_WORK)/pbw_top_placed.png \
+	PICTURE_ODB=$(TOP_RESULTS)/6_final.odb PICTURE_PNG=$(TOP_WORK)/pbw_top_routed.png \
 		QT_QPA_PLATFORM=offscreen openroad -gui -no_splash -exit flow/pbw_top/picture.tcl

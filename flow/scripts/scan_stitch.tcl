@@ -125,9 +125,37 @@ foreach chain $::env(SCAN_CHAINS) {
     set net [$load getNet]
   }
 
-  # Hand the scan output from its tie cell to the last flop
+  # Hand the scan output from its tie cell to the last flop. Where the flow
+  # left the tied output without a port buffer, a buffer is added beside the
+  # port, so the last flop never drives the port directly.
+  if {$load eq $out_port} {
+    set buffer_master [[ord::get_db] findMaster $::env(SCAN_PORT_BUFFER)]
+    if {$buffer_master eq "NULL"} {
+      error "scan stitch: no cell $::env(SCAN_PORT_BUFFER) for the port buffer"
+    }
+    set buffer [odb::dbInst_create $block $buffer_master "scan_${chain_name}_port_buffer"]
+    set x [[$out_port getBBox] xMin]
+    set y [[$out_port getBBox] yMin]
+    set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$buffer_master getWidth])}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax] - $row_height)}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set port_net [odb::dbNet_create $block "scan_${chain_name}_port"]
+    $out_port disconnect
+    $out_port connect $port_net
+    foreach iterm [$buffer getITerms] {
+      if {[$iterm isOutputSignal]} {
+        $iterm connect $port_net
+      } elseif {[$iterm isInputSignal]} {
+        set load $iterm
+      }
+    }
+    puts "scan stitch: chain $chain_name gets the port buffer [$buffer getName]"
+  }
   $load disconnect
   $load connect $source_net
+
+  # Remove the tie cell, or a port buffer left with nothing to drive
   if {$driver ne "" && [llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {
     odb::dbInst_destroy [$driver getInst]
     odb::dbNet_destroy $net

@@ -40,13 +40,20 @@ module pbw_axi_master (
     // Queue the addresses
     wire        aw_head_valid;
     wire [33:0] aw_head_block;
-    reg         aw_valid_q;
-    reg  [33:0] aw_block_q;
-    reg         aw_skid_valid;
-    reg  [33:0] aw_skid_block;
 
-    wire aw_fire = aw_valid_q & axi_awready;
-    wire aw_pop  = aw_head_valid & ~aw_skid_valid;
+    // Two output slots, written in turn from the queue and sent in turn.
+    // axi_awready reaches only the read pointer, the slots' valid flags and
+    // the counters, never the 34-bit slot registers, whose load depends on
+    // the queue alone; the port drives few loads and starts no wide enable.
+    reg  [1:0]  aw_slot_valid;
+    reg  [33:0] aw_slot_block_0;
+    reg  [33:0] aw_slot_block_1;
+    reg         aw_write_slot;
+    reg         aw_read_slot;
+
+    wire aw_valid_q = aw_slot_valid[aw_read_slot];
+    wire aw_fire    = aw_valid_q & axi_awready;
+    wire aw_pop     = aw_head_valid & ~aw_slot_valid[aw_write_slot];
 
     pbw_fifo #(
         .WIDTH         (34),
@@ -63,31 +70,38 @@ module pbw_axi_master (
         .head_data  (aw_head_block)
     );
 
-    // Only the output stage sees the ready pin, and the skid register catches the word in flight
     always @(posedge clk) begin
         if (reset) begin
-            aw_valid_q    <= 1'b0;
-            aw_block_q    <= 34'd0;
-            aw_skid_valid <= 1'b0;
-        end else if (~aw_valid_q | axi_awready) begin
-            if (aw_skid_valid) begin
-                aw_valid_q    <= 1'b1;
-                aw_block_q    <= aw_skid_block;
-                aw_skid_valid <= 1'b0;
-            end else begin
-                aw_valid_q <= aw_pop;
-                if (aw_pop) begin
-                    aw_block_q <= aw_head_block;
-                end
+            aw_slot_valid <= 2'b00;
+            aw_write_slot <= 1'b0;
+            aw_read_slot  <= 1'b0;
+        end else begin
+            if (aw_pop) begin
+                aw_slot_valid[aw_write_slot] <= 1'b1;
+                aw_write_slot                <= ~aw_write_slot;
             end
+            if (aw_fire) begin
+                aw_slot_valid[aw_read_slot] <= 1'b0;
+                aw_read_slot                <= ~aw_read_slot;
+            end
+        end
+    end
+
+    // Clear the addresses at reset so that no output is ever unknown
+    always @(posedge clk) begin
+        if (reset) begin
+            aw_slot_block_0 <= 34'd0;
+            aw_slot_block_1 <= 34'd0;
         end else if (aw_pop) begin
-            aw_skid_valid <= 1'b1;
-            aw_skid_block <= aw_head_block;
+            if (aw_write_slot)
+                aw_slot_block_1 <= aw_head_block;
+            else
+                aw_slot_block_0 <= aw_head_block;
         end
     end
 
     assign axi_awvalid = aw_valid_q;
-    assign axi_awaddr  = {aw_block_q, 6'd0};
+    assign axi_awaddr  = {aw_read_slot ? aw_slot_block_1 : aw_slot_block_0, 6'd0};
     assign axi_awlen   = 8'd3;
     assign axi_awsize  = 3'd4;
     assign axi_awburst = 2'd1;
@@ -213,6 +227,7 @@ module pbw_axi_master (
             assert (beats_reserved <= BEAT_SPACE) else $error("pbw_axi_master: beat space overbooked");
             assert (bursts_in_flight <= MAX_IN_FLIGHT) else $error("pbw_axi_master: more than 16 bursts in flight");
             assert (!(aw_push && burst_cancel)) else $error("pbw_axi_master: burst both sent and cancelled");
+            assert (!(aw_pop && aw_fire && aw_write_slot == aw_read_slot)) else $error("pbw_axi_master: AW slot written and sent at once");
         end
     end
 `endif
