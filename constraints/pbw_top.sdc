@@ -36,9 +36,13 @@ set_clock_uncertainty -hold 8 [all_clocks]
 # Clock the slices early by their own insertion delay until the tree exists.
 # The top's tree is balanced that way, so placement sees the paths across the
 # slice edge as they will be after the tree. The figure comes from the slice views.
+# The flow's stages carry that latency forward in their written constraints,
+# so it is removed again once the tree is built.
 if {!$tree_built && [info exists ::env(SLICE_CLOCK_INSERTION_PS)]} {
     set_clock_latency [expr {-1.0 * $::env(SLICE_CLOCK_INSERTION_PS)}] \
         [get_pins -of_objects $slices -filter "name == clk"]
+} elseif {$tree_built} {
+    unset_clock_latency [get_pins -of_objects $slices -filter "name == clk"]
 }
 
 # Hold the mode pins
@@ -59,7 +63,12 @@ switch $mode {
 }
 
 # Drive and load the ports
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# The timing views leave the clock ports undriven, or the driver's delay would
+# enter every arc of the model. The views' script sets pbw_timing_views.
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+if {![info exists ::pbw_timing_views]} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {clk ring_clk}]
+}
 set_load 5 [get_ports -filter "direction == output" {prim_* ring_out_* scan_out*}]
 set_load 10 [get_ports -filter "direction == output" axi_*]
 

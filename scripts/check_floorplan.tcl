@@ -171,6 +171,40 @@ set highest [expr {[dict exists $settings MAX_ROUTING_LAYER] ? [dict get $settin
 result layers [expr {$lowest eq $lowest_layer && $highest eq $highest_layer}] \
   "MIN_ROUTING_LAYER $lowest, MAX_ROUTING_LAYER $highest, target $lowest_layer to $highest_layer"
 
+# Check the routed wires' layers, once the slice is routed
+set limit [[[ord::get_db_tech] findLayer $highest_layer] getRoutingLevel]
+set high {}
+set routed 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  incr routed
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while {1} {
+    set opcode [$decoder next]
+    if {$opcode == $::odb::dbWireDecoder_END_DECODE} break
+    set layer NULL
+    if {$opcode in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION $::odb::dbWireDecoder_SHORT $::odb::dbWireDecoder_VWIRE]} {
+      set layer [$decoder getLayer]
+    } elseif {$opcode == $::odb::dbWireDecoder_TECH_VIA} {
+      set layer [[$decoder getTechVia] getTopLayer]
+    } elseif {$opcode == $::odb::dbWireDecoder_VIA} {
+      set layer [[$decoder getVia] getTopLayer]
+    }
+    if {$layer ne "NULL" && [$layer getRoutingLevel] > $limit} {
+      lappend high "[$net getName] on [$layer getName]"
+      break
+    }
+  }
+}
+if {$routed} {
+  result wires [expr {![llength $high]}] "$routed routed signal nets, [llength $high] above $highest_layer [join [lrange $high 0 3] {, }]"
+} else {
+  puts "note: no signal net is routed yet, so only the flow settings give the layers"
+}
+
 # Check the threshold voltage mix
 set slvt 0
 set counted 0

@@ -1,4 +1,4 @@
-include = "signoff/pbw_top.limits.toml"
+include = ["signoff/pbw_top.limits.toml", "signoff/pbw_top.bumps.toml"]
 design = "designs/pbw_top.json"
 
 [vars]

@@ -1111,6 +1111,102 @@ module pbw_tb;
       put(word);
     endtask
 
+    // Build a word whose code on g has exactly the given length. Restarts of 27, 44, 61 and 78 bits
+    // carry a new draw ID, and a restart that happens to match the strip edge gets the cut bit.
+    function automatic prim_t sized_code(int g, int length);
+      prim_t word;
+      bit [19:0] vertex[3];
+      bit flag;
+      int misses;
+      int first;
+      if (length == 6 || length == 23) begin
+        word = strip_on(g, chance(50), length == 6);
+      end else begin
+        flag = (length - 27) % 17 == 0 && length >= 27;
+        misses = flag ? (length - 27) / 17 : (length - 15) / 17;
+        if (flag && model.last_draw[g] == draw)
+          draw = draw + 1;
+        foreach (vertex[k])
+          vertex[k] = model.fill[g] > 0 ? model.fifo[g][urange(0, model.fill[g] - 1)] : fresh_vertex();
+        first = urange(0, 2);
+        for (int k = 0; k < misses; k++)
+          vertex[(first + k) % 3] = fresh_vertex();
+        word = single(g, vertex[0], vertex[1], vertex[2]);
+        if (model.code_op(g, word) != OP_RESTART)
+          word[91] = 1;
+      end
+      if (model.code_length(g, word) != length)
+        fail($sformatf("could not build a %0d-bit code on bin %0d, got %0d bits", length, g, model.code_length(g, word)));
+      return word;
+    endfunction
+
+    // Search the offsets that codes of 6 to 66 bits reach from g's open block, closes included,
+    // for the nearest one at which a code of the given length ends on a 64-bit word
+    function automatic bit plan_fillers(int g, int length, ref int fillers[$]);
+      int steps[$];
+      int came_from[CLOSE_LIMIT + 1];
+      int step_of[CLOSE_LIMIT + 1];
+      int frontier[$];
+      int here;
+      int there;
+      int goal;
+      int boundary;
+      steps = strip_ready(g) ? '{6, 23, 15, 32, 49, 66} : '{15, 32, 49, 66};
+      boundary = length < 64 ? 64 - length : 128 - length;
+      foreach (came_from[o])
+        came_from[o] = -1;
+      came_from[model.offset[g]] = model.offset[g];
+      frontier.push_back(model.offset[g]);
+      goal = -1;
+      while (frontier.size() > 0 && goal < 0) begin
+        here = frontier.pop_front();
+        foreach (steps[k]) begin
+          there = here + steps[k] <= CLOSE_LIMIT ? here + steps[k] : steps[k];
+          if (came_from[there] >= 0)
+            continue;
+          came_from[there] = here;
+          step_of[there] = steps[k];
+          frontier.push_back(there);
+          if (there % 64 == boundary && there + length <= CLOSE_LIMIT) begin
+            goal = there;
+            break;
+          end
+        end
+      end
+      fillers.delete();
+      if (goal < 0)
+        return 0;
+      for (int o = goal; o != model.offset[g]; o = came_from[o])
+        fillers.push_front(step_of[o]);
+      return 1;
+    endfunction
+
+    // Send codes of every length that end exactly on a 64-bit word, on one bin of each slice, with
+    // the same bin's pair ahead in EN, in PK, just written, or in the RAM
+    task automatic word_edges();
+      int lengths[10] = '{6, 23, 15, 27, 32, 44, 49, 61, 66, 78};
+      int fillers[$];
+      int g;
+      prim_t word;
+      for (int s = 0; s < 8; s++) begin
+        g = bin_of_slice(s, urange(0, 39));
+        put(restart_on(g));
+        foreach (lengths[i])
+          for (int spacing = 1; spacing <= 4; spacing++) begin
+            if (!plan_fillers(g, lengths[i], fillers)) begin
+              fail($sformatf("no codes bring bin %0d to a word boundary for a %0d-bit code", g, lengths[i]));
+              return;
+            end
+            foreach (fillers[k])
+              put(sized_code(g, fillers[k]));
+            word = sized_code(g, lengths[i]);
+            if ((model.offset[g] % 64 + lengths[i]) % 64 != 0 || model.offset[g] + lengths[i] > CLOSE_LIMIT)
+              fail($sformatf("the %0d-bit code on bin %0d starts at %0d, not on a word boundary", lengths[i], g, model.offset[g]));
+            spaced(g, spacing, word);
+          end
+      end
+    endtask
+
     // Restarts that hit the oldest valid FIFO entries at fills of 3 to 6, then, in the next pass,
     // strip codes on vertices that the bin held before its list ended
     task automatic fifo_edges();
@@ -1400,6 +1496,9 @@ module pbw_tb;
       $display("FIGURE slice_pairs_pct %0d", worst);
       if (worst < 98)
         fail($sformatf("a slice encoded %0d%% of cycles, below the 98%% that one pair a cycle allows for", worst));
+
+      $display("encode_rate: codes of every length ending on a word boundary, on one bin of each slice");
+      word_edges();
       end_pass();
     endtask
 

@@ -24,7 +24,10 @@ add_pdn_connect -grid core -layers {M5 M6}
 
 # Register file grid
 # The register files have their supplies on M4 stripes across their width,
-# so M5 straps 2.7 um apart cross each of them and take it to the M6 straps.
+# so M5 straps cross each of them and take it to the M6 straps. The straps
+# stand 1.35 um apart: at 2.7 um the sign-off read 0.61% of drop on VSS at
+# the 64x64 files, which draw 6.2 mW each in their Liberty view, mostly in
+# the M4 to M5 vias and along the thin straps.
 set register_files {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -33,6 +36,6 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 define_pdn_grid -name register_files -voltage_domains CORE -macro \
   -cells [lsort -unique $register_files] -halo {1.0 1.0 1.0 1.0}
-add_pdn_stripe -grid register_files -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
+add_pdn_stripe -grid register_files -layer M5 -width 0.12 -spacing 0.072 -pitch 1.35 -offset 0.6
 add_pdn_connect -grid register_files -layers {M4 M5}
 add_pdn_connect -grid register_files -layers {M5 M6}

@@ -23,9 +23,14 @@ puts "cts: spine mean arrival [format %.1f $spine_mean] ps, slice insertion [for
 set delay_master [[ord::get_db] findMaster $::env(SLICE_CLOCK_DELAY_CELL)]
 set tolerance 6.0
 
+# Find a pin's clock arrival, once the arrivals are searched again
 proc pin_arrival {pin_name corner} {
+    sta::worst_slack_cmd max
     set pin [get_pins $pin_name]
     set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $times clk $corner]} {
+        error "cts: no arrival of clk at $pin_name at the $corner corner: $times"
+    }
     return [sta::time_sta_ui [dict get $times clk $corner]]
 }
 
@@ -120,6 +125,11 @@ estimate_parasitics -placement
 report_clock_skew
 report_worst_slack -max
 report_worst_slack -min
+
+# Save the balanced tree and its worst paths before repair
+write_db $::env(RESULTS_DIR)/4_0_cts_balanced.odb
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {fanout cap slew} > $::env(REPORTS_DIR)/4_balanced_setup.rpt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -fields {fanout cap slew} > $::env(REPORTS_DIR)/4_balanced_hold.rpt
 
 # Repair and legalize
 repair_timing_helper

@@ -14,10 +14,10 @@ TOP_ORFS = $(MAKE) -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/pbw_top/config.mk \
 	WORK_HOME=$(TOP_WORK) \
 	SLICE_VIEWS=$(TOP_SLICE_VIEWS) \
-	NUM_CORES=4 \
+	NUM_CORES=6 \
 	DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*"
 
-.PHONY: top-views top-synth top-floorplan top-place top-cts top-grt top-route top-final top-bumps top-early top-picture
+.PHONY: top-handoff top-views top-synth top-floorplan top-place top-cts top-grt top-route top-final top-bumps top-early top-picture
 
 # Take a copy of the slice views for one run
 # The slice's flow may write new views while the top runs, so every step of a
@@ -52,6 +52,20 @@ top-route: top-grt
 
 top-final: top-route
 	$(TOP_ORFS) finish
+
+# Hand-off views of the routed top, one openroad session per corner
+TOP_HANDOFF := $(TOP_WORK)/views
+top-handoff: top-final
+	mkdir -p $(TOP_HANDOFF)
+	for corner in ss tt ff; do \
+	  PBW_VIEW_CORNER=$$corner PBW_VIEWS=$(TOP_HANDOFF) PBW_ROOT=$(CURDIR) SLICE_VIEWS=$(TOP_SLICE_VIEWS) \
+	  PBW_ODB=$(TOP_RESULTS)/6_final.odb PBW_SPEF=$(TOP_RESULTS)/6_final.spef \
+	  openroad -exit -no_init -threads 4 flow/pbw_top/views.tcl \
+	    > $(TOP_HANDOFF)/pbw_top_$$corner.log 2>&1 || exit 1; \
+	done
+	for file in pbw_top.lef pbw_top_ss.lib pbw_top_tt.lib pbw_top_ff.lib; do \
+	  test -s $(TOP_HANDOFF)/$$file || exit 1; \
+	done
 
 # Bump feed points for the drop analysis, from the floorplan's M9 straps
 # The table is committed; this target writes it again and fails on a difference.
