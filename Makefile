@@ -14,7 +14,7 @@ include flow/pbw_top/flow.mk
 .PHONY: all bench bench-slice bench-top mutants early early-slice early-top signoff signoff-slice signoff-top
 .PHONY: ci ci-bench-top ci-bench-slice ci-slice-flow ci-top-synth clean
 
-all: slice-views top-place
+all: slice-views top-final top-handoff
 
 # Bench on the RTL at both levels
 bench: bench-top bench-slice
@@ -39,14 +39,46 @@ early-slice: slice-place
 early-top: top-synth
 	$(SIGNOFF) run signoff/pbw_top.toml -j $(SIGNOFF_JOBS) --early $(TOP_EARLY_INPUT) --out $(OUT)/early_top
 
-# Whole sign-off of both levels, slice first
-signoff: signoff-slice signoff-top
+# Whole sign-off of both levels, slice first, then the project's own checks
+signoff: signoff-slice signoff-top checks
 
-signoff-slice:
+signoff-slice: slice-views
 	$(SIGNOFF) run signoff/pbw_slice.toml -j $(SIGNOFF_JOBS) --out $(OUT)/pbw_slice
 
-signoff-top: signoff-slice
+signoff-top: signoff-slice top-final top-handoff
 	$(SIGNOFF) run signoff/pbw_top.toml -j $(SIGNOFF_JOBS) --out $(OUT)/pbw_top
+
+# Own checks on the final layouts
+# The drop maps read the sign-off runs' voltage tables.
+CHECKS := build/checks
+.PHONY: checks check-slice check-top ir-maps pictures
+checks: check-slice check-top ir-maps
+
+check-slice: slice-final
+	mkdir -p $(CHECKS)
+	FLOORPLAN_ODB=$(SLICE_ROUTED_ODB) openroad -exit -no_init -threads 4 scripts/check_floorplan.tcl 2>&1 | tee $(CHECKS)/slice_targets.log | grep -E '^(PASS|FAIL|note)|check:'; exit $${PIPESTATUS[0]}
+
+check-top: top-final slice-views
+	mkdir -p $(CHECKS)
+	for corner in ss ff; do \
+	  TOP_CORNER=$$corner openroad -exit -no_init -threads 4 scripts/check_top.tcl > $(CHECKS)/top_targets_$$corner.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL)|check:|spine mean' $(CHECKS)/top_targets_$$corner.log; \
+	  [ $$status -eq 0 ] || exit 1; \
+	done
+
+ir-maps:
+	mkdir -p $(CHECKS)
+	for net in VDD VSS; do \
+	  python3 scripts/ir_map.py $(OUT)/pbw_slice/ir/$$net.voltage.csv $(CHECKS)/pbw_slice_$$net.png \
+	    --nominal $$([ $$net = VSS ] && echo 0 || echo 0.7) --scale-mv 4.2 --width 103.68 --height 103.68 --pixel-um 0.5 || exit 1; \
+	done
+	for net in VDD VDD_PB VSS; do \
+	  python3 scripts/ir_map.py $(OUT)/pbw_top/ir/$$net.voltage.csv $(CHECKS)/pbw_top_$$net.png \
+	    --nominal $$([ $$net = VSS ] && echo 0 || echo 0.7) --scale-mv 12.6 --width 442.368 --height 234.36 --pixel-um 1.0 || exit 1; \
+	done
+
+# Layout pictures of both levels
+pictures: slice-picture top-picture
 
 # Continuous integration, in four groups that .ci/run starts side by side
 ci-bench-top:

@@ -526,7 +526,7 @@ The self-checking top-level testbench (``tb/pbw_tb.sv``) is written from the spe
    * - ``workload``
      - the peak workload with the write port saturated, giving ``write_beats_pct`` and the activity for power
    * - ``encode_rate``
-     - back-to-back single-bin primitives of one bin, giving ``slice_pairs_pct``
+     - back-to-back single-bin primitives of one bin, giving ``slice_pairs_pct``, then on one bin of every slice each code length placed to end exactly on a 64-bit word, sent 1 to 4 pairs after the bin's previous pair
    * - ``latency``
      - closing single-bin primitives in the west-most and east-most slices, giving ``close_latency_cycles``
    * - ``backpressure``

@@ -18,3 +18,5 @@ top_place_second,2026-12-22,pbw_top,detail_place,-29,-340,2,0,,2907,19932,new sl
 slice_route_first,2026-12-22,pbw_slice,final,143,0,6,0,0,,23814,register files hung two levels above their nearest leaf; 1055 hold buffers after the tree; detailed route clean; figures from the views' sessions with extracted parasitics; sign-off not finished
 slice_route_first,2026-12-22,pbw_slice,route,191,0,14,0,0,,,clock tree with register files on the register tree; 1055 hold buffers; detailed route 0 violations and 0 antenna violations in 29 min on 8 threads; GDS written
 slice_signoff_first,2026-12-22,pbw_slice,signoff,143,0,5.6,0,0,3213,,whole sign-off run: 23 checks pass; structure (reserved bc_data bits) and crossings (slice_id) then listed; electrical (scan_out port buffer) ir (0.86% VDD) and record open
+slice_route_second,2026-12-22,pbw_slice,signoff,109,0,10.1,0,0,3212,,scan_out port buffer; core M5 straps 2.7 um apart; drop 0.57% VDD 0.61% VSS at the 64x64 register files; 25 checks pass
+slice_route_third,2026-12-22,pbw_slice,signoff,111,0,11.4,0,0,,,register file M5 straps 1.35 um apart; drop 0.40% on both rails; 44 pins over the slew limit on one 104-load net; run stopped after ir

@@ -39,22 +39,28 @@ foreach file [list $odb_file $spef_file $slice_odb $views/pbw_slice_$corner.lib 
     }
 }
 
-# Count the slice's own instances
-read_db $slice_odb
+# Count the slice's own instances, in a database of their own
+set slice_db [odb::dbDatabase_create]
+odb::read_db $slice_db $slice_odb
 set slice_instances 0
 set slice_slvt 0
 set slice_cells 0
-foreach inst [[ord::get_db_block] getInsts] {
+proc physical_only {master} {
+    set name [$master getName]
+    return [expr {[$master getType] in {CORE_WELLTAP CORE_SPACER ENDCAP ENDCAP_PRE ENDCAP_POST} ||
+                  [string match FILLER* $name] || [string match DECAP* $name] || [string match TAPCELL* $name]}]
+}
+foreach inst [[[$slice_db getChip] getBlock] getInsts] {
     set name [[$inst getMaster] getName]
-    if {[string match FILLER* $name] || [string match DECAP* $name]} continue
+    if {[physical_only [$inst getMaster]]} continue
     incr slice_instances
-    if {[[$inst getMaster] isBlock] || [string match TAPCELL* $name]} continue
+    if {[[$inst getMaster] isBlock]} continue
     incr slice_cells
     if {[string match *_ASAP7_75t_SL $name]} {
         incr slice_slvt
     }
 }
-ord::close_db
+odb::dbDatabase_destroy $slice_db
 
 # Read the top
 set process [dict get {ss SS tt TT ff FF} $corner]
@@ -68,15 +74,15 @@ set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 puts "checking [file tail $odb_file] at the $corner corner"
 
-set slices {}
+set slice_insts {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq "pbw_slice"} {
-        lappend slices $inst
+        lappend slice_insts $inst
     }
 }
-set slices [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $slices]
-if {[llength $slices] != $slice_count} {
-    result slices 0 "[llength $slices] pbw_slice instances, expected $slice_count"
+set slice_insts [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $slice_insts]
+if {[llength $slice_insts] != $slice_count} {
+    result slices 0 "[llength $slice_insts] pbw_slice instances, expected $slice_count"
     exit 1
 }
 
@@ -84,7 +90,7 @@ if {[llength $slices] != $slice_count} {
 # Slices 0 to 3 form the lower row in R0, 4 to 7 the upper row mirrored (MX).
 set middle [expr {([$die yMin] + [$die yMax]) / 2}]
 set faults {}
-foreach inst $slices {
+foreach inst $slice_insts {
     set index [string range [$inst getName] end end]
     set box [$inst getBBox]
     set lower [expr {[$box yMax] <= $middle}]
@@ -100,9 +106,9 @@ result orientation [expr {![llength $faults]}] "lower row R0, upper row MX; [joi
 
 # Check the slice ports face the spine
 set faults {}
-set spine_bottom [tcl::mathfunc::max {*}[lmap inst [lrange $slices 0 3] {[$inst getBBox] yMax}]]
-set spine_top [tcl::mathfunc::min {*}[lmap inst [lrange $slices 4 7] {[$inst getBBox] yMin}]]
-foreach inst $slices {
+set spine_bottom [tcl::mathfunc::max {*}[lmap inst [lrange $slice_insts 0 3] {[$inst getBBox] yMax}]]
+set spine_top [tcl::mathfunc::min {*}[lmap inst [lrange $slice_insts 4 7] {[$inst getBBox] yMin}]]
+foreach inst $slice_insts {
     set box [$inst getBBox]
     set lower [expr {[$box yMax] == $spine_bottom}]
     foreach iterm [$inst getITerms] {
@@ -121,8 +127,8 @@ result slice-pins [expr {![llength $faults]}] "signal pins on the spine edge; [l
 set widths {}
 foreach row {{0 1 2 3} {4 5 6 7}} {
     for {set index 0} {$index < 3} {incr index} {
-        set left [[lindex $slices [lindex $row $index]] getBBox]
-        set right [[lindex $slices [lindex $row [expr {$index + 1}]]] getBBox]
+        set left [[lindex $slice_insts [lindex $row $index]] getBBox]
+        set right [[lindex $slice_insts [lindex $row [expr {$index + 1}]]] getBBox]
         lappend widths [expr {double([$right xMin] - [$left xMax]) / $dbu}]
     }
 }
@@ -160,9 +166,8 @@ set top_cells 0
 set top_slvt 0
 foreach inst [$block getInsts] {
     set name [[$inst getMaster] getName]
-    if {[string match FILLER* $name] || [string match DECAP* $name] || $name eq "pbw_slice"} continue
+    if {[physical_only [$inst getMaster]] || $name eq "pbw_slice"} continue
     incr top_instances
-    if {[string match TAPCELL* $name]} continue
     incr top_cells
     if {[string match *_ASAP7_75t_SL $name]} {
         incr top_slvt
@@ -170,7 +175,7 @@ foreach inst [$block getInsts] {
 }
 set instances [expr {$top_instances + $slice_count * $slice_instances}]
 result instances [expr {abs($instances - $planned_instances) <= $instance_band * $planned_instances}] \
-    [format "%d placed (spine %d, slice %d each), planned about %d +- %.0f%%" $instances $top_instances $slice_instances $planned_instances [expr {100 * $instance_band}]]
+    [format "%d placed without taps and fill (spine %d, slice %d each), planned about %d +- %.0f%%" $instances $top_instances $slice_instances $planned_instances [expr {100 * $instance_band}]]
 set cells [expr {$top_cells + $slice_count * $slice_cells}]
 set slvt [expr {$top_slvt + $slice_count * $slice_slvt}]
 set share [expr {100.0 * $slvt / $cells}]
@@ -215,49 +220,71 @@ set ::SIGNOFF_MODE func_on
 set ::clock_tree_built 1
 source $root/constraints/pbw_top.sdc
 set_propagated_clock [all_clocks]
-proc chain_flops {block port_name} {
-    set net [[$block findBTerm $port_name] getNet]
-    set flops {}
-    for {set step 0} {$step < 100000} {incr step} {
-        set next ""
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set inst [$iterm getInst]
-            set pin [[$iterm getMTerm] getName]
-            if {$pin eq "SI"} {
-                set next [list flop $inst]
-            } elseif {$next eq "" && [$inst getMaster] ne "NULL" && [[$inst getMaster] getName] ne "pbw_slice"} {
-                set cell [sta::find_liberty_cell [[$inst getMaster] getName]]
-                if {$cell ne "NULL" && ([$cell is_buffer] || [$cell is_inverter])} {
-                    set next [list buffer $inst]
+proc chain_next {net depth} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[[$iterm getMTerm] getName] eq "SI"} {
+            lappend found $inst
+            continue
+        }
+        if {[[$inst getMaster] isBlock]} continue
+        set cell [sta::find_liberty_cell [[$inst getMaster] getName]]
+        if {$depth < 32 && $cell ne "NULL" && ([$cell is_buffer] || [$cell is_inverter])} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend found {*}[chain_next [$output getNet] [expr {$depth + 1}]]
                 }
             }
-        }
-        if {$next eq ""} {
-            return $flops
-        }
-        lassign $next kind inst
-        if {$kind eq "flop"} {
-            lappend flops $inst
-            set net [[$inst findITerm QN] getNet]
-        } else {
-            foreach iterm [$inst getITerms] {
-                if {[$iterm isOutputSignal]} {
-                    set net [$iterm getNet]
-                }
-            }
-        }
-        if {$net eq "NULL"} {
-            return $flops
         }
     }
-    return $flops
+    return $found
+}
+proc reaches_port {net port_name depth} {
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getName] eq $port_name} {
+            return 1
+        }
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] isBlock]} continue
+        set cell [sta::find_liberty_cell [[[$iterm getInst] getMaster] getName]]
+        if {$depth < 32 && $cell ne "NULL" && ([$cell is_buffer] || [$cell is_inverter])} {
+            foreach output [[$iterm getInst] getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [reaches_port [$output getNet] $port_name [expr {$depth + 1}]]} {
+                    return 1
+                }
+            }
+        }
+    }
+    return 0
+}
+proc chain_flops {block in_name out_name} {
+    set net [[$block findBTerm $in_name] getNet]
+    set flops {}
+    while {$net ne "NULL"} {
+        set found [chain_next $net 0]
+        if {[llength $found] != 1} {
+            break
+        }
+        set inst [lindex $found 0]
+        lappend flops $inst
+        set net [[$inst findITerm QN] getNet]
+    }
+    set ended [expr {$net ne "NULL" && [reaches_port $net $out_name 0]}]
+    return [list $ended $flops]
 }
 foreach {chain clock} {8 clk 9 ring_clk} {
-    set flops [chain_flops $block "scan_in\[$chain\]"]
+    lassign [chain_flops $block "scan_in\[$chain\]" "scan_out\[$chain\]"] ended flops
     set clocked [dict create]
+    set scan_flops 0
     foreach register [all_registers -clock [get_clocks $clock] -edge_triggered] {
-        dict set clocked [get_full_name $register] 1
+        set inst [sta::sta_to_db_inst $register]
+        dict set clocked [$inst getName] 1
+        if {[$inst findITerm SI] ne "NULL"} {
+            incr scan_flops
+        }
     }
     set faults {}
     foreach inst $flops {
@@ -265,12 +292,16 @@ foreach {chain clock} {8 clk 9 ring_clk} {
             lappend faults "[$inst getName] not on $clock"
         }
     }
-    result chain-$chain [expr {[llength $flops] > 0 && ![llength $faults]}] "[llength $flops] flops on $clock; [join [lrange $faults 0 3] {, }]"
+    if {!$ended} {
+        lappend faults "the chain does not reach scan_out\[$chain\]"
+    }
+    result chain-$chain [expr {[llength $flops] == $scan_flops && ![llength $faults]}] \
+        "[llength $flops] of $scan_flops scan flops on $clock from scan_in\[$chain\] to scan_out\[$chain\]; [join [lrange $faults 0 3] {, }]"
 }
 
 # Check each slice chain runs from its own port into its own slice
 set faults {}
-foreach inst $slices {
+foreach inst $slice_insts {
     set index [string range [$inst getName] end end]
     set net [[$block findBTerm "scan_in\[$index\]"] getNet]
     set reached {}
@@ -304,7 +335,7 @@ set latency [expr {[string trim [read [open $views/pbw_slice_$corner.latency]]]}
 set spine_mean [mean_clock_arrival clk]
 set worst 0.0
 set lines {}
-foreach inst $slices {
+foreach inst $slice_insts {
     set pin [get_pins [$inst getName]/clk]
     set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
     set arrival [sta::time_sta_ui [lindex [dict values [dict get $times clk]] 0]]

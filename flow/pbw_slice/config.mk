@@ -64,6 +64,9 @@ export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_L
 
 # Placement
 export PLACE_DENSITY = 0.62
+# Repair slew to 80% of the 320 ps limit. A net of 104 loads that repair had
+# left at the limit's edge read 360 ps in the sign-off's extraction.
+export SLEW_MARGIN = 20
 export POST_GLOBAL_PLACE_TCL = $(PBW_SLICE_FLOW)/global_place.tcl
 export POST_RESIZE_TCL = $(PBW_SLICE_FLOW)/repair.tcl
 export PRE_DETAIL_PLACE_TCL = $(PBW_SLICE_FLOW)/legalize.tcl

@@ -51,7 +51,9 @@ SLICE_ROUTED_SPEF = $(SLICE_RESULTS)/6_final.spef
 $(SLICE_ROUTED_ODB):
 	$(SLICE_ORFS) finish
 
-slice-views: $(SLICE_ROUTED_ODB)
+slice-views: $(SLICE_VIEWS)/pbw_slice.lef
+
+$(SLICE_VIEWS)/pbw_slice.lef: $(SLICE_ROUTED_ODB)
 	rm -rf $(SLICE_VIEWS)/new && mkdir -p $(SLICE_VIEWS)/new
 	for corner in ss tt ff; do \
 	  PBW_VIEW_CORNER=$$corner PBW_VIEWS=$(SLICE_VIEWS)/new PBW_ROOT=$(PBW_SLICE_ROOT) \

@@ -35,6 +35,9 @@ export ADDER_MAP_FILE =
 ifneq ($(wildcard $(SLICE_LEF)),)
 export ADDITIONAL_LEFS = $(SLICE_LEF)
 export ADDITIONAL_LIBS = $(SLICE_LIB_SS)
+export ADDITIONAL_GDS  = $(SLICE_VIEWS)/pbw_slice.gds
+# The register files inside the slice have no layout of their own
+export GDS_ALLOW_EMPTY = fake.*
 else
 export VERILOG_FILES += $(sort $(wildcard $(PBW_ROOT)/rtl/slice/*.v)) \
                         $(sort $(wildcard $(PBW_ROOT)/models/*.v))
@@ -116,3 +119,4 @@ export SETUP_SLACK_MARGIN     = 0
 
 # Reports
 export SKIP_REPORT_METRICS = 0
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/final_report.tcl

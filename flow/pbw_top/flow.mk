@@ -26,7 +26,8 @@ top-views:
 	mkdir -p $(TOP_SLICE_VIEWS)
 	if [ -f build/pbw_slice/views/pbw_slice.lef ]; then \
 	  cp -p build/pbw_slice/views/pbw_slice.lef build/pbw_slice/views/pbw_slice_*.lib build/pbw_slice/views/pbw_slice_*.latency $(TOP_SLICE_VIEWS)/ && \
-	  md5sum $(TOP_SLICE_VIEWS)/pbw_slice.lef $(TOP_SLICE_VIEWS)/pbw_slice_*.lib $(TOP_SLICE_VIEWS)/pbw_slice_*.latency | tee $(TOP_SLICE_VIEWS)/views.md5; \
+	  cp -p build/pbw_slice/results/asap7/pbw_slice/base/6_final.gds $(TOP_SLICE_VIEWS)/pbw_slice.gds && \
+	  md5sum $(TOP_SLICE_VIEWS)/pbw_slice.lef $(TOP_SLICE_VIEWS)/pbw_slice_*.lib $(TOP_SLICE_VIEWS)/pbw_slice_*.latency $(TOP_SLICE_VIEWS)/pbw_slice.gds | tee $(TOP_SLICE_VIEWS)/views.md5; \
 	else \
 	  echo "top-views: no slice views yet, the slice stays a black box"; \
 	fi

@@ -5,6 +5,8 @@
 # orientation and slice-pins items on the copy.
 read_db $::env(CASE_INPUT)
 set inst [[ord::get_db_block] findInst u_slice_4]
+$inst setPlacementStatus PLACED
 $inst setOrient R0
+$inst setPlacementStatus FIRM
 write_db $::env(CASE_OUTPUT)
 puts "case: wrote [file tail $::env(CASE_OUTPUT)] with u_slice_4 in R0"
