@@ -51,8 +51,28 @@ signoff-top: signoff-slice top-final top-handoff
 # Own checks on the final layouts
 # The drop maps read the sign-off runs' voltage tables.
 CHECKS := build/checks
-.PHONY: checks check-slice check-top ir-maps pictures
-checks: check-slice check-top ir-maps
+.PHONY: checks check-slice check-top ir-maps pictures scan-shift power-cycle fourstate flat-sta
+checks: check-slice check-top ir-maps scan-shift power-cycle fourstate flat-sta
+
+# Four-state reset check on the RTL and the final netlists
+fourstate: slice-final top-final
+	python3 scripts/fourstate/run_fourstate.py rtl
+	python3 scripts/fourstate/run_fourstate.py netlist --top-netlist $(GATESIM_TOP) --slice-netlist $(GATESIM_SLICE)
+
+# Flat timing across the hierarchy, every mode at the slow and fast corners
+flat-sta: slice-final top-final
+	python3 scripts/flat_sta/run_flat_sta.py $(GATESIM_TOP) build/pbw_top/results/asap7/pbw_top/base/6_final.spef \
+	  $(GATESIM_SLICE) build/pbw_slice/results/asap7/pbw_slice/base/6_final.spef --threads 4
+
+# Scan shift through every chain and the power-cycle run, on the final netlists
+GATESIM_SLICE = build/pbw_slice/results/asap7/pbw_slice/base/6_final.v
+GATESIM_TOP = build/pbw_top/results/asap7/pbw_top/base/6_final.v
+scan-shift: slice-final top-final
+	scripts/gatesim/scan_shift.sh slice build/gatesim/scan_slice $(GATESIM_SLICE)
+	scripts/gatesim/scan_shift.sh top build/gatesim/scan_top $(GATESIM_SLICE) $(GATESIM_TOP)
+
+power-cycle: slice-final top-final
+	scripts/gatesim/power_cycle.sh build/gatesim/power_cycle $(GATESIM_SLICE) $(GATESIM_TOP)
 
 check-slice: slice-final
 	mkdir -p $(CHECKS)

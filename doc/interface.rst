@@ -478,6 +478,8 @@ No port accepts a transfer while the logic behind it is in reset or clearing. ``
 
 ``rst_n`` must stay low for at least 16 ``clk`` cycles and 4 ``ring_clk`` cycles, with both clocks running. ``ring_rst_n`` must stay low for at least 4 ``ring_clk`` cycles.
 
+From the fourth edge after a reset input falls, no control output is unknown: ``prim_ready``, ``prim_pass_done``, ``axi_awvalid``, ``axi_wvalid``, ``axi_wlast``, ``axi_bready`` and ``ring_out_valid`` at the top, and ``bc_credit``, ``ptr_taken``, ``blk_req``, ``sts_ready`` and ``sts_flushed`` at a slice. ``axi_awaddr``, ``axi_wdata``, ``ring_out_data`` and ``blk_req_index`` may be unknown only while their valid is 0. The fixed AW fields, ``axi_wstrb`` and ``blk_data`` are always known. ``scan_out`` is undefined outside scan shift.
+
 Slice ports
 -----------
 
@@ -561,4 +563,4 @@ The slice is hardened once and placed eight times. All its ports face the spine,
 
 The input queue holds six words. The spine starts with six credits for each slice once ``sts_ready`` is 1, spends one for each word it sends to the slice, and regains one for each ``bc_credit`` pulse. The pool holds four indices and the spine keeps its own count of each pool. After sending an end-of-pass marker to a slice, the spine keeps filling that slice's pool until all six of its credits are back, because the words queued ahead of the marker can close more blocks than a pool holds. The slice returns the marker's credit only once every step of its end-of-pass walk has been issued, so no later close needs an index. The spine then sends the slice no index until ``sts_flushed``, when the count goes to 0. The spine sends a base before the first primitive after every slice reset and every pass end.
 
-When the slice's grant register loads a grant on edge ``t``, its output register drives the four beats of the oldest waiting block on edges ``t + 1`` to ``t + 4``, and ``blk_req`` and ``blk_req_index`` show the next waiting block from edge ``t + 1``. The spine grants at most one burst in any four cycles, and each grant follows from a request that the spine registered after the previous grant to the same slice took effect.
+When the slice's grant register loads a grant on edge ``t``, its output register drives the four beats of the oldest waiting block on edges ``t + 1`` to ``t + 4``, and ``blk_req`` and ``blk_req_index`` show the next waiting block from edge ``t + 1``. The spine grants at most one burst in any four cycles, and each grant follows from a request that the spine registered after the previous grant to the same slice took effect. A grant therefore comes at the earliest on the second edge after the edge on which ``blk_req`` rises.

@@ -84,5 +84,11 @@ export POST_CTS_TCL = $(PBW_SLICE_FLOW)/post_cts.tcl
 # inside a block 4 to 6 ps worse and extraction moves it again.
 export HOLD_SLACK_MARGIN = 15
 
+# Route
+# A repair round with extracted parasitics follows detailed routing.
+export POST_DETAIL_ROUTE_TCL = $(PBW_SCRIPTS)/route_eco.tcl
+# The flow clears HOLD_SLACK_MARGIN before routing, so the round takes its own copy.
+export PBW_ECO_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
+
 # Reports
 export SKIP_REPORT_METRICS = 1

@@ -22,7 +22,10 @@ export VERILOG_FILES ?= $(sort $(wildcard $(PBW_ROOT)/rtl/lib/*.v)) \
 export SDC_FILE       = $(PBW_ROOT)/constraints/pbw_top.sdc
 export PBW_SDC_FILE   = $(SDC_FILE)
 export CORNER         = WC
-export ASAP7_USE_VT   = RVT LVT
+# RVT is named first, so flops and clock buffers are RVT. Repair may take LVT
+# and SLVT cells on critical paths; the spine is a tenth of the cells, so the
+# share of SLVT stays far under the 28% cap.
+export ASAP7_USE_VT   = RVT LVT SLVT
 export ABC_CLOCK_PERIOD_IN_PS = 1176
 export SYNTH_HIERARCHICAL = 0
 
@@ -103,7 +106,9 @@ export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/global_place.tcl
 export POST_RESIZE_TCL       = $(TOP_FLOW)/repair.tcl
 export PRE_DETAIL_PLACE_TCL  = $(TOP_FLOW)/legalize.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/detail_place.tcl
-export TOP_SETUP_MARGIN      = 0
+# Setup is repaired 40 ps past zero at every stage. The first routed top lost
+# 52 ps between the tree's repair and extraction, on the arbiter's grant path.
+export TOP_SETUP_MARGIN      = 40
 
 # Clock tree
 # Port budgets follow the tree, so the SDC is read again after it and the repair runs there.
@@ -115,7 +120,13 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(TOP_FLOW)/pre_cts.tcl
 export POST_CTS_TCL           = $(TOP_FLOW)/cts.tcl
 export HOLD_SLACK_MARGIN      = 15
-export SETUP_SLACK_MARGIN     = 0
+export SETUP_SLACK_MARGIN     = 40
+
+# Route
+# A repair round with extracted parasitics follows detailed routing.
+export POST_DETAIL_ROUTE_TCL = $(PBW_SCRIPTS)/route_eco.tcl
+# The flow clears HOLD_SLACK_MARGIN before routing, so the round takes its own copy.
+export PBW_ECO_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
 
 # Reports
 export SKIP_REPORT_METRICS = 0

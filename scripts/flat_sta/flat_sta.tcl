@@ -1,0 +1,287 @@
+# Flat timing of pbw_top and its slices
+
+proc fail {text} {
+  puts "flat_sta: FAIL: $text"
+  exit 1
+}
+
+# Report progress with the time since the start
+set start [clock seconds]
+proc progress {text} {
+  puts "flat_sta: [expr {[clock seconds] - $::start}] s: $text"
+  flush stdout
+}
+
+# Take the settings from the environment
+foreach name {FLAT_TOP_NETLIST FLAT_SLICE_NETLIST FLAT_TOP_SPEF FLAT_SLICE_SPEF FLAT_SDC FLAT_LIBERTY
+              FLAT_CORNER FLAT_REPORTS FLAT_PATHS SIGNOFF_MODE} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    fail "$name is not set"
+  }
+}
+set mode $::env(SIGNOFF_MODE)
+set corner $::env(FLAT_CORNER)
+set reports $::env(FLAT_REPORTS)
+file mkdir $reports
+file delete $reports/boundary_setup.rpt $reports/boundary_hold.rpt
+
+# Capture a report as text
+proc captured {command} {
+  sta::redirect_string_begin
+  set code [catch {uplevel 1 $command} message]
+  set text [sta::redirect_string_end]
+  if {$code} {
+    fail "$command: $message"
+  }
+  return $text
+}
+
+# Read the libraries of the corner
+foreach library $::env(FLAT_LIBERTY) {
+  progress "reading [file tail $library]"
+  read_liberty $library
+}
+
+# Read both netlists and link the top
+progress "reading the netlists"
+read_verilog $::env(FLAT_SLICE_NETLIST)
+read_verilog $::env(FLAT_TOP_NETLIST)
+set link_log [captured {link_design pbw_top}]
+puts -nonewline $link_log
+if {[regexp -line {.*(not found|black box).*} $link_log line]} {
+  fail "link: $line"
+}
+
+# Every slice must be the slice's netlist, not a black box
+set slices [get_cells -filter "ref_name == pbw_slice" u_slice_*]
+if {[llength $slices] != 8} {
+  fail "expected 8 pbw_slice instances, found [llength $slices]"
+}
+foreach slice $slices {
+  if {![get_property $slice is_hierarchical]} {
+    fail "[get_full_name $slice] is not linked to the slice netlist"
+  }
+}
+
+# Read parasitics, failing on any name that the netlists do not hold
+proc read_parasitics {file args} {
+  set text [captured [list read_spef {*}$args $file]]
+  puts -nonewline $text
+  if {[regexp -line {.*not found.*} $text line]} {
+    fail "parasitics do not fit the netlist: $line"
+  }
+}
+
+# Read the top's parasitics and each slice's under its instance
+progress "reading [file tail $::env(FLAT_TOP_SPEF)]"
+read_parasitics $::env(FLAT_TOP_SPEF)
+foreach slice $slices {
+  progress "reading [file tail $::env(FLAT_SLICE_SPEF)] for [get_full_name $slice]"
+  read_parasitics $::env(FLAT_SLICE_SPEF) -path [get_full_name $slice]
+}
+
+# The crossings between clk and ring_clk are bounded by set_max_delay, so their missing common period is expected.
+suppress_msg 1010
+
+# Read the constraints as after the clock tree
+progress "reading the constraints in mode $mode at the $corner corner"
+set clock_tree_built 1
+read_sdc $::env(FLAT_SDC)
+set_propagated_clock [all_clocks]
+
+# Give the clock gates' SE pins 0 in shift mode. With scan_en held at 1 the timer passes no rising
+# edge from CLK to GCLK of ICGx1 (GCLK has no arrival), so nothing in the slices would be clocked.
+# The gate passes the clock with SE at 0 too, because its enable is not a constant.
+if {$mode eq "shift"} {
+  set clock_gates [get_cells -hierarchical -filter "ref_name =~ ICG*" *]
+  if {[llength $clock_gates] == 0} {
+    fail "no clock gates found"
+  }
+  set_case_analysis 0 [get_pins -of_objects $clock_gates -filter "name == SE"]
+}
+
+# Derate for on-chip variation, as sign-off does
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# The register files have only a typical view, so they take 10% as in the slice's own constraints.
+set register_files [get_lib_cells {*/fakeregfile_64x64 */fakeregfile_128x64}]
+if {[llength $register_files] != 2} {
+  fail "register-file Liberty cells not found"
+}
+set_timing_derate -early -cell_delay 0.90 $register_files
+set_timing_derate -late -cell_delay 1.10 $register_files
+
+# Read the top's parasitics again, because the port loads set by the constraints change them
+read_parasitics $::env(FLAT_TOP_SPEF)
+
+# Check that every driver is annotated
+progress "checking the parasitics"
+set annotation [captured {report_parasitic_annotation -report_unannotated}]
+set file [open $reports/annotation.rpt w]
+puts -nonewline $file $annotation
+close $file
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
+    || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+  fail "parasitic annotation report not understood"
+}
+
+# Judge the drivers that the report lists
+# A port left open has no net to extract, so a driver counts only with a load. A net that crosses
+# a slice port is split between the two SPEF files, which the timer joins, so a load missing on the
+# far side of the port counts neither.
+proc level {name} {
+  if {[regexp {^(u_slice_\d+)/} $name -> slice]} {
+    return $slice
+  }
+  return top
+}
+
+if {$unannotated + $partial > 20000} {
+  fail "$unannotated unannotated and $partial partially annotated drivers, so the parasitics do not fit the netlists"
+}
+set missing 0
+set joined 0
+set section none
+set driver ""
+foreach line [split $annotation "\n"] {
+  if {[regexp {^Found \d+ unannotated} $line]} {
+    set section whole
+    continue
+  }
+  if {[regexp {^Found \d+ partially} $line]} {
+    set section partial
+    continue
+  }
+  if {[string trim $line] eq ""} {
+    continue
+  }
+  set name [string trim $line]
+  if {$section eq "whole"} {
+    if {[get_pins -quiet $name] ne ""} {
+      set net [get_nets -quiet -of_objects [get_pins $name]]
+    } elseif {[get_ports -quiet $name] ne ""} {
+      set net [get_nets -quiet $name]
+    } else {
+      fail "unannotated driver $name not found"
+    }
+    if {$net ni {"" NULL} && [get_pins -quiet -of_objects $net -filter "direction == input"] ne ""} {
+      incr missing
+      if {$missing <= 20} {
+        puts "flat_sta: no parasitics for the net of $name"
+      }
+    }
+  } elseif {$section eq "partial" && ![string match "  *" $line]} {
+    set driver $name
+  } elseif {$section eq "partial"} {
+    if {[level $driver] eq [level $name]} {
+      incr missing
+      if {$missing <= 20} {
+        puts "flat_sta: no parasitics from $driver to $name"
+      }
+    } else {
+      incr joined
+    }
+  } else {
+    fail "parasitic annotation line not understood: $line"
+  }
+}
+puts "flat_sta: $joined loads reached across a slice port"
+puts "flat_sta: RESULT unannotated_drivers $missing"
+
+# Worst slack of the whole design
+progress "timing"
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1 > $reports/setup.rpt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 > $reports/hold.rpt
+set setup_slack [expr {[sta::worst_slack_cmd max] * 1e12}]
+set hold_slack [expr {[sta::worst_slack_cmd min] * 1e12}]
+set setup_tns [expr {[sta::total_negative_slack_cmd max] * 1e12}]
+puts [format "flat_sta: RESULT setup_slack_ps %.1f" $setup_slack]
+puts [format "flat_sta: RESULT hold_slack_ps %.1f" $hold_slack]
+puts [format "flat_sta: RESULT setup_tns_ps %.1f" $setup_tns]
+
+# Paths across each slice's ports, with the clock pins of the registers at both ends
+# A path that starts or ends at a port of the top has no register on that side.
+proc clock_pins {pin} {
+  if {$pin eq "NULL" || [get_ports -quiet [get_full_name $pin]] ne ""} {
+    return {}
+  }
+  return [get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "is_register_clock == 1"]
+}
+
+set boundary_setup 1e30
+set boundary_hold 1e30
+set path_count $::env(FLAT_PATHS)
+set spread [open $reports/clock_spread.rpt w]
+puts $spread [format "%-11s %-7s %9s %9s %9s %9s %9s %9s" slice ports spine_n spine_min spine_max slice_n slice_min slice_max]
+foreach slice $slices {
+  set name [get_full_name $slice]
+  progress "paths across the ports of $name"
+  set inputs [get_pins -of_objects $slice -filter "direction == input && name != clk"]
+  set outputs [get_pins -of_objects $slice -filter "direction == output"]
+  foreach side {inputs outputs} {
+    set spine_clocks {}
+    set slice_clocks {}
+    foreach delay {max min} {
+      set paths [find_timing_paths -through [set $side] -path_delay $delay -group_path_count 100000 \
+                   -endpoint_path_count 1 -unique_paths_to_endpoint]
+      foreach path $paths {
+        set slack [get_property $path slack]
+        if {$delay eq "max"} {
+          set boundary_setup [expr {min($boundary_setup, $slack)}]
+        } else {
+          set boundary_hold [expr {min($boundary_hold, $slack)}]
+        }
+        if {$delay ne "max"} {
+          continue
+        }
+        set launch [clock_pins [get_property $path startpoint]]
+        set capture [clock_pins [get_property $path endpoint]]
+        if {$side eq "inputs"} {
+          lappend spine_clocks {*}$launch
+          lappend slice_clocks {*}$capture
+        } else {
+          lappend slice_clocks {*}$launch
+          lappend spine_clocks {*}$capture
+        }
+      }
+    }
+
+    # Report the spread of late clock arrival at the registers on each side of these ports
+    set row [list $name [expr {$side eq "inputs" ? "in" : "out"}]]
+    foreach clocks [list $spine_clocks $slice_clocks] {
+      set arrivals {}
+      foreach pin [lsort -unique $clocks] {
+        set arrival [get_property $pin arrival_max_rise]
+        if {![string is double -strict $arrival]} {
+          fail "no clock arrival at [get_full_name $pin]"
+        }
+        lappend arrivals $arrival
+      }
+      if {$arrivals eq ""} {
+        lappend row 0 - -
+      } else {
+        lappend row [llength $arrivals] [format %.1f [tcl::mathfunc::min {*}$arrivals]] [format %.1f [tcl::mathfunc::max {*}$arrivals]]
+      }
+    }
+    puts $spread [format "%-11s %-7s %9s %9s %9s %9s %9s %9s" {*}$row]
+    puts "flat_sta: RESULT clock_spread [join $row { }]"
+  }
+
+  # Keep the worst crossing paths of this slice
+  set ports [concat $inputs $outputs]
+  report_checks -through $ports -path_delay max -group_path_count $path_count -endpoint_path_count 1 \
+    -format full_clock_expanded -digits 1 >> $reports/boundary_setup.rpt
+  report_checks -through $ports -path_delay min -group_path_count $path_count -endpoint_path_count 1 \
+    -format full_clock_expanded -digits 1 >> $reports/boundary_hold.rpt
+}
+close $spread
+if {$boundary_setup >= 1e30 || $boundary_hold >= 1e30} {
+  fail "no timed path crosses a slice boundary"
+}
+puts [format "flat_sta: RESULT boundary_setup_slack_ps %.1f" $boundary_setup]
+puts [format "flat_sta: RESULT boundary_hold_slack_ps %.1f" $boundary_hold]
+
+puts "flat_sta: DONE $mode $corner"

@@ -1,0 +1,214 @@
+#!/usr/bin/env python3
+# Flat timing across the hierarchy
+
+import argparse
+import os
+import subprocess
+import sys
+import time
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+ROOT = os.path.dirname(os.path.dirname(HERE))
+KIT_LIBERTY = '/opt/orfs/flow/platforms/asap7/lib/NLDM'
+
+# The releases that the flow's platform reads; the kit also holds a later SIMPLE RVT FF file.
+KIT_RELEASES = {'AO': '211120.lib.gz', 'INVBUF': '220122.lib.gz', 'OA': '211120.lib.gz',
+                'SIMPLE': '211120.lib.gz', 'SEQ': '220123.lib'}
+MODES = ('func_on', 'func_off', 'shift')
+CORNERS = {'slow': 'SS', 'fast': 'FF'}
+RESULT_KEYS = ('unannotated_drivers', 'setup_slack_ps', 'hold_slack_ps', 'setup_tns_ps',
+               'boundary_setup_slack_ps', 'boundary_hold_slack_ps')
+
+
+class Failure(Exception):
+    pass
+
+
+def say(text):
+    print(f'flat_sta: {text}', flush=True)
+
+
+def existing(path, what):
+    if not path or not os.path.isfile(path):
+        raise Failure(f'{what} {path} is missing')
+    if os.path.getsize(path) == 0:
+        raise Failure(f'{what} {path} is empty')
+    return os.path.abspath(path)
+
+
+def liberty(corner):
+    """The kit's libraries of one corner for the three threshold voltages, and the register files."""
+    files = []
+    for threshold in ('RVT', 'LVT', 'SLVT'):
+        for group, release in KIT_RELEASES.items():
+            name = f'asap7sc7p5t_{group}_{threshold}_{CORNERS[corner]}_nldm_{release}'
+            files.append(existing(f'{KIT_LIBERTY}/{name}', 'Liberty'))
+    for macro in ('fakeregfile_64x64', 'fakeregfile_128x64'):
+        files.append(existing(f'{KIT_LIBERTY}/{macro}.lib', 'register-file Liberty'))
+    return files
+
+
+def session(mode, corner, inputs, out, timeout, paths, threads):
+    """Time one mode at one corner in its own sta session; return its results."""
+    reports = os.path.join(out, f'{mode}_{corner}')
+    os.makedirs(reports, exist_ok=True)
+    environment = dict(os.environ)
+    environment.update({
+        'FLAT_TOP_NETLIST': inputs['top_netlist'],
+        'FLAT_SLICE_NETLIST': inputs['slice_netlist'],
+        'FLAT_TOP_SPEF': inputs['top_spef'],
+        'FLAT_SLICE_SPEF': inputs['slice_spef'],
+        'FLAT_SDC': inputs['sdc'],
+        'FLAT_LIBERTY': ' '.join(liberty(corner)),
+        'FLAT_CORNER': corner,
+        'FLAT_REPORTS': reports,
+        'FLAT_PATHS': str(paths),
+        'SIGNOFF_MODE': mode,
+    })
+    log_path = os.path.join(reports, 'sta.log')
+    command = ['sta', '-no_init', '-no_splash', '-threads', str(threads), '-exit', os.path.join(HERE, 'flat_sta.tcl')]
+    say(f'{mode} {corner}: timing, log in {log_path}')
+    start = time.time()
+    with open(log_path, 'w') as log:
+        try:
+            process = subprocess.Popen(command, stdout=log, stderr=subprocess.STDOUT, env=environment, cwd=ROOT, text=True)
+        except FileNotFoundError:
+            raise Failure('sta is not on PATH')
+
+    # Echo the session's own progress lines while it runs
+    partial = ''
+    with open(log_path) as log:
+        while True:
+            finished = process.poll() is not None
+            text = partial + log.read()
+            complete, _, partial = text.rpartition('\n')
+            for line in complete.splitlines():
+                if line.startswith('flat_sta: ') and not line.startswith('flat_sta: RESULT'):
+                    print(f'  {line}', flush=True)
+            if finished:
+                break
+            if time.time() - start > timeout:
+                process.kill()
+                process.wait()
+                raise Failure(f'{mode} {corner}: sta ran past {timeout} s')
+            time.sleep(1)
+    with open(log_path) as log:
+        lines = log.read().splitlines()
+
+    # Read the results that the session printed
+    for line in lines:
+        if line.startswith('flat_sta: FAIL') or line.startswith('Error'):
+            raise Failure(f'{mode} {corner}: {line}')
+    if process.returncode != 0:
+        raise Failure(f'{mode} {corner}: sta exited with code {process.returncode}')
+    if f'flat_sta: DONE {mode} {corner}' not in lines:
+        raise Failure(f'{mode} {corner}: the session did not finish')
+    results = {'spread': []}
+    for line in lines:
+        if not line.startswith('flat_sta: RESULT '):
+            continue
+        fields = line.split()[2:]
+        if fields[0] == 'clock_spread':
+            results['spread'].append(fields[1:])
+        else:
+            try:
+                results[fields[0]] = float(fields[1])
+            except (IndexError, ValueError):
+                raise Failure(f'{mode} {corner}: cannot read "{line}"')
+    missing = [key for key in RESULT_KEYS if key not in results]
+    if missing or len(results['spread']) != 16:
+        raise Failure(f'{mode} {corner}: results missing: {", ".join(missing) or "clock spread rows"}')
+    for name in ('setup.rpt', 'hold.rpt', 'boundary_setup.rpt', 'boundary_hold.rpt', 'clock_spread.rpt'):
+        existing(os.path.join(reports, name), 'report')
+    for key in ('setup_slack_ps', 'hold_slack_ps'):
+        if abs(results[key]) > 1e9:
+            raise Failure(f'{mode} {corner}: no constrained path ({key} {results[key]:g})')
+    say(f'{mode} {corner}: setup {results["setup_slack_ps"]:+.1f} ps, hold {results["hold_slack_ps"]:+.1f} ps, '
+        f'across the slice ports setup {results["boundary_setup_slack_ps"]:+.1f} ps, '
+        f'hold {results["boundary_hold_slack_ps"]:+.1f} ps, in {time.time() - start:.0f} s')
+    return results
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Time pbw_top flat with its slices' netlists and parasitics.")
+    parser.add_argument('top_netlist', help="the top's final netlist (6_final.v)")
+    parser.add_argument('top_spef', help="the top's parasitics (6_final.spef)")
+    parser.add_argument('slice_netlist', help="the slice's final netlist")
+    parser.add_argument('slice_spef', help="the slice's parasitics")
+    parser.add_argument('--sdc', default=os.path.join(ROOT, 'constraints', 'pbw_top.sdc'))
+    parser.add_argument('--modes', default=','.join(MODES), help='comma-separated modes')
+    parser.add_argument('--corners', default='slow,fast', help='comma-separated corners')
+    parser.add_argument('--paths', type=int, default=3, help='crossing paths reported for each slice')
+    parser.add_argument('--out', default=os.path.join(ROOT, 'build', 'flatsta'))
+    parser.add_argument('--timeout', type=int, default=1200, help='seconds for each session')
+    parser.add_argument('--threads', type=int, default=2, help='threads of each session')
+    arguments = parser.parse_args()
+
+    results = {}
+    failures = []
+    try:
+        inputs = {
+            'top_netlist': existing(arguments.top_netlist, 'top netlist'),
+            'top_spef': existing(arguments.top_spef, 'top parasitics'),
+            'slice_netlist': existing(arguments.slice_netlist, 'slice netlist'),
+            'slice_spef': existing(arguments.slice_spef, 'slice parasitics'),
+            'sdc': existing(arguments.sdc, 'constraints'),
+        }
+        modes = arguments.modes.split(',')
+        corners = arguments.corners.split(',')
+        for value in modes:
+            if value not in MODES:
+                raise Failure(f'unknown mode {value}')
+        for value in corners:
+            if value not in CORNERS:
+                raise Failure(f'unknown corner {value}')
+    except Failure as error:
+        say(f'FAIL: {error}')
+        return 1
+
+    # Time each mode and corner in its own session
+    for mode in modes:
+        for corner in corners:
+            try:
+                results[(mode, corner)] = session(mode, corner, inputs, arguments.out, arguments.timeout,
+                                                  arguments.paths, arguments.threads)
+            except Failure as error:
+                say(f'FAIL: {error}')
+                failures.append(f'{mode} {corner}')
+
+    # Summarize
+    say('summary (ps)')
+    say(f'  {"mode":9} {"corner":6} {"setup":>8} {"hold":>8} {"TNS":>9} {"port setup":>10} {"port hold":>9} {"unannotated":>11}')
+    for (mode, corner), result in results.items():
+        say(f'  {mode:9} {corner:6} {result["setup_slack_ps"]:8.1f} {result["hold_slack_ps"]:8.1f} '
+            f'{result["setup_tns_ps"]:9.1f} {result["boundary_setup_slack_ps"]:10.1f} '
+            f'{result["boundary_hold_slack_ps"]:9.1f} {int(result["unannotated_drivers"]):11d}')
+    say('late clock arrival at the registers on each side of the slice ports (ps)')
+    say(f'  {"mode":9} {"corner":6} {"spine min":>9} {"spine max":>9} {"slice min":>9} {"slice max":>9} {"spread":>7}')
+    for (mode, corner), result in results.items():
+        arrivals = [float(value) for row in result['spread'] for value in (row[3], row[4], row[6], row[7]) if value != '-']
+        spine = [float(value) for row in result['spread'] for value in (row[3], row[4]) if value != '-']
+        inside = [float(value) for row in result['spread'] for value in (row[6], row[7]) if value != '-']
+        if not spine or not inside:
+            say(f'FAIL: {mode} {corner}: no registers found on one side of the slice ports')
+            failures.append(f'{mode} {corner} clock arrival')
+            continue
+        say(f'  {mode:9} {corner:6} {min(spine):9.1f} {max(spine):9.1f} {min(inside):9.1f} {max(inside):9.1f} '
+            f'{max(arrivals) - min(arrivals):7.1f}')
+
+    # Judge
+    for (mode, corner), result in results.items():
+        for key in ('setup_slack_ps', 'hold_slack_ps', 'boundary_setup_slack_ps', 'boundary_hold_slack_ps'):
+            if result[key] < 0:
+                failures.append(f'{mode} {corner} {key} {result[key]:.1f}')
+        if result['unannotated_drivers'] > 0:
+            failures.append(f'{mode} {corner} {int(result["unannotated_drivers"])} unannotated drivers')
+    if failures:
+        say(f'FAIL: {"; ".join(failures)}')
+        return 1
+    say(f'PASS: {len(results)} sessions, no negative slack')
+    return 0
+
+
+if __name__ == '__main__':
+    sys.exit(main())
