@@ -58,6 +58,14 @@ if {![info exists ::pbw_timing_views]} {
 }
 set_load 10 [all_outputs]
 
+# Limit fanout in the flow
+# The flow's slew estimate misses the extracted slew of wide nets: a net of
+# 104 loads read 360 ps against the 320 ps limit after routing. In the flow
+# mode repair splits every net above 32 loads. Sign-off keeps Liberty's limits.
+if {$mode eq "flow"} {
+  set_max_fanout 32 [current_design]
+}
+
 # Spine interface
 # Every port is registered in the slice and in the spine, and the spine hop
 # is up to 400 um. Outside the slice, 700 ps (60% of the period) covers the

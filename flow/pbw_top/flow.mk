@@ -26,8 +26,7 @@ top-views:
 	mkdir -p $(TOP_SLICE_VIEWS)
 	if [ -f build/pbw_slice/views/pbw_slice.lef ]; then \
 	  cp -p build/pbw_slice/views/pbw_slice.lef build/pbw_slice/views/pbw_slice_*.lib build/pbw_slice/views/pbw_slice_*.latency $(TOP_SLICE_VIEWS)/ && \
-	  cp -p build/pbw_slice/results/asap7/pbw_slice/base/6_final.gds $(TOP_SLICE_VIEWS)/pbw_slice.gds && \
-	  md5sum $(TOP_SLICE_VIEWS)/pbw_slice.lef $(TOP_SLICE_VIEWS)/pbw_slice_*.lib $(TOP_SLICE_VIEWS)/pbw_slice_*.latency $(TOP_SLICE_VIEWS)/pbw_slice.gds | tee $(TOP_SLICE_VIEWS)/views.md5; \
+	  md5sum $(TOP_SLICE_VIEWS)/pbw_slice.lef $(TOP_SLICE_VIEWS)/pbw_slice_*.lib $(TOP_SLICE_VIEWS)/pbw_slice_*.latency | tee $(TOP_SLICE_VIEWS)/views.md5; \
 	else \
 	  echo "top-views: no slice views yet, the slice stays a black box"; \
 	fi
@@ -51,7 +50,11 @@ top-grt: top-cts
 top-route: top-grt
 	$(TOP_ORFS) route
 
-top-final: top-route
+# The slice's layout is taken only for the GDS merge, so the top can be
+# placed and routed while the slice is finished.
+top-final: top-route slice-final
+	cp -p build/pbw_slice/results/asap7/pbw_slice/base/6_final.gds $(TOP_SLICE_VIEWS)/pbw_slice.gds
+	md5sum $(TOP_SLICE_VIEWS)/pbw_slice.gds | tee -a $(TOP_SLICE_VIEWS)/views.md5
 	$(TOP_ORFS) finish
 
 # Hand-off views of the routed top, one openroad session per corner
