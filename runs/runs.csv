@@ -21,3 +21,5 @@ slice_signoff_first,2026-12-22,pbw_slice,signoff,143,0,5.6,0,0,3213,,whole sign-
 slice_route_second,2026-12-22,pbw_slice,signoff,109,0,10.1,0,0,3212,,scan_out port buffer; core M5 straps 2.7 um apart; drop 0.57% VDD 0.61% VSS at the 64x64 register files; 25 checks pass
 slice_route_third,2026-12-22,pbw_slice,signoff,111,0,11.4,0,0,,,register file M5 straps 1.35 um apart; drop 0.40% on both rails; 44 pins over the slew limit on one 104-load net; run stopped after ir
 top_route_first,2026-12-22,pbw_top,route,-52,-804,7.8,0,0,,21434,slice pins balanced at the tree; pre-tree slice latency removed once the tree exists; grant index path -52 ps after extraction; one slew pin over; final report stopped at PSM-0021
+slice_route_fourth,2026-12-22,pbw_slice,route,,,,0,0,,,slew margin 20 changed nothing; the post-route repair read no extraction; stopped
+slice_route_fifth,2026-12-22,pbw_slice,signoff,125,0,11.8,0,10330,,,flow fanout limit 32 cleared the slew misses; the post-route round's extraction dropped the router's patches; routing and GDS trace failed

@@ -119,3 +119,39 @@ reason = "scan flops are swapped in and stitched by location after global placem
 what = "constant_output"
 names = ["axi_awlen", "axi_awsize", "axi_awburst", "axi_wstrb", "axi_awaddr[0]", "axi_awaddr[1]", "axi_awaddr[2]", "axi_awaddr[3]", "axi_awaddr[4]", "axi_awaddr[5]"]
 reason = "every burst is four 16-byte beats, incrementing, all bytes written, from a 64-byte aligned block (Interface, Top-level ports)"
+
+# Clock and reset crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_crossing.commit_toggle", "u_status_crossing.acknowledge", "u_status_crossing.request"]
+reason = "toggle handshakes between ring_clk and clk, each into a two-stage synchronizer (Specification, Clocks)"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset_sync.stage_1"]
+reason = "asynchronous assertion, synchronized release in ring_clk (Interface, Resets)"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.stage_1", "u_ring_core_reset_sync.stage_1"]
+reason = "asynchronous assertion, synchronized release in clk and in ring_clk (Interface, Resets)"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_status_crossing.snapshot"]
+to = ["u_status_crossing.ring_status"]
+reason = "the status snapshot is held while the synchronized request that loads ring_status is in flight (Specification, Clocks)"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_crossing.committed"]
+to = ["u_config_crossing.cfg_base", "u_config_crossing.cfg_enable", "u_config_crossing.cfg_free_index", "u_config_crossing.cfg_size", "u_config_crossing.cfg_strip_en"]
+reason = "the committed configuration is held until the synchronized commit toggle loads the core's copy (Specification, Clocks)"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_slice_*.scan_in"]
+reason = "the slices read scan_in only in scan shift; the functional modes hold scan_en at 0"
