@@ -92,10 +92,12 @@ ir-maps:
 	  python3 scripts/ir_map.py $(OUT)/pbw_slice/ir/$$net.voltage.csv $(CHECKS)/pbw_slice_$$net.png \
 	    --nominal $$([ $$net = VSS ] && echo 0 || echo 0.7) --scale-mv 4.2 --width 103.68 --height 103.68 --pixel-um 0.5 || exit 1; \
 	done
-	for net in VDD VDD_PB VSS; do \
+	for net in VDD VSS; do \
 	  python3 scripts/ir_map.py $(OUT)/pbw_top/ir/$$net.voltage.csv $(CHECKS)/pbw_top_$$net.png \
 	    --nominal $$([ $$net = VSS ] && echo 0 || echo 0.7) --scale-mv 12.6 --width 442.368 --height 234.36 --pixel-um 1.0 || exit 1; \
 	done
+	python3 scripts/ir_map.py $(OUT)/pbw_top/ir/VDD_PB.voltage.csv $(CHECKS)/pbw_top_VDD_PB.png \
+	  --nominal 0.7 --scale-mv 12.6 --width 442.368 --height 234.36 --pixel-um 1.0 --block-um 100
 
 # Layout pictures of both levels
 pictures: slice-picture top-picture

@@ -42,6 +42,8 @@ def main():
     parser.add_argument("--width", type=float, required=True, help="die width in um")
     parser.add_argument("--height", type=float, required=True, help="die height in um")
     parser.add_argument("--pixel-um", type=float, default=0.5, help="pixel size in um")
+    parser.add_argument("--block-um", type=float, default=0.0,
+                        help="paint each pin as a square of this size, for nets whose loads are hardened blocks")
     args = parser.parse_args()
 
     # Read the pins' voltages
@@ -66,8 +68,11 @@ def main():
             line = lines - 1 - int(y / args.pixel_um)
             if not (0 <= column < columns and 0 <= line < lines):
                 sys.exit(f"ir map: pin at ({x}, {y}) lies outside the {args.width} x {args.height} um die")
-            if worst[line][column] is None or drop > worst[line][column]:
-                worst[line][column] = drop
+            half = int(args.block_um / args.pixel_um / 2)
+            for paint_line in range(max(0, line - half), min(lines, line + half + 1)):
+                for paint_column in range(max(0, column - half), min(columns, column + half + 1)):
+                    if worst[paint_line][paint_column] is None or drop > worst[paint_line][paint_column]:
+                        worst[paint_line][paint_column] = drop
             highest = max(highest, drop)
             count += 1
     if count == 0:

@@ -1,4 +1,4 @@
-# Placed top picture
+# Top picture
 
 read_db $::env(PICTURE_ODB)
 set block [ord::get_db_block]
@@ -37,7 +37,7 @@ gui::clear_selections
 # Save the whole die
 puts "Writing $::env(PICTURE_PNG)"
 save_image -area [list 0 0 [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]] \
-  -width 3000 $::env(PICTURE_PNG)
+  -width 1600 $::env(PICTURE_PNG)
 
 # Save the spine alone, at a readable scale
 set row_boxes [lmap row [$block getRows] {$row getBBox}]
