@@ -503,7 +503,7 @@ The top's grid is sized with a sheet model. A bump that feeds a disc of radius R
 
 With R = 40 um (5,000 um2), r0 = 6 um (an assumed pad via field), I = 20 mA and ΔV = 12.6 mV, the effective sheet must be about 2.8 ohm/sq. M8 and M9 are about 0.4 ohm/sq as the sign-off reads them, so each rail's straps must cover at least about a seventh of each layer, and both rails about 30% of M8 and M9. If only one bump row fell over each row of slices, each bump would carry about 32 mA and the sheet would have to be roughly half as resistive, which is why the die is kept at 225 um or more. The sign-off's drop analysis takes the real bump pads as sources and decides.
 
-Inside the slice, M1 and M2 rails and M5 and M6 straps carry the current from the M6 pins to the cells. They are sized in the slice flow against the 0.6% share, leaving M5 and M6 tracks for the macro channels.
+Inside the slice, M1 and M2 rails and M5 and M6 straps carry the current from the M6 pins to the cells. The M6 straps stand 5.4 um apart and the M5 straps 2.7 um apart, and 1.35 um apart over the register files, whose supply bars on M4 take most of the slice's current. The sign-off's drop is 0.43% on each rail at the workload's 59.2 mW, of which the register files' typical-only view gives 51 mW, about four times the estimate above. At that power the top's grid misses its 1.8% share, as the README shows.
 
 Verification
 ------------
