@@ -281,14 +281,14 @@ The views below are built from a clean checkout by the flow and are not kept in 
    * - netlist
      - yes
      - yes
-   * - SPEF, each corner
-     - yes
-     - yes
-   * - SDC, each mode
-     - ``func``, ``shift``
-     - ``func_on``, ``func_off``, ``shift``
+   * - SPEF
+     - one, from the flow's extraction
+     - one, from the flow's extraction
+   * - SDC
+     - one file for every mode, which reads ``SIGNOFF_MODE`` (``func``, ``shift``)
+     - one file for every mode (``func_on``, ``func_off``, ``shift``)
    * - UPF
-     - one domain
-     - ``VDD`` and ``VDD_PB`` domains with the clamps' isolation
+     - ``upf/pbw_slice.upf``: one domain on ``VDD``, which may be off
+     - ``upf/pbw_top.upf``: ``VDD`` for the spine, ``VDD_PB`` for each slice, isolation of every slice output by the clamps
 
-``make views`` builds all of them into ``build/pbw_slice/views/`` and ``build/pbw_top/views/``. The slice's LEF and Liberty alone come from ``make slice-views``, which the top's flow needs first. Timing views are written in one session per corner, from an SDC without a driving cell on the clock. IR maps of both rails and the power-cycle simulation result come from ``make signoff``.
+``make`` builds them. The slice's LEF and Liberty are written by ``make slice-views`` into ``build/pbw_slice/views/``, the top's by ``make top-handoff`` into ``build/pbw_top/views/``, and each level's GDS, netlist, SPEF and SDC stand in ``build/*/results/asap7/*/base/`` as ``6_final.*``. Timing views are written in one session per corner, from an SDC without a driving cell on the clock. The UPF is written by hand and is read by no tool here, because neither the flow nor the sign-off reads power intent. IR maps of both rails and the power-cycle simulation result come from ``make signoff``.
