@@ -172,33 +172,8 @@ result layers [expr {$lowest eq $lowest_layer && $highest eq $highest_layer}] \
   "MIN_ROUTING_LAYER $lowest, MAX_ROUTING_LAYER $highest, target $lowest_layer to $highest_layer"
 
 # Check the routed wires' layers, once the slice is routed
-set limit [[[ord::get_db_tech] findLayer $highest_layer] getRoutingLevel]
-set high {}
-set routed 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-  set wire [$net getWire]
-  if {$wire eq "NULL"} continue
-  incr routed
-  set decoder [odb::dbWireDecoder]
-  $decoder begin $wire
-  while {1} {
-    set opcode [$decoder next]
-    if {$opcode == $::odb::dbWireDecoder_END_DECODE} break
-    set layer NULL
-    if {$opcode in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION $::odb::dbWireDecoder_SHORT $::odb::dbWireDecoder_VWIRE]} {
-      set layer [$decoder getLayer]
-    } elseif {$opcode == $::odb::dbWireDecoder_TECH_VIA} {
-      set layer [[$decoder getTechVia] getTopLayer]
-    } elseif {$opcode == $::odb::dbWireDecoder_VIA} {
-      set layer [[$decoder getVia] getTopLayer]
-    }
-    if {$layer ne "NULL" && [$layer getRoutingLevel] > $limit} {
-      lappend high "[$net getName] on [$layer getName]"
-      break
-    }
-  }
-}
+source [file join [file dirname [info script]] wire_layers.tcl]
+lassign [signal_wires_above $block $highest_layer] routed high
 if {$routed} {
   result wires [expr {![llength $high]}] "$routed routed signal nets, [llength $high] above $highest_layer [join [lrange $high 0 3] {, }]"
 } else {

@@ -183,33 +183,8 @@ result slvt [expr {$share <= $slvt_limit}] [format "%d of %d cells, %.1f%%, limi
 
 # Check the routing layers
 # Signal wires stay at or below M7. M8 and M9 carry only the supplies.
-set limit [[[ord::get_db_tech] findLayer $top_signal_layer] getRoutingLevel]
-set high {}
-set routed 0
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    incr routed
-    set decoder [odb::dbWireDecoder]
-    $decoder begin $wire
-    while {1} {
-        set opcode [$decoder next]
-        if {$opcode == $::odb::dbWireDecoder_END_DECODE} break
-        set layer NULL
-        if {$opcode in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION $::odb::dbWireDecoder_SHORT $::odb::dbWireDecoder_VWIRE]} {
-            set layer [$decoder getLayer]
-        } elseif {$opcode == $::odb::dbWireDecoder_TECH_VIA} {
-            set layer [[$decoder getTechVia] getTopLayer]
-        } elseif {$opcode == $::odb::dbWireDecoder_VIA} {
-            set layer [[$decoder getVia] getTopLayer]
-        }
-        if {$layer ne "NULL" && [$layer getRoutingLevel] > $limit} {
-            lappend high "[$net getName] on [$layer getName]"
-            break
-        }
-    }
-}
+source [file join [file dirname [info script]] wire_layers.tcl]
+lassign [signal_wires_above $block $top_signal_layer] routed high
 result layers [expr {$routed > 0 && ![llength $high]}] "$routed routed signal nets, [llength $high] above $top_signal_layer [join [lrange $high 0 3] {, }]"
 
 # Check the spine chains
