@@ -41,7 +41,7 @@ The RTL was frozen at commit `a9ad636`, the last change to `rtl/` and `models/`.
 
 ## Open items
 
-The misses stand in `signoff/pending`, each with its figure. At the top these are the clock slew of four pins at the typical corner, the well-tap item of the merged GDS, the drop on `VDD_PB` and `VSS` (the slices draw 59.2 mW each in their register files' Liberty view, twice the plan's estimate, so the top's grid needs more metal), the sign-off figures' record, and the hold across the slice ports that flat timing shows. The post-route repair stage with extracted parasitics is not built: extraction inside the route stage dropped the router's patches, so the flow now repairs with margins before routing. The two cell-model generators of the own simulations (`scripts/gatesim` through Yosys, `scripts/fourstate` in Python for exact unknowns) overlap.
+The misses stand in `signoff/pending`, each with its figure. At the top these are the clock slew of four pins at the typical corner, the well-tap item of the merged GDS, the drop on `VDD_PB` and `VSS` (the slices draw 59.2 mW each in their register files' Liberty view, twice the plan's estimate, so the top's grid needs more metal), the sign-off figures' record, and the hold across the slice ports that flat timing shows. The post-route repair stage with extracted parasitics is not built: extraction inside the route stage dropped the router's patches, so the flow now repairs with margins before routing. `make signoff` has not yet run end to end from a clean checkout in one go. Its stages and checks ran from their own targets, and the top was placed and routed on the slice views of the fifth slice route and finished with the sixth route's layout, which has the same abstract and differs only in its routing. The two cell-model generators of the own simulations (`scripts/gatesim` through Yosys, `scripts/fourstate` in Python for exact unknowns) overlap.
 
 ## Layout of the repository
 
