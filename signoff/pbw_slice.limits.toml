@@ -30,3 +30,9 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.035]
+
+# slice outline at RTL freeze: (3,100 um2 of cells and taps + 2,060 um2 of macros) / 53%
+# gives a 99.36 um square core, and the 2.16 um pin and grid ring gives 103.68 um square
+[[goal]]
+figure = "die_area_um2"
+max = 10750

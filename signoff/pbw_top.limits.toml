@@ -81,3 +81,9 @@ min = 98
 [[goal]]
 figure = "bench_close_latency_cycles"
 max = 14
+
+# die outline at RTL freeze: four 103.68 um slices, three 6.048 um channels and two
+# 4.752 um spine ends wide (442.368 um), two slices and the 27 um spine tall (234.36 um)
+[[goal]]
+figure = "die_area_um2"
+max = 103674
