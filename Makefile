@@ -14,7 +14,7 @@ include flow/pbw_top/flow.mk
 .PHONY: all bench bench-slice bench-top mutants early early-slice early-top signoff signoff-slice signoff-top
 .PHONY: ci ci-bench-top ci-bench-slice ci-slice-flow ci-top-synth clean
 
-all: slice-views top-final top-handoff
+all: slice-views top-eco top-handoff
 
 # Bench on the RTL at both levels
 bench: bench-top bench-slice
@@ -45,40 +45,40 @@ signoff: signoff-slice signoff-top checks
 signoff-slice: slice-views
 	$(SIGNOFF) run signoff/pbw_slice.toml -j $(SIGNOFF_JOBS) --out $(OUT)/pbw_slice
 
-signoff-top: signoff-slice top-final top-handoff
+signoff-top: signoff-slice top-eco top-handoff
 	$(SIGNOFF) run signoff/pbw_top.toml -j $(SIGNOFF_JOBS) --out $(OUT)/pbw_top
 
 # Own checks on the final layouts
 # The drop maps read the sign-off runs' voltage tables.
 CHECKS := build/checks
 .PHONY: checks check-slice check-top ir-maps pictures scan-shift power-cycle fourstate flat-sta
-checks: check-slice check-top ir-maps scan-shift power-cycle fourstate flat-sta
+checks: check-slice check-top ir-maps scan-shift power-cycle fourstate flat-sta upf-check
 
 # Four-state reset check on the RTL and the final netlists
-fourstate: slice-final top-final
+fourstate: slice-eco top-eco
 	python3 scripts/fourstate/run_fourstate.py rtl
 	python3 scripts/fourstate/run_fourstate.py netlist --top-netlist $(GATESIM_TOP) --slice-netlist $(GATESIM_SLICE)
 
 # Flat timing across the hierarchy, every mode at the slow and fast corners
-flat-sta: slice-final top-final
-	python3 scripts/flat_sta/run_flat_sta.py $(GATESIM_TOP) build/pbw_top/results/asap7/pbw_top/base/6_final.spef \
-	  $(GATESIM_SLICE) build/pbw_slice/results/asap7/pbw_slice/base/6_final.spef --threads 4
+flat-sta: slice-eco top-eco
+	python3 scripts/flat_sta/run_flat_sta.py $(GATESIM_TOP) $(TOP_FINAL)/6_final.spef \
+	  $(GATESIM_SLICE) $(SLICE_FINAL)/6_final.spef --threads 4
 
 # Scan shift through every chain and the power-cycle run, on the final netlists
-GATESIM_SLICE = build/pbw_slice/results/asap7/pbw_slice/base/6_final.v
-GATESIM_TOP = build/pbw_top/results/asap7/pbw_top/base/6_final.v
-scan-shift: slice-final top-final
+GATESIM_SLICE = $(SLICE_FINAL)/6_final.v
+GATESIM_TOP = $(TOP_FINAL)/6_final.v
+scan-shift: slice-eco top-eco
 	scripts/gatesim/scan_shift.sh slice build/gatesim/scan_slice $(GATESIM_SLICE)
 	scripts/gatesim/scan_shift.sh top build/gatesim/scan_top $(GATESIM_SLICE) $(GATESIM_TOP)
 
-power-cycle: slice-final top-final
+power-cycle: slice-eco top-eco
 	scripts/gatesim/power_cycle.sh build/gatesim/power_cycle $(GATESIM_SLICE) $(GATESIM_TOP)
 
-check-slice: slice-final
+check-slice: slice-eco
 	mkdir -p $(CHECKS)
-	FLOORPLAN_ODB=$(SLICE_ROUTED_ODB) openroad -exit -no_init -threads 4 scripts/check_floorplan.tcl 2>&1 | tee $(CHECKS)/slice_targets.log | grep -E '^(PASS|FAIL|note)|check:'; exit $${PIPESTATUS[0]}
+	FLOORPLAN_ODB=$(SLICE_FINAL_ODB) openroad -exit -no_init -threads 4 scripts/check_floorplan.tcl 2>&1 | tee $(CHECKS)/slice_targets.log | grep -E '^(PASS|FAIL|note)|check:'; exit $${PIPESTATUS[0]}
 
-check-top: top-final slice-views
+check-top: top-eco slice-views
 	mkdir -p $(CHECKS)
 	for corner in ss ff; do \
 	  TOP_CORNER=$$corner openroad -exit -no_init -threads 4 scripts/check_top.tcl > $(CHECKS)/top_targets_$$corner.log 2>&1; \
@@ -99,6 +99,17 @@ ir-maps:
 	python3 scripts/ir_map.py $(OUT)/pbw_top/ir/VDD_PB.voltage.csv $(CHECKS)/pbw_top_VDD_PB.png \
 	  --nominal 0.7 --scale-mv 12.6 --width 442.368 --height 234.36 --pixel-um 1.0 --block-um 100
 
+# Hand-off folders of both levels, from the final layouts, their views and sign-off runs
+# ir-maps reads the sign-off runs, so it runs inside the recipe, after them.
+.PHONY: handoff upf-check
+handoff: signoff-slice signoff-top power-cycle
+	$(MAKE) ir-maps
+	python3 scripts/handoff.py
+
+# Slice isolation in the UPF against the final top netlist and its supplies
+upf-check: top-eco slice-views
+	python3 scripts/upf_check.py
+
 # Layout pictures of both levels
 pictures: slice-picture top-picture
 
@@ -114,7 +125,8 @@ ci-slice-flow: slice-place
 	FLOORPLAN_ODB=$(SLICE_PLACED_ODB) openroad -exit -no_init -threads 4 scripts/check_floorplan.tcl
 	$(SIGNOFF) run signoff/pbw_slice.toml -j 2 --early $(SLICE_PLACED_ODB) --out $(OUT)/ci_early_slice
 
-ci-top-synth: top-synth
+ci-top-synth:
+	$(MAKE) top-synth TOP_VIEWS_FROM=
 	$(SIGNOFF) run signoff/pbw_top.toml -j 2 --early $(TOP_EARLY_INPUT) --out $(OUT)/ci_early_top
 
 ci: ci-bench-top ci-bench-slice ci-slice-flow ci-top-synth

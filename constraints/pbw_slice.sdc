@@ -22,12 +22,11 @@ set_clock_uncertainty -setup 35 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # Scan enable per mode
-# Case analysis holds scan_en at 0 in func and at 1 in shift, so that each
-# mode times only its own D or SI path through the scan flops.
+# Case analysis holds scan_en at 0 in func. Shift leaves it free, so that its
+# tree to the SE pins of all 3,241 flops is timed as a port input against
+# the 10 ns clock, together with both the D and the SI paths.
 if {$mode eq "func"} {
   set_case_analysis 0 [get_ports scan_en]
-} elseif {$mode eq "shift"} {
-  set_case_analysis 1 [get_ports scan_en]
 }
 
 # Scan enable in the flow

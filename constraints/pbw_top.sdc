@@ -46,7 +46,10 @@ if {!$tree_built && [info exists ::env(SLICE_CLOCK_INSERTION_PS)]} {
 }
 
 # Hold the mode pins
-# Each sign-off mode is a static setting of these two inputs. The flow keeps them free.
+# Each functional mode is a static setting of these two inputs. Shift leaves
+# scan_en free, so that its tree to the SE pins of the flops and clock gates
+# is timed as a register input against the 10 ns clock, which both shift and
+# capture use. The flow keeps both free.
 switch $mode {
     func_on {
         set_case_analysis 0 [get_ports scan_en]
@@ -57,7 +60,6 @@ switch $mode {
         set_case_analysis 1 [get_ports pwr_iso_en]
     }
     shift {
-        set_case_analysis 1 [get_ports scan_en]
         set_case_analysis 0 [get_ports pwr_iso_en]
     }
 }
@@ -127,7 +129,7 @@ set_input_delay {*}$core_edge -max 0 [get_ports scan_en]
 set_input_delay {*}$core_edge -min 0 [get_ports scan_en]
 
 # Cut the flow's setup check from scan_en, which sign-off holds constant in both
-# functional modes and times at 10 ns in shift. At 1.176 ns its 3,342 SE pins set
+# functional modes and times at 10 ns in shift. At 1.176 ns its 3,344 SE pins set
 # the placed top's worst paths. The hold check stays.
 if {$mode eq "flow"} {
     set_false_path -setup -from [get_ports scan_en]

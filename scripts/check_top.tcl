@@ -5,11 +5,11 @@
 # TOP_ODB, TOP_SPEF, SLICE_ODB and SLICE_VIEWS name other inputs, such as a
 # copy under build/ made wrong on purpose.
 set root [pwd]
-set results $root/build/pbw_top/results/asap7/pbw_top/base
+set results $root/build/pbw_top/results/asap7/pbw_top/eco
 set odb_file [expr {[info exists ::env(TOP_ODB)] ? $::env(TOP_ODB) : "$results/6_final.odb"}]
 set spef_file [expr {[info exists ::env(TOP_SPEF)] ? $::env(TOP_SPEF) : "$results/6_final.spef"}]
-set slice_odb [expr {[info exists ::env(SLICE_ODB)] ? $::env(SLICE_ODB) : "$root/build/pbw_slice/results/asap7/pbw_slice/base/6_final.odb"}]
-set views [expr {[info exists ::env(SLICE_VIEWS)] ? $::env(SLICE_VIEWS) : "$root/build/pbw_slice/views"}]
+set slice_odb [expr {[info exists ::env(SLICE_ODB)] ? $::env(SLICE_ODB) : "$root/build/pbw_slice/results/asap7/pbw_slice/eco/6_final.odb"}]
+set views [expr {[info exists ::env(SLICE_VIEWS)] ? $::env(SLICE_VIEWS) : "$root/build/pbw_top/slice_views"}]
 set corner [expr {[info exists ::env(TOP_CORNER)] ? $::env(TOP_CORNER) : "ss"}]
 set platform /opt/orfs/flow/platforms/asap7
 

@@ -3,8 +3,8 @@ design = "designs/pbw_slice.json"
 
 [files]
 synth = "build/pbw_slice/results/asap7/pbw_slice/base/1_2_yosys.v"
-odb = "build/pbw_slice/results/asap7/pbw_slice/base/6_final.odb"
-gds = "build/pbw_slice/results/asap7/pbw_slice/base/6_final.gds"
+odb = "build/pbw_slice/results/asap7/pbw_slice/eco/6_final.odb"
+gds = "build/pbw_slice/results/asap7/pbw_slice/eco/6_final.gds"
 
 [[macro]]
 name = "fakeregfile_64x64"

@@ -2,12 +2,12 @@ include = ["signoff/pbw_top.limits.toml", "signoff/pbw_top.bumps.toml"]
 design = "designs/pbw_top.json"
 
 [vars]
-slice_views = "build/pbw_slice/views"
+slice_views = "build/pbw_top/slice_views"
 
 [files]
 synth = "build/pbw_top/results/asap7/pbw_top/base/1_2_yosys.v"
-odb = "build/pbw_top/results/asap7/pbw_top/base/6_final.odb"
-gds = "build/pbw_top/results/asap7/pbw_top/base/6_final.gds"
+odb = "build/pbw_top/results/asap7/pbw_top/eco/6_final.odb"
+gds = "build/pbw_top/results/asap7/pbw_top/eco/6_final.gds"
 
 [[macro]]
 name = "fakeregfile_64x64"
@@ -20,7 +20,7 @@ model = ["models/fakeregfile_128x64.v"]
 [[macro]]
 name = "pbw_slice"
 lef = "$slice_views/pbw_slice.lef"
-gds = "build/pbw_slice/results/asap7/pbw_slice/base/6_final.gds"
+gds = "$slice_views/pbw_slice.gds"
 lib = { slow = "$slice_views/pbw_slice_ss.lib", typical = "$slice_views/pbw_slice_tt.lib", fast = "$slice_views/pbw_slice_ff.lib" }
 
 # Modes, one constraint file that reads SIGNOFF_MODE

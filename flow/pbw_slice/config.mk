@@ -85,10 +85,17 @@ export POST_CTS_TCL = $(PBW_SLICE_FLOW)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 15
 
 # Route
-# A repair round with extracted parasitics follows detailed routing.
+# Detailed routing keeps a copy of its database and reports with the global
+# route's parasitics.
 export POST_DETAIL_ROUTE_TCL = $(PBW_SCRIPTS)/route_eco.tcl
-# The flow clears HOLD_SLACK_MARGIN before routing, so the round takes its own copy.
+
+# Post-route repair
+# flow/scripts/eco.tcl runs on the final database with its extracted
+# parasitics, as the flow variant eco. The flow clears HOLD_SLACK_MARGIN
+# before routing, so the round takes its own copy. Setup below 20 ps is
+# repaired, and hold repair keeps that much setup.
 export PBW_ECO_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
+export PBW_ECO_SETUP_MARGIN = 20
 
 # Reports
 export SKIP_REPORT_METRICS = 1

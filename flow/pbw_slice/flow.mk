@@ -13,9 +13,10 @@ SLICE_ORFS = $(MAKE) -C $(FLOW_HOME) \
 	DONT_USE_CELLS="$(SLICE_DONT_USE)"
 SLICE_RESULTS = $(PBW_SLICE_ROOT)/build/pbw_slice/results/asap7/pbw_slice/base
 SLICE_VIEWS = $(PBW_SLICE_ROOT)/build/pbw_slice/views
+SLICE_FINAL = $(PBW_SLICE_ROOT)/build/pbw_slice/results/asap7/pbw_slice/eco
 SLICE_PLACED_ODB = $(SLICE_RESULTS)/3_place.odb
 
-.PHONY: slice-synth slice-floorplan slice-gp slice-place slice-cts slice-grt slice-route slice-final slice-views slice-picture slice-check slice-clean
+.PHONY: slice-synth slice-floorplan slice-gp slice-place slice-cts slice-grt slice-route slice-final slice-eco slice-views slice-picture slice-check slice-clean
 
 slice-synth:
 	$(SLICE_ORFS) synth
@@ -42,40 +43,60 @@ slice-route:
 slice-final:
 	$(SLICE_ORFS) finish
 
-# Timing views of the routed slice, one openroad session per corner
-# The top reads this folder while the slice is rebuilt, so each view is
-# written aside and moved into place once all are complete. The views of
-# the previous database stay beside them as *.previous.
+# Post-route repair with extracted parasitics
+# The round writes 6_1_fill.odb of the flow variant eco, whose final report
+# extracts it again and whose GDS is the slice's layout from then on.
 SLICE_ROUTED_ODB = $(SLICE_RESULTS)/6_final.odb
-SLICE_ROUTED_SPEF = $(SLICE_RESULTS)/6_final.spef
+SLICE_FINAL_ODB = $(SLICE_FINAL)/6_final.odb
+SLICE_FINAL_SPEF = $(SLICE_FINAL)/6_final.spef
+SLICE_FINAL_GDS = $(SLICE_FINAL)/6_final.gds
+SLICE_FINAL_NETLIST = $(SLICE_FINAL)/6_final.v
 $(SLICE_ROUTED_ODB):
 	$(SLICE_ORFS) finish
 
+slice-eco: $(SLICE_FINAL_GDS)
+
+$(SLICE_FINAL_GDS): $(SLICE_ROUTED_ODB) $(PBW_SLICE_ROOT)/flow/scripts/eco.tcl
+	rm -rf $(SLICE_FINAL) && mkdir -p $(SLICE_FINAL)
+	$(SLICE_ORFS) FLOW_VARIANT=eco PBW_ECO_BASE=$(SLICE_RESULTS) \
+	  RUN_SCRIPT=$(PBW_SLICE_ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
+	test -s $(SLICE_FINAL)/6_1_fill.odb
+	$(SLICE_ORFS) FLOW_VARIANT=eco do-6_report do-gds
+	test -s $(SLICE_FINAL_ODB) && test -s $(SLICE_FINAL_SPEF) && test -s $(SLICE_FINAL_GDS)
+
+# Timing views of the final slice, one openroad session per corner
+# The top reads this folder while the slice is rebuilt, so each view is
+# written aside and moved into place once all are complete. The folder also
+# takes the GDS of the same database, so that the top merges exactly the
+# layout whose views it was built on. The views of the previous database
+# stay beside them as *.previous.
 slice-views: $(SLICE_VIEWS)/pbw_slice.lef
 
-$(SLICE_VIEWS)/pbw_slice.lef: $(SLICE_ROUTED_ODB)
+$(SLICE_VIEWS)/pbw_slice.lef: $(SLICE_FINAL_GDS) $(PBW_SLICE_ROOT)/flow/pbw_slice/views.tcl $(PBW_SLICE_ROOT)/flow/pbw_slice/merge_view.py
 	rm -rf $(SLICE_VIEWS)/new && mkdir -p $(SLICE_VIEWS)/new
 	for corner in ss tt ff; do \
 	  PBW_VIEW_CORNER=$$corner PBW_VIEWS=$(SLICE_VIEWS)/new PBW_ROOT=$(PBW_SLICE_ROOT) \
-	  PBW_ODB=$(SLICE_ROUTED_ODB) PBW_SPEF=$(SLICE_ROUTED_SPEF) \
+	  PBW_ODB=$(SLICE_FINAL_ODB) PBW_SPEF=$(SLICE_FINAL_SPEF) \
 	  openroad -exit -no_init -threads 8 $(PBW_SLICE_ROOT)/flow/pbw_slice/views.tcl \
 	    > $(SLICE_VIEWS)/new/pbw_slice_$$corner.log 2>&1 || exit 1; \
 	done
+	cp $(SLICE_FINAL_GDS) $(SLICE_VIEWS)/new/pbw_slice.gds
 	for file in pbw_slice.lef pbw_slice_ss.lib pbw_slice_tt.lib pbw_slice_ff.lib \
-	            pbw_slice_ss.latency pbw_slice_tt.latency pbw_slice_ff.latency; do \
+	            pbw_slice_ss.latency pbw_slice_tt.latency pbw_slice_ff.latency pbw_slice.gds; do \
 	  test -s $(SLICE_VIEWS)/new/$$file || exit 1; \
 	done
-	for file in pbw_slice.lef pbw_slice_ss.lib pbw_slice_tt.lib pbw_slice_ff.lib \
+	for file in pbw_slice.gds pbw_slice.lef pbw_slice_ss.lib pbw_slice_tt.lib pbw_slice_ff.lib \
 	            pbw_slice_ss.latency pbw_slice_tt.latency pbw_slice_ff.latency \
 	            pbw_slice_ss.log pbw_slice_tt.log pbw_slice_ff.log; do \
 	  if [ -f $(SLICE_VIEWS)/$$file ]; then cp -p $(SLICE_VIEWS)/$$file $(SLICE_VIEWS)/$$file.previous; fi; \
 	  mv $(SLICE_VIEWS)/new/$$file $(SLICE_VIEWS)/$$file; \
 	done
 	rmdir $(SLICE_VIEWS)/new
+	cd $(SLICE_VIEWS) && md5sum pbw_slice.gds pbw_slice.lef pbw_slice_*.lib pbw_slice_*.latency > views.md5
 
 # Picture of the routed slice
-slice-picture: $(SLICE_ROUTED_ODB)
-	cd $(PBW_SLICE_ROOT) && QT_QPA_PLATFORM=offscreen PICTURE_ODB=$(SLICE_ROUTED_ODB) \
+slice-picture: $(SLICE_FINAL_GDS)
+	cd $(PBW_SLICE_ROOT) && QT_QPA_PLATFORM=offscreen PICTURE_ODB=$(SLICE_FINAL_ODB) \
 	  PICTURE_PNG=$(PBW_SLICE_ROOT)/build/pbw_slice/pbw_slice_routed.png \
 	  openroad -gui -exit -no_init -threads 1 flow/pbw_slice/picture.tcl
 

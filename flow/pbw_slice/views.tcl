@@ -36,16 +36,80 @@ report_worst_slack -max
 report_worst_slack -min
 report_clock_min_period
 
-# Write the mean clock arrival at the slice's registers
+# Write the mean clock arrival at the port registers
 # The top's tree clocks each slice pin this much ahead of the spine's
 # registers, so that the registers on both sides of the slice edge line up.
+# Only the registers behind the ports count, since they alone meet the
+# spine's registers.
+set data_inputs {}
+foreach port [all_inputs -no_clocks] {
+  if {![regexp {^(rst_n|scan_en|scan_in|slice_id.*)$} [get_full_name $port]]} {
+    lappend data_inputs $port
+  }
+}
+set data_outputs [lsearch -all -inline -not -exact [lmap port [all_outputs] {get_full_name $port}] scan_out]
+set port_registers {}
+foreach path_end [find_timing_paths -from $data_inputs -path_delay min \
+                    -group_path_count 100000 -endpoint_path_count 1] {
+  dict set port_registers [get_full_name [[$path_end pin] instance]] 1
+}
+foreach path_end [find_timing_paths -to [get_ports $data_outputs] -path_delay min \
+                    -group_path_count 100000 -endpoint_path_count 1] {
+  foreach pin [[$path_end path] pins] {
+    if {[get_property $pin is_register_clock]} {
+      dict set port_registers [get_full_name [$pin instance]] 1
+      break
+    }
+  }
+}
+lassign [::clock_arrival::measure clk] name clock_pins means
+set port_sum 0.0
+set port_count 0
+dict for {pin corners} $clock_pins {
+  if {![dict exists $port_registers [get_full_name [$pin instance]]]} continue
+  set port_sum [expr {$port_sum + [lindex [dict values $corners] 0]}]
+  incr port_count
+}
+if {$port_count == 0} {
+  error "views: no port register found"
+}
+set port_mean [sta::time_sta_ui [expr {$port_sum / $port_count}]]
 set latency [open $views/pbw_slice_$corner.latency w]
-puts $latency [format %.1f [mean_clock_arrival clk]]
+puts $latency [format %.1f $port_mean]
 close $latency
-puts "views: mean clock arrival at the registers [format %.1f [mean_clock_arrival clk]] ps"
+puts "views: mean clock arrival [format %.1f [mean_clock_arrival clk]] ps at all registers, [format %.1f $port_mean] ps at $port_count port registers"
 
 # Write the views
-write_timing_model -library_name pbw_slice_$corner $views/pbw_slice_$corner.lib
+# write_timing_model keeps one clock-to-output table an arc, taken from the
+# slowest path. The scan flops' conditional arcs make the fastest path about
+# 10 ps faster, so the top would read hold at the slice edge that late and
+# miss hold misses there. Each output therefore gets a second arc from the
+# fastest paths, measured here over the model's loads: the top's hold checks
+# take the faster arc and its setup checks the slower one. Both are written
+# without derate, which the top applies to the slice like to its own cells.
+write_timing_model -library_name pbw_slice_$corner $views/pbw_slice_${corner}_model.lib
+unset_timing_derate
+set loads {1.44 2.88 5.76 11.52 23.04 46.08 92.16}
+set fast [open $views/pbw_slice_${corner}_fast.tsv w]
+foreach load $loads {
+  set_load $load [get_ports $data_outputs]
+  foreach port $data_outputs {
+    set line [list $port $load]
+    foreach edge {rise fall} {
+      set path_end [find_timing_paths -path_delay min -${edge}_to [get_ports $port]]
+      if {$path_end eq ""} {
+        error "views: no path to $port"
+      }
+      lappend line [sta::time_sta_ui [[$path_end path] arrival]] \
+        [get_property [get_ports $port] slew_min_$edge]
+    }
+    puts $fast [join $line "\t"]
+  }
+}
+close $fast
+exec python3 $::env(PBW_ROOT)/flow/pbw_slice/merge_view.py $views/pbw_slice_${corner}_model.lib \
+  $views/pbw_slice_${corner}_fast.tsv $views/pbw_slice_$corner.lib >@ stdout
+file delete $views/pbw_slice_${corner}_model.lib $views/pbw_slice_${corner}_fast.tsv
 if {$corner eq "ss"} {
   write_abstract_lef -bloat_occupied_layers $views/pbw_slice.lef
 }

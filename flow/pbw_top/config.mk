@@ -69,6 +69,10 @@ export FOOTPRINT_TCL   = $(TOP_FLOW)/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/macro_place.tcl
 export POST_MACRO_PLACE_TCL = $(PBW_SCRIPTS)/check_macros.tcl
 export TAPCELL_TCL     = $(TOP_FLOW)/tapcell.tcl
+# The spine takes the slice's tap cell. The sign-off's well check counts as a tap
+# only a master that the top itself places, and with RVT taps here it saw none of
+# the slices' 19,360 LVT taps.
+export TAP_CELL_NAME   = TAPCELL_ASAP7_75t_L
 export POST_TAPCELL_TCL = $(TOP_FLOW)/clamp_place.tcl
 export PDN_TCL         = $(TOP_FLOW)/pdn.tcl
 export POST_PDN_TCL    = $(TOP_FLOW)/power_join.tcl
@@ -117,16 +121,28 @@ export TOP_SETUP_MARGIN      = 40
 export SLICE_CLOCK_INSERTION_PS := $(shell cat $(SLICE_VIEWS)/pbw_slice_ss.latency 2>/dev/null)
 export SLICE_CLOCK_DELAY_CELL = BUFx2_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
+# The spine is 27 um tall and 442 um wide, and the stock clustering gave leaves
+# of up to 36 sinks over 102 um of M2 and M4, whose slew at the typical corner
+# reached 62.7 ps against 60. A leaf now takes at most 20 sinks within 30 um.
+export CTS_CLUSTER_SIZE       = 20
+export CTS_CLUSTER_DIAMETER   = 30
 export PRE_CTS_TCL            = $(TOP_FLOW)/pre_cts.tcl
 export POST_CTS_TCL           = $(TOP_FLOW)/cts.tcl
 export HOLD_SLACK_MARGIN      = 15
 export SETUP_SLACK_MARGIN     = 40
 
 # Route
-# A repair round with extracted parasitics follows detailed routing.
+# Detailed routing keeps a copy of its database and reports with the global
+# route's parasitics.
 export POST_DETAIL_ROUTE_TCL = $(PBW_SCRIPTS)/route_eco.tcl
-# The flow clears HOLD_SLACK_MARGIN before routing, so the round takes its own copy.
+
+# Post-route repair
+# flow/scripts/eco.tcl runs on the final database with its extracted
+# parasitics, as the flow variant eco. The flow clears HOLD_SLACK_MARGIN
+# before routing, so the round takes its own copy. Setup below 20 ps is
+# repaired, and hold repair keeps that much setup.
 export PBW_ECO_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
+export PBW_ECO_SETUP_MARGIN = 20
 
 # Reports
 export SKIP_REPORT_METRICS = 0

@@ -6,6 +6,7 @@ TOP_RESULTS := $(TOP_WORK)/results/asap7/pbw_top/base
 TOP_PLACED_ODB := $(TOP_RESULTS)/3_place.odb
 TOP_EARLY_INPUT := $(TOP_RESULTS)/1_synth.v
 TOP_SLICE_VIEWS := $(TOP_WORK)/slice_views
+TOP_FINAL := $(TOP_WORK)/results/asap7/pbw_top/eco
 
 # Run ORFS on the top
 # The platform sets DONT_USE_CELLS itself, so the extra entry goes on the command line.
@@ -17,18 +18,23 @@ TOP_ORFS = $(MAKE) -C $(FLOW_HOME) \
 	NUM_CORES=6 \
 	DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*"
 
-.PHONY: top-handoff top-views top-synth top-floorplan top-place top-cts top-grt top-route top-final top-bumps top-early top-picture
+.PHONY: top-handoff top-views top-synth top-floorplan top-place top-cts top-grt top-route top-final top-eco top-bumps top-early top-picture
 
 # Take a copy of the slice views for one run
 # The slice's flow may write new views while the top runs, so every step of a
-# run reads the same copy. Run from synthesis again after new views.
-top-views:
+# run reads the same copy, the GDS merge included. The copy is taken again,
+# and the top rebuilt from synthesis, only when the views' content changes.
+# CI synthesizes the top before any slice layout exists: TOP_VIEWS_FROM= then
+# leaves the slice a black box.
+TOP_VIEWS_FROM ?= slice-views
+top-views: $(TOP_VIEWS_FROM)
 	mkdir -p $(TOP_SLICE_VIEWS)
-	if [ -f build/pbw_slice/views/pbw_slice.lef ]; then \
-	  cp -p build/pbw_slice/views/pbw_slice.lef build/pbw_slice/views/pbw_slice_*.lib build/pbw_slice/views/pbw_slice_*.latency $(TOP_SLICE_VIEWS)/ && \
-	  md5sum $(TOP_SLICE_VIEWS)/pbw_slice.lef $(TOP_SLICE_VIEWS)/pbw_slice_*.lib $(TOP_SLICE_VIEWS)/pbw_slice_*.latency | tee $(TOP_SLICE_VIEWS)/views.md5; \
-	else \
+	if [ ! -f build/pbw_slice/views/views.md5 ]; then \
 	  echo "top-views: no slice views yet, the slice stays a black box"; \
+	elif ! cmp -s build/pbw_slice/views/views.md5 $(TOP_SLICE_VIEWS)/views.md5; then \
+	  cd build/pbw_slice/views && md5sum -c --quiet views.md5 && \
+	  cp -p pbw_slice.gds pbw_slice.lef pbw_slice_*.lib pbw_slice_*.latency views.md5 $(TOP_SLICE_VIEWS)/ && \
+	  cd $(TOP_SLICE_VIEWS) && md5sum -c views.md5; \
 	fi
 
 top-synth: top-views
@@ -50,20 +56,32 @@ top-grt: top-cts
 top-route: top-grt
 	$(TOP_ORFS) route
 
-# The slice's layout is taken only for the GDS merge, so the top can be
-# placed and routed while the slice is finished.
-top-final: top-route slice-final
-	cp -p build/pbw_slice/results/asap7/pbw_slice/base/6_final.gds $(TOP_SLICE_VIEWS)/pbw_slice.gds
-	md5sum $(TOP_SLICE_VIEWS)/pbw_slice.gds | tee -a $(TOP_SLICE_VIEWS)/views.md5
+top-final: top-route
+	cd $(TOP_SLICE_VIEWS) && md5sum -c --quiet views.md5
 	$(TOP_ORFS) finish
+
+# Post-route repair with extracted parasitics, as for the slice
+top-eco: $(TOP_FINAL)/6_final.gds
+
+$(TOP_FINAL)/6_final.gds: $(TOP_RESULTS)/6_final.odb flow/scripts/eco.tcl
+	cd $(TOP_SLICE_VIEWS) && md5sum -c --quiet views.md5
+	rm -rf $(TOP_FINAL) && mkdir -p $(TOP_FINAL)
+	$(TOP_ORFS) FLOW_VARIANT=eco PBW_ECO_BASE=$(TOP_RESULTS) \
+	  RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
+	test -s $(TOP_FINAL)/6_1_fill.odb
+	$(TOP_ORFS) FLOW_VARIANT=eco do-6_report do-gds
+	test -s $(TOP_FINAL)/6_final.odb && test -s $(TOP_FINAL)/6_final.spef && test -s $(TOP_FINAL)/6_final.gds
+
+$(TOP_RESULTS)/6_final.odb:
+	$(MAKE) top-final
 
 # Hand-off views of the routed top, one openroad session per corner
 TOP_HANDOFF := $(TOP_WORK)/views
-top-handoff: top-final
+top-handoff: top-eco
 	mkdir -p $(TOP_HANDOFF)
 	for corner in ss tt ff; do \
 	  PBW_VIEW_CORNER=$$corner PBW_VIEWS=$(TOP_HANDOFF) PBW_ROOT=$(CURDIR) SLICE_VIEWS=$(TOP_SLICE_VIEWS) \
-	  PBW_ODB=$(TOP_RESULTS)/6_final.odb PBW_SPEF=$(TOP_RESULTS)/6_final.spef \
+	  PBW_ODB=$(TOP_FINAL)/6_final.odb PBW_SPEF=$(TOP_FINAL)/6_final.spef \
 	  openroad -exit -no_init -threads 4 flow/pbw_top/views.tcl \
 	    > $(TOP_HANDOFF)/pbw_top_$$corner.log 2>&1 || exit 1; \
 	done
@@ -83,5 +101,5 @@ top-early: top-synth
 
 # Draw the routed top
 top-picture:
-	PICTURE_ODB=$(TOP_RESULTS)/6_final.odb PICTURE_PNG=$(TOP_WORK)/pbw_top_routed.png \
+	PICTURE_ODB=$(TOP_FINAL)/6_final.odb PICTURE_PNG=$(TOP_WORK)/pbw_top_routed.png \
 		QT_QPA_PLATFORM=offscreen openroad -gui -no_splash -exit flow/pbw_top/picture.tcl
