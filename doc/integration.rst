@@ -1,7 +1,58 @@
-Integration
-===========
+Integration notes
+=================
 
-``pbw_top`` is integrated into the GPU as one hard block with four interfaces: the primitive port from the front end on the west edge, the AXI4 write master on the east edge, the configuration ring on the north edge, and the power controller, clock, reset and test pins on the west edge. Its slices sit on their own switched rail (``VDD_PB``), and the rest of the block sits on the GPU rail (``VDD``). The ports, registers and formats are specified in Interface. This page tells you how to connect, configure and power the block and how to read what it writes.
+``pbw_top`` is one hard block of 442.368 x 234.36 um. A spine runs east to west through its middle on the GPU rail (``VDD``), with four ``pbw_slice`` partitions below it and four mirrored above it on a switched rail (``VDD_PB``). The front-end port, clocks, resets, power control and scan pins are on the west edge, the AXI4 write master on the east edge and the configuration ring on the north edge. What is seen at the ports and registers is specified in Interface.
+
+The block is not signed off yet. The slice passes its sign-off alone, while the top still misses its clock slew, a well-tap item and the drop of ``VDD_PB`` and ``VSS``.
+
+Ports and timing budgets
+------------------------
+
+Every port lies on the edge given below, which ``scripts/check_top.tcl`` checks on the routed top (``make check-top``). The west and east pins are on M4 between y = 104.68 um and 129.68 um, level with the spine. The north pins are on M5 between x = 219.16 um and 223.21 um, above the channel between ``u_slice_5`` and ``u_slice_6``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - pins
+     - clock
+     - input and output delay (max, min)
+     - driver and load assumed
+   * - west
+     - ``prim_valid``, ``prim_ready``, ``prim_data[95:0]``, ``prim_pass_done``
+     - 99
+     - ``clk``
+     - 470 ps, 0 ps
+     - BUFx2 driver, 5 fF load
+   * - west
+     - ``clk``, ``rst_n``, ``pwr_iso_en``, ``scan_en``
+     - 4
+     - 
+     - see Clocks, Resets and Scan
+     - BUFx2 driver
+   * - west
+     - ``scan_in[9:0]``, ``scan_out[9:0]``
+     - 20
+     - ``clk`` (chains 0 to 8), ``ring_clk`` (chain 9)
+     - 2 ns, 0 ps in shift mode
+     - BUFx2 driver, 5 fF load
+   * - east
+     - ``axi_aw*``, ``axi_w*``, ``axi_b*``
+     - 206
+     - ``clk``
+     - 590 ps, 0 ps
+     - BUFx2 driver, 10 fF load
+   * - north
+     - ``ring_clk``, ``ring_rst_n``, ``ring_in_valid``, ``ring_in_data[7:0]``, ``ring_out_valid``, ``ring_out_data[7:0]``
+     - 20
+     - ``ring_clk``
+     - 4.5 ns, 0 ps
+     - BUFx2 driver, 5 fF load
+
+The delays are counted from the clock edge at the block's own registers, not at the ``clk`` pin. The constraints take as reference the register whose arrival lies nearest the mean of all registers on that clock. Your flops at the other end of each port must therefore clock in step with the block's registers, which is the case when your tree balances the ``clk`` pin for the block's insertion delay given in the Liberty views (see the figures below).
+
+The functional ports keep their budgets in scan shift. In the functional modes the scan ports have no setup check, because the tester shifts at 10 ns.
 
 Clocks
 ------
@@ -11,72 +62,228 @@ Clocks
 
    * - clock
      - frequency
-     - source
      - edge
+     - clocks
    * - ``clk``
-     - 850 MHz
-     - the GPU core clock
+     - 850 MHz (1.176 ns), 100 MHz in scan shift
      - west
+     - the spine's core registers and, through one clock gate for each slice, the eight slices
    * - ``ring_clk``
-     - 100 MHz
-     - the configuration ring's clock, shared with the other ring nodes
+     - 100 MHz (10 ns)
      - north
+     - the ring node and the ring side of the two crossings
 
-The two clocks are asynchronous to each other, and the block needs no phase relation between them. ``clk`` must run whenever ``rst_n`` or ``pwr_iso_en`` changes, and ``ring_clk`` whenever ``rst_n`` or ``ring_rst_n`` changes. In scan shift the tester drives both at 10 ns with ``scan_en`` high and ``pwr_iso_en`` low.
-
-The port budgets are counted from the mean clock arrival at the block's port registers:
-
-.. list-table::
-   :header-rows: 1
-
-   * - ports
-     - edge
-     - input and output delay
-   * - ``prim_*``
-     - west
-     - 470 ps of ``clk``
-   * - ``axi_*``
-     - east
-     - 590 ps of ``clk``
-   * - ``ring_in_*``, ``ring_out_*``
-     - north
-     - 4.5 ns of ``ring_clk``
-
-``rst_n``, ``ring_rst_n`` and ``pwr_iso_en`` are asynchronous inputs and are synchronized inside.
+The two clocks are asynchronous and need no phase relation. The timing allows 35 ps of setup and 8 ps of hold uncertainty on both, which must cover the jitter of the clocks that you deliver. ``clk`` must run whenever ``rst_n`` or ``pwr_iso_en`` changes, and ``ring_clk`` whenever ``rst_n`` or ``ring_rst_n`` changes, because each of these inputs is synchronized inside.
 
 Resets
 ------
 
-``rst_n`` resets the core and ``ring_rst_n`` the ring node. You can assert either alone, at any time, and in any order with the other. Their minimum lengths are given in Interface, section "Resets". Note that ``rst_n`` must be held with both clocks running, because part of the configuration crossing is reset on the ring side.
+``rst_n`` resets the core and ``ring_rst_n`` the ring node. Both are active low, asynchronous inputs whose release is synchronized inside, and you can assert either alone, at any time and in any order. The minimum lengths and what each reset leaves alone are given in Interface, section "Resets". Hold ``rst_n`` with both clocks running, because the committed configuration on the ring side is reset by it too.
 
-After ``rst_n`` the core is disabled and the allocator starts again at block 0. You must commit the configuration again before the block accepts primitives. A commit without new writes is enough, because the ring's working registers survive a core reset. After ``ring_rst_n`` alone the working registers read their reset values, but the core keeps its committed configuration and keeps running.
+After ``rst_n`` the core is disabled, the allocator restarts at block 0, and the spine takes the slices through the same reset and clear as after a power-up. You must write ``COMMIT`` again before the block accepts primitives. A commit without new writes is enough, because the ring's working registers survive a core reset. After ``ring_rst_n`` alone the working registers read their reset values, while the core keeps its committed configuration and its traffic.
 
-Keep ``pwr_iso_en`` high whenever ``VDD_PB`` is not within its operating range, including while the chip powers up. The block then holds the slices isolated until you lower it.
+Each reset input is bounded to one core cycle (1,176 ps) from the pin to its synchronizer, and its hold check is removed.
 
 Power sequence
 --------------
 
-The SoC power controller may switch ``VDD_PB`` off between geometry passes. To switch the slices off:
+The slices draw from ``VDD_PB``, which your PMIC may switch off between geometry passes. The spine stays on ``VDD``. Every slice output passes a clamp on ``VDD`` beside the slice, which holds it at 0 while ``pwr_iso_en`` is high or the spine's power control holds the slices.
 
-1. Let the block drain. It is drained once ``STATUS.PASS_OPEN`` is 0, which is the case after ``prim_pass_done`` has pulsed for the last end-of-pass marker, and the front end offers no word.
-2. Raise ``pwr_iso_en``. The clamps close at once.
-3. Wait at least four ``clk`` cycles, until ``prim_ready`` has fallen, so that the spine has registered the isolation.
-4. Remove ``VDD_PB``.
+To switch the slices off:
+
+#. Let the block drain. It is drained when ``STATUS.PASS_OPEN`` reads 0, which is the case once ``prim_pass_done`` has pulsed for the last end-of-pass marker, and the front end offers no word.
+#. Raise ``pwr_iso_en``. The clamps close at once.
+#. Wait until ``prim_ready`` has fallen, at least four ``clk`` cycles. By then the spine has registered the isolation and stopped the slice clocks.
+#. Remove ``VDD_PB``.
 
 To switch them on:
 
-1. Restore ``VDD_PB`` and wait until it is within its operating range.
-2. Lower ``pwr_iso_en``.
-3. Wait for ``prim_ready`` to rise (``STATUS.SLICES_READY`` reads 1 as well). The block resets and clears the slices, resends the pass base and refills its pointer pools before it accepts a word.
+#. Restore ``VDD_PB`` and wait until it is within its operating range.
+#. Lower ``pwr_iso_en``.
+#. Wait for ``prim_ready`` to rise (``STATUS.SLICES_READY`` reads 1 as well). In the meantime the spine runs the slice clocks with the slice reset asserted for eight cycles while the clamps stay closed, opens the clamps, releases the reset, waits for each slice to clear its 64 bin states, and then resends the pass base and refills the pointer pools.
+
+Follow these rules:
+
+* Keep ``pwr_iso_en`` high whenever ``VDD_PB`` is outside its operating range, including while the chip powers up, because the clamp's hold flop is only defined once ``clk`` and ``rst_n`` have acted.
+* Change ``pwr_iso_en`` only while ``clk`` runs.
+* ``rst_n`` may be asserted with the slices off. They stay isolated until you lower ``pwr_iso_en``, and the block then comes up as described above.
+* Keep ``pwr_iso_en`` low and ``VDD_PB`` on during scan shift, because chains 0 to 7 run through the slices.
 
 A pass whose head blocks were reserved before the slices went off keeps them, so you can switch the rail off as soon as ``prim_pass_done`` has pulsed.
 
-If ``pwr_iso_en`` rises while ``STATUS.PASS_OPEN`` is 1, the block sets ``STATUS.ISO_ERROR`` and discards the open pass. ``prim_pass_done`` does not pulse for it, and its lists are overwritten by the next pass, which starts at the same base. The front end must then send that pass again from its start. ``ISO_ERROR`` stays set until a core reset.
+If ``pwr_iso_en`` rises while ``STATUS.PASS_OPEN`` is 1, the block sets ``STATUS.ISO_ERROR`` and discards the open pass. ``prim_pass_done`` does not pulse for it, and the next pass starts at the same base and overwrites its lists, so the front end must send that pass again from its start. ``ISO_ERROR`` stays set until a core reset. In the constraints ``pwr_iso_en`` is a constant in each sign-off mode. The flow bounds its path to the clamps to one core cycle so that all clamps close within a cycle of each other.
+
+Supplies, bumps and IR drop
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - feeds
+     - switched
+   * - ``VDD``
+     - the spine, its clamps and clock gates
+     - never
+   * - ``VDD_PB``
+     - the eight slices (each slice's ``VDD`` pin)
+     - off between geometry passes
+   * - ``VSS``
+     - both, joined in metal across the spine
+     - never
+
+All rails are 0.7 V nominal. M8 and M9 carry power only, and the bumps feed the M9 straps. The bumps stand on a 50 um grid of nine columns at x = 21.184 um + 50 um k (k = 0 to 8) and five rows, one of them on the spine's axis, with 16 um pads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - row
+     - y (um)
+     - over
+     - even columns (k = 0, 2, 4, 6, 8)
+     - odd columns (k = 1, 3, 5, 7)
+   * - 2
+     - 217.18
+     - upper slices
+     - ``VDD_PB``
+     - ``VSS``
+   * - 1
+     - 167.18
+     - upper slices
+     - ``VSS``
+     - ``VDD_PB``
+   * - 0
+     - 117.18
+     - spine
+     - ``VDD``
+     - ``VSS``
+   * - -1
+     - 67.18
+     - lower slices
+     - ``VSS``
+     - ``VDD_PB``
+   * - -2
+     - 17.18
+     - lower slices
+     - ``VDD_PB``
+     - ``VSS``
+
+That gives 5 ``VDD``, 18 ``VDD_PB`` and 22 ``VSS`` bumps. ``signoff/pbw_top.bumps.toml`` holds the feed points that the drop analysis uses as its sources, three points on each M9 strap of the bump's net under its pad (270 in all). It is generated by ``scripts/bump_sources.tcl`` from the floorplan's M9 straps, and ``make top-bumps`` writes it again and fails if it differs from the committed table.
+
+The static drop is allowed 3% per rail at 1.25 times the peak workload's power, which is 2.4% at the workload's power as the sign-off computes it. The levels share it because their drops add:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - share
+     - at 0.7 V
+     - from, to
+   * - ``pbw_slice``
+     - 0.6%
+     - 4.2 mV
+     - the slice's M6 power pins to its cells
+   * - ``pbw_top``
+     - 1.8%
+     - 12.6 mV
+     - the bumps to the slice pins and the spine's cells
+
+The analysis takes each bump as an ideal source at 0.7 V, so the drop of your package and PMIC is outside this budget. The measured drop of each rail is in the figures below, and ``make ir-maps`` draws the drop maps of both levels from the sign-off runs.
+
+Scan
+----
+
+The block has ten scan chains built from the kit's scan flops. No chain crosses a rail or a clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - registers
+     - shift clock
+     - rail
+     - length
+     - ``scan_out`` against ``scan_in``
+   * - 0 to 7
+     - slice k, through ``u_slice_k``
+     - ``clk``
+     - ``VDD_PB``
+     - 3,241 each
+     - inverted
+   * - 8
+     - the spine's ``clk`` registers
+     - ``clk``
+     - ``VDD``
+     - 3,044
+     - not inverted
+   * - 9
+     - the spine's ``ring_clk`` registers
+     - ``ring_clk``
+     - ``VDD``
+     - 300
+     - not inverted
+
+To shift:
+
+#. Keep ``VDD_PB`` on and ``pwr_iso_en`` at 0. The clamp enable includes ``~scan_en``, so the clamps stay open during shift and the slice chains reach ``scan_out[0]`` to ``scan_out[7]``.
+#. Stop the clocks or slow them to the shift rate, then raise ``scan_en``. It is timed like a register input with an input delay of 0, so change it only while the clocks are stopped or slow.
+#. Run ``clk`` and ``ring_clk`` at 10 ns. They may come from one source. The slice clock gates take their test enable from ``scan_en`` and pass the clock.
+#. Drive ``scan_in`` and sample ``scan_out`` within the 2 ns budgets above. A bit appears at ``scan_out[k]`` after the chain's length in cycles, inverted on chains 0 to 7.
+
+The resets may have either value during shift, because every reset is synchronous and the scan input takes over the flop's data input. ``scan_out`` is undefined outside scan shift. The constraints time the shift as the mode ``shift``, with both clocks at 10 ns, ``scan_en`` at 1 and ``pwr_iso_en`` at 0.
+
+``make scan-shift`` simulates this protocol on the final netlists. ``scripts/gatesim/scan_shift.sh`` traces each chain's length and inversion from the netlist, shifts a random pattern through every chain for three times the longest length, and fails on any difference, on a chain that it cannot trace, or on a run without a verdict. You can run it alone::
+
+   scripts/gatesim/scan_shift.sh top build/gatesim/scan_top \
+       build/pbw_slice/results/asap7/pbw_slice/base/6_final.v \
+       build/pbw_top/results/asap7/pbw_top/base/6_final.v
+
+The top runs two-state in Verilator, so unknowns are checked only in the slice's own run (``scan_shift.sh slice``, in Icarus). Capture and test patterns are not covered here.
+
+Ring programming
+----------------
+
+The block is one node of the daisy-chained configuration ring, with node ID 2. Connect ``ring_in_*`` to the previous node's output and ``ring_out_*`` to the next node's input. The node forwards every byte one ``ring_clk`` cycle later and changes only frames with its own ID, so no other node on the ring may use ID 2. The frame format and the registers are given in Interface, section "Configuration ring".
+
+A write reaches only the ring's working registers. The core sees registers 0 to 4 once you write ``COMMIT``, and it takes the committed copy within eight ``clk`` cycles. The status registers can be up to 16 ``ring_clk`` cycles old when read.
+
+To start the block after a reset, write these registers and then ``COMMIT``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - value
+   * - ``PB_BASE_LO``, ``PB_BASE_HI``
+     - byte address of the region, 64-byte aligned
+   * - ``PB_SIZE``
+     - number of 64-byte blocks in the region, at least 1,024
+   * - ``FREE_INDEX``
+     - 0
+   * - ``CTRL``
+     - 0x3 (``ENABLE`` and ``STRIP_EN``)
+   * - ``COMMIT``
+     - any value
+
+``PB_BASE`` and ``PB_SIZE`` may only change while ``CTRL.ENABLE`` is 0 in the core.
+
+Freeing passes
+~~~~~~~~~~~~~~
+
+The allocator hands out blocks from the region in a circle and never overwrites a block that software still holds. You tell it which blocks are free through ``FREE_INDEX``, the index of the oldest block still in use.
+
+At each ``prim_pass_done`` (``PASS_COUNT`` counts them), read and keep the pass's ``LAST_PASS_BASE`` and ``LAST_PASS_END``. The lists of that pass start at ``LAST_PASS_BASE + g`` for bin g, and every block of the pass lies from its base up to the next pass's base in the circular order of the region. The two registers change at the next pass end, so read ``PASS_COUNT`` again afterwards to be sure that both belong to the same pass.
+
+Once the consumer has read a pass, write ``FREE_INDEX`` = that pass's ``LAST_PASS_END`` and then ``COMMIT``. This frees the pass and every older one. Free passes in the order in which they ended, because ``FREE_INDEX`` must only move forward through pass ends.
+
+Each pass starts with 512 contiguous head blocks. If they do not fit before the end of the region, the allocator leaves the blocks up to the end unused and starts the heads at block 0. The skipped blocks stay counted as in use until you free the pass whose heads skipped them. One block of the region always stays unused, so that a full region can be told from an empty one.
+
+While the allocator waits for space, ``STATUS.ALLOC_STALL`` reads 1, and the block stops accepting primitives once the slices run out of pointers or the next pass's heads cannot be reserved. Freeing a pass releases it. Size the region for every pass that is held at once. A pass takes 512 head blocks and about one more block for every seven restart codes of 66 bits that a bin receives.
 
 AXI integration
 ---------------
 
-The block is a write-only AXI4 master. It has no read channels.
+The block is a write-only AXI4 master with no read channels.
 
 .. list-table::
    :header-rows: 1
@@ -104,44 +311,12 @@ The block is a write-only AXI4 master. It has no read channels.
 
 Addresses lie in the parameter-buffer region, from ``PB_BASE`` to ``PB_BASE + 64 * PB_SIZE - 1``. The block never reads memory, and nothing it writes depends on a response other than the count of bursts in flight. Backpressure on ``axi_awready`` or ``axi_wready`` only slows the block down.
 
-Ring integration
-----------------
+Reading a list
+--------------
 
-The block is one node of the daisy-chained configuration ring, with node ID 2. You connect ``ring_in_*`` to the previous node's output and ``ring_out_*`` to the next node's input. The node forwards every byte one ``ring_clk`` cycle later and changes only frames with its own ID. No other node on the ring may use ID 2. The frame format and the registers are given in Interface, section "Configuration ring".
+Each of the 512 bins (g = 32 y + x) has one list in each pass, a chain of 64-byte blocks that starts at the head block ``B + g`` for the pass base ``B``. The code and block format is given in Interface, sections "Codes" and "Blocks and lists". To decode a list, start from an empty bin state and update your own copy of the reuse FIFO, the winding and the last draw ID after every code, as the encoder does. The first code of every list is a restart that carries its draw ID.
 
-A write reaches only the ring's working registers. The core sees registers 0 to 4 once you write ``COMMIT``, and it takes the committed copy within eight ``clk`` cycles. Status registers are refreshed continuously and can be up to 16 ``ring_clk`` cycles old when read.
-
-To start the block after a reset, write the registers below and then ``COMMIT``.
-
-.. list-table::
-   :header-rows: 1
-
-   * - register
-     - value
-   * - ``PB_BASE_LO``, ``PB_BASE_HI``
-     - byte address of the region, 64-byte aligned
-   * - ``PB_SIZE``
-     - number of 64-byte blocks in the region, at least 1,024
-   * - ``FREE_INDEX``
-     - 0
-   * - ``CTRL``
-     - 0x3 (``ENABLE`` and ``STRIP_EN``)
-   * - ``COMMIT``
-     - any value
-
-``PB_BASE`` and ``PB_SIZE`` may only change while ``CTRL.ENABLE`` is 0 in the core.
-
-Parameter-buffer format
------------------------
-
-Each of the 512 bins (g = 32 y + x) has one list in each pass. A list is a chain of 64-byte blocks and starts at the head block ``B + g``, where ``B`` is the pass base. A block holds codes in bits 479:0, the index of the next block in bits 499:480 and zeros in bits 511:500. The list ends with a link code whose end flag is 1, and that block's next index is 0. The codes, their format and the rules for choosing them are given in Interface, sections "Codes" and "Blocks and lists".
-
-To decode a list, start from an empty bin state and update your own copy of the reuse FIFO, the winding and the last draw ID after every code, exactly as the encoder does. The first code of every list is a restart that carries its draw ID.
-
-Worked example
-~~~~~~~~~~~~~~
-
-This example follows bin (5, 2) through the first pass after a reset, with ``PB_BASE`` at 0x80000000 and ``CTRL`` at 0x3. The bin number is g = 69, handled by slice 1 at local index 9. The pass base is 0, so the head block is block 69 at byte address 0x8000_1140. The front end sends three words.
+The example below follows bin (5, 2) through the first pass after a reset, with ``PB_BASE`` at 0x80000000 and ``CTRL`` at 0x3. The bin number is g = 69, handled by slice 1 at local index 9. The pass base is 0, so the head block is block 69 at byte address 0x8000_1140. The front end sends three words.
 
 .. list-table::
    :header-rows: 1
@@ -159,9 +334,7 @@ This example follows bin (5, 2) through the first pass after a reset, with ``PB_
      - end-of-pass marker
      - 0x04000000_00000000_00000000
 
-Word 1 finds the bin empty (fill 0), so it is encoded as a restart that carries the draw ID, and all three references are new. The restart pushes A, B and C in that order, so the FIFO holds C, B, A as entries 0, 1, 2, the winding is 1 and the last draw ID is 0x05A.
-
-Word 2 has the same draw ID and strip codes are allowed. With winding 1 the expected edge is (entry 0, entry 1) = (C, B), which equals (``v0``, ``v1``), so it is a continue. Its ``v2`` (A) is entry 2 of the FIFO, so the reference is a 4-bit hit. Word 3 then ends the list with a link code whose end flag is 1.
+Word 1 finds the bin empty, so it is encoded as a restart that carries the draw ID, with three new references. The restart pushes A, B and C in that order, so the FIFO holds C, B, A as entries 0, 1, 2, the winding is 1 and the last draw ID is 0x05A. Word 2 has the same draw ID. With winding 1 the expected edge is (entry 0, entry 1) = (C, B), which equals (``v0``, ``v1``), so it is a continue, and its ``v2`` (A) is a hit on entry 2. Word 3 ends the list with a link code whose end flag is 1.
 
 .. list-table::
    :header-rows: 1
@@ -226,42 +399,21 @@ Word 2 has the same draw ID and strip codes are allowed. With winding 1 the expe
      - end flag
      - 1
      - 1
-   * - 479:87
-     - after the link
-     - 0
-     - 
-   * - 499:480
-     - next block index
-     - 0
-     - 
-   * - 511:500
-     - unused
+   * - 511:87
+     - rest of the block, next block index included
      - 0
      - 
 
-The restart is 78 bits, the continue 6 and the link 3, so the block holds 87 bits of codes. Its bytes 0 to 10 are::
+The block holds 87 bits of codes. Its bytes 0 to 10 are::
 
    D6 02 01 0A 40 40 01 0C 28 00 75
 
 and bytes 11 to 63 are 0. The block goes out as one burst with ``axi_awaddr`` = 0x00_8000_1140, ``axi_awlen`` = 3, ``axi_awsize`` = 4 and ``axi_awburst`` = 1. Beat 0 carries ``axi_wdata`` = 0x00000000_00750028_0C014040_0A0102D6, and beats 1 to 3 carry zeros.
 
-Freeing passes
---------------
+Delivered views
+---------------
 
-The allocator hands out blocks from the region in a circle and never overwrites a block that software still holds. You tell it which blocks are free through ``FREE_INDEX``, the index of the oldest block still in use.
-
-At each ``prim_pass_done`` (``PASS_COUNT`` counts them), read and keep the pass's ``LAST_PASS_BASE`` and ``LAST_PASS_END``. The lists of that pass start at ``LAST_PASS_BASE + g``. Every block of the pass lies from its base up to the next pass's base, in the circular order of the region. The two registers change at the next pass end, so read ``PASS_COUNT`` again afterwards to be sure that both belong to the same pass.
-
-Once the consumer has read a pass, write ``FREE_INDEX`` = that pass's ``LAST_PASS_END`` and then ``COMMIT``. This frees the pass and every older one. Free passes in the order in which they ended, because ``FREE_INDEX`` must only move forward through pass ends.
-
-Each pass starts with 512 contiguous head blocks. If they do not fit before the end of the region, the allocator leaves the blocks up to the end unused and starts the heads at block 0. These skipped blocks stay counted as in use until you free the pass whose heads skipped them. One block of the region always stays unused, so that a full region can be told from an empty one.
-
-While the allocator waits for space, ``STATUS.ALLOC_STALL`` reads 1, and the block stops accepting primitives once the slices run out of pointers or the next pass's heads cannot be reserved. Freeing a pass releases it. Size the region for every pass that is held at once. A pass takes 512 head blocks and about one more block for every seven restart codes of 66 bits that a bin receives.
-
-Hand-off views
---------------
-
-The views below are built from a clean checkout by the flow and are not kept in the repository. They exist only after a full flow run of both levels.
+``make`` builds both levels to GDS with their timing views, and ``make handoff`` collects the views of each level into ``build/handoff/pbw_slice`` and ``build/handoff/pbw_top``. Each folder has a manifest with the SHA-256 and size of every file, the commit it was built from (and whether the checkout had changes), and the flow or sign-off run that each file comes from. Nothing of this is kept in the repository.
 
 .. list-table::
    :header-rows: 1
@@ -271,24 +423,168 @@ The views below are built from a clean checkout by the flow and are not kept in 
      - ``pbw_top``
    * - GDS
      - yes
-     - yes
+     - yes, with the slices merged in
    * - LEF abstract
      - yes
      - yes
-   * - Liberty, slow, typical and fast corners
-     - yes
+   * - Liberty at SS, TT and FF
+     - yes (SS and FF are estimates)
      - yes
    * - netlist
      - yes
-     - yes
-   * - SPEF
-     - one, from the flow's extraction
-     - one, from the flow's extraction
-   * - SDC
-     - one file for every mode, which reads ``SIGNOFF_MODE`` (``func``, ``shift``)
-     - one file for every mode (``func_on``, ``func_off``, ``shift``)
+     - yes, with the slices as instances
+   * - SPEF at SS, TT and FF
+     - from the sign-off's extraction
+     - from the sign-off's extraction
+   * - SDC, one file for each mode
+     - ``func``, ``shift``
+     - ``func_on``, ``func_off``, ``shift``
    * - UPF
-     - ``upf/pbw_slice.upf``: one domain on ``VDD``, which may be off
+     - ``upf/pbw_slice.upf``: one domain on the slice's ``VDD``, which may be off
      - ``upf/pbw_top.upf``: ``VDD`` for the spine, ``VDD_PB`` for each slice, isolation of every slice output by the clamps
+   * - drop maps
+     - ``VDD`` and ``VSS``
+     - ``VDD``, ``VDD_PB`` and ``VSS``
+   * - power-cycle log
+     - 
+     - the run of ``make power-cycle`` on the final netlists
 
-``make`` builds them. The slice's LEF and Liberty are written by ``make slice-views`` into ``build/pbw_slice/views/``, the top's by ``make top-handoff`` into ``build/pbw_top/views/``, and each level's GDS, netlist, SPEF and SDC stand in ``build/*/results/asap7/*/base/`` as ``6_final.*``. Timing views are written in one session per corner, from an SDC without a driving cell on the clock. The UPF is written by hand and is read by no tool here, because neither the flow nor the sign-off reads power intent. IR maps of both rails and the power-cycle simulation result come from ``make signoff``.
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - cells
+   * - SS
+     - 0.63 V, 100 C
+   * - TT
+     - 0.70 V, 25 C
+   * - FF
+     - 0.77 V, 0 C
+
+The kit has one set of extraction rules, so the three SPEF files hold the same extraction. The modes set ``scan_en`` and ``pwr_iso_en`` as constants: ``func_on`` (0, 0), ``func_off`` (0, 1) and ``shift`` (1, 0, both clocks at 10 ns). The timing views are written in one session for each corner from the routed database and its parasitics, with no driving cell on the clocks so that the driver's delay stays out of the arcs.
+
+Measured figures
+----------------
+
+Each row gives the latest figure and the run that measured it. The top's drop and timing will change with the closure runs that follow ``top_route_second``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - target
+     - measured
+     - run
+   * - sign-off, slice
+     - SIGNOFF PASS
+     - SIGNOFF PASS, 27 checks
+     - ``slice_route_sixth``
+   * - sign-off, top
+     - SIGNOFF PASS
+     - SIGNOFF FAIL with 26 checks passed and clocks, lvs, ir and record failed
+     - ``top_route_second``
+   * - setup slack, slice, all modes and corners
+     - at least 0
+     - +125.1 ps
+     - ``slice_route_sixth``
+   * - hold slack, slice, all modes and corners
+     - at least 0
+     - +5.7 ps
+     - ``slice_route_sixth``
+   * - setup slack, top on the slice views
+     - at least 0
+     - +15.7 ps at SS
+     - ``top_route_second``
+   * - hold slack, top on the slice views
+     - at least 0
+     - +2.1 ps at FF
+     - ``top_route_second``
+   * - setup slack, flat across the hierarchy
+     - at least 0
+     - +19.0 ps at SS
+     - ``top_route_second`` (``make flat-sta``)
+   * - hold slack, flat across the hierarchy
+     - at least 0
+     - -27.1 ps at FF, -15.7 ps at SS (missed)
+     - ``top_route_second`` (``make flat-sta``)
+   * - clock insertion delay of ``clk`` at the spine's registers
+     - 
+     - 528 ps at SS, 324 ps at FF
+     - ``top_route_second``
+   * - slice registers against the spine's mean clock arrival
+     - within 58.8 ps
+     - 22.5 ps at SS, 14.5 ps at FF
+     - ``top_route_second``
+   * - clock skew
+     - 
+     - 77 ps
+     - ``top_route_second``
+   * - clock slew at TT
+     - at most 60 ps
+     - 62.7 ps on 4 of 3,344 pins (missed)
+     - ``top_route_second``
+   * - power at the peak workload, slice (estimate)
+     - 
+     - 59.2 mW
+     - ``slice_route_sixth``
+   * - power at the peak workload, top (estimate)
+     - 
+     - 481.7 mW
+     - ``top_route_second``
+   * - static drop, slice ``VDD`` (estimate)
+     - at most 0.6%
+     - 0.43%
+     - ``slice_route_sixth``
+   * - static drop, slice ``VSS`` (estimate)
+     - at most 0.6%
+     - 0.43%
+     - ``slice_route_sixth``
+   * - static drop, top ``VDD`` (estimate)
+     - at most 1.8%
+     - 0.53%
+     - ``top_route_second``
+   * - static drop, top ``VDD_PB`` (estimate)
+     - at most 1.8%
+     - 4.06%, 28.4 mV at ``u_slice_4`` (missed)
+     - ``top_route_second``
+   * - static drop, top ``VSS`` (estimate)
+     - at most 1.8%
+     - 3.51%, 24.6 mV at ``u_slice_3`` (missed)
+     - ``top_route_second``
+   * - SLVT share
+     - at most 28%
+     - 11.8% of the block, 12.3% of the slice
+     - ``top_route_second``, ``slice_route_sixth``
+   * - placed instances without taps and fill
+     - about 190,000
+     - 214,499 (24,178 a slice, 21,075 in the spine)
+     - ``top_route_second``
+   * - scan shift, every chain
+     - pattern out unchanged
+     - passes
+     - ``top_route_second`` (``make scan-shift``)
+   * - power cycle on the final netlists
+     - no unknown into the spine, workload matches the model
+     - passes, 410 isolated cycles, 9,781 cycles and 6,392 W beats in all
+     - ``top_route_second`` (``make power-cycle``)
+   * - W beats in the peak workload
+     - at least 95%
+     - 100%
+     - bench ``test=workload``
+   * - slice encode rate
+     - at least 98%
+     - 100%
+     - bench ``test=encode_rate``
+   * - close latency
+     - at most 14 cycles
+     - 12 cycles on all eight slices
+     - bench ``test=latency``
+
+Not checked here
+----------------
+
+* No tool of the flow or the sign-off reads the UPF. A small own check (``make upf-check``) holds ``upf/pbw_top.upf`` against the final netlist: every slice output reaches the spine only through a clamp of the stated sense and enable, and every clamp sits on ``VDD``.
+* The flow's own LVS does not run. The sign-off's lvs check stands in for it, and at the top its well-tap item still fails on the merged GDS (3,784 n-wells reported without a tap inside the mirrored upper slices), though the slice passes the same item alone.
+* The register files in the slice have only a typical Liberty model, which the sign-off derates by 10% instead of 5%. Every figure that rests on it is an estimate: the slice's SS and FF views and the paths through the register files, the power of both levels and the drop of every rail.
+* The gate-level simulations use zero-delay cell functions, so they show function and unknowns, not timing.
+* ``make signoff`` has not yet run end to end from a clean checkout. The flat hold miss, the clock slew, the well-tap item and the drop on ``VDD_PB`` and ``VSS`` stand in ``signoff/pending`` with their figures.

@@ -54,17 +54,144 @@ Levels and sizes
 
    * - level
      - contents
-     - planned size (estimate, before the first synthesis)
+     - planned size
+     - measured size
    * - ``pbw_slice``
      - 64 bins: input queue, bin walker, bin-state RAM, encoder, packer, tail RAM, readout, outbound buffer, pointer pool
      - 22,000 placed instances, 8 macros
+     - 24,178 placed instances with the 8 macros (run ``slice_route_sixth``)
    * - ``pbw_top``
      - spine and eight slices, ``u_slice_0`` to ``u_slice_7``
      - 14,000 placed instances in the spine, 190,000 in all, 64 macros
+     - 21,075 in the spine and 214,499 in all, 64 macros (run ``top_route_second``)
 
-Each slice holds four ``fakeregfile_64x64`` macros for bin state and four ``fakeregfile_128x64`` macros for the open-block tails. The depth of the reuse FIFO is the parameter ``REUSE_DEPTH``. It is planned at 6 and may be set from 4 to 7 after the first synthesis, at the same encode rate.
+Placed instances are every cell and macro of the final layout except tap and fill cells. The planned sizes were estimates made before the first synthesis. The block holds 12.9% more instances than planned, within the 15% that the target check allows.
+
+Each slice holds four ``fakeregfile_64x64`` macros for bin state and four ``fakeregfile_128x64`` macros for the open-block tails. The depth of the reuse FIFO is the parameter ``REUSE_DEPTH``, which may lie from 4 to 7 at the same encode rate. It is 6, because that depth's placed size came nearest the planned 22,000 instances and depth 4 would leave the fourth bin-state macro empty (run ``slice_reuse_depth``).
 
 The supplies are ``VDD`` and ``VSS`` for the spine and ``VDD_PB`` and ``VSS`` for the slices. Inside the slice the nets are called ``VDD`` and ``VSS``, and the top joins each slice's ``VDD`` pin to ``VDD_PB``.
+
+Slice size
+~~~~~~~~~~
+
+The slice synthesizes to 22,627 cells, close to the plan. Its final layout holds 20,486 cells of logic and registers after the flow has removed the buffers of synthesis, and 3,684 cells that the flow adds: 1,275 hold buffers, 1,176 repair buffers, 539 tie cells, 419 clock-tree cells and 275 port buffers. With the 8 macros that makes 24,178.
+
+Spine size
+~~~~~~~~~~
+
+The plan gave the spine's 14,000 instances without a breakdown by unit, so the count below is compared with the total. It is taken from the final netlist of ``pbw_top``, whose flat instance names keep the unit's instance name as a prefix (``u_arbiter.``, ``u_clamp_3.`` and so on). A cell with a unit prefix is counted with that unit. A cell without one is counted with the nearest unit register, clamp, slice input or block output that it feeds. The buffers and clock cells that the flow inserts are counted by the prefix that the flow gives them (``hold``, ``place``, ``clkbuf`` and so on).
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - registers
+     - other cells
+     - total
+     - what the cells hold or do
+   * - AXI master (``u_axi_master``)
+     - 1,806
+     - 6,763
+     - 8,569
+     - east buffer of ten 129-bit beats (1,290 registers) with its write enables and ten-way read select, four-entry AW queue, two AW slots, W register and skid buffer, burst and beat counters
+   * - allocator (``u_allocator``)
+     - 198
+     - 1,394
+     - 1,592
+     - pass base, next block, free space and the next pass's base, a 3-bit pool count for each slice, the pointer bus and its eight valid bits
+   * - input (``u_input``)
+     - 260
+     - 729
+     - 989
+     - two-word skid buffer of 96-bit words with their slice masks, a 3-bit credit counter and a base request for each slice
+   * - arbiter (``u_arbiter``)
+     - 244
+     - 543
+     - 787
+     - a 20-bit copy of each slice's request index (160 registers), requests, grants, beat timing and the two halves of the block address
+   * - configuration crossing (``u_config_crossing``)
+     - 157
+     - 469
+     - 626
+     - the committed copy and the core's copy of the configuration (76 bits each), the toggle and its synchronizer
+   * - ring node (``u_ring_node``)
+     - 134
+     - 485
+     - 619
+     - working registers, frame header, register number, write data and the ring output register
+   * - status crossing (``u_status_crossing``)
+     - 170
+     - 424
+     - 594
+     - an 82-bit status snapshot and its ring-side copy, request and acknowledge with their synchronizers
+   * - broadcast (``u_broadcast``)
+     - 105
+     - 356
+     - 461
+     - centre register of the 96-bit bus, the base flag and a valid bit for each slice
+   * - pass control (``u_pass_control``)
+     - 107
+     - 333
+     - 440
+     - drain count, pass bases and ends, ``PASS_COUNT``, ``ISO_ERROR``
+   * - merge (``u_merge``)
+     - 130
+     - 259
+     - 389
+     - the OR of the eight clamped 128-bit block buses into the east register
+   * - power control (``u_power_control``)
+     - 27
+     - 46
+     - 73
+     - ``pwr_iso_en`` synchronizer, hold flop, sequence state and wait counter, and the ready and live flags of each slice
+   * - reset synchronizers (three)
+     - 6
+     - 3
+     - 9
+     - ``rst_n`` into ``clk`` and ``ring_clk``, ``ring_rst_n`` into ``ring_clk``
+   * - clamps (``u_clamp_0`` to ``u_clamp_7``)
+     - 0
+     - 1,241
+     - 1,241
+     - one AND gate for each of the 154 output bits of each slice, one enable gate for each slice and one gate for ``hold & ~scan_en`` common to all eight
+   * - clock tree
+     - 0
+     - 295
+     - 295
+     - 149 tree buffers, 109 balancing loads, 3 delay buffers, 26 delay cells behind the slice clock gates and the 8 slice clock gates
+   * - hold buffers
+     - 0
+     - 1,842
+     - 1,842
+     - 1,259 on the scan chains, 427 on ``prim_data`` and 156 on functional paths
+   * - repair buffers
+     - 0
+     - 2,190
+     - 2,190
+     - slew, capacitance and wire-length repair, 1,043 of them on the clamped slice outputs along the spine and 216 on the broadcast bus
+   * - port buffers
+     - 0
+     - 300
+     - 300
+     - 119 input and 179 output port buffers, and two on the scan outputs
+   * - tie cells
+     - 0
+     - 59
+     - 59
+     - 24 for ``slice_id`` and 35 for the constant AXI fields
+   * - total
+     - 3,344
+     - 17,731
+     - 21,075
+     -
+
+The units, clamps and clock gates make up 16,397 cells, 2,397 more than the whole plan, and the flow adds 4,678 buffers and tie cells. The difference against the plan therefore has three parts.
+
+The AXI master is over half of the units' cells. Its east buffer is a register file, since the spine has no RAM macro. It holds ten beats because the arbiter books four entries at every grant and frees an entry only when its beat has left the W register, up to about nine cycles after the grant. Ten entries let a grant go out every four cycles, which keeps the W channel saturated.
+
+The clamps add 1,241 cells. Every slice output bit needs its own AND gate on ``VDD`` beside the slice, so their number follows from the 154 outputs of the slice. The per-slice state in the arbiter, allocator and input (index copies, pool counts and credits) grows in the same way with the slice count. The arbiter's index copies let an AW take its address from the request rather than from the merged bus.
+
+The hold buffers, repair buffers, port buffers, clock tree and tie cells are inserted by the flow. Most hold buffers sit on the scan chains, because the flow's mode leaves ``scan_en`` free so that the shift paths between flops with different clock arrivals get hold repair. The ``prim_data`` bits need hold delay because their minimum input delay is 0 against the clock at the block's registers. The repair buffers follow from the spine's length, since the slice outputs and the broadcast bus run up to about 400 um along it.
 
 Data flow
 ---------
@@ -424,16 +551,16 @@ No chain crosses a rail or a clock, and no chain ends on the first stage of a sy
 Floorplan
 ---------
 
-The die is a long rectangle. A horizontal spine runs through its middle, with four slices below it in orientation R0 and four above it in orientation MX, so that every slice's port edge faces the spine. The front-end port is at the west end of the spine and the AXI port at the east end. The ring port is on the north edge above the channel between the second and third upper slices, which leads straight down to the ring node at the spine's centre. Channels between slices are at most 10 um.
+The die is a long rectangle. A horizontal spine runs through its middle, with four slices below it in orientation R0 and four above it in orientation MX, so that every slice's port edge faces the spine. The front-end port is at the west end of the spine and the AXI port at the east end. The ring port is on the north edge above the channel between the second and third upper slices, from which the ring wires run straight down to the ring node at the spine's centre. Channels between slices are at most 10 um.
 
-All figures in this section are estimates, before the first synthesis. Once you have the synthesized cell area, derive them again from it.
+The outline below is the design. It was frozen with the RTL, and every run since builds it. The slice is 103.68 um square (10,749.5 um2) and the die is 442.368 x 234.36 um (103,673.4 um2). The sign-off holds them as the die-area goals of the two levels, at most 10,750 um2 for the slice and 103,674 um2 for the top. The subsections below derive the slice from its cells and macros, the spine from its wiring and the die from both.
 
 Slice outline
 ~~~~~~~~~~~~~
 
 The four 64x64 macros measure 8.36 x 28 um and the four 128x64 macros 8.36 x 33.6 um, about 2,060 um2 together. The first synthesis and placement of the slice gave about 3,100 um2 of placed cells and tap cells for about 22,000 instances. At 53% utilization the core is (3,100 + 2,060) / 0.53, about 9,740 um2, which is 98.7 um square. The core is rounded up to 99.36 um, a multiple of 2.16 um, which is the common step of the 0.27 um rows and the 0.048 um M4 tracks of the macro pins. A ring of 2.16 um around the core for the pins and the grid's ends makes the slice 103.68 um square.
 
-The outline was frozen at that size. The placed slice fills 52.0% of its core, and the figure in the README gives the latest run.
+The first placement filled 52.0% of this core, and the routed slice fills 54.3% (run ``slice_route_sixth``). Both lie within two points of the 53% target.
 
 Macro arrangement
 ~~~~~~~~~~~~~~~~~
@@ -442,12 +569,12 @@ The macros stand along the edge away from the spine, flush with the core edge, t
 
 Eight macros with their channels need about 136 um, so one row does not fit in the 99.36 um core. The macros therefore stand in two groups of two columns, each column two macros high with a 10 um pin channel on its left, the bin-state macros at the bottom left and the tail macros at the bottom right, with about 26 um between the groups for the encoder and the packer. The macros obstruct only M1 to M4, so the wires of the lower macro cross the upper one on M5 and M6. The input queue, the walker and the outbound buffer sit in the strip near the spine edge. A global route of the first placed slice judged this arrangement without overflow, with M3 the busiest layer at 61%.
 
-The slice has about 280 signal pins, all on its spine edge.
+The slice has 282 signal pins, all on its spine edge.
 
 Spine height
 ~~~~~~~~~~~~
 
-The spine's cells need only about 2,900 um2, so its height is set by the wires that run along it. At its busiest cross-section these are the broadcast bus with its valid bits (105), the merged block bus (128), the pointer bus with its valid bits (28), the burst requests and indices (up to 8 x 21) and a few control wires for each slice, about 500 in all. The horizontal layers M4 and M6 give about 36 tracks per um, of which about 55% are usable beside the power straps and the cells' pins, which gives about 25 um. The spine is 27 um tall, 100 rows of 0.27 um, which leaves a margin for the long nets' repeaters.
+The spine's cells take only about 2,920 um2 (run ``top_route_second``), so its height is set by the wires that run along it. At its busiest cross-section these are the broadcast bus with its valid bits (105), the merged block bus (128), the pointer bus with its valid bits (28), the burst requests and indices (up to 8 x 21) and a few control wires for each slice, about 500 in all. The horizontal layers M4 and M6 give about 36 tracks per um, of which about 55% are usable beside the power straps and the cells' pins, which gives about 25 um. The spine is 27 um tall, 100 rows of 0.27 um, which leaves a margin for the long nets' repeaters.
 
 Die size
 ~~~~~~~~

@@ -6,15 +6,19 @@ module power_cycle_tb;
 
     localparam real    PERIOD         = 1.176;
     localparam         NODE_ID        = 2;
+    localparam         OTHER_NODE     = 5;
     localparam [39:0]  REGION_BASE    = 40'h12_3456_7000;
     localparam         REGION_BLOCKS  = 4096;
     localparam         BINS           = 512;
     localparam         MAX_WORDS      = 4096;
     localparam         MAX_PASSES     = 8;
     localparam         MAX_BLOCKS     = 8192;
-    localparam         OFF_CYCLES     = 400;
-    localparam         CYCLE_LIMIT    = 200000;
+    localparam         OFF_CYCLES     = 300;
+    localparam         SHORT_CYCLES   = 12;
+    localparam         CYCLE_LIMIT    = 40000;
     localparam         MAX_FAILURES   = 20;
+    localparam         UNKNOWN_LIMIT  = 100;
+    localparam         OUTPUT_BITS    = 222;
 
     localparam REG_CTRL           = 0;
     localparam REG_PB_BASE_LO     = 1;
@@ -23,7 +27,10 @@ module power_cycle_tb;
     localparam REG_FREE_INDEX     = 4;
     localparam REG_COMMIT         = 5;
     localparam REG_STATUS         = 8;
+    localparam REG_PASS_BASE      = 9;
     localparam REG_LAST_PASS_BASE = 10;
+    localparam REG_LAST_PASS_END  = 11;
+    localparam REG_PASS_COUNT     = 12;
 
     // Connect the design
     reg          clk;
@@ -91,20 +98,58 @@ module power_cycle_tb;
     );
 
 `define DUT dut
-`include "spine_inputs.vh"
+`include "power_cycle_watch.vh"
+
+    // Slice pins and clamp enables
+    wire [7:0]   slice_clk;
+    wire [7:0]   slice_rst_n;
+    wire [7:0]   slice_bc_valid;
+    wire [7:0]   slice_bc_base;
+    wire [7:0]   slice_ptr_valid;
+    wire [7:0]   slice_sts_ready;
+    wire [159:0] slice_base_index;
+    wire [7:0]   clamp_open;
+`include "power_cycle_slices.vh"
+
+    wire [OUTPUT_BITS-1:0] block_outputs = {prim_ready, prim_pass_done, axi_awvalid, axi_awaddr, axi_awlen, axi_awsize,
+                                            axi_awburst, axi_wvalid, axi_wdata, axi_wstrb, axi_wlast, axi_bready,
+                                            ring_out_valid, ring_out_data, scan_out};
 
     // Track the run
+    reg [8*16:1] scenario;
     integer cycle;
     integer failures;
     integer pass_done_count;
     integer pass_done_cycle;
-    reg     strict;
     reg     booted;
-    reg     powered_up;
-    integer unknown_after_power_up;
-    integer off_cycles_checked;
-    integer unknown_spine_cycles;
-    integer unknown_output_cycles;
+    reg     finished;
+    integer isolated_cycles;
+    integer iso_high_cycles;
+    integer unknown_edges;
+    integer blocks_compared;
+    integer blocks_before;
+    integer minimum_isolated;
+    integer w_beats;
+
+    task finish_run;
+        begin
+            if (!finished) begin
+                finished = 1'b1;
+                $display("power_cycle: scenario %0s: %0d isolated cycles, %0d spine registers and clock gates (%0d input pins) and %0d output bits watched, %0d edges with an unknown, %0d beats compared with the model (%0d after power-up), %0d failures",
+                         scenario, isolated_cycles, WATCHED_CELLS, WATCHED_PINS, OUTPUT_BITS, unknown_edges,
+                         4 * blocks_compared, 4 * (blocks_compared - blocks_before), failures);
+                $display("RESULT scenario=%0s isolated=%0d cells=%0d pins=%0d outputs=%0d unknowns=%0d beats=%0d after=%0d cycles=%0d failures=%0d",
+                         scenario, isolated_cycles, WATCHED_CELLS, WATCHED_PINS, OUTPUT_BITS, unknown_edges,
+                         4 * blocks_compared, 4 * (blocks_compared - blocks_before), cycle, failures);
+                if (failures == 0) begin
+                    $display("POWER CYCLE PASS %0s", scenario);
+                end else begin
+                    $display("POWER CYCLE FAIL %0s", scenario);
+                end
+            end
+            $finish;
+        end
+    endtask
 
     task fail;
         input [8*200:1] text;
@@ -112,8 +157,7 @@ module power_cycle_tb;
             failures = failures + 1;
             $display("power_cycle: FAIL %0s (cycle %0d)", text, cycle);
             if (failures >= MAX_FAILURES) begin
-                $display("POWER CYCLE FAIL: %0d failures", failures);
-                $finish;
+                finish_run;
             end
         end
     endtask
@@ -135,8 +179,7 @@ module power_cycle_tb;
         cycle <= cycle + 1;
         if (cycle > CYCLE_LIMIT) begin
             fail("watchdog: the run took too many cycles");
-            $display("POWER CYCLE FAIL: %0d failures", failures);
-            $finish;
+            finish_run;
         end
     end
 
@@ -154,6 +197,7 @@ module power_cycle_tb;
     // Drive the front end on the falling edge, so that clock buffers cannot race it
     integer next_word;
     integer send_limit;
+    reg     input_closed;
 
     always @(negedge clk) begin
         if (next_word < send_limit) begin
@@ -168,6 +212,9 @@ module power_cycle_tb;
     always @(posedge clk) begin
         if (prim_valid === 1'b1 && prim_ready === 1'b1) begin
             next_word <= next_word + 1;
+        end
+        if (input_closed && prim_ready !== 1'b0) begin
+            fail("prim_ready is not 0 while the slices are off or clearing");
         end
         if (prim_pass_done === 1'b1 && booted) begin
             pass_done_count <= pass_done_count + 1;
@@ -188,7 +235,6 @@ module power_cycle_tb;
     integer     response_tail;
     integer     beat;
     reg [511:0] burst;
-    integer     w_beats;
     integer     block;
 
     always @(negedge clk) begin
@@ -202,6 +248,9 @@ module power_cycle_tb;
         if (rst_n && booted) begin
             if (axi_awvalid === 1'b1 && axi_awready) begin
                 block = axi_awaddr[39:6] - REGION_BASE[39:6];
+                if (pwr_iso_en && iso_high_cycles >= 4) begin
+                    fail("an AW request went out with the slices isolated");
+                end
                 if (axi_awaddr[5:0] != 0 || axi_awlen != 3 || axi_awsize != 4 || axi_awburst != 1) begin
                     fail("AW request is not an aligned burst of four 16-byte beats");
                 end
@@ -298,8 +347,12 @@ module power_cycle_tb;
                 wait_cycles = wait_cycles + 1;
             end
             answer = {reply[5], reply[4], reply[3], reply[2]};
-            if (reply_length != 6 || reply[0] !== (header | 8'h40) || reply[1] !== number) begin
-                fail("a ring frame came back without its acknowledge");
+            if (header[3:0] == NODE_ID) begin
+                if (reply_length != 6 || reply[0] !== (header | 8'h40) || reply[1] !== number) begin
+                    fail("a ring frame came back without its acknowledge");
+                end
+            end else if (reply_length != 6 || reply[0] !== header || reply[1] !== number || answer !== value) begin
+                fail("a frame for another node did not pass unchanged");
             end
         end
     endtask
@@ -333,8 +386,11 @@ module power_cycle_tb;
 `define WORD {$random(start_seed), $random(start_seed)}
 `include "spine_state.vh"
 `include "each_block_state.vh"
+`define READ_STATE {$random(start_seed), $random(start_seed)}
+`include "power_cycle_macros.vh"
 `undef STATE
 `undef WORD
+`undef READ_STATE
         end
     endtask
 
@@ -344,11 +400,15 @@ module power_cycle_tb;
 `define STATE 1'bx
 `define WORD {64{1'bx}}
 `include "each_block_state.vh"
+`define READ_STATE {64{1'bx}}
+`include "power_cycle_macros.vh"
 `undef STATE
 `undef WORD
+`undef READ_STATE
 `define EACH_OUTPUT(name, width) force `BLOCK.name = {width{1'bx}};
 `include "each_block_outputs.vh"
 `undef EACH_OUTPUT
+            $display("power_cycle: slices off at cycle %0d, every slice register, macro word and output unknown", cycle);
         end
     endtask
 
@@ -370,55 +430,204 @@ module power_cycle_tb;
 `define EACH_OUTPUT(name, width) release `BLOCK.name;
 `include "each_block_outputs.vh"
 `undef EACH_OUTPUT
+            $display("power_cycle: rail restored at cycle %0d", cycle);
         end
     endtask
 
-    // Watch the spine and the block's ports for unknowns
-    // Every register starts from a known value, so an unknown in the spine can only come
-    // from a slice. Each kind is reported on its first cycle and counted after that.
-    wire [3:0] controls = {prim_ready, prim_pass_done, axi_bready, ring_out_valid};
+    // Watch every spine register input and every block output on both clocks
+    integer unknown_reports;
+
+    task report_unknowns;
+        integer index;
+        integer shown;
+        begin
+            shown = 0;
+            for (index = 0; index < WATCHED_PINS; index = index + 1) begin
+                if (watched_pins[index] !== 1'b0 && watched_pins[index] !== 1'b1 && shown < 8) begin
+                    $display("power_cycle: unknown at %0s", watched_name[index]);
+                    shown = shown + 1;
+                end
+            end
+            for (index = 0; index < OUTPUT_BITS; index = index + 1) begin
+                if (block_outputs[index] !== 1'b0 && block_outputs[index] !== 1'b1 && shown < 16) begin
+                    $display("power_cycle: unknown at output bit %0d of the block", index);
+                    shown = shown + 1;
+                end
+            end
+        end
+    endtask
+
+    task check_unknowns;
+        begin
+            if ((^watched_pins) === 1'bx || (^block_outputs) === 1'bx) begin
+                if (unknown_edges == 0) begin
+                    fail("an unknown reaches a spine register, clock gate or block output");
+                end
+                if (unknown_reports < 2) begin
+                    report_unknowns;
+                    unknown_reports = unknown_reports + 1;
+                end
+                unknown_edges = unknown_edges + 1;
+                if (unknown_edges >= UNKNOWN_LIMIT) begin
+                    $display("power_cycle: unknowns on %0d edges, stopping", unknown_edges);
+                    finish_run;
+                end
+            end
+        end
+    endtask
 
     always @(posedge clk) begin
-        if (strict) begin
-            if ((^spine_inputs) !== 1'b0 && (^spine_inputs) !== 1'b1) begin
-                if (unknown_spine_cycles == 0) begin
-                    fail("an unknown reaches a spine register or clock gate input");
-                    report_spine_inputs;
+        if (booted) begin
+            check_unknowns;
+        end
+        if (pwr_iso_en) begin
+            isolated_cycles = isolated_cycles + 1;
+            iso_high_cycles = iso_high_cycles + 1;
+            if (iso_high_cycles >= 5) begin
+                input_closed = 1'b1;
+            end
+
+            // Allow for words and indices already on their way when the synchronizer sees the enable
+            if (iso_high_cycles >= 6) begin
+                if (slice_bc_valid !== 8'd0 || slice_ptr_valid !== 8'd0) begin
+                    fail("a word or an index went to a slice that is switched off");
                 end
-                unknown_spine_cycles = unknown_spine_cycles + 1;
             end
-            if ((^{prim_ready, prim_pass_done, axi_awvalid, axi_awaddr, axi_awlen, axi_awsize, axi_awburst,
-                   axi_wvalid, axi_wdata, axi_wstrb, axi_wlast, axi_bready, ring_out_valid, ring_out_data, scan_out}) === 1'bx) begin
-                if (unknown_output_cycles == 0) begin
-                    fail("an output of the block is unknown");
+        end else begin
+            iso_high_cycles = 0;
+        end
+    end
+
+    always @(posedge ring_clk) begin
+        if (booted) begin
+            check_unknowns;
+        end
+    end
+
+    // Follow each slice through reset, clamp release and the bin-state clear after power-up
+    reg     monitoring;
+    integer reset_closed_edges [0:7];
+    integer reset_open_edges [0:7];
+    integer clear_edges [0:7];
+    integer pointers [0:7];
+    reg     released [0:7];
+    reg     ready_seen [0:7];
+    reg     base_seen [0:7];
+    reg [19:0] base_sent [0:7];
+
+    genvar slice_index;
+    generate
+        for (slice_index = 0; slice_index < 8; slice_index = slice_index + 1) begin : g_monitor
+            always @(posedge slice_clk[slice_index]) begin
+                if (monitoring) begin
+                    if (slice_rst_n[slice_index] === 1'b0) begin
+                        if (released[slice_index]) begin
+                            fail("a slice reset came back after its release");
+                        end
+                        if (clamp_open[slice_index] === 1'b1) begin
+                            reset_open_edges[slice_index] = reset_open_edges[slice_index] + 1;
+                        end else begin
+                            reset_closed_edges[slice_index] = reset_closed_edges[slice_index] + 1;
+                        end
+                    end else if (slice_rst_n[slice_index] === 1'b1) begin
+                        if (!released[slice_index]) begin
+                            released[slice_index] = 1'b1;
+                            if (clamp_open[slice_index] !== 1'b1) begin
+                                fail("a slice left reset with its clamps closed");
+                            end
+                        end
+                        if (!ready_seen[slice_index] && (slice_bc_valid[slice_index] !== 1'b0 || slice_ptr_valid[slice_index] !== 1'b0)) begin
+                            fail("a word or an index went to a slice that is still clearing");
+                        end
+                        if (slice_bc_valid[slice_index] === 1'b1) begin
+                            if (slice_bc_base[slice_index] === 1'b1) begin
+                                if (!base_seen[slice_index]) begin
+                                    base_sent[slice_index] = slice_base_index[20 * slice_index +: 20];
+                                end
+                                base_seen[slice_index] = 1'b1;
+                            end else if (!base_seen[slice_index]) begin
+                                fail("a primitive reached a slice before the base after power-up");
+                            end
+                        end
+                        if (slice_ptr_valid[slice_index] === 1'b1) begin
+                            pointers[slice_index] = pointers[slice_index] + 1;
+                        end
+                        if (!ready_seen[slice_index]) begin
+                            if (slice_sts_ready[slice_index] === 1'b1) begin
+                                ready_seen[slice_index] = 1'b1;
+                            end else begin
+                                clear_edges[slice_index] = clear_edges[slice_index] + 1;
+                            end
+                        end
+                    end else begin
+                        fail("a slice reset is unknown after power-up");
+                    end
                 end
-                unknown_output_cycles = unknown_output_cycles + 1;
             end
-            if (pwr_iso_en) begin
-                off_cycles_checked = off_cycles_checked + 1;
+        end
+    endgenerate
+
+    task start_power_up_monitor;
+        integer index;
+        begin
+            for (index = 0; index < 8; index = index + 1) begin
+                reset_closed_edges[index] = 0;
+                reset_open_edges[index] = 0;
+                clear_edges[index] = 0;
+                pointers[index] = 0;
+                released[index] = 1'b0;
+                ready_seen[index] = 1'b0;
+                base_seen[index] = 1'b0;
+                base_sent[index] = 20'd0;
             end
-            if (unknown_spine_cycles + unknown_output_cycles >= 100) begin
-                $display("power_cycle: unknowns in %0d cycles, stopping", unknown_spine_cycles + unknown_output_cycles);
-                $display("POWER CYCLE FAIL: %0d failures", failures);
-                $finish;
-            end
-        end else if (booted) begin
-            if ((^controls) === 1'bx || (^{axi_awvalid, axi_wvalid}) === 1'bx) begin
-                fail("a control output is unknown");
-            end
-            if (axi_awvalid && (^axi_awaddr) === 1'bx) begin
-                fail("axi_awaddr is unknown while axi_awvalid is high");
-            end
-            if (axi_wvalid && (^{axi_wdata, axi_wlast}) === 1'bx) begin
-                fail("axi_wdata is unknown while axi_wvalid is high");
-            end
-            if (powered_up && (^spine_inputs) === 1'bx) begin
-                unknown_after_power_up = unknown_after_power_up + 1;
+            monitoring = 1'b1;
+        end
+    endtask
+
+    // Expect prim_ready again once every slice has cleared
+    always @(posedge clk) begin
+        if (monitoring && !pwr_iso_en && input_closed) begin
+            if (ready_seen[0] && ready_seen[1] && ready_seen[2] && ready_seen[3] &&
+                ready_seen[4] && ready_seen[5] && ready_seen[6] && ready_seen[7]) begin
+                input_closed = 1'b0;
             end
         end
     end
 
+    task check_power_up;
+        input integer base;
+        integer index;
+        begin
+            monitoring = 1'b0;
+            for (index = 0; index < 8; index = index + 1) begin
+                $display("power_cycle: slice %0d: %0d reset edges with the clamps closed and %0d open, bin-state clear in %0d edges, base %0d, %0d pointers",
+                         index, reset_closed_edges[index], reset_open_edges[index], clear_edges[index],
+                         base_sent[index], pointers[index]);
+                if (reset_closed_edges[index] < 2) begin
+                    fail("a slice was not clocked in reset with its clamps closed");
+                end
+                if (reset_open_edges[index] < 1) begin
+                    fail("the clamps did not open before the slice reset was released");
+                end
+                if (!released[index] || !ready_seen[index]) begin
+                    fail("a slice did not leave reset and report ready");
+                end
+                if (clear_edges[index] < 64) begin
+                    fail("a slice reported ready in fewer edges than its 64 bin states need");
+                end
+                if (!base_seen[index] || base_sent[index] !== base) begin
+                    fail("a slice did not get the pass base after power-up");
+                end
+                if (pointers[index] < 4) begin
+                    fail("a slice's pool was not refilled after power-up");
+                end
+            end
+        end
+    endtask
+
     // Follow every list of one pass from its head block
+    integer checked_base;
+
     task check_pass;
         input integer pass;
         reg   [31:0]  base_value;
@@ -432,6 +641,7 @@ module power_cycle_tb;
         begin
             ring_read(REG_LAST_PASS_BASE, base_value);
             base = base_value[19:0];
+            checked_base = base;
             if (base + BINS > REGION_BLOCKS) begin
                 fail("LAST_PASS_BASE leaves no room for the head blocks");
                 base = 0;
@@ -466,6 +676,7 @@ module power_cycle_tb;
                         if (data[511:500] !== 12'd0 || (position == count - 1 && data[499:480] !== 20'd0)) begin
                             fail("a block has a wrong next index or nonzero top bits");
                         end
+                        blocks_compared = blocks_compared + 1;
                         write_count[index] = 0;
                         response_cycle[index] = -1;
                         index = data[499:480];
@@ -473,48 +684,116 @@ module power_cycle_tb;
                     expected_next = expected_next + 1;
                 end
             end
-            $display("power_cycle: pass %0d checked against the model, base %0d", pass, base);
+            $display("power_cycle: pass %0d checked against the model, base %0d, %0d blocks compared so far", pass, base, blocks_compared);
         end
     endtask
 
-    // Send words up to a limit, then wait for the pass to end and check it
-    task run_pass;
+    // Send words up to a limit, then wait for the pass to end
+    task wait_pass;
         input integer pass;
         input integer last_word;
         integer deadline;
         begin
             send_limit = last_word;
-            deadline = cycle + 60000;
-            while (pass_done_count <= pass && cycle < deadline) begin
+            deadline = cycle + 20000;
+            while (pass_done_count <= pass && prim_pass_done !== 1'b1 && cycle < deadline) begin
                 @(posedge clk);
             end
-            if (pass_done_count <= pass) begin
+            if (pass_done_count <= pass && prim_pass_done !== 1'b1) begin
                 fail("prim_pass_done did not come");
-            end else begin
-                $display("power_cycle: pass %0d done at cycle %0d, %0d W beats so far", pass, cycle, w_beats);
-                check_pass(pass);
+                finish_run;
+            end
+            $display("power_cycle: pass %0d done at cycle %0d, %0d W beats so far", pass, cycle, w_beats);
+        end
+    endtask
+
+    function integer pass_end_word;
+        input integer first;
+        integer position;
+        begin
+            position = first + 1;
+            while (position < word_total && !words[position - 1][90]) begin
+                position = position + 1;
+            end
+            pass_end_word = position;
+        end
+    endfunction
+
+    // Raise pwr_iso_en at a phase of the core clock, then remove the rail
+    reg [31:0] status;
+    reg [31:0] value;
+    integer    pass_base_before;
+
+    task isolate;
+        input real phase;
+        begin
+            #(PERIOD * phase);
+            pwr_iso_en = 1'b1;
+            $display("power_cycle: pwr_iso_en high at cycle %0d", cycle);
+        end
+    endtask
+
+    task remove_rail;
+        begin
+            slices_off;
+            #0.1;
+            count_known_outputs;
+            if (outputs_known != 0) begin
+                fail("the forces left slice outputs known");
             end
         end
     endtask
 
-    reg [31:0] status;
-    integer    seed;
-    integer    entry;
-    integer    deadline;
-    integer    pass;
-    integer    end_of_pass;
+    // Use the ring while the slices are off
+    task ring_while_off;
+        reg [31:0] pass_end_value;
+        begin
+            ring_read(REG_STATUS, status);
+            $display("power_cycle: STATUS 0x%02h with the slices off", status[7:0]);
+            if (status[0] !== 1'b1 || status[1] !== 1'b0 || status[2] !== 1'b0 || status[5] !== 1'b0) begin
+                fail("STATUS with the slices off is not ENABLED without SLICES_READY, ISO_ERROR and PASS_OPEN");
+            end
+            ring_read(REG_PASS_COUNT, value);
+            if (value[15:0] !== 16'd1) begin
+                fail("PASS_COUNT is not 1 with the slices off");
+            end
+            ring_read(REG_PASS_BASE, value);
+            pass_base_before = value[19:0];
+            ring_read(REG_LAST_PASS_END, pass_end_value);
+            ring_write(REG_FREE_INDEX, pass_end_value[19:0]);
+            ring_write(REG_COMMIT, 32'h1);
+            ring_read(REG_FREE_INDEX, value);
+            if (value[19:0] !== pass_end_value[19:0]) begin
+                fail("FREE_INDEX did not take its write with the slices off");
+            end
+            ring_frame(OTHER_NODE | 8'h10, REG_CTRL, 32'hc3a5_5a3c, value);
+            $display("power_cycle: ring answered with the slices off, PASS_BASE %0d, FREE_INDEX %0d", pass_base_before, pass_end_value[19:0]);
+        end
+    endtask
+
+    integer seed;
+    integer entry;
+    integer deadline;
+    integer pass;
+    integer next_end;
+    integer off_start;
 
     initial begin
         failures = 0;
+        finished = 1'b0;
         pass_done_count = 0;
         pass_done_cycle = 0;
-        strict = 1'b0;
         booted = 1'b0;
-        powered_up = 1'b0;
-        unknown_after_power_up = 0;
-        off_cycles_checked = 0;
-        unknown_spine_cycles = 0;
-        unknown_output_cycles = 0;
+        monitoring = 1'b0;
+        input_closed = 1'b0;
+        isolated_cycles = 0;
+        iso_high_cycles = 0;
+        unknown_edges = 0;
+        unknown_reports = 0;
+        blocks_compared = 0;
+        blocks_before = 0;
+        minimum_isolated = OFF_CYCLES;
+        pass_base_before = -1;
         next_word = 0;
         send_limit = 0;
         aw_head = 0;
@@ -530,6 +809,14 @@ module power_cycle_tb;
             write_count[entry] = 0;
             response_cycle[entry] = -1;
         end
+        if (!$value$plusargs("scenario=%s", scenario)) begin
+            scenario = "none";
+        end
+        if (scenario != "pass_done" && scenario != "ring_traffic" && scenario != "short_off") begin
+            $display("power_cycle: FAIL unknown scenario %0s", scenario);
+            failures = 1;
+            finish_run;
+        end
 
         // Read the model's stimulus and lists
         $readmemh("sizes.hex", sizes);
@@ -540,13 +827,14 @@ module power_cycle_tb;
         if (word_total < 1 || word_total > MAX_WORDS || pass_total < 2 || pass_total > MAX_PASSES || block_total > MAX_BLOCKS) begin
             $display("power_cycle: FAIL the stimulus sizes %0d words, %0d passes, %0d blocks are out of range",
                      word_total, pass_total, block_total);
-            $display("POWER CYCLE FAIL: no stimulus");
-            $finish;
+            failures = 1;
+            finish_run;
         end
         $readmemh("stimulus.hex", words, 0, word_total - 1);
         $readmemh("expected_counts.hex", expected_count, 0, pass_total * BINS - 1);
         $readmemh("expected_blocks.hex", expected_blocks, 0, block_total - 1);
-        $display("power_cycle: %0d words, %0d passes, %0d blocks from the reference model", word_total, pass_total, block_total);
+        $display("power_cycle: scenario %0s, %0d words, %0d passes, %0d blocks from the reference model",
+                 scenario, word_total, pass_total, block_total);
 
         // Reset from a random start
         if (!$value$plusargs("seed=%d", seed)) begin
@@ -588,67 +876,148 @@ module power_cycle_tb;
         end
         if (prim_ready !== 1'b1) begin
             fail("prim_ready did not rise after the first commit");
+            finish_run;
         end
         $display("power_cycle: core enabled at cycle %0d", cycle);
-        strict = 1'b1;
 
-        // Send a little traffic before power-down
-        run_pass(0, words_before_power_down);
+        // Send the first pass
+        next_end = words_before_power_down;
+        if (scenario == "short_off") begin
 
-        // Drain, then isolate and switch the slices off
-        ring_read(REG_STATUS, status);
-        if (status[5] !== 1'b0) begin
-            fail("PASS_OPEN is still set after the pass ended");
-        end
-        @(posedge clk);
-        #(PERIOD * 0.3);
-        pwr_iso_en = 1'b1;
-        repeat (2) @(posedge clk);
-        slices_off;
-        #0.1;
-        count_known_outputs;
-        if (outputs_known != 0) begin
-            fail("the forces left slice outputs known");
-        end
-        $display("power_cycle: slices off at cycle %0d", cycle);
-        repeat (4) @(posedge clk);
-        if (prim_ready !== 1'b0) begin
-            fail("prim_ready is still high four cycles after pwr_iso_en rose");
-        end
-        repeat (OFF_CYCLES) @(posedge clk);
+            // Isolate and remove the rail while prim_pass_done is high, and restore both a few cycles later
+            send_limit = next_end;
+            deadline = cycle + 20000;
+            while (prim_pass_done !== 1'b1 && cycle < deadline) begin
+                @(negedge clk);
+            end
+            if (prim_pass_done !== 1'b1) begin
+                fail("prim_pass_done did not come");
+                finish_run;
+            end
+            $display("power_cycle: pass 0 done at cycle %0d, %0d W beats so far", cycle, w_beats);
+            isolate(0.1);
+            #(PERIOD * 0.2);
+            remove_rail;
+            repeat (SHORT_CYCLES) @(posedge clk);
+            #(PERIOD * 0.6);
+            slices_on;
+            @(posedge clk);
+            #(PERIOD * 0.25);
+            start_power_up_monitor;
+            pwr_iso_en = 1'b0;
+            $display("power_cycle: pwr_iso_en low at cycle %0d", cycle);
+            minimum_isolated = SHORT_CYCLES;
 
-        // Restore the rail, then lower the isolation enable
-        slices_on;
-        repeat (4) @(posedge clk);
-        #(PERIOD * 0.43);
-        pwr_iso_en = 1'b0;
-        $display("power_cycle: pwr_iso_en low at cycle %0d", cycle);
+            // Read the ring while the slices clear
+            check_pass(0);
+
+        end else begin
+            wait_pass(0, next_end);
+        end
+
+        if (scenario == "pass_done") begin
+
+            // Isolate and remove the rail in the cycle after prim_pass_done
+            isolate(0.3);
+            #(PERIOD * 0.3);
+            remove_rail;
+            off_start = cycle;
+            check_pass(0);
+            ring_while_off;
+            while (cycle < off_start + OFF_CYCLES) begin
+                @(posedge clk);
+            end
+
+            // Restore the rail, then lower pwr_iso_en away from any ring frame
+            slices_on;
+            repeat (4) @(posedge clk);
+            #(PERIOD * 0.43);
+            start_power_up_monitor;
+            pwr_iso_en = 1'b0;
+            $display("power_cycle: pwr_iso_en low at cycle %0d", cycle);
+
+        end else if (scenario == "ring_traffic") begin
+
+            // Wait until the next pass has its heads and the block idles
+            check_pass(0);
+            deadline = cycle + 3000;
+            while (prim_ready !== 1'b1 && cycle < deadline) begin
+                @(posedge clk);
+            end
+            repeat (40) @(posedge clk);
+            $display("power_cycle: block idle with prim_ready high at cycle %0d", cycle);
+
+            // Isolate in the middle of a STATUS read, then remove the rail
+            fork
+                ring_read(REG_STATUS, status);
+                begin
+                    wait (ring_in_valid === 1'b1);
+                    repeat (3) @(posedge ring_clk);
+                    isolate(0.77);
+                    repeat (2) @(posedge clk);
+                    remove_rail;
+                end
+            join
+            off_start = cycle;
+
+            // Offer the next pass's first word while the slices are off
+            repeat (8) @(posedge clk);
+            next_end = pass_end_word(next_end);
+            send_limit = next_end;
+            ring_while_off;
+            while (cycle < off_start + OFF_CYCLES) begin
+                @(posedge clk);
+            end
+
+            // Restore the rail, then lower pwr_iso_en in the middle of a commit frame
+            slices_on;
+            repeat (4) @(posedge clk);
+            fork
+                ring_write(REG_COMMIT, 32'h1);
+                begin
+                    wait (ring_in_valid === 1'b1);
+                    repeat (2) @(posedge ring_clk);
+                    #3.1;
+                    start_power_up_monitor;
+                    pwr_iso_en = 1'b0;
+                    $display("power_cycle: pwr_iso_en low at cycle %0d, during a commit frame", cycle);
+                end
+            join
+        end
+
+        // Wait for the front end to open again
         deadline = cycle + 5000;
         while (prim_ready !== 1'b1 && cycle < deadline) begin
             @(posedge clk);
         end
         if (prim_ready !== 1'b1) begin
             fail("prim_ready did not rise after power-up");
+            finish_run;
         end
-        strict = 1'b0;
-        powered_up = 1'b1;
-        $display("power_cycle: prim_ready high at cycle %0d, %0d isolated cycles checked for unknowns", cycle, off_cycles_checked);
-        if (off_cycles_checked < OFF_CYCLES) begin
-            fail("fewer isolated cycles were checked than the slices were off");
-        end
+        $display("power_cycle: prim_ready high at cycle %0d after %0d isolated cycles", cycle, isolated_cycles);
         ring_read(REG_STATUS, status);
         if (status[1] !== 1'b1 || status[2] !== 1'b0) begin
             fail("STATUS after power-up does not show the slices ready without an isolation error");
         end
 
-        // Run the workload after power-up, one pass after the other
-        end_of_pass = words_before_power_down;
+        // Run the workload after power-up and check the power-up sequence against its base
+        blocks_before = blocks_compared;
         for (pass = 1; pass < pass_total; pass = pass + 1) begin
-            end_of_pass = end_of_pass + 1;
-            while (end_of_pass < word_total && !words[end_of_pass - 1][90]) begin
-                end_of_pass = end_of_pass + 1;
+            if (pass > 1 || scenario != "ring_traffic") begin
+                next_end = pass_end_word(next_end);
             end
-            run_pass(pass, end_of_pass);
+            wait_pass(pass, next_end);
+            repeat (2) @(posedge clk);
+            check_pass(pass);
+            if (pass == 1) begin
+                check_power_up(checked_base);
+                if (pass_base_before >= 0) begin
+                    $display("power_cycle: PASS_BASE %0d with the slices off, pass %0d base %0d", pass_base_before, pass, checked_base);
+                end
+                if (checked_base != pass_base_before && scenario == "ring_traffic") begin
+                    fail("the pass after power-up lost the heads reserved before it");
+                end
+            end
         end
 
         // Check that every write belongs to a checked list
@@ -668,15 +1037,11 @@ module power_cycle_tb;
         if (aw_head != aw_tail || response_head != response_tail || beat != 0) begin
             fail("bursts are still open at the end");
         end
-
-        $display("power_cycle: %0d cycles, %0d W beats, %0d cycles after power-up with an unknown register input",
-                 cycle, w_beats, unknown_after_power_up);
-        if (failures == 0) begin
-            $display("POWER CYCLE PASS");
-        end else begin
-            $display("POWER CYCLE FAIL: %0d failures", failures);
+        if (isolated_cycles < minimum_isolated) begin
+            fail("fewer isolated cycles were checked than the slices were off");
         end
-        $finish;
+        $display("power_cycle: %0d cycles, %0d W beats", cycle, w_beats);
+        finish_run;
     end
 
 endmodule
