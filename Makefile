@@ -52,7 +52,7 @@ signoff-top: signoff-slice top-eco top-handoff
 # The drop maps read the sign-off runs' voltage tables.
 CHECKS := build/checks
 .PHONY: checks check-slice check-top ir-maps pictures scan-shift power-cycle fourstate flat-sta
-checks: check-slice check-top ir-maps scan-shift power-cycle fourstate flat-sta upf-check
+checks: check-slice check-top ir-maps scan-shift power-cycle fourstate flat-sta upf-check formal
 
 # Four-state reset check on the RTL and the final netlists
 fourstate: slice-eco top-eco
@@ -98,6 +98,11 @@ ir-maps:
 	done
 	python3 scripts/ir_map.py $(OUT)/pbw_top/ir/VDD_PB.voltage.csv $(CHECKS)/pbw_top_VDD_PB.png \
 	  --nominal 0.7 --scale-mv 12.6 --width 442.368 --height 234.36 --pixel-um 1.0 --block-um 100
+
+# Equivalence proofs of the surviving mutants that no port shows
+.PHONY: formal
+formal:
+	python3 scripts/formal/run_proofs.py --out build/formal
 
 # Hand-off folders of both levels, from the final layouts, their views and sign-off runs
 # ir-maps reads the sign-off runs, so it runs inside the recipe, after them.

@@ -57,6 +57,12 @@ def main():
         fail(str(error))
     fast = read_fast(fast_name)
 
+    # OpenSTA keeps one of two plain arcs between the same pins, so the fast
+    # arc carries the functional condition. The functional modes hold scan_en
+    # low and shift leaves it free, so the arc counts in every mode.
+    if 'pin("scan_en")' not in model:
+        fail("the model has no scan_en pin for the fast arcs' condition")
+
     # Find each output pin's clock-to-output group
     insertions = []
     for match in re.finditer(r'pin\("([^"]+)"\)\s*\{', model):
@@ -83,6 +89,7 @@ def main():
         group = (f"\n{indent}timing() {{\n"
                  f"{indent}  related_pin : \"clk\";\n"
                  f"{indent}  timing_type : rising_edge;\n"
+                 f"{indent}  when : \"!scan_en\";\n"
                  + table("cell_rise", template, index_text, [row[0] for row in rows], indent)
                  + table("rise_transition", template, index_text, [row[1] for row in rows], indent)
                  + table("cell_fall", template, index_text, [row[2] for row in rows], indent)

@@ -87,6 +87,8 @@ puts "views: mean clock arrival [format %.1f [mean_clock_arrival clk]] ps at all
 # fastest paths, measured here over the model's loads: the top's hold checks
 # take the faster arc and its setup checks the slower one. Both are written
 # without derate, which the top applies to the slice like to its own cells.
+# The fast arc includes the wire from the output buffer to the pin, which the
+# model's own arc leaves out, so it stays flat below about 10 fF.
 write_timing_model -library_name pbw_slice_$corner $views/pbw_slice_${corner}_model.lib
 unset_timing_derate
 set loads {1.44 2.88 5.76 11.52 23.04 46.08 92.16}

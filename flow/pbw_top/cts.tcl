@@ -11,10 +11,11 @@ estimate_parasitics -placement
 source $::env(PBW_SDC_FILE)
 
 # Balance each slice's clock pin
-# The slice's registers clock their own insertion delay after its clk pin, as
-# its views give it. Each pin is therefore timed that much ahead of the
-# spine's mean arrival: delay cells go behind the slice's clock gate where the
-# pin is early, and the gate moves up the tree where it is late.
+# The slice's port registers clock their mean insertion delay after its clk
+# pin, as its views give it. Each pin is therefore timed that much ahead of
+# the spine's mean arrival, so that the registers on both sides of the slice
+# edge line up: delay cells go behind the slice's clock gate where the pin is
+# early, and the gate moves up the tree where it is late.
 set corner slow
 set slice_latency [expr {[string trim [read [open $::env(SLICE_VIEWS)/pbw_slice_ss.latency]]]}]
 set spine_mean [mean_clock_arrival clk $corner]
@@ -66,10 +67,42 @@ proc find_gate {block slice_inst} {
     error "cts: no clock gate drives $slice_inst/clk"
 }
 
+# Put a delay cell next to a slice's clock pin, behind whatever drives it now
+proc add_delay_cell {block slice_inst master index} {
+    set dbu [$block getDbUnitsPerMicron]
+    set pin_iterm [[$block findInst $slice_inst] findITerm clk]
+    set pin_net [$pin_iterm getNet]
+    set x [[$pin_iterm getBBox] xMin]
+    set y [[$pin_iterm getBBox] yMin]
+    set name ${slice_inst}_clock_delay_$index
+    set cell [odb::dbInst_create $block $master $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    foreach iterm [$cell getITerms] {
+        if {[$iterm isInputSignal]} {
+            $iterm connect $pin_net
+        } elseif {[$iterm isOutputSignal]} {
+            $iterm connect $net
+        }
+    }
+    $pin_iterm disconnect
+    $pin_iterm connect $net
+    $cell setLocation $x [expr {$y + 2 * $dbu}]
+    $cell setPlacementStatus PLACED
+}
+
 foreach slice_inst [lsort [lmap inst [$block getInsts] {expr {[[$inst getMaster] getName] eq "pbw_slice" ? [$inst getName] : [continue]}}]] {
     set slice_pin $slice_inst/clk
-    set arrival [pin_arrival $slice_pin $corner]
     set gate_iterm [find_gate $block $slice_inst]
+
+    # Drive every slice pin from a cell beside it
+    # The pin and its wire into the slice load 8.5 fF. Driven straight from
+    # the clock gate over the wire from the spine, the pin read 162 ps of slew
+    # at the slow corner.
+    add_delay_cell $block $slice_inst $delay_master 0
+    set added 1
+    estimate_parasitics -placement
+    set arrival [pin_arrival $slice_pin $corner]
 
     # Move the gate up the tree while its slice is late
     while {$arrival > $target + $tolerance} {
@@ -92,27 +125,8 @@ foreach slice_inst [lsort [lmap inst [$block getInsts] {expr {[[$inst getMaster]
     }
 
     # Add delay cells behind the gate while its slice is early
-    set added 0
     while {$arrival < $target - $tolerance && $added < 12} {
-        set pin_iterm [[$block findInst $slice_inst] findITerm clk]
-        set pin_net [$pin_iterm getNet]
-        lassign [[$pin_iterm getBBox] xMin] x
-        set y [[$pin_iterm getBBox] yMin]
-        set name ${slice_inst}_clock_delay_$added
-        set cell [odb::dbInst_create $block $delay_master $name]
-        set net [odb::dbNet_create $block ${name}_net]
-        $net setSigType CLOCK
-        foreach iterm [$cell getITerms] {
-            if {[$iterm isInputSignal]} {
-                $iterm connect $pin_net
-            } elseif {[$iterm isOutputSignal]} {
-                $iterm connect $net
-            }
-        }
-        $pin_iterm disconnect
-        $pin_iterm connect $net
-        $cell setLocation $x [expr {$y + 2 * $dbu}]
-        $cell setPlacementStatus PLACED
+        add_delay_cell $block $slice_inst $delay_master $added
         incr added
         estimate_parasitics -placement
         set arrival [pin_arrival $slice_pin $corner]
@@ -123,6 +137,20 @@ global_connect
 detailed_placement
 estimate_parasitics -placement
 report_clock_skew
+
+# Report the worst clock slew at the spine's registers
+# Sign-off allows 60 ps at the typical corner. The flow loads the slow and
+# fast corners only, so this is the larger of their figures.
+set worst_slew 0.0
+set worst_pin ""
+foreach pin [all_registers -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if {$slew > $worst_slew} {
+        set worst_slew $slew
+        set worst_pin [get_full_name $pin]
+    }
+}
+puts "cts: worst clock slew [format %.1f $worst_slew] ps at $worst_pin"
 report_worst_slack -max
 report_worst_slack -min
 

@@ -2,8 +2,8 @@
 
 # PDN trims each grid's straps at its own region, so VSS of the spine and of the
 # slice rows, and VDD_PB of the lower and upper slice rows, would meet only in the
-# package. Both grids keep VSS and VDD_PB on shared M9 columns that the spine's VDD
-# avoids, and each column is bridged across the gap here.
+# package. Each M9 column of VSS or VDD_PB is bridged across the spine here, except
+# where a spine strap of another net stands in it.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die_height [expr {double([[$block getDieArea] yMax]) / $dbu}]
@@ -34,6 +34,26 @@ proc touches_other {straps name x0 y0 x1 y1} {
     }
     return 0
 }
+
+# Check that VDD keeps out of the VDD_PB columns
+# A VDD strap in a VDD_PB column would face the switched rail end to end, 1 um
+# apart at the spine's edge, and would leave that column without a bridge.
+set shared 0
+foreach strap $straps {
+    lassign $strap owner x0 y0 x1 y1
+    if {$owner ne "VDD"} continue
+    foreach other $straps {
+        lassign $other other_owner other_x0 other_y0 other_x1 other_y1
+        if {$other_owner eq "VDD_PB" && $other_x0 < $x1 && $other_x1 > $x0} {
+            incr shared
+            break
+        }
+    }
+}
+if {$shared > 0} {
+    utl::error FLW 904 "$shared VDD straps on M9 share a column with VDD_PB."
+}
+puts "No VDD strap on M9 shares a column with VDD_PB"
 
 # Bridge the gaps that span the spine's edges
 foreach name {VSS VDD_PB} {
