@@ -1,12 +1,14 @@
 Surviving mutants
 =================
 
-The sign-off's mutation check injects one fault at a time into the RTL and runs the bench. Both levels passed its bars on the current RTL, with eight survivors at the top and two at the slice. Each survivor was judged against Interface. Where some input can show the fault at the ports of ``pbw_top``, or at the ports of the slice where it stands in the top, the bench got a stimulus that shows it. Where no input can, the reason is given below. The RTL was not changed.
+The sign-off's mutation check injects one fault at a time into the RTL and runs the bench. Both levels pass its bars on the frozen RTL. This record answers every survivor of the current draw, seven at ``pbw_top`` and two at ``pbw_slice``, with a better test, a proof of equivalence at the ports, or a written weakness. The RTL was not changed.
 
-You repeat both runs with ``make mutants SIGNOFF_JOBS=2``, which runs ``signoff run --only lock,design,bench,coverage,mutants`` on each level. It takes about 20 minutes, 16 of them at the top.
+You repeat the sign-off's runs with ``make mutants SIGNOFF_JOBS=2``, which runs ``signoff run --only lock,design,bench,coverage,mutants`` at both levels in about 20 minutes. You repeat the proofs with ``python3 scripts/formal/run_proofs.py``, which takes about eleven minutes on one core and exits with 1 unless every proof in ``tests/formal/mutants.json`` is proved.
 
 Results
 -------
+
+The runs before are ``build/mutants_dev/top_1`` and ``build/mutants_dev/slice_1``, and the runs after are ``top_2`` and ``slice_2`` in the same folder, each with ``-j 2``. The draw depends only on the RTL's text, so both runs drew the same mutants. A mutant proved here still counts as a survivor in the sign-off's figures, because the check counts only its own proofs.
 
 .. list-table::
    :header-rows: 1
@@ -15,102 +17,213 @@ Results
      - before
      - after
    * - ``pbw_top``, all modules
-     - 27 of 30 caught (90%)
      - 28 of 30 caught (93.3%)
+     - 29 of 30 caught (96.7%)
    * - ``pbw_top``, control logic
      - 15 of 20 caught (75%)
      - 15 of 20 caught (75%)
    * - ``pbw_slice``, all modules
-     - 29 of 30 caught, same two survivors
+     - 29 of 30 caught (96.7%)
      - 29 of 30 caught (96.7%)
    * - ``pbw_slice``, control logic
-     - 19 of 20 caught, same two survivors
+     - 19 of 20 caught (95%)
      - 19 of 20 caught (95%)
 
-Every bench run passes on the unchanged RTL at both levels (``PASS bench 16 of 16 items`` at the top, ``15 of 15`` at the slice, in the runs above). The draw depends only on the RTL's text, so the same mutants were drawn before and after.
+Every bench run passes on the unchanged RTL at both levels (``PASS bench 16 of 16 items`` in ``top_2`` and ``15 of 15`` in ``slice_2``). Run ``slice_1`` already built the bench with the new check of the first pool indices. Its figures and survivors are those of the record before this one, so the check caught no further mutant of the slice's draw.
 
-Codes that end on a word boundary
----------------------------------
+.. list-table::
+   :header-rows: 1
 
-.. code-block:: text
+   * - survivor
+     - fault
+     - outcome
+   * - 5 (top, all)
+     - the pool refill's round-robin pointer loses bit 0
+     - caught by ``test=latency``
+   * - 26 (top, all)
+     - the broadcast bus loads in every cycle
+     - weakness, neither caught nor proved
+   * - 95 (top, control)
+     - the walker's no-row test is removed
+     - proved, ``walker_no_row`` with ``spine_touch``
+   * - 98 (top, control)
+     - the outbound buffer's slot test is removed
+     - proved, ``outbound_slot_ready``
+   * - 103 (top, control)
+     - the slice clock gates are always enabled
+     - weakness, neither caught nor proved
+   * - 108 (top, control)
+     - the allocator's record of flushed slices is cleared in the wrong cycles
+     - proved, ``allocator_flush_record``
+   * - 109 (top, control)
+     - the write-behind register is left out of the slice's idle term
+     - weakness, neither caught nor proved
+   * - 27 (slice, all)
+     - FIFO entry 0 counts as valid only from a fill of 2
+     - weakness, neither caught nor proved
+   * - 93 (slice, control)
+     - the flush report is armed on every walk step but the last
+     - proved, ``walker_marker_done``
 
-   survivor 7 (all): rtl/slice/pbw_slice_match.v:84: u_slice_1.u_encoder.u_match_ahead.restart[9] stuck at 0 in 'strip ? strip_one : restart', in the logic of u_slice_1.u_encoder.u_match_ahead.chosen (Yosys's $mux, pin A, bit 9 of 17)
-
-The fault drops bit 0 of a restart code's length in the match against the forwarded state, which is used when the bin's previous pair is directly ahead in EN. The length only decides whether the code completes a 64-bit word, so a restart of 15, 27, 49 or 61 bits goes wrong only when it ends exactly on a word boundary. The completed word is then lost and the bin's list is corrupt from there on, which the list check sees. The random streams of the bench seldom end a code exactly on a boundary, the mutant sits in slice 1 alone, and the directed back-to-back stream on slice 1 carried only 66-bit restarts.
-
-``test=encode_rate`` now ends with a directed part on one bin of every slice. For each code length (6 and 23 bits for strip codes, 15, 27, 32, 44, 49, 61, 66 and 78 bits for restarts), the bench searches the reference model's offsets for filler codes that bring the open block to the offset where that code ends exactly on a 64-bit word (the second word for 66 and 78 bits). It then sends the code with the bin's previous pair one, two, three and four pairs ahead, so both match copies and every forwarding source see every length at a boundary. The part adds 1,836 pairs, and the run grows from 11,015 to 12,852 cycles.
-
-The part fails the run, with the reason, when the search finds no filler codes, when a code cannot be built at the length asked for, or when a code would not start where the search put it. You can see this by changing the boundary in the search from ``64 - length`` to ``65 - length``. The run then stops with:
-
-.. code-block:: text
-
-   BENCH FAIL: the 6-bit code on bin 68 starts at 59, not on a word boundary (cycle 8482, 9975000)
-
-The mutant is now caught by that run:
-
-.. code-block:: text
-
-   7,all,caught,test=encode_rate,"rtl/slice/pbw_slice_match.v:84: u_slice_1.u_encoder.u_match_ahead.restart[9] stuck at 0 ..."
-   BENCH FAIL: pass 1: bin 89 (slice 1, local 14) block 1 (index 829) differs from bit 128, reading 2b110705 where e309eae2 is expected, and the list decodes to 46 pairs before this fault: hit on FIFO entry 7 with fill 6 (cycle 12788, 15038000)
-
-Survivors that the ports cannot show
-------------------------------------
+First pool indices of a pass
+----------------------------
 
 .. code-block:: text
 
    survivor 5 (all): rtl/spine/pbw_allocator.v:183: bit 0 of the value after 'if (take) begin' stuck at 0, in the logic of u_allocator.pool_turn (Yosys's $mux, pin Y, bit 0 of 3)
 
-The round-robin pointer of the pool refill loses bit 0, so the refill favours odd slices. Which pool gets which index, and in which order, is free, because every block after a head block may have any index in the region that no other list uses (Interface, section "Blocks and lists"). The bench checks exactly that for every block. No slice waits long, because a pool wants at most four indices and a slice needs a new one only every few pairs. The fault therefore changes only next-block indices and AXI addresses that the specification leaves free.
+The allocator refills the pools round robin, one index a cycle (Specification, section "Spine"). With the fault, the pointer returns to an even slice after every take, so an odd slice that still wants an index is served again until its pool is full. The indices stay in the region and in no other list, so the list checks pass, but the order is no longer round robin.
+
+Every pool is empty when a pass takes its first word, and the refill starts with that word. Round robin then gives each slice exactly one of the first eight indices after the heads, and a slice's first close takes the oldest index of its pool. ``test=latency`` therefore ends by reading, for each slice, the next index of the first block that closed in it (bin ``bin_of_slice(s, 0)``). The eight indices must be the eight that follow the pass's 512 heads, one for each slice.
+
+The part fails the run with the reason when a bin it reads did not close or its head block is not in memory. You can see this by reading local bin 1 of each slice, which never closes in this run, instead of local bin 0:
+
+.. code-block:: text
+
+   BENCH FAIL: bin 4 did not close, so the first pool index of slice 0 is not seen (cycle 4437, 5219000)
+   BENCH FAIL: bin 5 did not close, so the first pool index of slice 1 is not seen (cycle 4437, 5219000)
+
+Run ``test=latency`` stays at 4,501 cycles. In the sign-off's run ``top_2`` the mutant is caught:
+
+.. code-block:: text
+
+   5,all,caught,test=latency,"rtl/spine/pbw_allocator.v:183: bit 0 of the value after 'if (take) begin' stuck at 0, ..."
+   BENCH FAIL: slice 2 took index 521 first, outside the first eight after the heads (512 to 519) (cycle 4437, 5219000)
+
+Proofs of equivalence
+---------------------
+
+A proof shows that a mutant changes no output of a small group of modules (the cluster) for any input sequence that the interface allows. The mutated module stands only inside the cluster, and the rest of the design sees the cluster only through its outputs. Equal outputs at every cycle therefore give the same behaviour at the ports of the slice and of ``pbw_top``. The cluster's other inputs are left free, so they cover whatever the rest of the design drives.
+
+``scripts/formal/run_proofs.py`` copies the module to the proof's folder under ``build/formal``, applies the mutant's edit (which must match exactly once), and renames the copy with the suffix ``_mutant``. SymbiYosys then reads the RTL with ``SYNTHESIS`` defined, the mutated copy and the wrapper from ``tests/formal``, flattens it, starts every register from zero as the sign-off's own proofs do, and proves every assertion with ``abc pdr``. Only a ``PASS`` from the prover counts. A counterexample, a time-out (1,200 s unless ``--timeout`` says otherwise) or a missing tool fails the proof, and the script then prints the last PDR frame reached.
+
+.. list-table::
+   :header-rows: 1
+
+   * - proof
+     - survivor
+     - cluster
+     - compared
+     - time on one core
+   * - ``outbound_slot_ready``
+     - 98 (top)
+     - ``pbw_slice_outbound``
+     - every output and ``slot_ready``
+     - 33 s
+   * - ``walker_marker_done``
+     - 93 (slice)
+     - ``pbw_slice_queue``, ``pbw_slice_walker``, ``pbw_slice_status``
+     - every output of the three units
+     - 57 s
+   * - ``walker_no_row``
+     - 95 (top)
+     - as above
+     - every output of the three units
+     - 473 s
+   * - ``spine_touch``
+     - the rule that ``walker_no_row`` assumes
+     - ``pbw_input``, ``pbw_broadcast``
+     - a primitive reaches only slices whose bins it touches
+     - 3 s
+   * - ``allocator_flush_record``
+     - 108 (top)
+     - ``pbw_input``, ``pbw_allocator``
+     - every output of the two units
+     - 50 s
+
+The wrappers constrain the inputs only as Interface and the specification allow. Each constraint is written as an assumption next to its reason.
+
+.. list-table::
+   :header-rows: 1
+
+   * - constraint
+     - proofs
+     - source
+   * - reset is asserted in the first cycle
+     - all
+     - Interface, section "Resets"
+   * - ``slice_id`` is a constant
+     - walker proofs
+     - Interface, section "Slice ports"
+   * - a word goes only to a slice with ``sts_ready`` and one of its six credits
+     - walker proofs
+     - Interface, section "Slice ports"
+   * - a grant follows a registered ``blk_req``, at most once in four cycles
+     - ``outbound_slot_ready``
+     - Interface, section "Slice ports"
+   * - a primitive goes only to the slices whose bins its rectangle touches
+     - ``walker_no_row``
+     - Specification, section "Data flow", and proved from the spine's RTL by ``spine_touch``
+
+Two inputs are tied to the cluster as the RTL ties them, not assumed. The encoder claims an outbound slot only through ``claim_ok``, which contains ``slot_ready``, so the wrapper claims with ``close_request & slot_ready``. A discard is ``iso_rise & pass_open`` in ``pbw_pass_control``, so the wrapper discards only while ``iso_sync`` is high.
+
+Why each one holds, in short:
+
+* 98. The slot that the next claim takes is busy only when both slots are, and then it holds the oldest block, which is the one being sent, so the removed comparison is true whenever it decides.
+* 93. Arming the flush report early changes nothing, because the report fires only on an idle slice, and the queue is not empty until the marker's last walk step leaves it.
+* 95. A rectangle with no row in the slice never reaches the walker, because the spine sends a primitive only to the slices that it touches (``spine_touch`` proves this of ``pbw_input`` and ``pbw_broadcast`` for all eight slices).
+* 108. The faulty record differs only if a marker leaves in the first cycle of an open pass. The first cycle after a reservation launches the new base, and the first cycle after a discard has an empty input buffer, so no marker can leave then.
+
+The proof fails on a mutant that is not equivalent. ``tests/formal/cases/not_equivalent.json`` holds three: mutant 4 of the top's draw in the outbound buffer, mutant 102 in the walker (both caught by the bench), and survivor 5 in the allocator, which changes the indices that the pools receive. Each uses the same wrapper as the proof beside it. You run them with ``python3 scripts/formal/run_proofs.py --table tests/formal/cases/not_equivalent.json``, which gives:
+
+.. code-block:: text
+
+   FAIL outbound_older_index: FAIL after 2 s (Assert failed in outbound_slot_ready: outbound_slot_ready.sv:86.13-86.56 ...
+   FAIL walker_no_row_inverted: FAIL after 4 s (Assert failed in walker_miter: walker_miter.sv:193.13-193.46 ...
+   FAIL allocator_pool_turn: FAIL after 13 s (Assert failed in allocator_flush_record: allocator_flush_record.sv:176.13-176.56 ...
+   FAIL formal: 0 of 3 proofs proved
+
+``spine_touch`` was shown to fail in the same way when each slice's valid bit is checked against the bins of slice ``s ^ 1``. A proof cut short is not a pass either. With ``--only walker_marker_done --timeout 15`` the script prints:
+
+.. code-block:: text
+
+   FAIL walker_marker_done: TIMEOUT after 16 s (summary: engine_0 (abc pdr) did not return a status; ... pdr reached frame 64 without a proof)
+
+Weaknesses
+----------
+
+The four survivors below are neither caught by the bench nor proved. Each argument rests on Interface and the specification.
 
 .. code-block:: text
 
    survivor 26 (all): rtl/spine/pbw_broadcast.v:26: u_broadcast.launch_valid[6] stuck at 1 in 'launch_valid != 8'h00', in the logic of u_broadcast.bc_data (Yosys's $reduce_bool, pin A, bit 6 of 8)
 
-The enable that holds the broadcast bus between words is stuck on, so the bus takes a new value in every cycle. A slice takes a word from the bus only in a cycle with its own ``bc_valid`` (Interface, section "Slice ports"), and nothing else reads the bus, so the value between words never reaches a port. Only the switching power changes.
-
-.. code-block:: text
-
-   survivor 95 (control): rtl/slice/pbw_slice_walker.v:60: u_slice_0.u_walker.no_row stuck at 0 in 'no_column | no_row', in the logic of u_slice_0.u_walker.no_bin
-
-The walker's test for a rectangle that has no row in the slice is removed. The spine sends a word only to the slices whose bins the rectangle touches (Interface, section "Accepting primitives"), so a slice never receives such a rectangle and the test never decides anything. Only a bench that drives the slice's own ports could show the fault, and the slice is tested where it stands.
-
-.. code-block:: text
-
-   survivor 98 (control): rtl/slice/pbw_slice_outbound.v:149: 'send_slot == claim_slot' stuck at 1, in the logic of u_slice_0.u_outbound.slot_ready
-
-The slot test in the outbound buffer's ready term is removed, so the last beat of a burst frees the next claim's slot whichever slot is being sent. The buffer holds two blocks (Specification, section "Slice pipeline"), fills its slots in turn and always sends the oldest waiting block (Interface, section "Slice ports"). The slot that the next claim takes is therefore busy only when both slots are, and then it holds the oldest block, which is the one being sent. The removed comparison is always true whenever it matters.
+The register that holds the broadcast bus between words loads in every cycle. A slice takes a word only in a cycle with its own ``bc_valid`` (Interface, section "Slice ports"), and nothing else reads the bus, so only the switching power changes. No test can see it at the ports. A proof needs more than a small cluster, because the slice's queue writes the bus into its free entry in every cycle and the walker registers the head entry's vertices whether or not the entry is valid. The difference is masked by a valid bit at every pipeline stage down to the packer, and a cluster that covers this is most of the slice.
 
 .. code-block:: text
 
    survivor 103 (control): rtl/spine/pbw_power_control.v:52: u_power_control.clock_enable stuck at 1
 
-The enable of the eight slice clock gates is stuck at 1, so the slice clocks keep running while the slices are switched off and during a core reset. In both cases the slice reset is asserted, so a running slice only repeats its reset, and while the slices are off the clamps hold their outputs idle (Specification, section "Power domains and modes"). Every slice goes through its reset and clear before it is used again. The RTL bench does not model the switched rail, so only the power of a clock that should be stopped changes.
-
-.. code-block:: text
-
-   survivor 108 (control): rtl/spine/pbw_allocator.v:164: u_allocator.marker_launched inverted as the condition of 'if (marker_launched) begin', in the logic of u_allocator.flushed_seen
-
-The record of flushed slices is now cleared in every cycle of an open pass except the one in which the marker leaves for the slices, instead of in that cycle alone. The two differ only if a marker leaves in the first cycle of an open pass, while the record still holds the slices of the pass before. That cannot happen, because the spine sends the new pass base to every slice before any word of the pass (Interface, section "Slice ports"). The record is therefore clear when the marker leaves, and ``prim_pass_done`` still waits for every slice.
+The slice clock gates stay enabled. In ``pbw_power_control`` the gates close on the same edge on which the slice reset is asserted, so a gated slice freezes with its state, while the faulty slice runs with its reset asserted. Before the clamps open again, the power-up sequence runs the clocks with the reset asserted for several cycles and then clears every bin state (Specification, section "Power domains and modes"), so both slices leave with the same state. The RTL bench does not model the switched rail, so only the power of a clock that should be stopped changes. A proof would have to model the clock gate as a clock and hold a whole slice, which was not tried.
 
 .. code-block:: text
 
    survivor 109 (control): rtl/slice/pbw_slice.v:373: u_slice_5.u_packer.deferred_valid stuck at 0 in '~deferred_valid', in the logic of u_slice_5.u_status.idle
 
-The write-behind register is left out of the idle term that releases ``sts_flushed`` after an end-of-pass walk. Every walk step is a close, and EN holds a close while the write-behind register is occupied (Specification, section "Tail RAM and readout"). The register is therefore empty when the last walk step leaves PK, and no word reaches the slice before every slice has ended its lists (Interface, section "Allocator and passes"), so the register is never set while the slice waits to report the flush.
+The write-behind register is left out of the idle term that releases ``sts_flushed`` after an end-of-pass walk. Every walk step is a close, and EN holds a close while the write-behind register is occupied (Specification, section "Tail RAM and readout"). The last walk step writes no word of a next block, so the register is empty when the walk's last step leaves PK. No word reaches the slice before every slice has ended its lists (Interface, section "Allocator and passes"), so the register is never set while the slice waits to report the flush. A proof needs the encoder, the packer and the readout in its cluster, which was not tried.
 
 .. code-block:: text
 
    survivor 27 (all): rtl/slice/pbw_slice_encoder.v:71: bit 0 of a constant inverted in 'position < stored_fill', in the logic of u_encoder.stored_valid
 
-FIFO entry 0 of the stored state now counts as valid only at a fill of 2 or more instead of 1 or more, so the fault shows only at a fill of 1. A list's first code is always a restart, which pushes three references, and every later code pushes at least one (Interface, section "Codes"). A bin's fill is therefore 0 or from 3 to ``REUSE_DEPTH``, never 1. The check's proof cuts the register files out, so the fill that they return is free there and the proof cannot use this rule.
+FIFO entry 0 of the stored state counts as valid only at a fill of 2 or more instead of 1 or more, so the fault shows only at a fill of 1. A list's first code is a restart, which pushes three references, and every later code pushes at least one (Interface, section "Codes"). A bin's fill is therefore 0 or from 3 to ``REUSE_DEPTH``, never 1. A proof must show this of every state that EN receives, from the RAM, from PK and from the kept write. The register-file model returns unknown data on a read of the entry being written, and only the walker's and the forwarding unit's bin compares keep that data out of EN, so the cluster would take in most of the slice's front half. It was not tried.
+
+Survivor 7 of the earlier draw
+------------------------------
 
 .. code-block:: text
 
-   survivor 93 (control): rtl/slice/pbw_slice_walker.v:76: 'flush_bin == 6'd63' inverted, in the logic of u_status.marker_done
+   survivor 7 (all): rtl/slice/pbw_slice_match.v:84: u_slice_1.u_encoder.u_match_ahead.restart[9] stuck at 0 in 'strip ? strip_one : restart', in the logic of u_slice_1.u_encoder.u_match_ahead.chosen (Yosys's $mux, pin A, bit 9 of 17)
 
-The flush report is now armed on each of the first 63 walk steps instead of on the last. An armed report fires only once the slice is idle, which needs an empty input queue, and the marker stays in the queue until its last walk step has been issued, which is also when its credit returns (Interface, section "Slice ports"). Arming the report earlier gives the same ``sts_flushed`` pulse in the same cycle.
+The fault drops bit 0 of a restart code's length in the match against the forwarded state, which matters only when a restart of 15, 27, 49 or 61 bits ends exactly on a 64-bit word. ``test=encode_rate`` ends with a directed part on one bin of every slice that brings each code length to a word boundary, with the bin's previous pair one to four pairs ahead. The part fails the run when it cannot place a code where it claims to. You can see this by changing the boundary in the search from ``64 - length`` to ``65 - length``:
+
+.. code-block:: text
+
+   BENCH FAIL: the 6-bit code on bin 68 starts at 59, not on a word boundary (cycle 8482, 9975000)
+
+It stays caught by ``test=encode_rate`` in ``top_1`` and ``top_2``.
 
 What was and was not shown
 --------------------------
 
-The kill of survivor 7 was shown by the sign-off's own run at the top. The slice draw had already caught a fault on the same length bit (mutant 22 there), because a fault in the slice's module reaches all eight slices. For the other nine survivors, the arguments above rest on Interface and the specification and on where each fault sits. None of them was proved, by the check or otherwise, and each still passes all twelve runs. The changed bench was not run on netlists (the sign-off's gatesim check), because that needs the synthesized and final netlists of both levels.
+The kill of survivor 5 was shown by the sign-off's own run ``top_2``, and the directed part was shown to fail when it cannot read what it claims. Survivors 93, 95, 98 and 108 were proved equivalent at the ports of the slice or of ``pbw_top`` by the proofs above, from a start of zeros, with the cluster's other inputs free. The rule that ``walker_no_row`` assumes of the spine was proved from the spine's RTL, while the other constraints are taken from Interface and not proved. The two inputs that the wrappers tie as the RTL does (the claim through ``slot_ready`` and the discard with ``iso_sync``) were read from the RTL, not proved, and every proof starts from zeros rather than from any state. Each wrapper was shown to fail on a mutant that is not equivalent. Survivors 26, 27, 103 and 109 are neither caught nor proved, and their arguments above are not proofs. The changed bench was not run on netlists (the sign-off's gatesim check), because that needs the synthesized and final netlists of both levels.

@@ -561,6 +561,8 @@ module pbw_tb;
   int pool_refills[longint];
   bit unbounded[longint];
   int last_end;
+  int last_base;
+  pbw_pass last_pass;
   longint pulse_cycle_of[longint];
 
   initial begin
@@ -936,6 +938,8 @@ module pbw_tb;
       base = int'(base_value[19:0]);
       pass_end = int'(end_value[19:0]);
       last_end = pass_end;
+      last_base = base;
+      last_pass = pass;
       if (count_value[15:0] != 16'(passes_since_reset))
         fail($sformatf("PASS_COUNT is %0d after %0d passes", count_value[15:0], passes_since_reset));
       if (base_value[31:20] != 0 || end_value[31:20] != 0)
@@ -1533,6 +1537,38 @@ module pbw_tb;
       end
       $display("FIGURE close_latency_cycles %0d", worst);
       end_pass();
+      wait_checks();
+      check_first_pointers();
+    endtask
+
+    // The pools start empty in this pass and are refilled round robin, one index a cycle, from its
+    // first word, so the first eight indices after the heads go one to each slice. Each slice's first
+    // close takes the oldest index of its pool, which shows in the closed head block's next index.
+    task automatic check_first_pointers();
+      int g;
+      int index;
+      int owner[int];
+      bit [511:0] data;
+      $display("latency: first pool index of every slice, from the next index of its first closed block");
+      for (int s = 0; s < 8; s++) begin
+        g = bin_of_slice(s, 0);
+        if (last_pass == null || last_pass.blocks[g].size() < 2) begin
+          fail($sformatf("bin %0d did not close, so the first pool index of slice %0d is not seen", g, s));
+          continue;
+        end
+        if (!memory.exists(cfg_first + 34'(last_base + g))) begin
+          fail($sformatf("the head block of bin %0d is not in memory", g));
+          continue;
+        end
+        data = memory[cfg_first + 34'(last_base + g)];
+        index = int'(data[499:480]);
+        if (index < last_base + BINS || index >= last_base + BINS + 8)
+          fail($sformatf("slice %0d took index %0d first, outside the first eight after the heads (%0d to %0d)",
+                         s, index, last_base + BINS, last_base + BINS + 7));
+        else if (owner.exists(index))
+          fail($sformatf("slices %0d and %0d both took index %0d first", owner[index], s, index));
+        owner[index] = s;
+      end
     endtask
 
     // Backpressure on both request channels, with same-bin pairs held behind a close
