@@ -622,15 +622,178 @@ Static drop scales with current, so 3% at 1.25 times the peak workload's power i
      - 12.6 mV
      - bumps to the slice pins and the spine's cells
 
-The estimated power at the typical corner is 14 mW of macros in each slice (1.5 mW for each 64x64 macro and 2.0 mW for each 128x64 macro), 8 to 14 mW of logic in each slice and about 10 mW in the spine. That is up to about 3.1 W/mm2 over the slices. Each ``VDD_PB`` bump serves about 5,000 um2, so it carries about 20 mA.
+Power
+~~~~~
 
-The top's grid is sized with a sheet model. A bump that feeds a disc of radius R through a pad of radius r0 on a sheet of resistance Rs drops
+Two power figures are in use. The requirements' estimate sized the first grid. The sign-off's figure comes from the workload on the final netlist and decides.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - each slice
+     - spine
+     - over the slices
+     - each ``VDD_PB`` bump
+   * - requirements' estimate at the typical corner
+     - 22 to 28 mW (14 mW of macros, 8 to 14 mW of logic)
+     - about 10 mW
+     - up to about 3.1 W/mm2
+     - about 20 mA
+   * - sign-off (runs ``slice_route_sixth`` and ``top_route_second``)
+     - 59.2 mW (51.5 mW of macros)
+     - about 8 mW (481.7 mW in all)
+     - about 5.5 W/mm2
+     - 37.6 mA
+
+The estimate gives each 64x64 macro 1.5 mW and each 128x64 macro 2.0 mW. The sign-off takes the register files' own Liberty power, which is a typical-only view, and adds the same 1.5 mW and 2.0 mW to each instance as the limits' per-macro estimate (``macro_mw``), so a slice's four macros of each size count 51.5 mW. The drop figures below are estimates for as long as the register files have no other view.
+
+Bumps
+~~~~~
+
+Bumps stand on a 50 um grid with 16 um pads. The columns lie at x = 21.184 + 50k um (k = 0 to 8), centred on the die, and the rows at the spine's axis (y = 117.18 um) and 50 um and 100 um to either side of it. A bump carries the power rail of its row where its row and column numbers, counted from the axis and from the west, add up to an even number, and ``VSS`` where they add up to an odd one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - row
+     - y (um)
+     - power rail
+     - bumps
+   * - upper slices
+     - 217.18 and 167.18
+     - ``VDD_PB``
+     - 9 ``VDD_PB`` and 9 ``VSS``
+   * - spine
+     - 117.18
+     - ``VDD``
+     - 5 ``VDD`` and 4 ``VSS``
+   * - lower slices
+     - 67.18 and 17.18
+     - ``VDD_PB``
+     - 9 ``VDD_PB`` and 9 ``VSS``
+
+``scripts/bump_sources.tcl`` turns each bump into feed points on the M9 straps of its net under the pad, three on each strap, 6 um apart. It stops if a bump meets no strap of its net.
+
+Sheet model
+~~~~~~~~~~~
+
+A bump that feeds a disc of radius R through a pad of radius r0 on a sheet of resistance Rs drops
 
    ΔV = I Rs (ln(R / r0) - 1/2) / (2π)
 
-With R = 40 um (5,000 um2), r0 = 6 um (an assumed pad via field), I = 20 mA and ΔV = 12.6 mV, the effective sheet must be about 2.8 ohm/sq. M8 and M9 are about 0.4 ohm/sq as the sign-off reads them, so each rail's straps must cover at least about a seventh of each layer, and both rails about 30% of M8 and M9. If only one bump row fell over each row of slices, each bump would carry about 32 mA and the sheet would have to be roughly half as resistive, which is why the die is kept at 225 um or more. The sign-off's drop analysis takes the real bump pads as sources and decides.
+Each rail has 18 bumps over the slice rows (442.368 x 207.36 um), so one bump serves about 5,100 um2, a disc of R = 40 um. With r0 = 8 um the bracket divided by 2π is 0.178. The effective sheet of one net on one layer is the layer's 0.401 ohm/sq, as the sign-off reads M7 to M9, times that net's strap pitch over the strap width.
 
-Inside the slice, M1 and M2 rails and M5 and M6 straps carry the current from the M6 pins to the cells. The M6 straps stand 5.4 um apart and the M5 straps 2.7 um apart, and 1.35 um apart over the register files, whose supply bars on M4 take most of the slice's current. The sign-off's drop is 0.43% on each rail at the workload's 59.2 mW, of which the register files' typical-only view gives 51 mW, about four times the estimate above. At that power the top's grid misses its 1.8% share, as the README shows.
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - straps of one net
+     - ohm/sq
+   * - M9
+     - vertical
+     - 2.0 um every 6.25 um
+     - 1.25
+   * - M8
+     - horizontal
+     - 1.7 um every 5.4 um
+     - 1.27
+   * - M7 over the slices
+     - vertical
+     - 0.544 um every 1.232 um
+     - 0.91
+
+M7 and M9 together give 0.53 ohm/sq vertically, and the geometric mean with M8 is 0.82 ohm/sq. At 37.6 mA a bump the model gives 5.5 mV (0.78%).
+
+The drop analysis does not spread a slice's current over its area. It draws all of it from the middle of the slice's M6 pins, 51.84 um from the slice's left edge, so each slice is a line sink of 84.6 mA. That current must reach the line on M8, the only horizontal layer of the top, which roughly doubles the model's figure. M8 is already close to the kit's limits of 2.0 um width and 1.0 um spacing between long straps, so the measured drop below is close to the lowest that this layer stack and bump map allow.
+
+Grid
+~~~~
+
+The spine and the slice rows are separate PDN grids, and the slices have a macro grid on M7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - layer
+     - nets
+     - width (um)
+     - pitch of one net (um)
+     - spacing (um)
+   * - slice rows
+     - M9
+     - ``VDD_PB``, ``VSS``
+     - 2.0
+     - 6.25
+     - 1.125
+   * - slice rows
+     - M8
+     - ``VDD_PB``, ``VSS``
+     - 1.7
+     - 5.4
+     - 1.0
+   * - over the slices
+     - M7
+     - ``VDD_PB``, ``VSS``
+     - 0.544
+     - 1.232
+     - 0.072
+   * - spine
+     - M9
+     - ``VSS``, ``VDD``
+     - 2.0
+     - 12.5
+     - 4.25
+   * - spine
+     - M8
+     - ``VDD``, ``VSS``
+     - 2.0
+     - 6.0
+     - 1.0
+   * - spine
+     - M7
+     - ``VDD``, ``VSS``
+     - 0.288
+     - 5.4
+     - 1.2
+
+M9 repeats eight times in the bump pitch, so every slice-row bump has three straps of its net under its pad. M8 repeats at the 5.4 um pitch of the slices' M6 pins. The M7 straps alternate between the rails, land on every M6 pin of every slice, and place one strap of each rail 0.308 um beside the line from which the analysis draws the slice's current. Every crossing of two straps of one net has a full via array, with a cut pitch of 0.078 um between M6 and M7 and 0.114 um between M8 and M9. The spine's M7 is unchanged and leaves 5,744 of the 6,912 M7 tracks over the spine free for signals.
+
+The spine's M9 puts ``VSS`` in every second ``VSS`` column of the slice rows and ``VDD`` in the others. ``flow/pbw_top/power_join.tcl`` bridges the ``VSS`` columns that continue through the spine and every ``VDD_PB`` column across the spine on M9, which joins ``VSS`` of both grids and ``VDD_PB`` of both slice rows in metal. A ``VDD`` strap must never stand in a ``VDD_PB`` column, because it would face the switched rail end to end at the spine's edge, and the hook stops with FLW-0904 if one does. If you move the M9 straps, keep the columns aligned in this way.
+
+Measured drop
+~~~~~~~~~~~~~
+
+The grid was judged on the floorplan with the sign-off's resistances, 59.2 mW on each slice, the feed points as the only sources and the spine's 8 mW spread over its tap cells. The figures of the routed top come from its sign-off run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - this grid, on the floorplan
+     - worst place
+     - previous grid, sign-off of ``top_route_second``
+   * - ``VDD_PB``
+     - 1.56% (10.9 mV)
+     - ``u_slice_3``
+     - 4.06% (28.4 mV)
+   * - ``VSS``
+     - 1.64% (11.5 mV)
+     - ``u_slice_4``
+     - 3.51% (24.6 mV)
+   * - ``VDD``
+     - 0.62% (4.3 mV)
+     - east end of the spine
+     - 0.53% (3.7 mV)
+
+Both switched-rail figures are within the top's 1.8% share, with about 0.2% to spare. On the floorplan ``VDD`` reads about 0.1% higher than on the routed top, because the tap cells load the spine's ends more than its cells do.
+
+Inside the slice
+~~~~~~~~~~~~~~~~
+
+Inside the slice, M1 and M2 rails and M5 and M6 straps carry the current from the M6 pins to the cells. The M6 straps stand 5.4 um apart and the M5 straps 2.7 um apart, and 1.35 um apart over the register files, whose supply bars on M4 take most of the slice's current. The sign-off's drop is 0.43% on each rail at the workload's 59.2 mW.
 
 Verification
 ------------
