@@ -164,7 +164,11 @@ if {$mode eq "flow"} {
 # Crossings between clk and ring_clk
 # The configuration goes through a committed copy and a synchronized toggle, and status
 # through a request and acknowledge, so the data needs only a bound of one core cycle.
-set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk] 1176
-set_max_delay -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk] 1176
+# The bound names the registers of each side, so that scan_en, an input on clk, reaches
+# the SE pins of the ring_clk registers in shift with the 10 ns of both clocks.
+set clk_registers [all_registers -clock clk]
+set ring_registers [all_registers -clock ring_clk]
+set_max_delay -ignore_clock_latency -from $clk_registers -to $ring_registers 1176
+set_max_delay -ignore_clock_latency -from $ring_registers -to $clk_registers 1176
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]

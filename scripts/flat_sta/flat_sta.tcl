@@ -13,7 +13,7 @@ proc progress {text} {
 }
 
 # Take the settings from the environment
-foreach name {FLAT_TOP_NETLIST FLAT_SLICE_NETLIST FLAT_TOP_SPEF FLAT_SLICE_SPEF FLAT_SDC FLAT_LIBERTY
+foreach name {FLAT_TOP_NETLIST FLAT_SLICE_NETLIST FLAT_SPEF FLAT_SDC FLAT_LIBERTY
               FLAT_CORNER FLAT_REPORTS FLAT_PATHS SIGNOFF_MODE} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     fail "$name is not set"
@@ -72,13 +72,9 @@ proc read_parasitics {file args} {
   }
 }
 
-# Read the top's parasitics and each slice's under its instance
-progress "reading [file tail $::env(FLAT_TOP_SPEF)]"
-read_parasitics $::env(FLAT_TOP_SPEF)
-foreach slice $slices {
-  progress "reading [file tail $::env(FLAT_SLICE_SPEF)] for [get_full_name $slice]"
-  read_parasitics $::env(FLAT_SLICE_SPEF) -path [get_full_name $slice]
-}
+# Read the flat parasitics
+progress "reading [file tail $::env(FLAT_SPEF)]"
+read_parasitics $::env(FLAT_SPEF)
 
 # The crossings between clk and ring_clk are bounded by set_max_delay, so their missing common period is expected.
 suppress_msg 1010
@@ -88,17 +84,6 @@ progress "reading the constraints in mode $mode at the $corner corner"
 set clock_tree_built 1
 read_sdc $::env(FLAT_SDC)
 set_propagated_clock [all_clocks]
-
-# Give the clock gates' SE pins 0 in shift mode. With scan_en held at 1 the timer passes no rising
-# edge from CLK to GCLK of ICGx1 (GCLK has no arrival), so nothing in the slices would be clocked.
-# The gate passes the clock with SE at 0 too, because its enable is not a constant.
-if {$mode eq "shift"} {
-  set clock_gates [get_cells -hierarchical -filter "ref_name =~ ICG*" *]
-  if {[llength $clock_gates] == 0} {
-    fail "no clock gates found"
-  }
-  set_case_analysis 0 [get_pins -of_objects $clock_gates -filter "name == SE"]
-}
 
 # Derate for on-chip variation, as sign-off does
 set_timing_derate -early -cell_delay 0.95
@@ -114,8 +99,9 @@ if {[llength $register_files] != 2} {
 set_timing_derate -early -cell_delay 0.90 $register_files
 set_timing_derate -late -cell_delay 1.10 $register_files
 
-# Read the top's parasitics again, because the port loads set by the constraints change them
-read_parasitics $::env(FLAT_TOP_SPEF)
+# Read the parasitics again, because the constraints' set_load drops them from the nets of the top's ports
+progress "reading [file tail $::env(FLAT_SPEF)] again"
+read_parasitics $::env(FLAT_SPEF)
 
 # Check that every driver is annotated
 progress "checking the parasitics"
@@ -128,38 +114,35 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
   fail "parasitic annotation report not understood"
 }
 
-# Judge the drivers that the report lists
-# A port left open has no net to extract, so a driver counts only with a load. A net that crosses
-# a slice port is split between the two SPEF files, which the timer joins, so a load missing on the
-# far side of the port counts neither.
-proc level {name} {
-  if {[regexp {^(u_slice_\d+)/} $name -> slice]} {
-    return $slice
-  }
-  return top
-}
-
+# Count the drivers without parasitics
+# A partially annotated driver always counts. A driver without any parasitics counts when
+# its net reaches a load, because a port or macro output left open has no wire to extract.
 if {$unannotated + $partial > 20000} {
   fail "$unannotated unannotated and $partial partially annotated drivers, so the parasitics do not fit the netlists"
 }
+proc has_load {net} {
+  set found 0
+  set pins [$net connected_pin_iterator]
+  while {[$pins has_next]} {
+    if {[[$pins next] is_load]} {
+      set found 1
+      break
+    }
+  }
+  $pins finish
+  return $found
+}
+
 set missing 0
-set joined 0
 set section none
-set driver ""
 foreach line [split $annotation "\n"] {
   if {[regexp {^Found \d+ unannotated} $line]} {
     set section whole
-    continue
-  }
-  if {[regexp {^Found \d+ partially} $line]} {
+  } elseif {[regexp {^Found \d+ partially} $line]} {
     set section partial
+  } elseif {[string trim $line] eq ""} {
     continue
-  }
-  if {[string trim $line] eq ""} {
-    continue
-  }
-  set name [string trim $line]
-  if {$section eq "whole"} {
+  } elseif {$section eq "whole" && [regexp {^ (\S+)$} $line -> name]} {
     if {[get_pins -quiet $name] ne ""} {
       set net [get_nets -quiet -of_objects [get_pins $name]]
     } elseif {[get_ports -quiet $name] ne ""} {
@@ -167,28 +150,25 @@ foreach line [split $annotation "\n"] {
     } else {
       fail "unannotated driver $name not found"
     }
-    if {$net ni {"" NULL} && [get_pins -quiet -of_objects $net -filter "direction == input"] ne ""} {
+    if {$net ni {"" NULL} && [has_load $net]} {
       incr missing
       if {$missing <= 20} {
         puts "flat_sta: no parasitics for the net of $name"
       }
     }
-  } elseif {$section eq "partial" && ![string match "  *" $line]} {
-    set driver $name
-  } elseif {$section eq "partial"} {
-    if {[level $driver] eq [level $name]} {
-      incr missing
-      if {$missing <= 20} {
-        puts "flat_sta: no parasitics from $driver to $name"
-      }
-    } else {
-      incr joined
+  } elseif {$section eq "partial" && [regexp {^ (\S+)$} $line -> name]} {
+    incr missing
+    if {$missing <= 20} {
+      puts "flat_sta: parasitics of $name miss some of its loads"
+    }
+  } elseif {$section eq "partial" && [regexp {^  (\S+)$} $line -> name]} {
+    if {$missing <= 20} {
+      puts "flat_sta:   no parasitics to $name"
     }
   } else {
     fail "parasitic annotation line not understood: $line"
   }
 }
-puts "flat_sta: $joined loads reached across a slice port"
 puts "flat_sta: RESULT unannotated_drivers $missing"
 
 # Worst slack of the whole design

@@ -5,6 +5,7 @@ import argparse
 import os
 import subprocess
 import sys
+import threading
 import time
 
 HERE = os.path.dirname(os.path.abspath(__file__))
@@ -48,6 +49,30 @@ def liberty(corner):
     return files
 
 
+def stitch(inputs, out, timeout):
+    """Join the top's and the slice's parasitics into one SPEF for every session of the run."""
+    os.makedirs(out, exist_ok=True)
+    path = os.path.join(out, 'pbw_top_flat.spef')
+    if os.path.exists(path):
+        os.remove(path)
+    command = [sys.executable, os.path.join(HERE, 'stitch_spef.py'), inputs['top_spef'], inputs['slice_spef'],
+               inputs['slice_netlist'], path]
+    say(f'stitching the parasitics into {path}')
+    process = subprocess.Popen(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+    timer = threading.Timer(timeout, process.kill)
+    timer.start()
+    for line in process.stdout:
+        print(f'  {line.rstrip()}', flush=True)
+    process.wait()
+    expired = not timer.is_alive()
+    timer.cancel()
+    if expired:
+        raise Failure(f'stitch_spef.py ran past {timeout} s')
+    if process.returncode != 0:
+        raise Failure(f'stitch_spef.py exited with code {process.returncode}')
+    return existing(path, 'flat parasitics')
+
+
 def session(mode, corner, inputs, out, timeout, paths, threads):
     """Time one mode at one corner in its own sta session; return its results."""
     reports = os.path.join(out, f'{mode}_{corner}')
@@ -56,8 +81,7 @@ def session(mode, corner, inputs, out, timeout, paths, threads):
     environment.update({
         'FLAT_TOP_NETLIST': inputs['top_netlist'],
         'FLAT_SLICE_NETLIST': inputs['slice_netlist'],
-        'FLAT_TOP_SPEF': inputs['top_spef'],
-        'FLAT_SLICE_SPEF': inputs['slice_spef'],
+        'FLAT_SPEF': inputs['flat_spef'],
         'FLAT_SDC': inputs['sdc'],
         'FLAT_LIBERTY': ' '.join(liberty(corner)),
         'FLAT_CORNER': corner,
@@ -142,6 +166,7 @@ def main():
     parser.add_argument('--out', default=os.path.join(ROOT, 'build', 'flatsta'))
     parser.add_argument('--timeout', type=int, default=1200, help='seconds for each session')
     parser.add_argument('--threads', type=int, default=2, help='threads of each session')
+    parser.add_argument('--flat-spef', help='time this stitched SPEF instead of stitching one from the two SPEF files')
     arguments = parser.parse_args()
 
     results = {}
@@ -162,6 +187,17 @@ def main():
         for value in corners:
             if value not in CORNERS:
                 raise Failure(f'unknown corner {value}')
+    except Failure as error:
+        say(f'FAIL: {error}')
+        return 1
+
+    # Stitch the parasitics once for all modes and corners
+    try:
+        if arguments.flat_spef:
+            inputs['flat_spef'] = existing(arguments.flat_spef, 'flat parasitics')
+            say(f'timing the given flat parasitics {inputs["flat_spef"]}')
+        else:
+            inputs['flat_spef'] = stitch(inputs, arguments.out, arguments.timeout)
     except Failure as error:
         say(f'FAIL: {error}')
         return 1
