@@ -15,7 +15,7 @@ TOP_ORFS = $(MAKE) -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/pbw_top/config.mk \
 	WORK_HOME=$(TOP_WORK) \
 	SLICE_VIEWS=$(TOP_SLICE_VIEWS) \
-	NUM_CORES=6 \
+	NUM_CORES=8 \
 	DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*"
 
 .PHONY: top-handoff top-views top-synth top-floorplan top-place top-cts top-grt top-route top-final top-eco top-bumps top-early top-picture
