@@ -49,7 +49,7 @@ signoff-top: signoff-slice top-eco top-handoff
 	$(SIGNOFF) run signoff/pbw_top.toml -j $(SIGNOFF_JOBS) --out $(OUT)/pbw_top
 
 # Own checks on the final layouts
-# The drop maps read the sign-off runs' voltage tables.
+# The drop maps read the sign-off runs' voltage tables, so they follow those runs.
 CHECKS := build/checks
 .PHONY: checks check-slice check-top ir-maps pictures scan-shift power-cycle fourstate flat-sta
 checks: check-slice check-top ir-maps scan-shift power-cycle fourstate flat-sta upf-check formal
@@ -86,7 +86,7 @@ check-top: top-eco slice-views
 	  [ $$status -eq 0 ] || exit 1; \
 	done
 
-ir-maps:
+ir-maps: signoff-slice signoff-top
 	mkdir -p $(CHECKS)
 	for net in VDD VSS; do \
 	  python3 scripts/ir_map.py $(OUT)/pbw_slice/ir/$$net.voltage.csv $(CHECKS)/pbw_slice_$$net.png \
@@ -105,10 +105,8 @@ formal:
 	python3 scripts/formal/run_proofs.py --out build/formal
 
 # Hand-off folders of both levels, from the final layouts, their views and sign-off runs
-# ir-maps reads the sign-off runs, so it runs inside the recipe, after them.
 .PHONY: handoff upf-check
-handoff: signoff-slice signoff-top power-cycle
-	$(MAKE) ir-maps
+handoff: signoff-slice signoff-top power-cycle ir-maps
 	python3 scripts/handoff.py
 
 # Slice isolation in the UPF against the final top netlist and its supplies
