@@ -124,8 +124,9 @@ set_output_delay {*}$ring_edge -max 2000 [get_ports {scan_out[9]}]
 set_output_delay {*}$ring_edge -min 0 [get_ports {scan_out[9]}]
 
 # Scan enable
-# It changes only while the clocks are stopped or slow, and is timed like a register input.
-set_input_delay {*}$core_edge -max 0 [get_ports scan_en]
+# It changes between shift and capture, and is timed in shift like the other scan
+# inputs, with a fifth of the shift period left to the tester.
+set_input_delay {*}$core_edge -max 2000 [get_ports scan_en]
 set_input_delay {*}$core_edge -min 0 [get_ports scan_en]
 
 # Cut the flow's setup check from scan_en, which sign-off holds constant in both

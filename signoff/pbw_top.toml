@@ -63,7 +63,7 @@ driver = "BUFx2_ASAP7_75t_R"
 # scan ports, a fifth of the 10 ns shift period for the tester on each side
 [[timing.port]]
 name = "scan_en"
-input_ns = [0.0, 0.0]
+input_ns = [0.0, 2.0]
 driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
