@@ -19,3 +19,23 @@ pbw_slice,setup_slack_ns,0.12496
 pbw_slice,synth_cells,22627
 pbw_slice,timed_endpoints,17723
 pbw_slice,wire_length_um,165558
+pbw_top,bench_close_latency_cycles,12
+pbw_top,bench_cycles,17444
+pbw_top,bench_fullscreen_write_beats_pct,93
+pbw_top,bench_slice_pairs_pct,100
+pbw_top,bench_workload_from_ns,1552
+pbw_top,bench_workload_to_ns,8080
+pbw_top,bench_write_beats_pct,100
+pbw_top,cell_area_um2,2934.5
+pbw_top,core_area_um2,103673
+pbw_top,die_area_um2,103673
+pbw_top,excepted_endpoints,1315
+pbw_top,exceptions,13
+pbw_top,hold_slack_ns,0.011147
+pbw_top,max_delays_ns,1.176
+pbw_top,period_ns,1.176
+pbw_top,power_mw,482.188
+pbw_top,setup_slack_ns,0.02056
+pbw_top,synth_cells,18482
+pbw_top,timed_endpoints,26490
+pbw_top,wire_length_um,327633

@@ -4,9 +4,10 @@ PBW_SLICE_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 FLOW_HOME ?= /opt/orfs/flow
 
 # The platform sets DONT_USE_CELLS with '=', so DFFHQx4 (a flop without a
-# scan twin) can only be added on the command line.
+# scan twin) can only be added on the command line. ORFS runs its steps one
+# at a time: under make -j its stage copies race and stop on a missing file.
 SLICE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*
-SLICE_ORFS = $(MAKE) -C $(FLOW_HOME) \
+SLICE_ORFS = $(MAKE) -j1 -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(PBW_SLICE_ROOT)/flow/pbw_slice/config.mk \
 	WORK_HOME=$(PBW_SLICE_ROOT)/build/pbw_slice \
 	NUM_CORES=8 \

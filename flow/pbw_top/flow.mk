@@ -10,8 +10,9 @@ TOP_FINAL := $(TOP_WORK)/results/asap7/pbw_top/eco
 
 # Run ORFS on the top
 # The platform sets DONT_USE_CELLS itself, so the extra entry goes on the command line.
-# DFFHQx4 has no scan twin and would stay outside the chains.
-TOP_ORFS = $(MAKE) -C $(FLOW_HOME) \
+# DFFHQx4 has no scan twin and would stay outside the chains. ORFS runs its steps one
+# at a time: under make -j its stage copies race and stop on a missing file.
+TOP_ORFS = $(MAKE) -j1 -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/pbw_top/config.mk \
 	WORK_HOME=$(TOP_WORK) \
 	SLICE_VIEWS=$(TOP_SLICE_VIEWS) \
@@ -72,8 +73,9 @@ $(TOP_FINAL)/6_final.gds: $(TOP_RESULTS)/6_final.odb flow/scripts/eco.tcl
 	$(TOP_ORFS) FLOW_VARIANT=eco do-6_report do-gds
 	test -s $(TOP_FINAL)/6_final.odb && test -s $(TOP_FINAL)/6_final.spef && test -s $(TOP_FINAL)/6_final.gds
 
-$(TOP_RESULTS)/6_final.odb:
-	$(MAKE) top-final
+$(TOP_RESULTS)/6_final.odb: | top-route
+	cd $(TOP_SLICE_VIEWS) && md5sum -c --quiet views.md5
+	$(TOP_ORFS) finish
 
 # Hand-off views of the routed top, one openroad session per corner
 TOP_HANDOFF := $(TOP_WORK)/views
