@@ -26,3 +26,5 @@ slice_route_fifth,2026-12-22,pbw_slice,signoff,125,0,11.8,0,10330,,,flow fanout 
 slice_route_sixth,2026-12-22,pbw_slice,signoff,125.1,0,5.7,0,0,3229,24170,fifth route without the post-route round; SIGNOFF PASS with 27 checks; drop 0.43% on both rails at 59.2 mW; figures recorded in runs/signoff.csv
 top_route_second,2026-12-22,pbw_top,signoff,,,,0,0,,21075,slice views of the fifth route; SLVT allowed in repair; setup margin 40 ps; detailed route clean; sign-off fails clock slew (4 pins) wells (merged GDS) and drop on VDD_PB and VSS; flat hold -27.1 ps at the slice ports
 slice_eco_first,2026-12-22,pbw_slice,signoff,125.0,0,14.8,0,0,3238,24295,post-route round on slice_route_sixth: 125 hold buffers routed incrementally; every check passes but record (shift now times scan_en)
+top_route_third,2026-12-22,pbw_top,route,20.1,0,-0.3,0,0,,21051,slice_eco_first views; dense grid over the slices; LVT taps; leaf clusters of 20 within 30 um; extracted by the final report
+top_eco_first,2026-12-22,pbw_top,signoff,20.6,0,11.1,0,0,2934.5,21051,post-route round on top_route_third with 157 hold buffers; sign-off passes every design check; drop 1.56%/1.64%; flat timing passes (hold +10.1 ps FF)

@@ -121,110 +121,16 @@ well that touches a cell of a master that the top also places is reported
 layout needs no change, and ``run_3`` shows that the item passes once the
 top places the slice's tap master.
 
-Proposed change
----------------
+Change
+------
 
-Until the top is routed again, the pending row should give the cause as a
-fault of the tool, with the own check below standing in:
+The top now taps the spine with ``TAPCELL_ASAP7_75t_L``, the slice's tap cell
+(``TAP_CELL_NAME`` in the top's flow settings). The platform sets the name
+with ``?=``, so the design's value holds. A tap has no transistor, so the
+SLVT share and the power do not change.
 
-.. code-block:: text
-
-   pbw_top:lvs:wells  tool: the item takes taps only from masters that the top places (TAPCELL_ASAP7_75t_R), so the slices' 19,360 TAPCELL_ASAP7_75t_L are not seen and 3,784 slice wells are reported; scripts/check_wells.py finds all 4,238 n-wells of the merged GDS tapped
-
-The next top run, which the drop on ``VDD_PB`` and ``VSS`` needs anyway,
-should tap the spine with the slice's tap cell. The change takes effect from
-the floorplan stage, and the row above is removed once the item passes.
-
-.. code-block:: diff
-
-   --- flow/pbw_top/config.mk
-   +++ flow/pbw_top/config.mk
-   @@ -69,6 +69,9 @@
-    export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/macro_place.tcl
-    export POST_MACRO_PLACE_TCL = $(PBW_SCRIPTS)/check_macros.tcl
-    export TAPCELL_TCL     = $(TOP_FLOW)/tapcell.tcl
-   +# Tap with the slice's LVT tap cell. The sign-off's well item knows a tap only by
-   +# a master that the top itself places, so RVT taps here hid every slice tap from it.
-   +export TAP_CELL_NAME   = TAPCELL_ASAP7_75t_L
-    export POST_TAPCELL_TCL = $(TOP_FLOW)/clamp_place.tcl
-    export PDN_TCL         = $(TOP_FLOW)/pdn.tcl
-    export POST_PDN_TCL    = $(TOP_FLOW)/power_join.tcl
-
-The platform sets ``TAP_CELL_NAME`` with ``?=``, so the design's value holds
-(``make print-TAP_CELL_NAME`` in the flow gives ``TAPCELL_ASAP7_75t_L`` with
-the change and ``TAPCELL_ASAP7_75t_R`` without it). A tap has no transistor,
-so the SLVT share and the power do not change.
-
-Own check
----------
-
-``scripts/check_wells.py`` flattens a GDS with KLayout and reports every
-merged n-well that holds no n+ active. It reads the well, active and n-select
-layers from the kit's ``asap7.lyp``, and first confirms on the kit's GDS that
-the tap cell of each flavour shows this signature and an inverter does not. It
-does not depend on cell names, so it sees the taps of both levels. Run it
-from the project's root:
-
-.. code-block:: text
-
-   python3 scripts/check_wells.py build/pbw_top/results/asap7/pbw_top/base/6_final.gds
-
-It exits with 0 when every well holds a tap, 1 on a miss and 2 when it cannot
-run (a missing file, layer or cell, or a GDS with more than one top cell
-unless ``--top`` names it). It takes about 30 s on the top.
-
-.. code-block:: text
-
-   check_wells: read build/pbw_top/results/asap7/pbw_top/base/6_final.gds, top cell pbw_top, 241 cells
-   check_wells: 4238 n-wells, 20343 tap diffusions
-   check_wells: PASS, all 4238 n-wells hold a tap
-
-The bad input is a copy of the merged GDS in which ``u_slice_3`` points at a
-copy of ``pbw_slice`` without its 2,420 tap instances. The check prints 529
-misses, all inside that slice's outline, and exits with 1:
-
-.. code-block:: text
-
-   check_wells: 4243 n-wells, 17923 tap diffusions
-   miss: n-well at 340.740, 2.430 um, box 336.204 2.295 345.276 2.565
-   ...
-   check_wells: FAIL, 529 of 4243 n-wells hold no tap
-
-A GDS path that does not exist gives ``check_wells: ERROR, no GDS ...`` and
-exit 2.
-
-Results
--------
-
-.. list-table::
-   :header-rows: 1
-
-   * - input
-     - sign-off, ``lvs`` wells
-     - ``scripts/check_wells.py``
-   * - routed top as built
-     - fail, 3,784 n-wells
-     - pass, 4,238 of 4,238
-   * - upper slices in R0 (``run_2``)
-     - fail, 3,784 n-wells
-     - pass, 4,238 of 4,238
-   * - top taps as ``TAPCELL_ASAP7_75t_L`` (``run_3``)
-     - pass
-     - pass, 4,238 of 4,238
-   * - slice alone
-     - pass (run ``slice_route_sixth``)
-     - pass, 524 of 524
-   * - ``u_slice_3`` without taps
-     - not run
-     - fail, 529 of 4,243
-
-Not done
---------
-
-The flow change was not run. ``run_3`` reproduces its result by swapping
-masters in copies of the final database and GDS, and only lvs was run on
-them, so drc, placement and the other checks of a top with LVT taps are still
-to be seen. ``signoff/pending`` still gives the earlier reading, and
-``make checks`` does not yet run ``scripts/check_wells.py``. The own check
-finds n+ active inside each well and does not trace the tap to ``VDD``, which
-the sign-off's ``opens`` item covers through the cells' supply pins.
+In the next routed top (``top_route_third``, sign-off run of
+``top_eco_first``) the item passed, and the
+pending row was removed. A small script that counted wells without a tap in
+the flattened GDS served the diagnosis above. It was not kept, because the
+sign-off now judges the item on this layout.
