@@ -2,8 +2,8 @@ Own checks: runs on the final layouts and failing inputs
 ========================================================
 
 Each of the project's own checks ran on the final layouts and netlists of the
-sixth slice route and the second routed top, and was seen to fail on a bad
-input. The bad inputs are made by the scripts in ``tests/cases`` or are
+post-route rounds of both levels (``slice_eco_first`` and ``top_eco_first``),
+and was seen to fail on a bad input. The bad inputs are made by the scripts in ``tests/cases`` or are
 edited copies in ``build/``, which is not kept.
 
 .. list-table::
@@ -13,13 +13,13 @@ edited copies in ``build/``, which is not kept.
      - final result
      - bad input and what it printed
    * - ``scripts/check_floorplan.tcl`` (slice targets)
-     - pass, utilization 54.3%, SLVT 12.3%, 3,241 flops on the chain
+     - pass, utilization 54.4%, SLVT 12.3%, 3,241 flops on the chain
      - ``tests/cases/bad_slice_wire.tcl`` adds a signal wire on M7: ``FAIL wires 24234 routed signal nets, 1 above M6 case_high_wire on M7``
    * - ``scripts/check_top.tcl`` (top targets), SS and FF
-     - pass
+     - pass, boundary skew 18.7 ps at SS and 27.4 ps at FF, SLVT 11.7%, 215,475 instances
      - ``tests/cases/bad_top_orientation.tcl`` turns ``u_slice_4`` to R0: ``FAIL orientation ... u_slice_4 is R0`` and ``FAIL slice-pins ... 282 elsewhere``
    * - ``scripts/bump_sources.tcl``
-     - 45 bumps, 270 feed points
+     - 45 bumps, 363 feed points on the new grid
      - the floorplan before the grid: ``bump sources: no net VDD``
    * - ``scripts/ir_map.py``
      - maps of both levels
@@ -28,14 +28,20 @@ edited copies in ``build/``, which is not kept.
      - pass on the slice (Icarus) and on all ten chains of the top (Verilator)
      - one flop's SI tied to 0: ``chain slice is tied to 0 after 585 stages from scan_out``; one clock gate's SE tied to 0 fails only chain 3; a flop swapped to SDFL shifts 3,240 stages where 3,241 were traced
    * - ``scripts/gatesim/power_cycle.sh``
-     - pass: 410 cycles with the slices off and no unknown at a spine register, clock gate or output; 9,781 cycles, 6,392 W beats against the model
-     - one clamp held open: ``an unknown reaches a spine register or clock gate input``; a data bit tied to 0: ``differs from the model from bit 135``
+     - pass in three scenarios (``pass_done``, ``ring_traffic``, ``short_off``): up to 1,604 isolated cycles with no unknown at 13,400 spine register and clock-gate pins or 222 outputs, 6,392 W beats against the model
+     - one clamp replaced by a buffer: ``unknown at u_arbiter.request_q[5]$_SDFF_PN0_/D`` in the cycle the rail goes (record of the power cycle)
    * - ``scripts/fourstate/run_fourstate.py``
      - pass on the RTL and on the final netlists
      - ``w_last_q`` without its reset: ``FOURSTATE UNKNOWN: axi_wlast = x``
-   * - ``scripts/flat_sta/run_flat_sta.py``
-     - fail, hold -27.1 ps at FF across the slice ports (in ``signoff/pending``)
-     - the final pair itself; on a small test design a 40 ps clock, a missing SPEF and an unknown cell each exit 1
+   * - ``scripts/flat_sta/run_flat_sta.py`` with ``stitch_spef.py``
+     - pass in all six sessions: setup +4.4 ps at SS, hold +10.1 ps at FF, no driver without parasitics
+     - a slice SPEF without one port net, a top SPEF whose port node names no slice pin and a flat SPEF with one port net left split each fail (record of the flat timing at the slice ports)
+   * - ``scripts/upf_check.py``
+     - pass, 1,232 slice output bits each through its clamp, every clamp on ``VDD``
+     - a netlist copy with one output around its clamp and a UPF copy with the clamp sense turned both fail (record of the UPF check)
+   * - ``scripts/formal/run_proofs.py``
+     - five of five proofs proved
+     - the same wrappers on three mutants that the bench catches: ``FAIL formal: 0 of 3 proofs proved``
 
 The gate-level cell models are functions at the typical corner with no
 delay, so the simulations show function and unknowns, not timing. The top's

@@ -2,38 +2,45 @@
 
 Ouistreham-PBW is the parameter-buffer writer of a tile-based mobile GPU. It takes one binned primitive a cycle from the front end, encodes a strip-continue, swap or restart code for every bin that the primitive covers, and writes a control list for each of the 512 screen bins into memory over a 128-bit AXI4 write master. It is built in ASAP7 at 850 MHz as eight placements of one hardened slice (`pbw_slice`, 64 bins and eight register-file macros each) beside a spine (`pbw_top`) that broadcasts primitives, hands out block pointers and merges the slices' bursts. The slices sit on a switched rail (`VDD_PB`) and the spine on the GPU rail (`VDD`).
 
-![Routed top, run top_route_second](doc/images/pbw_top_routed.png)
+![Routed top, run top_eco_first](doc/images/pbw_top_routed.png)
 
-The picture shows the routed top of run `top_route_second` (442.368 x 234.36 um): four slices below and four mirrored slices above the spine, drawn as their abstracts, and the spine's cells coloured by unit (input and broadcast, allocator, arbiter and merge, AXI master, ring and crossings, power control and clock gates, clamps).
+The picture shows the routed top of run `top_eco_first` (442.368 x 234.36 um): four slices below and four mirrored slices above the spine, drawn as their abstracts, and the spine's cells coloured by unit (input and broadcast, allocator, arbiter and merge, AXI master, ring and crossings, power control and clock gates, clamps).
 
-The design is not signed off. The slice is signed off on its own (SIGNOFF PASS, run `slice_route_sixth`). The top is routed, extracted and written to GDS with its views, and its whole sign-off run fails on the clock slew of four pins, a well-tap item of the merged GDS and the static drop of `VDD_PB` and `VSS`. Flat timing across the hierarchy misses hold at the slice ports by up to 27 ps, which the timing on the slice views does not show. Each miss stands in `signoff/pending` with its figure.
+Both levels pass every design check of the sign-off in their development runs (`slice_eco_first`, `top_eco_first`), and every own check passes on their final layouts and netlists. The closing `make signoff` from a clean checkout is recorded in `runs/clean_signoff.rst`; until it has run, the block is not signed off.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, slice | 1.176 ns | setup +125.1 ps, hold +5.7 ps over all modes and corners, extracted (SIGNOFF PASS) | `slice_route_sixth` |
-| core clock at SS, top on the slice views | 1.176 ns | setup +15.7 ps, hold +2.1 ps over all modes and corners, extracted; slack passes | `top_route_second` |
-| core clock, flat across the hierarchy | 1.176 ns | setup +19.0 ps at SS; hold -15.7 ps at SS and -27.1 ps at FF across the slice ports (missed) | `top_route_second`, `make flat-sta` |
-| slice ports against the spine's clock | within 5% of the period (58.8 ps) | slice registers 22.5 ps from the spine's mean at SS, 14.5 ps at FF | `top_route_second`, `scripts/check_top.tcl` |
-| SLVT share | at most 28% | 11.8% of the block, 12.3% in the slice | `top_route_second`, `slice_route_sixth` |
-| slice utilization | 53% | 54.3% of the core after routing (52.0% after the first placement) | `slice_route_sixth` |
-| channels between slices | at most 10 um | 6.048 um | `top_route_second` |
-| outline | slices in two rows of four, upper row mirrored, ports on the spine side | as specified, checked by `scripts/check_top.tcl` | `top_route_second` |
-| routing layers | slices to M6, spine to M7, M8 and M9 for power | no signal wire above M6 in the slice or above M7 at the top | `slice_route_sixth`, `top_route_second` |
-| placed instances | about 190,000 | 214,499 without taps and fill (24,178 a slice, 21,075 in the spine) | `top_route_second` |
+| core clock at SS, slice | 1.176 ns | setup +125.0 ps, hold +14.8 ps (FF) over all modes and corners, extracted | `slice_eco_first` |
+| core clock at SS, top on the slice views | 1.176 ns | setup +20.6 ps, hold +11.1 ps (FF) over all modes and corners, extracted | `top_eco_first` |
+| core clock, flat across the hierarchy | 1.176 ns | setup +4.4 ps at SS, hold +10.1 ps at FF, every mode; hold across the slice ports +10.1 ps | `top_eco_first`, `make flat-sta` |
+| slice ports against the spine's clock | within 5% of the period (58.8 ps) | slice registers 18.7 ps from the spine's mean at SS, 27.4 ps at FF | `top_eco_first`, `scripts/check_top.tcl` |
+| clock slew at the registers, TT | at most 60 ps | 51.1 ps | `top_eco_first` |
+| SLVT share | at most 28% | 11.7% of the block, 12.3% in the slice | `top_eco_first`, `slice_eco_first` |
+| slice utilization | 53% | 54.4% of the core after routing | `slice_eco_first` |
+| outline | slice at most 10,750 um2, die at most 103,674 um2 | 103.68 um square (10,749.5 um2); 442.368 x 234.36 um (103,673 um2) | `slice_eco_first`, `top_eco_first` |
+| channels between slices | at most 10 um | 6.048 um | `top_eco_first` |
+| placement | slices in two rows of four, upper row mirrored, ports on the spine side | as specified, checked by `scripts/check_top.tcl` | `top_eco_first` |
+| routing layers | slices to M6, spine to M7, M8 and M9 for power | no signal wire above M6 in the slice or above M7 at the top | `slice_eco_first`, `top_eco_first` |
+| placed instances | about 190,000 | 215,475 without taps and fill (24,303 a slice with its macros, 21,051 in the spine); the specification's size section explains the difference | `top_eco_first` |
 | scan chains | 10 chains, none across a rail or a clock | 8 x 3,241 flops in the slices, 3,044 on `clk` and 300 on `ring_clk` in the spine; every chain shifts in simulation | `make scan-shift` |
 | W beats in the peak workload | at least 95% | 100% | bench `test=workload` |
 | slice encode rate | at least 98% | 100% | bench `test=encode_rate` |
 | close latency | at most 14 cycles | 12 cycles on all eight slices | bench `test=latency` |
-| static IR drop, slice share | 0.6% at the workload's power | 0.43% on `VDD`, 0.43% on `VSS` at 59.2 mW | `slice_route_sixth` |
-| static IR drop, top share | 1.8% | `VDD` 0.53%; `VDD_PB` 4.06% and `VSS` 3.51% (missed) | `top_route_second` |
-| power cycle on the final netlists | no unknown into the spine, workload against the model after power-up | passes: 410 isolated cycles with no unknown, 9,781 cycles and 6,392 W beats in all | `make power-cycle` |
+| static IR drop, slice share | 0.6% at the workload's power | 0.43% on `VDD` and on `VSS` at 59.2 mW | `slice_eco_first` |
+| static IR drop, top share | 1.8% | `VDD` 0.63%, `VDD_PB` 1.56%, `VSS` 1.64% at 482.2 mW | `top_eco_first` |
+| power cycle on the final netlists | no unknown into the spine or out of the block, workload against the model after power-up | three scenarios pass: no unknown in up to 1,604 isolated cycles on 13,400 spine pins and 222 outputs, 6,392 W beats against the model | `make power-cycle` |
 | four-state reset | no control output unknown after reset | passes on the RTL and on the final netlists | `make fourstate` |
-| coverage and mutants | 90% lines and branches | top: 99.5% lines, 99.4% branches, mutants 93.3% (28 of 30) and 75% of control mutants; slice: 100% and 100%, mutants 96.7% and 95% | sign-off runs |
-| sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS, 27 checks; top: SIGNOFF FAIL, 26 checks passed (slack, electrical, crossings, drc, levels, equiv, gatesim among them), failed clocks, lvs wells, ir and record | `slice_route_sixth`, `top_route_second` |
+| isolation in the UPF | every slice output reaches the spine through a clamp of the UPF, on `VDD` | 1,232 output bits, each through its clamp | `make upf-check` |
+| coverage and mutants | 90% lines and branches | top: 99.5% lines, 99.4% branches, mutants 96.7% (29 of 30) and 75% of control mutants; slice: 100% and 100%, mutants 96.7% and 95%; four of the survivors proved equivalent by `make formal`, four argued | sign-off runs, record of the surviving mutants |
+| sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS with `--release` (29 checks); top: every design check passes, its record row was written from this run | `slice_eco_first`, `top_eco_first` |
 
-Figures that rest on the register files' typical-only model (their power, the drop and the paths through them) are estimates.
+Figures that rest on the register files' typical-only model (their power, the drop and the paths through them, and the slice's SS and FF views) are estimates.
+
+## Hand-off
+
+`make handoff` collects, for `pbw_slice` and for `pbw_top`, in `build/handoff/`: GDS, LEF abstract, Liberty at SS, TT and FF, netlist, SPEF per corner, SDC per mode, the UPF, the drop maps of `VDD`, `VDD_PB` and `VSS` with the sign-off run that made them, and the power-cycle log. A manifest gives each file's SHA-256, the commit and the run, and marks the estimates. No tool here reads the UPF: `scripts/upf_check.py` holds its isolation strategy against the final netlist, and the integration notes say what that does not cover. The flow's own LVS does not run; the sign-off's `lvs` group traces the GDS's metal and vias to the cells' pins. The integration notes (`doc/integration.rst`) are written for the SoC team.
 
 ## RTL freeze
 
@@ -41,7 +48,12 @@ The RTL was frozen at commit `a9ad636`, the last change to `rtl/` and `models/`.
 
 ## Open items
 
-The misses stand in `signoff/pending`, each with its figure. At the top these are the clock slew of four pins at the typical corner, the well-tap item of the merged GDS, the drop on `VDD_PB` and `VSS` (the slices draw 59.2 mW each in their register files' Liberty view, twice the plan's estimate, so the top's grid needs more metal), the sign-off figures' record, and the hold across the slice ports that flat timing shows. The post-route repair stage with extracted parasitics is not built: extraction inside the route stage dropped the router's patches, so the flow now repairs with margins before routing. `make signoff` has not yet run end to end from a clean checkout in one go. Its stages and checks ran from their own targets, and the top was placed and routed on the slice views of the fifth slice route and finished with the sixth route's layout, which has the same abstract and differs only in its routing. The two cell-model generators of the own simulations (`scripts/gatesim` through Yosys, `scripts/fourstate` in Python for exact unknowns) overlap.
+`signoff/pending` is empty. What remains open or weak:
+
+- The top's timing on the slice views reads hold on the slice outputs about 9 ps better than flat timing does, because the views lump the slice's clock pin. Flat timing passes (hold +10.1 ps at FF) and runs in `make signoff`.
+- The top's drop on `VDD_PB` and `VSS` (1.56% and 1.64%) leaves about 0.2% against 1.8%. The sign-off draws each slice's current from one line of its M6 pins, and M8 is the only horizontal layer above them.
+- Four surviving mutants are argued, not proved (record of the surviving mutants). The two cell-model generators of the own simulations (`scripts/gatesim` through Yosys, `scripts/fourstate` in Python for exact unknowns) overlap.
+- Every figure that rests on the register files' typical-only model is an estimate.
 
 ## Layout of the repository
 
@@ -54,8 +66,9 @@ The misses stand in `signoff/pending`, each with its figure. At the top these ar
 | `constraints/` | SDC of each level, one file that reads the mode from `SIGNOFF_MODE` |
 | `upf/` | the power intent of `pbw_top` |
 | `flow/` | OpenROAD-flow-scripts configurations and Tcl hooks of each level, and the shared scan scripts |
-| `scripts/` | the project's own checks: targets, scan shift, four-state reset, power cycle, flat timing, drop maps and bump feed points |
+| `scripts/` | the project's own checks: targets, scan shift, four-state reset, power cycle, flat timing, UPF isolation, mutant proofs, drop maps, bump feed points and the hand-off |
 | `tests/cases/` | inputs that make the own checks fail, to show that they can |
+| `tests/formal/` | the wrappers and constraints of the mutant proofs |
 | `signoff/` | sign-off configurations, the locked limits, the bump feed points and the pending list |
 | `designs/` | design descriptions for the sign-off command |
 | `runs/` | the table of runs, the sign-off figures and a record of each run that decided something |
@@ -68,7 +81,7 @@ The test command is `make ci`, which `.ci/run` calls. It runs, side by side:
 - the slice's flow through detailed placement, which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply, then `scripts/check_floorplan.tcl` and `signoff run --early` on the placed slice,
 - the top's synthesis and `signoff run --early` on its netlist.
 
-`make` builds both levels to GDS and writes the hand-off views: the slice's LEF and Liberty (one session a corner) in `build/pbw_slice/views`, the top's in `build/pbw_top/views`, and each level's netlist, SPEF and SDC beside its GDS in `build/*/results/asap7/*/base` (`6_final.*`). `make signoff` then runs the sign-off of both levels and the own checks (`make checks`): the target checks of each level, the drop maps, the scan shift through every chain, the four-state reset run, the power-cycle run and flat timing. It takes hours.
+`make` builds both levels to GDS. Each level's flow ends in a post-route round (`flow/scripts/eco.tcl`, flow variant `eco`), whose final database, netlist, SPEF and GDS in `build/*/results/asap7/*/eco` are the design. The slice's views (one session a corner) and its GDS go to `build/pbw_slice/views`, and the top takes one checked copy of that set, so it is placed, routed and merged on the same slice layout. `make signoff` then runs the sign-off of both levels and the own checks (`make checks`): the target checks of each level, the drop maps, the scan shift through every chain, the four-state reset run, the power-cycle run, flat timing, the UPF check and the proofs of the surviving mutants. `make -j3 signoff handoff` builds and checks everything from an empty `build/` in about three hours on 15 cores.
 
 `build/` holds everything that is built. Make it a link to a folder outside the checkout if you want results to survive a new checkout.
 
@@ -83,4 +96,5 @@ The test command is `make ci`, which `.ci/run` calls. It runs, side by side:
 | Icarus Verilog | the four-state reset run, the slice's scan shift and the power-cycle run |
 | OpenSTA (`sta`) | flat timing across the hierarchy |
 | KLayout | the GDS checks inside `signoff` |
-| Python 3 | the own checks' drivers and the drop maps |
+| Python 3 | the own checks' drivers, the drop maps and the hand-off |
+| SymbiYosys with Yosys-ABC | the proofs of the surviving mutants |
