@@ -818,7 +818,7 @@ The self-checking top-level testbench (``tb/pbw_tb.sv``) is written from the spe
    * - ``encode_rate``
      - back-to-back single-bin primitives of one bin, giving ``slice_pairs_pct``, then on one bin of every slice each code length placed to end exactly on a 64-bit word, sent 1 to 4 pairs after the bin's previous pair
    * - ``latency``
-     - closing single-bin primitives in the west-most and east-most slices, giving ``close_latency_cycles``
+     - closing single-bin primitives in the west-most and east-most slices, giving ``close_latency_cycles``; then every slice's first close must take one of the eight indices after the pass's 512 heads, and no two slices the same one, because the pools are refilled in turn and empty at the start of a pass
    * - ``backpressure``
      - random low ``axi_wready`` and ``axi_awready``, with repeated primitives over two and three bins of one slice while the outbound buffers are full
    * - ``end_of_pass``
