@@ -277,6 +277,28 @@ Shift fails setup in both runs from ``scan_en`` into the ``ring_clk``
 registers of ``u_config_crossing`` (``SE`` pins), which the constraints bound
 by the 1,176 ps ``set_max_delay`` between the two clocks. This comes from
 ``scan_en`` being free in shift and has nothing to do with the parasitics.
+The bound now names the registers on each side, so ``scan_en`` reaches those
+pins at the 10 ns of both clocks.
+
+On the next routed top
+----------------------
+
+The same script on the final netlists and SPEF files of ``slice_eco_first``
+and ``top_eco_first`` passes in all six sessions:
+
+.. code-block:: text
+
+   flat_sta:   mode      corner    setup     hold       TNS port setup port hold unannotated
+   flat_sta:   func_on   slow        4.4     37.7       0.0      298.2      40.5           0
+   flat_sta:   func_on   fast      167.7     10.1       0.0      583.1      10.1           0
+   flat_sta:   func_off  slow        4.4     37.7       0.0      298.2      74.7           0
+   flat_sta:   func_off  fast      167.7     11.1       0.0      583.1      16.3           0
+   flat_sta:   shift     slow      886.3     37.7       0.0     2137.7      40.5           0
+   flat_sta:   shift     fast     1041.3     10.1       0.0     4579.2      10.1           0
+   flat_sta: PASS: 6 sessions, no negative slack
+
+The comparison with the top's timing on the slice views is in the record of
+``top_route_third``.
 
 Not checked
 -----------
