@@ -75,3 +75,78 @@ closing run. The stage's line in the log, ``0 routed nets to route again``,
 counts only nets that kept their wire; the database had already dropped the
 wires of the nets whose pins the repair changed, and the detailed route
 routed them.
+
+Worst paths
+-----------
+
+The worst path of each mode, corner and check in the sign-off run
+``build/signoff/pbw_slice_eco1``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - check
+     - slack
+     - path
+   * - ``func``
+     - SS
+     - setup
+     - +125.0 ps
+     - ``u_encoder.en_close$_DFFE_PN_`` to ``u_state_ram.u_bank_0``
+   * - ``func``
+     - SS
+     - hold
+     - +37.7 ps
+     - ``u_queue.entry[4][51]$_DFFE_PP_`` to ``u_queue.entry[0][40]$_DFFE_PP_``
+   * - ``func``
+     - TT
+     - setup
+     - +266.0 ps
+     - ``bc_data[12]`` to ``u_queue.entry[1][12]$_DFFE_PP_``
+   * - ``func``
+     - TT
+     - hold
+     - +22.7 ps
+     - ``u_outbound.slot_data_0[189]$_DFFE_PP_`` to ``u_outbound.slot_data_0[61]$_DFFE_PP_``
+   * - ``func``
+     - FF
+     - setup
+     - +307.5 ps
+     - ``bc_valid`` to ``u_queue.count[1]$_SDFF_PP0_``
+   * - ``func``
+     - FF
+     - hold
+     - +14.8 ps
+     - ``u_outbound.blk_data[27]$_SDFF_PP0_`` to ``u_outbound.blk_data[26]$_SDFF_PP0_``
+   * - ``shift``
+     - SS
+     - setup
+     - +344.2 ps
+     - ``slice_id[2]`` to ``u_queue.entry[1][5]$_DFFE_PP_``
+   * - ``shift``
+     - SS
+     - hold
+     - +37.7 ps
+     - ``u_queue.entry[4][51]$_DFFE_PP_`` to ``u_queue.entry[0][40]$_DFFE_PP_``
+   * - ``shift``
+     - TT
+     - setup
+     - +598.7 ps
+     - ``slice_id[2]`` to ``u_queue.entry[1][5]$_DFFE_PP_``
+   * - ``shift``
+     - TT
+     - hold
+     - +22.7 ps
+     - ``u_outbound.slot_data_0[189]$_DFFE_PP_`` to ``u_outbound.slot_data_0[61]$_DFFE_PP_``
+   * - ``shift``
+     - FF
+     - setup
+     - +729.9 ps
+     - ``slice_id[2]`` to ``u_queue.entry[0][28]$_DFFE_PP_``
+   * - ``shift``
+     - FF
+     - hold
+     - +14.8 ps
+     - ``u_outbound.blk_data[27]$_SDFF_PP0_`` to ``u_outbound.blk_data[26]$_SDFF_PP0_``

@@ -140,6 +140,111 @@ its input budget, which was empty. It now has 2 ns like the other scan
 inputs. The figures of this run were written to ``runs/signoff.csv`` as the
 top's row, and the closing ``make signoff`` from a clean checkout judges them.
 
+Worst paths
+-----------
+
+The worst path of each mode, corner and check in the sign-off run
+``build/signoff/pbw_top_eco1``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - check
+     - slack
+     - path
+   * - ``func_off``
+     - SS
+     - setup
+     - +20.6 ps
+     - ``axi_awready`` to ``u_axi_master.beats_allowed[6]$_SDFF_PN0_``
+   * - ``func_off``
+     - SS
+     - hold
+     - +50.0 ps
+     - ``u_status_crossing.snapshot[19]$_SDFFE_PN0P_`` to ``u_allocator.base_candidate_q[18]$_SDFF_PN0_``
+   * - ``func_off``
+     - TT
+     - setup
+     - +128.8 ps
+     - ``axi_awready`` to ``u_axi_master.beats_allowed[6]$_SDFF_PN0_``
+   * - ``func_off``
+     - TT
+     - hold
+     - +28.6 ps
+     - ``u_config_crossing.u_toggle_sync.stage_1$_DFF_P_`` to ``u_config_crossing.u_toggle_sync.stage_2$_DFF_P_``
+   * - ``func_off``
+     - FF
+     - setup
+     - +184.3 ps
+     - ``axi_awready`` to ``u_axi_master.beats_allowed[6]$_SDFF_PN0_``
+   * - ``func_off``
+     - FF
+     - hold
+     - +11.1 ps
+     - ``u_broadcast.bc_valid[0]$_SDFF_PN0_`` to ``u_arbiter.index_q[0][19]$_DFF_P_``
+   * - ``func_on``
+     - SS
+     - setup
+     - +20.6 ps
+     - ``axi_awready`` to ``u_axi_master.beats_allowed[6]$_SDFF_PN0_``
+   * - ``func_on``
+     - SS
+     - hold
+     - +50.0 ps
+     - ``u_status_crossing.snapshot[19]$_SDFFE_PN0P_`` to ``u_allocator.base_candidate_q[18]$_SDFF_PN0_``
+   * - ``func_on``
+     - TT
+     - setup
+     - +128.8 ps
+     - ``axi_awready`` to ``u_axi_master.beats_allowed[6]$_SDFF_PN0_``
+   * - ``func_on``
+     - TT
+     - hold
+     - +28.6 ps
+     - ``u_config_crossing.u_toggle_sync.stage_1$_DFF_P_`` to ``u_config_crossing.u_toggle_sync.stage_2$_DFF_P_``
+   * - ``func_on``
+     - FF
+     - setup
+     - +184.3 ps
+     - ``axi_awready`` to ``u_axi_master.beats_allowed[6]$_SDFF_PN0_``
+   * - ``func_on``
+     - FF
+     - hold
+     - +11.1 ps
+     - ``u_broadcast.bc_valid[0]$_SDFF_PN0_`` to ``u_arbiter.index_q[0][19]$_DFF_P_``
+   * - ``shift``
+     - SS
+     - setup
+     - +886.3 ps
+     - ``u_config_crossing.committed[70]$_SDFFE_PN0P_`` to ``u_config_crossing.cfg_free_index[14]$_SDFFE_PN0P_``
+   * - ``shift``
+     - SS
+     - hold
+     - +50.0 ps
+     - ``u_status_crossing.snapshot[19]$_SDFFE_PN0P_`` to ``u_allocator.base_candidate_q[18]$_SDFF_PN0_``
+   * - ``shift``
+     - TT
+     - setup
+     - +987.9 ps
+     - ``u_config_crossing.committed[70]$_SDFFE_PN0P_`` to ``u_config_crossing.cfg_free_index[14]$_SDFFE_PN0P_``
+   * - ``shift``
+     - TT
+     - hold
+     - +28.6 ps
+     - ``u_config_crossing.u_toggle_sync.stage_1$_DFF_P_`` to ``u_config_crossing.u_toggle_sync.stage_2$_DFF_P_``
+   * - ``shift``
+     - FF
+     - setup
+     - +1041.3 ps
+     - ``u_config_crossing.committed[70]$_SDFFE_PN0P_`` to ``u_config_crossing.cfg_free_index[14]$_SDFFE_PN0P_``
+   * - ``shift``
+     - FF
+     - hold
+     - +11.1 ps
+     - ``u_broadcast.bc_valid[0]$_SDFF_PN0_`` to ``u_arbiter.index_q[0][19]$_DFF_P_``
+
 Own checks on this layout
 -------------------------
 
