@@ -165,11 +165,18 @@ if {$mode eq "flow"} {
 # Crossings between clk and ring_clk
 # The configuration goes through a committed copy and a synchronized toggle, and status
 # through a request and acknowledge, so the data needs only a bound of one core cycle.
-# The bound names the registers of each side, so that scan_en, an input on clk, reaches
-# the SE pins of the ring_clk registers in shift with the 10 ns of both clocks.
-set clk_registers [all_registers -clock clk]
-set ring_registers [all_registers -clock ring_clk]
-set_max_delay -ignore_clock_latency -from $clk_registers -to $ring_registers 1176
-set_max_delay -ignore_clock_latency -from $ring_registers -to $clk_registers 1176
+# In sign-off the bound names the registers of each side, so that scan_en, an input on
+# clk, reaches the SE pins of the ring_clk registers in shift with the 10 ns of both
+# clocks. The flow writes its constraints back with write_sdc, which cannot write such a
+# register list so that it reads again, and there scan_en has no setup check anyway.
+if {$mode eq "flow"} {
+    set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk] 1176
+    set_max_delay -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk] 1176
+} else {
+    set clk_registers [all_registers -clock clk]
+    set ring_registers [all_registers -clock ring_clk]
+    set_max_delay -ignore_clock_latency -from $clk_registers -to $ring_registers 1176
+    set_max_delay -ignore_clock_latency -from $ring_registers -to $clk_registers 1176
+}
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
