@@ -196,8 +196,14 @@ def plan_level(level, arguments):
             note=f"drawn from {signoff_run}/ir/{rail}.voltage.csv")
 
     # Power-cycle result, which covers both levels' final netlists
-    add("power_cycle.log", arguments.power_cycle, os.path.dirname(arguments.power_cycle),
+    # The summary gives one row a scenario, and each scenario keeps its own log.
+    folder = os.path.dirname(arguments.power_cycle)
+    add("power_cycle.log", arguments.power_cycle, folder,
         note=f"run on {SLICE_RESULTS}/6_final.v and {TOP_RESULTS}/6_final.v")
+    for scenario in sorted(os.listdir(folder)) if os.path.isdir(folder) else []:
+        log = os.path.join(folder, scenario, "simulation.log")
+        if os.path.isfile(log):
+            add(f"power_cycle_{scenario}.log", log, folder, note=f"scenario {scenario}")
     return entries
 
 
@@ -323,10 +329,13 @@ def collect(level, arguments, commit, dirty):
                 if os.path.getmtime(entry["source"]) < os.path.getmtime(netlist):
                     raise HandoffError(f"{entry['source']} is older than {netlist}; run make power-cycle")
             with open(entry["source"]) as log:
-                verdicts = [line.strip() for line in log if line.startswith("POWER CYCLE ")]
-            if len(verdicts) != 1:
-                raise HandoffError(f"{entry['source']} has no verdict line")
-            entry["note"] += f", {verdicts[0]}"
+                rows = [line.split() for line in log if line.strip() and not line.startswith("scenario")]
+            if not rows or any(len(row) < 10 for row in rows):
+                raise HandoffError(f"{entry['source']} holds no readable scenario row")
+            failed = [row[0] for row in rows if row[9] != "PASS"]
+            if failed:
+                raise HandoffError(f"{entry['source']}: scenarios {', '.join(failed)} did not pass")
+            entry["note"] += f", {len(rows)} scenarios, POWER CYCLE PASS"
 
     # Mark the drop maps that rest on the register files' typical-only power
     macros = macro_instances(f"{setup['results']}/6_final.v")
@@ -440,7 +449,7 @@ def main():
     parser.add_argument("--out", default="build/handoff")
     parser.add_argument("--checks", default="build/checks")
     parser.add_argument("--signoff", default="build/signoff")
-    parser.add_argument("--power-cycle", default="build/gatesim/power_cycle/simulation.log")
+    parser.add_argument("--power-cycle", default="build/gatesim/power_cycle/summary.log")
     parser.add_argument("--level", choices=sorted(LEVELS), action="append")
     parser.add_argument("--threads", type=int, default=2)
     arguments = parser.parse_args()
