@@ -39,4 +39,73 @@ itself after 8 minutes, because the slice's ORFS ``finish`` ran twice at
 once and ORFS's stage copies raced under the job server. ORFS now runs one
 step at a time, and the top's final database is built in the same make graph.
 
-The result, the duration and the figures follow once the run ends.
+Result
+------
+
+The resumed run ended at 02:45:22 after 1 h 46 min (2 h 35 min with the
+first part), with both sign-offs passing and every own check passing:
+
+.. code-block:: text
+
+   SIGNOFF PASS pbw_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS pbw_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   floorplan check: all checks passed
+   top check: all checks passed
+   scan_shift: slice level passed
+   scan_shift: top level passed
+   fourstate: PASS: top, slice on rtl
+   fourstate: PASS: top, slice on netlist
+   POWER CYCLE PASS
+   flat_sta: PASS: 6 sessions, no negative slack
+   UPF CHECK PASS
+   PASS formal: 5 of 5 proofs proved
+   HANDOFF FAIL: 2 inputs are missing
+
+Only ``make handoff`` failed: it looked for ``build/gatesim/power_cycle/simulation.log``,
+which the power cycle no longer writes since it runs three scenarios. Commit
+``626d2b1`` takes the summary and each scenario's log, and fails when a
+scenario row is missing or not PASS. The clone was brought to ``626d2b1``
+and ``python3 scripts/handoff.py`` run on the same build folder:
+``HANDOFF DONE: pbw_slice, pbw_top in build/handoff``, commit ``626d2b1``,
+working tree clean. Nothing that the sign-off or the own checks read changed
+between ``4588832`` and ``626d2b1``.
+
+Both levels repeat the development runs: every figure of the record equals
+the row in ``runs/signoff.csv``, and the top's post-route round printed the
+same lines as in ``top_eco_first``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``pbw_slice``
+     - ``pbw_top``
+   * - setup slack, SS
+     - +125.0 ps
+     - +20.6 ps
+   * - hold slack, FF
+     - +14.8 ps
+     - +11.1 ps
+   * - clock slew at TT
+     - 20.9 ps
+     - 51.1 ps
+   * - drop, worst rail
+     - 0.43% (``VDD``)
+     - 1.64% (``VSS``); ``VDD_PB`` 1.56%, ``VDD`` 0.63%
+   * - power
+     - 59.2 mW
+     - 482.2 mW
+   * - placed cells
+     - 24,295
+     - 21,051 (spine)
+   * - coverage, lines and branches
+     - 100% and 100%
+     - 99.5% and 99.4%
+   * - mutants, all and control
+     - 96.7% and 95%
+     - 96.7% and 75%
+
+The run's sign-off folders are ``build/signoff/pbw_slice`` and
+``build/signoff/pbw_top`` of the clean build, which is not kept in the
+repository. The slice's ``--release`` run on the same build
+(``build/signoff/release_pbw_slice``) also ended in SIGNOFF PASS.
