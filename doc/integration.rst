@@ -477,12 +477,12 @@ Each row gives the figure and the run that measured it. The sign-off rows come f
      - run
    * - sign-off, slice
      - SIGNOFF PASS
-     - SIGNOFF PASS with ``--release``, 29 checks
-     - ``slice_eco_first``
+     - SIGNOFF PASS, 29 checks
+     - ``clean_signoff`` (commit ``4588832``)
    * - sign-off, top
      - SIGNOFF PASS
-     - every design check passes; closing run pending
-     - ``top_eco_first``
+     - SIGNOFF PASS, 30 checks
+     - ``clean_signoff`` (commit ``4588832``)
    * - setup slack, slice, all modes and corners
      - at least 0
      - +125.0 ps at SS

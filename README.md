@@ -6,7 +6,9 @@ Ouistreham-PBW is the parameter-buffer writer of a tile-based mobile GPU. It tak
 
 The picture shows the routed top of run `top_eco_first` (442.368 x 234.36 um): four slices below and four mirrored slices above the spine, drawn as their abstracts, and the spine's cells coloured by unit (input and broadcast, allocator, arbiter and merge, AXI master, ring and crossings, power control and clock gates, clamps).
 
-Both levels pass every design check of the sign-off in their development runs (`slice_eco_first`, `top_eco_first`), and every own check passes on their final layouts and netlists. The closing `make signoff` from a clean checkout is recorded in `runs/clean_signoff.rst`; until it has run, the block is not signed off.
+The block is signed off. The closing `make signoff` from a clean checkout gave SIGNOFF PASS at both levels, and every own check passed (commit `4588832`, run `clean_signoff`). Its figures equal those of the development runs named in the table below (`slice_eco_first`, `top_eco_first`), which it rebuilt exactly.
+
+The slice's `signoff run --release` on the closing build passed. The top's `--release` run on the same build is recorded in `runs/clean_signoff.rst`; release 1.0 is declared there and here once it has passed.
 
 ## Targets and results
 
@@ -34,13 +36,13 @@ Both levels pass every design check of the sign-off in their development runs (`
 | four-state reset | no control output unknown after reset | passes on the RTL and on the final netlists | `make fourstate` |
 | isolation in the UPF | every slice output reaches the spine through a clamp of the UPF, on `VDD` | 1,232 output bits, each through its clamp | `make upf-check` |
 | coverage and mutants | 90% lines and branches | top: 99.5% lines, 99.4% branches, mutants 96.7% (29 of 30) and 75% of control mutants; slice: 100% and 100%, mutants 96.7% and 95%; four of the survivors proved equivalent by `make formal`, four argued | sign-off runs, record of the surviving mutants |
-| sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS with `--release` (29 checks); top: every design check passes, its record row was written from this run | `slice_eco_first`, `top_eco_first` |
+| sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS, 29 checks; top: SIGNOFF PASS, 30 checks; every own check passes | `clean_signoff` (`make signoff`, commit `4588832`) |
 
 Figures that rest on the register files' typical-only model (their power, the drop and the paths through them, and the slice's SS and FF views) are estimates.
 
 ## Hand-off
 
-`make handoff` collects, for `pbw_slice` and for `pbw_top`, in `build/handoff/`: GDS, LEF abstract, Liberty at SS, TT and FF, netlist, SPEF per corner, SDC per mode, the UPF, the drop maps of `VDD`, `VDD_PB` and `VSS` with the sign-off run that made them, and the power-cycle log. A manifest gives each file's SHA-256, the commit and the run, and marks the estimates. No tool here reads the UPF: `scripts/upf_check.py` holds its isolation strategy against the final netlist, and the integration notes say what that does not cover. The flow's own LVS does not run; the sign-off's `lvs` group traces the GDS's metal and vias to the cells' pins. The integration notes (`doc/integration.rst`) are written for the SoC team.
+`make handoff` (last run on the closing build, commit `626d2b1`) collects, for `pbw_slice` and for `pbw_top`, in `build/handoff/`: GDS, LEF abstract, Liberty at SS, TT and FF, netlist, SPEF per corner, SDC per mode, the UPF, the drop maps of `VDD`, `VDD_PB` and `VSS` with the sign-off run that made them, and the power-cycle log. A manifest gives each file's SHA-256, the commit and the run, and marks the estimates. No tool here reads the UPF: `scripts/upf_check.py` holds its isolation strategy against the final netlist, and the integration notes say what that does not cover. The flow's own LVS does not run; the sign-off's `lvs` group traces the GDS's metal and vias to the cells' pins. The integration notes (`doc/integration.rst`) are written for the SoC team.
 
 ## RTL freeze
 
