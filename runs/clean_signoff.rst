@@ -107,5 +107,16 @@ same lines as in ``top_eco_first``.
 
 The run's sign-off folders are ``build/signoff/pbw_slice`` and
 ``build/signoff/pbw_top`` of the clean build, which is not kept in the
-repository. The slice's ``--release`` run on the same build
-(``build/signoff/release_pbw_slice``) also ended in SIGNOFF PASS.
+repository. Release
+-------
+
+``signoff run --release`` ran at both levels on the same build, beside the
+closing run's own top sign-off:
+
+.. code-block:: text
+
+   SIGNOFF PASS pbw_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS pbw_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The top's release run took 50 minutes on 5 jobs, 35 of them in drc. Release
+1.0 is the design at commit ``626d2b1``.

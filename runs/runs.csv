@@ -29,3 +29,4 @@ slice_eco_first,2026-12-22,pbw_slice,signoff,125.0,0,14.8,0,0,3238,24295,post-ro
 top_route_third,2026-12-22,pbw_top,route,20.1,0,-0.3,0,0,,21051,slice_eco_first views; dense grid over the slices; LVT taps; leaf clusters of 20 within 30 um; extracted by the final report
 top_eco_first,2026-12-22,pbw_top,signoff,20.6,0,11.1,0,0,2934.5,21051,post-route round on top_route_third with 157 hold buffers; sign-off passes every design check; drop 1.56%/1.64%; flat timing passes (hold +10.1 ps FF)
 clean_signoff,2026-12-23,both,signoff,20.6,0,11.1,0,0,,215475,make -j3 signoff handoff from a clean checkout (1281d58 then 4588832 for the top; handoff at 626d2b1): SIGNOFF PASS at both levels and every own check passes; 2 h 35 min
+release_1_0,2026-12-23,both,release,20.6,0,11.1,0,0,,215475,signoff run --release on the closing build: SIGNOFF PASS at both levels; release 1.0 at 626d2b1

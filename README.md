@@ -8,7 +8,7 @@ The picture shows the routed top of run `top_eco_first` (442.368 x 234.36 um): f
 
 The block is signed off. The closing `make signoff` from a clean checkout gave SIGNOFF PASS at both levels, and every own check passed (commit `4588832`, run `clean_signoff`). Its figures equal those of the development runs named in the table below (`slice_eco_first`, `top_eco_first`), which it rebuilt exactly.
 
-The slice's `signoff run --release` on the closing build passed. The top's `--release` run on the same build is recorded in `runs/clean_signoff.rst`; release 1.0 is declared there and here once it has passed.
+**Release 1.0** is the design at commit `626d2b1`, whose build inputs are those of the closing run. `signoff run --release` passed on the closing build at both levels (SIGNOFF PASS, slice 29 checks, top 30 checks), and `make handoff` collected the hand-off views from it.
 
 ## Targets and results
 
