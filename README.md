@@ -6,7 +6,7 @@ Ouistreham-PBW is the parameter-buffer writer of a tile-based mobile GPU. It tak
 
 The picture shows the routed top of run `top_eco_first` (442.368 x 234.36 um): four slices below and four mirrored slices above the spine, drawn as their abstracts, and the spine's cells coloured by unit (input and broadcast, allocator, arbiter and merge, AXI master, ring and crossings, power control and clock gates, clamps).
 
-The block is signed off. The closing `make signoff` from a clean checkout gave SIGNOFF PASS at both levels, and every own check passed (commit `4588832`, run `clean_signoff`). Its figures equal those of the development runs named in the table below (`slice_eco_first`, `top_eco_first`), which it rebuilt exactly.
+The block is signed off. The closing `make signoff` from a clean checkout gave SIGNOFF PASS at both levels, and every own check passed (run `clean_signoff`). It started from an empty build folder at commit `1281d58`, stopped at the top's first floorplan step on a constraint that the flow could not write back, and was resumed in the same folder at `4588832` after that fix, keeping the slice, which it had already signed off; its record gives the details. Its figures equal those of the development runs named in the table below (`slice_eco_first`, `top_eco_first`), which it rebuilt exactly.
 
 **Release 1.0** is the design at commit `626d2b1`, whose build inputs are those of the closing run. `signoff run --release` passed on the closing build at both levels (SIGNOFF PASS, slice 29 checks, top 30 checks), and `make handoff` collected the hand-off views from it.
 
