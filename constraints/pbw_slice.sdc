@@ -49,11 +49,13 @@ set_timing_derate -early 0.90 -cell_delay $register_files
 set_timing_derate -late 1.10 -cell_delay $register_files
 
 # Port environment
-# The timing views are written without the clock's driver, because its delay
-# would enter every arc of the model. views.tcl sets pbw_timing_views.
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+# The timing views are written without any driving cell, because the
+# driver's delay and slew would enter the model's arcs: on the clock port
+# every arc, on the data inputs their setup and hold checks (2.5 ps less
+# hold at FF with a BUFx2). The top times its own drivers into the slice's
+# pins. views.tcl sets pbw_timing_views.
 if {![info exists ::pbw_timing_views]} {
-  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports clk]
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 }
 set_load 10 [all_outputs]
 

@@ -65,11 +65,11 @@ switch $mode {
 }
 
 # Drive and load the ports
-# The timing views leave the clock ports undriven, or the driver's delay would
-# enter every arc of the model. The views' script sets pbw_timing_views.
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+# The timing views leave every input undriven, or the driver's delay and slew
+# would enter the model's arcs: on the clock ports every arc, on the data
+# inputs their setup and hold checks. The views' script sets pbw_timing_views.
 if {![info exists ::pbw_timing_views]} {
-    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {clk ring_clk}]
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 }
 set_load 5 [get_ports -filter "direction == output" {prim_* ring_out_* scan_out*}]
 set_load 10 [get_ports -filter "direction == output" axi_*]

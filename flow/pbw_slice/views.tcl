@@ -3,8 +3,8 @@
 # One corner per session, because with several corners loaded the fast view
 # takes the slow clock-to-output. The SDC is read without SIGNOFF_MODE, so
 # scan_en is free and the views keep the shift arcs (scan_in to SI, scan_en
-# to SE) beside the functional ones. The SDC drives no clock pin, so no
-# driving cell delay enters the clock arcs.
+# to SE) beside the functional ones. With pbw_timing_views set, the SDC
+# drives no input, so no driving cell's delay or slew enters the arcs.
 set corner $::env(PBW_VIEW_CORNER)
 set views $::env(PBW_VIEWS)
 set platform /opt/orfs/flow/platforms/asap7
@@ -32,6 +32,16 @@ read_sdc constraints/pbw_slice.sdc
 read_spef $::env(PBW_SPEF)
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
+source $::env(PBW_ROOT)/flow/scripts/fast_arcs.tcl
+set data_outputs [::fast_arcs::outputs scan_out]
+
+# A check session sets one load before its first timing update and compares
+# the arcs measured by the views' session with its own
+if {[info exists ::env(PBW_CHECK_LOAD)]} {
+  set_load $::env(PBW_CHECK_LOAD) [get_ports $data_outputs]
+  ::fast_arcs::check $data_outputs $::env(PBW_CHECK_LOAD) $views/pbw_slice_${corner}_arcs.tsv
+  exit
+}
 report_worst_slack -max
 report_worst_slack -min
 report_clock_min_period
@@ -47,7 +57,6 @@ foreach port [all_inputs -no_clocks] {
     lappend data_inputs $port
   }
 }
-set data_outputs [lsearch -all -inline -not -exact [lmap port [all_outputs] {get_full_name $port}] scan_out]
 set port_registers {}
 foreach path_end [find_timing_paths -from $data_inputs -path_delay min \
                     -group_path_count 100000 -endpoint_path_count 1] {
@@ -80,38 +89,19 @@ close $latency
 puts "views: mean clock arrival [format %.1f [mean_clock_arrival clk]] ps at all registers, [format %.1f $port_mean] ps at $port_count port registers"
 
 # Write the views
-# write_timing_model keeps one clock-to-output table an arc, taken from the
-# slowest path. The scan flops' conditional arcs make the fastest path about
-# 10 ps faster, so the top would read hold at the slice edge that late and
-# miss hold misses there. Each output therefore gets a second arc from the
-# fastest paths, measured here over the model's loads: the top's hold checks
-# take the faster arc and its setup checks the slower one. Both are written
-# without derate, which the top applies to the slice like to its own cells.
-# The fast arc includes the wire from the output buffer to the pin, which the
-# model's own arc leaves out, so it stays flat below about 10 fF.
-write_timing_model -library_name pbw_slice_$corner $views/pbw_slice_${corner}_model.lib
-unset_timing_derate
+# The model's own clock-to-output arcs come from the slowest paths; each
+# output gets a second arc from its fastest paths (flow/scripts/fast_arcs.tcl).
+# The fast arcs are written without derate, which the top applies to the
+# slice like to its own cells.
+# The parasitics are read again first, so that the model's load sweep starts
+# from fresh reduced parasitics (flow/scripts/fast_arcs.tcl, port loads).
 set loads {1.44 2.88 5.76 11.52 23.04 46.08 92.16}
-set fast [open $views/pbw_slice_${corner}_fast.tsv w]
-foreach load $loads {
-  set_load $load [get_ports $data_outputs]
-  foreach port $data_outputs {
-    set line [list $port $load]
-    foreach edge {rise fall} {
-      set path_end [find_timing_paths -path_delay min -${edge}_to [get_ports $port]]
-      if {$path_end eq ""} {
-        error "views: no path to $port"
-      }
-      lappend line [sta::time_sta_ui [[$path_end path] arrival]] \
-        [get_property [get_ports $port] slew_min_$edge]
-    }
-    puts $fast [join $line "\t"]
-  }
-}
-close $fast
-exec python3 $::env(PBW_ROOT)/flow/pbw_slice/merge_view.py $views/pbw_slice_${corner}_model.lib \
-  $views/pbw_slice_${corner}_fast.tsv $views/pbw_slice_$corner.lib >@ stdout
-file delete $views/pbw_slice_${corner}_model.lib $views/pbw_slice_${corner}_fast.tsv
+read_spef $::env(PBW_SPEF)
+write_timing_model -library_name pbw_slice_$corner $views/pbw_slice_${corner}_model.lib
+::fast_arcs::measure $data_outputs $loads $::env(PBW_SPEF) $views/pbw_slice_${corner}_arcs.tsv
+exec python3 $::env(PBW_ROOT)/flow/scripts/merge_view.py $views/pbw_slice_${corner}_model.lib \
+  $views/pbw_slice_${corner}_arcs.tsv $views/pbw_slice_$corner.lib >@ stdout
+file delete $views/pbw_slice_${corner}_model.lib
 if {$corner eq "ss"} {
   write_abstract_lef -bloat_occupied_layers $views/pbw_slice.lef
 }

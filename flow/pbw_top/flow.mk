@@ -77,7 +77,8 @@ $(TOP_RESULTS)/6_final.odb: | top-route
 	cd $(TOP_SLICE_VIEWS) && md5sum -c --quiet views.md5
 	$(TOP_ORFS) finish
 
-# Hand-off views of the routed top, one openroad session per corner
+# Hand-off views of the routed top, one openroad session per corner, each
+# followed by the check sessions of the measured arcs (VIEW_CHECK_LOADS)
 TOP_HANDOFF := $(TOP_WORK)/views
 top-handoff: top-eco
 	mkdir -p $(TOP_HANDOFF)
@@ -86,6 +87,12 @@ top-handoff: top-eco
 	  PBW_ODB=$(TOP_FINAL)/6_final.odb PBW_SPEF=$(TOP_FINAL)/6_final.spef \
 	  openroad -exit -no_init -threads 4 flow/pbw_top/views.tcl \
 	    > $(TOP_HANDOFF)/pbw_top_$$corner.log 2>&1 || exit 1; \
+	  for load in $(VIEW_CHECK_LOADS); do \
+	    PBW_CHECK_LOAD=$$load PBW_VIEW_CORNER=$$corner PBW_VIEWS=$(TOP_HANDOFF) PBW_ROOT=$(CURDIR) \
+	    SLICE_VIEWS=$(TOP_SLICE_VIEWS) PBW_ODB=$(TOP_FINAL)/6_final.odb PBW_SPEF=$(TOP_FINAL)/6_final.spef \
+	    openroad -exit -no_init -threads 4 flow/pbw_top/views.tcl \
+	      > $(TOP_HANDOFF)/pbw_top_$${corner}_check_$$load.log 2>&1 || exit 1; \
+	  done; \
 	done
 	for file in pbw_top.lef pbw_top_ss.lib pbw_top_tt.lib pbw_top_ff.lib; do \
 	  test -s $(TOP_HANDOFF)/$$file || exit 1; \
