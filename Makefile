@@ -40,12 +40,12 @@ early-top: top-synth
 	$(SIGNOFF) run signoff/pbw_top.toml -j $(SIGNOFF_JOBS) --early $(TOP_EARLY_INPUT) --out $(OUT)/early_top
 
 # Whole sign-off of both levels, slice first, then the project's own checks
-signoff: signoff-slice signoff-top checks
+signoff: signoff-slice signoff-top top-handoff checks
 
 signoff-slice: slice-views
 	$(SIGNOFF) run signoff/pbw_slice.toml -j $(SIGNOFF_JOBS) --out $(OUT)/pbw_slice
 
-signoff-top: signoff-slice top-eco top-handoff
+signoff-top: signoff-slice top-eco
 	$(SIGNOFF) run signoff/pbw_top.toml -j $(SIGNOFF_JOBS) --out $(OUT)/pbw_top
 
 # Own checks on the final layouts
@@ -62,7 +62,7 @@ fourstate: slice-eco top-eco
 # Flat timing across the hierarchy, every mode at the slow and fast corners
 flat-sta: slice-eco top-eco
 	python3 scripts/flat_sta/run_flat_sta.py $(GATESIM_TOP) $(TOP_FINAL)/6_final.spef \
-	  $(GATESIM_SLICE) $(SLICE_FINAL)/6_final.spef --threads 4
+	  $(GATESIM_SLICE) $(SLICE_FINAL)/6_final.spef --slice-views $(TOP_SLICE_VIEWS) --threads 4
 
 # Scan shift through every chain and the power-cycle run, on the final netlists
 GATESIM_SLICE = $(SLICE_FINAL)/6_final.v
@@ -106,7 +106,7 @@ formal:
 
 # Hand-off folders of both levels, from the final layouts, their views and sign-off runs
 .PHONY: handoff upf-check
-handoff: signoff-slice signoff-top power-cycle ir-maps
+handoff: signoff-slice signoff-top top-handoff power-cycle ir-maps
 	python3 scripts/handoff.py
 
 # Slice isolation in the UPF against the final top netlist and its supplies

@@ -66,31 +66,31 @@ $(SLICE_FINAL_GDS): $(SLICE_ROUTED_ODB) $(PBW_SLICE_ROOT)/flow/scripts/eco.tcl
 	test -s $(SLICE_FINAL_ODB) && test -s $(SLICE_FINAL_SPEF) && test -s $(SLICE_FINAL_GDS)
 
 # Timing views of the final slice, one openroad session per corner
-# Two more sessions a corner set the smallest and the largest load before
-# their first timing update and compare the view's measured clock-to-output
-# arcs with their own arrivals (flow/scripts/fast_arcs.tcl).
-VIEW_CHECK_LOADS = 1.44 92.16
-# The top reads this folder while the slice is rebuilt, so each view is
-# written aside and moved into place once all are complete. The folder also
-# takes the GDS of the same database, so that the top merges exactly the
-# layout whose views it was built on. The views of the previous database
-# stay beside them as *.previous.
+# The corners run side by side, four threads each. Two more sessions a
+# corner set the slews and the load of the tables' first and last entries
+# before their first timing update and compare the view's tables with their
+# own figures (flow/scripts/view_arcs.tcl).
+VIEW_CHECK_POINTS = 10,5,1.44 100,400,92.16
 slice-views: $(SLICE_VIEWS)/pbw_slice.lef
 
-$(SLICE_VIEWS)/pbw_slice.lef: $(SLICE_FINAL_GDS) $(PBW_SLICE_ROOT)/flow/pbw_slice/views.tcl $(PBW_SLICE_ROOT)/flow/scripts/merge_view.py $(PBW_SLICE_ROOT)/flow/scripts/fast_arcs.tcl $(PBW_SLICE_ROOT)/constraints/pbw_slice.sdc
+$(SLICE_VIEWS)/pbw_slice.lef: $(SLICE_FINAL_GDS) $(PBW_SLICE_ROOT)/flow/pbw_slice/views.tcl $(PBW_SLICE_ROOT)/flow/scripts/merge_view.py $(PBW_SLICE_ROOT)/flow/scripts/view_arcs.tcl $(PBW_SLICE_ROOT)/constraints/pbw_slice.sdc
 	rm -rf $(SLICE_VIEWS)/new && mkdir -p $(SLICE_VIEWS)/new
 	for corner in ss tt ff; do \
 	  PBW_VIEW_CORNER=$$corner PBW_VIEWS=$(SLICE_VIEWS)/new PBW_ROOT=$(PBW_SLICE_ROOT) \
 	  PBW_ODB=$(SLICE_FINAL_ODB) PBW_SPEF=$(SLICE_FINAL_SPEF) \
-	  openroad -exit -no_init -threads 8 $(PBW_SLICE_ROOT)/flow/pbw_slice/views.tcl \
-	    > $(SLICE_VIEWS)/new/pbw_slice_$$corner.log 2>&1 || exit 1; \
-	  for load in $(VIEW_CHECK_LOADS); do \
-	    PBW_CHECK_LOAD=$$load PBW_VIEW_CORNER=$$corner PBW_VIEWS=$(SLICE_VIEWS)/new PBW_ROOT=$(PBW_SLICE_ROOT) \
+	  openroad -exit -no_init -threads 4 $(PBW_SLICE_ROOT)/flow/pbw_slice/views.tcl \
+	    > $(SLICE_VIEWS)/new/pbw_slice_$$corner.log 2>&1 & \
+	done; \
+	status=0; for job in 1 2 3; do wait -n || status=1; done; [ $$status -eq 0 ]
+	for corner in ss tt ff; do \
+	  for point in $(VIEW_CHECK_POINTS); do \
+	    PBW_CHECK_POINT=$$point PBW_VIEW_CORNER=$$corner PBW_VIEWS=$(SLICE_VIEWS)/new PBW_ROOT=$(PBW_SLICE_ROOT) \
 	    PBW_ODB=$(SLICE_FINAL_ODB) PBW_SPEF=$(SLICE_FINAL_SPEF) \
-	    openroad -exit -no_init -threads 8 $(PBW_SLICE_ROOT)/flow/pbw_slice/views.tcl \
-	      > $(SLICE_VIEWS)/new/pbw_slice_$${corner}_check_$$load.log 2>&1 || exit 1; \
+	    openroad -exit -no_init -threads 2 $(PBW_SLICE_ROOT)/flow/pbw_slice/views.tcl \
+	      > $(SLICE_VIEWS)/new/pbw_slice_$${corner}_check_$$point.log 2>&1 & \
 	  done; \
-	done
+	done; \
+	status=0; for job in 1 2 3 4 5 6; do wait -n || status=1; done; [ $$status -eq 0 ]
 	cp $(SLICE_FINAL_GDS) $(SLICE_VIEWS)/new/pbw_slice.gds
 	for file in pbw_slice.lef pbw_slice_ss.lib pbw_slice_tt.lib pbw_slice_ff.lib \
 	            pbw_slice_ss.latency pbw_slice_tt.latency pbw_slice_ff.latency pbw_slice.gds; do \
@@ -100,7 +100,7 @@ $(SLICE_VIEWS)/pbw_slice.lef: $(SLICE_FINAL_GDS) $(PBW_SLICE_ROOT)/flow/pbw_slic
 	            pbw_slice_ss.latency pbw_slice_tt.latency pbw_slice_ff.latency \
 	            pbw_slice_ss.log pbw_slice_tt.log pbw_slice_ff.log \
 	            pbw_slice_ss_arcs.tsv pbw_slice_tt_arcs.tsv pbw_slice_ff_arcs.tsv \
-	            $(foreach c,ss tt ff,$(foreach l,$(VIEW_CHECK_LOADS),pbw_slice_$(c)_check_$(l).log)); do \
+	            $(foreach c,ss tt ff,$(foreach p,$(VIEW_CHECK_POINTS),pbw_slice_$(c)_check_$(p).log)); do \
 	  if [ -f $(SLICE_VIEWS)/$$file ]; then cp -p $(SLICE_VIEWS)/$$file $(SLICE_VIEWS)/$$file.previous; fi; \
 	  mv $(SLICE_VIEWS)/new/$$file $(SLICE_VIEWS)/$$file; \
 	done

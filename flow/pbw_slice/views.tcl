@@ -32,14 +32,27 @@ read_sdc constraints/pbw_slice.sdc
 read_spef $::env(PBW_SPEF)
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
-source $::env(PBW_ROOT)/flow/scripts/fast_arcs.tcl
-set data_outputs [::fast_arcs::outputs scan_out]
+source $::env(PBW_ROOT)/flow/scripts/view_arcs.tcl
+set data_outputs [::view_arcs::ports output scan_out]
+set view_inputs [::view_arcs::ports input {slice_id*}]
+set view_outputs [::view_arcs::ports output {}]
 
-# A check session sets one load before its first timing update and compares
-# the arcs measured by the views' session with its own
-if {[info exists ::env(PBW_CHECK_LOAD)]} {
-  set_load $::env(PBW_CHECK_LOAD) [get_ports $data_outputs]
-  ::fast_arcs::check $data_outputs $::env(PBW_CHECK_LOAD) $views/pbw_slice_${corner}_arcs.tsv
+# The tables' indexes: the clock pin's slew, an input's slew and the load.
+# The top brings 20 to 60 ps to the slice's clock pin, and its longest port
+# wires several hundred ps at SS.
+set clock_slews {10 30 60 100}
+set data_slews {5 20 50 100 200 400}
+set loads {1.44 2.88 5.76 11.52 23.04 46.08 92.16}
+
+# A check session sets the slews and the load of one table entry before its
+# first timing update and compares the views' tables with its own figures
+if {[info exists ::env(PBW_CHECK_POINT)]} {
+  lassign [split $::env(PBW_CHECK_POINT) ,] clock_slew data_slew load
+  ::view_arcs::set_clock_slew $clock_slew
+  set_input_transition $data_slew [get_ports $view_inputs]
+  set_load $load [get_ports $view_outputs]
+  ::view_arcs::check [::view_arcs::clocks input $view_inputs] [::view_arcs::clocks output $view_outputs] \
+    $clock_slew $data_slew $load $views/pbw_slice_${corner}_arcs.tsv
   exit
 }
 report_worst_slack -max
@@ -89,16 +102,17 @@ close $latency
 puts "views: mean clock arrival [format %.1f [mean_clock_arrival clk]] ps at all registers, [format %.1f $port_mean] ps at $port_count port registers"
 
 # Write the views
-# The model's own clock-to-output arcs come from the slowest paths; each
-# output gets a second arc from its fastest paths (flow/scripts/fast_arcs.tcl).
-# The fast arcs are written without derate, which the top applies to the
-# slice like to its own cells.
-# The parasitics are read again first, so that the model's load sweep starts
-# from fresh reduced parasitics (flow/scripts/fast_arcs.tcl, port loads).
-set loads {1.44 2.88 5.76 11.52 23.04 46.08 92.16}
+# write_timing_model gives the pins, buses, capacitances and clock-tree arcs;
+# the setup, hold and clock-to-output arcs are measured over the slews and
+# loads (flow/scripts/view_arcs.tcl) and put in place of the model's own.
+# They are measured without derate, which the top applies to the slice like
+# to its own cells.
+set input_clocks [::view_arcs::clocks input $view_inputs]
+set output_clocks [::view_arcs::clocks output $view_outputs]
 read_spef $::env(PBW_SPEF)
 write_timing_model -library_name pbw_slice_$corner $views/pbw_slice_${corner}_model.lib
-::fast_arcs::measure $data_outputs $loads $::env(PBW_SPEF) $views/pbw_slice_${corner}_arcs.tsv
+::view_arcs::measure $input_clocks $output_clocks $clock_slews $data_slews $loads $::env(PBW_SPEF) \
+  $views/pbw_slice_${corner}_arcs.tsv
 exec python3 $::env(PBW_ROOT)/flow/scripts/merge_view.py $views/pbw_slice_${corner}_model.lib \
   $views/pbw_slice_${corner}_arcs.tsv $views/pbw_slice_$corner.lib >@ stdout
 file delete $views/pbw_slice_${corner}_model.lib

@@ -120,6 +120,7 @@ export TOP_SETUP_MARGIN      = 40
 # which the slice's views session measured at its registers.
 export SLICE_CLOCK_INSERTION_PS := $(shell cat $(SLICE_VIEWS)/pbw_slice_ss.latency 2>/dev/null)
 export SLICE_CLOCK_DELAY_CELL = BUFx2_ASAP7_75t_L
+export SLICE_CLOCK_PIN_CELL = BUFx4_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 # The spine is 27 um tall and 442 um wide, and the stock clustering gave leaves
 # of up to 36 sinks over 102 um of M2 and M4, whose slew at the typical corner

@@ -22,6 +22,10 @@ set spine_mean [mean_clock_arrival clk $corner]
 set target [expr {$spine_mean - $slice_latency}]
 puts "cts: spine mean arrival [format %.1f $spine_mean] ps, slice insertion [format %.1f $slice_latency] ps, slice pin target [format %.1f $target] ps"
 set delay_master [[ord::get_db] findMaster $::env(SLICE_CLOCK_DELAY_CELL)]
+set pin_master [[ord::get_db] findMaster $::env(SLICE_CLOCK_PIN_CELL)]
+if {$delay_master eq "NULL" || $pin_master eq "NULL"} {
+    error "cts: no master $::env(SLICE_CLOCK_DELAY_CELL) or $::env(SLICE_CLOCK_PIN_CELL)"
+}
 set tolerance 6.0
 
 # Find a pin's clock arrival, once the arrivals are searched again
@@ -131,7 +135,20 @@ foreach slice_inst [lsort [lmap inst [$block getInsts] {expr {[[$inst getMaster]
         estimate_parasitics -placement
         set arrival [pin_arrival $slice_pin $corner]
     }
-    puts "cts: $slice_inst pin at [format %.1f $arrival] ps against [format %.1f $target] ps, $added delay cells"
+
+    # Drive the pin itself from a BUFx4
+    # The slice's view lumps the pin and its wire into the slice (8.5 fF) on
+    # the cell that drives the pin, where flat timing sees the wire's
+    # resistance: behind a BUFx2 the views read the slice's clock 4 to 5 ps
+    # late, and hold at the slice's outputs as much too good. A stronger
+    # driver shrinks that difference.
+    set pin_driver [[$block findInst $slice_inst] findITerm clk]
+    set pin_driver [net_driver_inst [$pin_driver getNet]]
+    $pin_driver swapMaster $pin_master
+    estimate_parasitics -placement
+    set arrival [pin_arrival $slice_pin $corner]
+    puts "cts: $slice_inst pin at [format %.1f $arrival] ps against [format %.1f $target] ps, $added delay cells,\
+          driven by [[$pin_driver getMaster] getName]"
 }
 global_connect
 detailed_placement

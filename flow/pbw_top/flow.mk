@@ -77,8 +77,8 @@ $(TOP_RESULTS)/6_final.odb: | top-route
 	cd $(TOP_SLICE_VIEWS) && md5sum -c --quiet views.md5
 	$(TOP_ORFS) finish
 
-# Hand-off views of the routed top, one openroad session per corner, each
-# followed by the check sessions of the measured arcs (VIEW_CHECK_LOADS)
+# Hand-off views of the routed top, one openroad session per corner, side
+# by side, then the check sessions of the tables (VIEW_CHECK_POINTS)
 TOP_HANDOFF := $(TOP_WORK)/views
 top-handoff: top-eco
 	mkdir -p $(TOP_HANDOFF)
@@ -86,13 +86,17 @@ top-handoff: top-eco
 	  PBW_VIEW_CORNER=$$corner PBW_VIEWS=$(TOP_HANDOFF) PBW_ROOT=$(CURDIR) SLICE_VIEWS=$(TOP_SLICE_VIEWS) \
 	  PBW_ODB=$(TOP_FINAL)/6_final.odb PBW_SPEF=$(TOP_FINAL)/6_final.spef \
 	  openroad -exit -no_init -threads 4 flow/pbw_top/views.tcl \
-	    > $(TOP_HANDOFF)/pbw_top_$$corner.log 2>&1 || exit 1; \
-	  for load in $(VIEW_CHECK_LOADS); do \
-	    PBW_CHECK_LOAD=$$load PBW_VIEW_CORNER=$$corner PBW_VIEWS=$(TOP_HANDOFF) PBW_ROOT=$(CURDIR) \
+	    > $(TOP_HANDOFF)/pbw_top_$$corner.log 2>&1 & \
+	done; \
+	status=0; for job in 1 2 3; do wait -n || status=1; done; [ $$status -eq 0 ]
+	for corner in ss tt ff; do \
+	  for point in $(VIEW_CHECK_POINTS); do \
+	    PBW_CHECK_POINT=$$point PBW_VIEW_CORNER=$$corner PBW_VIEWS=$(TOP_HANDOFF) PBW_ROOT=$(CURDIR) \
 	    SLICE_VIEWS=$(TOP_SLICE_VIEWS) PBW_ODB=$(TOP_FINAL)/6_final.odb PBW_SPEF=$(TOP_FINAL)/6_final.spef \
-	    openroad -exit -no_init -threads 4 flow/pbw_top/views.tcl \
-	      > $(TOP_HANDOFF)/pbw_top_$${corner}_check_$$load.log 2>&1 || exit 1; \
+	    openroad -exit -no_init -threads 2 flow/pbw_top/views.tcl \
+	      > $(TOP_HANDOFF)/pbw_top_$${corner}_check_$$point.log 2>&1 & \
 	  done; \
+	  status=0; for job in 1 2; do wait -n || status=1; done; [ $$status -eq 0 ] || exit 1; \
 	done
 	for file in pbw_top.lef pbw_top_ss.lib pbw_top_tt.lib pbw_top_ff.lib; do \
 	  test -s $(TOP_HANDOFF)/$$file || exit 1; \

@@ -3,8 +3,7 @@
 # One corner per session, because with several corners loaded the fast view
 # takes the slow clock-to-output. The functional mode with the slices on is
 # modelled. With pbw_timing_views set, the SDC drives no input, so no
-# driving cell's delay or slew enters the arcs. The clock-to-output arcs are
-# measured on the slowest and the fastest paths (flow/scripts/fast_arcs.tcl).
+# driving cell's delay or slew enters the arcs.
 set corner $::env(PBW_VIEW_CORNER)
 set views $::env(PBW_VIEWS)
 set platform /opt/orfs/flow/platforms/asap7
@@ -30,30 +29,42 @@ read_sdc constraints/pbw_top.sdc
 read_spef $::env(PBW_SPEF)
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
-source $::env(PBW_ROOT)/flow/scripts/fast_arcs.tcl
-set outputs [::fast_arcs::outputs [lmap port [get_ports scan_out*] {get_full_name $port}]]
+source $::env(PBW_ROOT)/flow/scripts/view_arcs.tcl
+set view_inputs [::view_arcs::ports input {}]
+set view_outputs [::view_arcs::ports output {}]
 
-# A check session sets one load before its first timing update and compares
-# the arcs measured by the views' session with its own
-if {[info exists ::env(PBW_CHECK_LOAD)]} {
-    set_load $::env(PBW_CHECK_LOAD) [get_ports $outputs]
-    ::fast_arcs::check $outputs $::env(PBW_CHECK_LOAD) $views/pbw_top_${corner}_arcs.tsv
+# The tables' indexes: the clock pin's slew, an input's slew and the load
+set clock_slews {10 30 60 100}
+set data_slews {5 20 50 100 200 400}
+set loads {1.44 2.88 5.76 11.52 23.04 46.08 92.16}
+
+# A check session sets the slews and the load of one table entry before its
+# first timing update and compares the views' tables with its own figures
+if {[info exists ::env(PBW_CHECK_POINT)]} {
+    lassign [split $::env(PBW_CHECK_POINT) ,] clock_slew data_slew load
+    ::view_arcs::set_clock_slew $clock_slew
+    set_input_transition $data_slew [get_ports $view_inputs]
+    set_load $load [get_ports $view_outputs]
+    ::view_arcs::check [::view_arcs::clocks input $view_inputs] [::view_arcs::clocks output $view_outputs] \
+        $clock_slew $data_slew $load $views/pbw_top_${corner}_arcs.tsv
     exit
 }
 report_worst_slack -max
 report_worst_slack -min
 
 # Write the views
-# The loads cover the model's two load indexes, which write_timing_model
-# picks by driver. The parasitics are read again first, so that the model's
-# load sweep starts from fresh reduced parasitics (flow/scripts/fast_arcs.tcl,
-# port loads).
-set loads {1.44 2.88 5.76 11.52 23.04 46.08 92.16 184.32 368.64 737.28}
+# write_timing_model gives the pins, buses, capacitances and clock-tree arcs;
+# the setup, hold and clock-to-output arcs are measured over the slews and
+# loads (flow/scripts/view_arcs.tcl) and put in place of the model's own.
+# Inputs and outputs that no path reaches in this mode keep no arc.
+set input_clocks [::view_arcs::clocks input $view_inputs]
+set output_clocks [::view_arcs::clocks output $view_outputs]
 read_spef $::env(PBW_SPEF)
 write_timing_model -library_name pbw_top_$corner $views/pbw_top_${corner}_model.lib
-::fast_arcs::measure $outputs $loads $::env(PBW_SPEF) $views/pbw_top_${corner}_arcs.tsv
+::view_arcs::measure $input_clocks $output_clocks $clock_slews $data_slews $loads $::env(PBW_SPEF) \
+    $views/pbw_top_${corner}_arcs.tsv
 exec python3 $::env(PBW_ROOT)/flow/scripts/merge_view.py $views/pbw_top_${corner}_model.lib \
-  $views/pbw_top_${corner}_arcs.tsv $views/pbw_top_$corner.lib >@ stdout
+    $views/pbw_top_${corner}_arcs.tsv $views/pbw_top_$corner.lib >@ stdout
 file delete $views/pbw_top_${corner}_model.lib
 if {$corner eq "ss"} {
     write_abstract_lef -bloat_occupied_layers $views/pbw_top.lef

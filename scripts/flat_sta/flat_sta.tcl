@@ -13,8 +13,16 @@ proc progress {text} {
 }
 
 # Take the settings from the environment
-foreach name {FLAT_TOP_NETLIST FLAT_SLICE_NETLIST FLAT_SPEF FLAT_SDC FLAT_LIBERTY
-              FLAT_CORNER FLAT_REPORTS FLAT_PATHS SIGNOFF_MODE} {
+# With FLAT_SLICE_VIEW set, the slices are timed by that Liberty view instead
+# of their netlist, as the top's sign-off times them, and FLAT_SPEF holds the
+# top's parasitics alone. The paths across the slice ports are then compared
+# with flat timing by run_flat_sta.py.
+set views_mode [expr {[info exists ::env(FLAT_SLICE_VIEW)] && $::env(FLAT_SLICE_VIEW) ne ""}]
+set names {FLAT_TOP_NETLIST FLAT_SPEF FLAT_SDC FLAT_LIBERTY FLAT_CORNER FLAT_REPORTS FLAT_PATHS SIGNOFF_MODE}
+if {!$views_mode} {
+  lappend names FLAT_SLICE_NETLIST
+}
+foreach name $names {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     fail "$name is not set"
   }
@@ -42,9 +50,14 @@ foreach library $::env(FLAT_LIBERTY) {
   read_liberty $library
 }
 
-# Read both netlists and link the top
-progress "reading the netlists"
-read_verilog $::env(FLAT_SLICE_NETLIST)
+# Read both netlists, or the top's netlist and the slice view, and link the top
+if {$views_mode} {
+  progress "reading [file tail $::env(FLAT_SLICE_VIEW)] and the top's netlist"
+  read_liberty $::env(FLAT_SLICE_VIEW)
+} else {
+  progress "reading the netlists"
+  read_verilog $::env(FLAT_SLICE_NETLIST)
+}
 read_verilog $::env(FLAT_TOP_NETLIST)
 set link_log [captured {link_design pbw_top}]
 puts -nonewline $link_log
@@ -52,13 +65,17 @@ if {[regexp -line {.*(not found|black box).*} $link_log line]} {
   fail "link: $line"
 }
 
-# Every slice must be the slice's netlist, not a black box
+# Every slice must be the slice's netlist, not a black box, or else the view
 set slices [get_cells -filter "ref_name == pbw_slice" u_slice_*]
 if {[llength $slices] != 8} {
   fail "expected 8 pbw_slice instances, found [llength $slices]"
 }
 foreach slice $slices {
-  if {![get_property $slice is_hierarchical]} {
+  if {$views_mode} {
+    if {[get_property $slice is_hierarchical] || [get_lib_cells -quiet -of_objects $slice] eq ""} {
+      fail "[get_full_name $slice] is not linked to the slice view"
+    }
+  } elseif {![get_property $slice is_hierarchical]} {
     fail "[get_full_name $slice] is not linked to the slice netlist"
   }
 }
@@ -184,6 +201,9 @@ puts [format "flat_sta: RESULT setup_tns_ps %.1f" $setup_tns]
 
 # Paths across each slice's ports, with the clock pins of the registers at both ends
 # A path that starts or ends at a port of the top has no register on that side.
+proc top_port {pin} {
+  expr {$pin ne "NULL" && [get_ports -quiet [get_full_name $pin]] ne ""}
+}
 proc clock_pins {pin} {
   if {$pin eq "NULL" || [get_ports -quiet [get_full_name $pin]] ne ""} {
     return {}
@@ -204,17 +224,24 @@ foreach slice $slices {
   foreach side {inputs outputs} {
     set spine_clocks {}
     set slice_clocks {}
+    set side_slack [dict create max 1e30 min 1e30]
     foreach delay {max min} {
       set paths [find_timing_paths -through [set $side] -path_delay $delay -group_path_count 100000 \
                    -endpoint_path_count 1 -unique_paths_to_endpoint]
       foreach path $paths {
         set slack [get_property $path slack]
+        # The comparison with the views counts register-to-register paths only: a path
+        # from or to a port of the top is timed against the SDC's reference register,
+        # which flat timing may find inside a slice and the views cannot.
+        if {![top_port [get_property $path startpoint]] && ![top_port [get_property $path endpoint]]} {
+          dict set side_slack $delay [expr {min([dict get $side_slack $delay], $slack)}]
+        }
         if {$delay eq "max"} {
           set boundary_setup [expr {min($boundary_setup, $slack)}]
         } else {
           set boundary_hold [expr {min($boundary_hold, $slack)}]
         }
-        if {$delay ne "max"} {
+        if {$delay ne "max" || $views_mode} {
           continue
         }
         set launch [clock_pins [get_property $path startpoint]]
@@ -227,6 +254,16 @@ foreach slice $slices {
           lappend spine_clocks {*}$capture
         }
       }
+    }
+
+    # The worst slack across this side's ports, for the comparison of views and flat timing
+    if {[dict get $side_slack max] >= 1e30 || [dict get $side_slack min] >= 1e30} {
+      fail "no timed path across the $side of $name"
+    }
+    puts [format "flat_sta: RESULT port %s %s %.1f %.1f" $name $side \
+            [dict get $side_slack max] [dict get $side_slack min]]
+    if {$views_mode} {
+      continue
     }
 
     # Report the spread of late clock arrival at the registers on each side of these ports

@@ -17,6 +17,13 @@ KIT_RELEASES = {'AO': '211120.lib.gz', 'INVBUF': '220122.lib.gz', 'OA': '211120.
                 'SIMPLE': '211120.lib.gz', 'SEQ': '220123.lib'}
 MODES = ('func_on', 'func_off', 'shift')
 CORNERS = {'slow': 'SS', 'fast': 'FF'}
+# How much better than flat timing the top's timing on the slice views may
+# read hold on the worst register-to-register path across each side of each
+# slice's ports. Setup is compared and not judged here: in the functional
+# modes the views time the slice's outputs on their fastest paths, so setup
+# there reads better by the spread between the slowest and the fastest path
+# (flow/scripts/view_arcs.tcl), and flat timing itself judges setup.
+VIEWS_TOLERANCE_PS = 5.0
 RESULT_KEYS = ('unannotated_drivers', 'setup_slack_ps', 'hold_slack_ps', 'setup_tns_ps',
                'boundary_setup_slack_ps', 'boundary_hold_slack_ps')
 
@@ -73,15 +80,19 @@ def stitch(inputs, out, timeout):
     return existing(path, 'flat parasitics')
 
 
-def session(mode, corner, inputs, out, timeout, paths, threads):
-    """Time one mode at one corner in its own sta session; return its results."""
-    reports = os.path.join(out, f'{mode}_{corner}')
+def session(mode, corner, inputs, out, timeout, paths, threads, views=False):
+    """Time one mode at one corner in its own sta session; return its results.
+
+    With views, the slices are timed by their Liberty view and the top's own
+    parasitics, as the top's sign-off times them."""
+    reports = os.path.join(out, f'{"views_" if views else ""}{mode}_{corner}')
     os.makedirs(reports, exist_ok=True)
     environment = dict(os.environ)
     environment.update({
         'FLAT_TOP_NETLIST': inputs['top_netlist'],
-        'FLAT_SLICE_NETLIST': inputs['slice_netlist'],
-        'FLAT_SPEF': inputs['flat_spef'],
+        'FLAT_SLICE_NETLIST': '' if views else inputs['slice_netlist'],
+        'FLAT_SLICE_VIEW': inputs['slice_views'][corner] if views else '',
+        'FLAT_SPEF': inputs['top_spef'] if views else inputs['flat_spef'],
         'FLAT_SDC': inputs['sdc'],
         'FLAT_LIBERTY': ' '.join(liberty(corner)),
         'FLAT_CORNER': corner,
@@ -89,9 +100,11 @@ def session(mode, corner, inputs, out, timeout, paths, threads):
         'FLAT_PATHS': str(paths),
         'SIGNOFF_MODE': mode,
     })
+    mode_name = f'{mode} {corner}{" on the views" if views else ""}'
+
     log_path = os.path.join(reports, 'sta.log')
     command = ['sta', '-no_init', '-no_splash', '-threads', str(threads), '-exit', os.path.join(HERE, 'flat_sta.tcl')]
-    say(f'{mode} {corner}: timing, log in {log_path}')
+    say(f'{mode_name}: timing, log in {log_path}')
     start = time.time()
     with open(log_path, 'w') as log:
         try:
@@ -114,7 +127,7 @@ def session(mode, corner, inputs, out, timeout, paths, threads):
             if time.time() - start > timeout:
                 process.kill()
                 process.wait()
-                raise Failure(f'{mode} {corner}: sta ran past {timeout} s')
+                raise Failure(f'{mode_name}: sta ran past {timeout} s')
             time.sleep(1)
     with open(log_path) as log:
         lines = log.read().splitlines()
@@ -122,32 +135,39 @@ def session(mode, corner, inputs, out, timeout, paths, threads):
     # Read the results that the session printed
     for line in lines:
         if line.startswith('flat_sta: FAIL') or line.startswith('Error'):
-            raise Failure(f'{mode} {corner}: {line}')
+            raise Failure(f'{mode_name}: {line}')
     if process.returncode != 0:
-        raise Failure(f'{mode} {corner}: sta exited with code {process.returncode}')
+        raise Failure(f'{mode_name}: sta exited with code {process.returncode}')
     if f'flat_sta: DONE {mode} {corner}' not in lines:
-        raise Failure(f'{mode} {corner}: the session did not finish')
-    results = {'spread': []}
+        raise Failure(f'{mode_name}: the session did not finish')
+    results = {'spread': [], 'ports': {}}
     for line in lines:
         if not line.startswith('flat_sta: RESULT '):
             continue
         fields = line.split()[2:]
         if fields[0] == 'clock_spread':
             results['spread'].append(fields[1:])
+        elif fields[0] == 'port':
+            try:
+                results['ports'][(fields[1], fields[2])] = (float(fields[3]), float(fields[4]))
+            except (IndexError, ValueError):
+                raise Failure(f'{mode_name}: cannot read "{line}"')
         else:
             try:
                 results[fields[0]] = float(fields[1])
             except (IndexError, ValueError):
-                raise Failure(f'{mode} {corner}: cannot read "{line}"')
+                raise Failure(f'{mode_name}: cannot read "{line}"')
     missing = [key for key in RESULT_KEYS if key not in results]
-    if missing or len(results['spread']) != 16:
-        raise Failure(f'{mode} {corner}: results missing: {", ".join(missing) or "clock spread rows"}')
+    if len(results['ports']) != 16:
+        raise Failure(f'{mode_name}: {len(results["ports"])} port results, 16 expected')
+    if missing or len(results['spread']) != (0 if views else 16):
+        raise Failure(f'{mode_name}: results missing: {", ".join(missing) or "clock spread rows"}')
     for name in ('setup.rpt', 'hold.rpt', 'boundary_setup.rpt', 'boundary_hold.rpt', 'clock_spread.rpt'):
         existing(os.path.join(reports, name), 'report')
     for key in ('setup_slack_ps', 'hold_slack_ps'):
         if abs(results[key]) > 1e9:
-            raise Failure(f'{mode} {corner}: no constrained path ({key} {results[key]:g})')
-    say(f'{mode} {corner}: setup {results["setup_slack_ps"]:+.1f} ps, hold {results["hold_slack_ps"]:+.1f} ps, '
+            raise Failure(f'{mode_name}: no constrained path ({key} {results[key]:g})')
+    say(f'{mode_name}: setup {results["setup_slack_ps"]:+.1f} ps, hold {results["hold_slack_ps"]:+.1f} ps, '
         f'across the slice ports setup {results["boundary_setup_slack_ps"]:+.1f} ps, '
         f'hold {results["boundary_hold_slack_ps"]:+.1f} ps, in {time.time() - start:.0f} s')
     return results
@@ -167,6 +187,8 @@ def main():
     parser.add_argument('--timeout', type=int, default=1200, help='seconds for each session')
     parser.add_argument('--threads', type=int, default=2, help='threads of each session')
     parser.add_argument('--flat-spef', help='time this stitched SPEF instead of stitching one from the two SPEF files')
+    parser.add_argument('--slice-views', required=True,
+                        help="the folder of the slice views that the top was built on (pbw_slice_ss.lib, pbw_slice_ff.lib)")
     arguments = parser.parse_args()
 
     results = {}
@@ -178,6 +200,8 @@ def main():
             'slice_netlist': existing(arguments.slice_netlist, 'slice netlist'),
             'slice_spef': existing(arguments.slice_spef, 'slice parasitics'),
             'sdc': existing(arguments.sdc, 'constraints'),
+            'slice_views': {corner: existing(os.path.join(arguments.slice_views, f'pbw_slice_{CORNERS[corner].lower()}.lib'),
+                                             'slice view') for corner in CORNERS},
         }
         modes = arguments.modes.split(',')
         corners = arguments.corners.split(',')
@@ -212,6 +236,17 @@ def main():
                 say(f'FAIL: {error}')
                 failures.append(f'{mode} {corner}')
 
+    # Time the same modes and corners on the slice views, as the top's sign-off does
+    view_results = {}
+    for mode in modes:
+        for corner in corners:
+            try:
+                view_results[(mode, corner)] = session(mode, corner, inputs, arguments.out, arguments.timeout,
+                                                       arguments.paths, arguments.threads, views=True)
+            except Failure as error:
+                say(f'FAIL: {error}')
+                failures.append(f'{mode} {corner} on the views')
+
     # Summarize
     say('summary (ps)')
     say(f'  {"mode":9} {"corner":6} {"setup":>8} {"hold":>8} {"TNS":>9} {"port setup":>10} {"port hold":>9} {"unannotated":>11}')
@@ -232,6 +267,44 @@ def main():
         say(f'  {mode:9} {corner:6} {min(spine):9.1f} {max(spine):9.1f} {min(inside):9.1f} {max(inside):9.1f} '
             f'{max(arrivals) - min(arrivals):7.1f}')
 
+    # Compare the worst paths across each side of each slice's ports
+    say(f'worst slack across the slice ports between registers, views against flat (ps; the views may read '
+        f'hold at most {VIEWS_TOLERANCE_PS} ps better)')
+    say(f'  {"mode":9} {"corner":6} {"side":7} {"check":5} {"flat":>7} {"views":>7} {"views better by":>28} '
+        f'{"views worse by":>28}')
+    compared = 0
+    for (mode, corner), result in results.items():
+        if (mode, corner) not in view_results:
+            continue
+        view_ports = view_results[(mode, corner)]['ports']
+        for side in ('inputs', 'outputs'):
+            for index, check in ((0, 'setup'), (1, 'hold')):
+                worst_flat = worst_views = 1e30
+                better = (0.0, '-')
+                worse = (0.0, '-')
+                for (slice_name, port_side), slacks in result['ports'].items():
+                    if port_side != side:
+                        continue
+                    if (slice_name, side) not in view_ports:
+                        failures.append(f'{mode} {corner} {slice_name} {side} missing on the views')
+                        continue
+                    flat_slack = slacks[index]
+                    view_slack = view_ports[(slice_name, side)][index]
+                    compared += 1
+                    worst_flat = min(worst_flat, flat_slack)
+                    worst_views = min(worst_views, view_slack)
+                    if view_slack - flat_slack > better[0]:
+                        better = (view_slack - flat_slack, slice_name)
+                    if flat_slack - view_slack > worse[0]:
+                        worse = (flat_slack - view_slack, slice_name)
+                    if check == 'hold' and view_slack - flat_slack > VIEWS_TOLERANCE_PS:
+                        failures.append(f'{mode} {corner} {slice_name} {side} {check}: views {view_slack:.1f}, '
+                                        f'flat {flat_slack:.1f}')
+                say(f'  {mode:9} {corner:6} {side:7} {check:5} {worst_flat:7.1f} {worst_views:7.1f} '
+                    f'{better[0]:13.1f} at {better[1]:11} {worse[0]:13.1f} at {worse[1]:11}')
+    if compared == 0:
+        failures.append('no slice port compared between views and flat timing')
+
     # Judge
     for (mode, corner), result in results.items():
         for key in ('setup_slack_ps', 'hold_slack_ps', 'boundary_setup_slack_ps', 'boundary_hold_slack_ps'):
@@ -242,7 +315,9 @@ def main():
     if failures:
         say(f'FAIL: {"; ".join(failures)}')
         return 1
-    say(f'PASS: {len(results)} sessions, no negative slack')
+    say(f'PASS: {len(results)} sessions, no negative slack; {len(view_results)} sessions on the slice views, '
+        f'{compared} worst slacks across the slice ports compared, hold no more than {VIEWS_TOLERANCE_PS} ps '
+        f'better on the views')
     return 0
 
 
