@@ -182,6 +182,9 @@ def plan_level(level, arguments):
         estimate = "" if corner == "tt" else setup["estimate_liberty"]
         path = setup["liberty"].format(corner=corner)
         add(f"{level}_{corner}.lib", path, os.path.dirname(path), estimate)
+        add(f"{level}_{corner}_arcs.tsv", path[:-len(".lib")] + "_arcs.tsv", os.path.dirname(path), estimate,
+            note="the arcs measured for the Liberty view; rows 'out NAME max' are the slowest clock-to-output "
+                 "paths, which the view's functional arc does not give")
 
     # Parasitics per corner, from the sign-off run's own extraction
     for corner in CORNERS:

@@ -257,11 +257,13 @@ foreach slice $slices {
     }
 
     # The worst slack across this side's ports, for the comparison of views and flat timing
-    if {[dict get $side_slack max] >= 1e30 || [dict get $side_slack min] >= 1e30} {
-      fail "no timed path across the $side of $name"
+    # With the slices off, their clamped outputs start no timed path: "-" stands for none.
+    set row [list $name $side]
+    foreach delay {max min} {
+      set slack [dict get $side_slack $delay]
+      lappend row [expr {$slack >= 1e30 ? "-" : [format %.1f $slack]}]
     }
-    puts [format "flat_sta: RESULT port %s %s %.1f %.1f" $name $side \
-            [dict get $side_slack max] [dict get $side_slack min]]
+    puts "flat_sta: RESULT port [join $row { }]"
     if {$views_mode} {
       continue
     }

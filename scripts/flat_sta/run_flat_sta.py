@@ -149,8 +149,11 @@ def session(mode, corner, inputs, out, timeout, paths, threads, views=False):
             results['spread'].append(fields[1:])
         elif fields[0] == 'port':
             try:
-                results['ports'][(fields[1], fields[2])] = (float(fields[3]), float(fields[4]))
+                results['ports'][(fields[1], fields[2])] = tuple(None if value == '-' else float(value)
+                                                                 for value in fields[3:5])
             except (IndexError, ValueError):
+                raise Failure(f'{mode_name}: cannot read "{line}"')
+            if len(results['ports'][(fields[1], fields[2])]) != 2:
                 raise Failure(f'{mode_name}: cannot read "{line}"')
         else:
             try:
@@ -290,6 +293,12 @@ def main():
                         continue
                     flat_slack = slacks[index]
                     view_slack = view_ports[(slice_name, side)][index]
+                    if flat_slack is None and view_slack is None:
+                        continue
+                    if flat_slack is None or view_slack is None:
+                        failures.append(f'{mode} {corner} {slice_name} {side} {check}: a timed path on one side '
+                                        f'only (views {view_slack}, flat {flat_slack})')
+                        continue
                     compared += 1
                     worst_flat = min(worst_flat, flat_slack)
                     worst_views = min(worst_views, view_slack)
@@ -300,6 +309,9 @@ def main():
                     if check == 'hold' and view_slack - flat_slack > VIEWS_TOLERANCE_PS:
                         failures.append(f'{mode} {corner} {slice_name} {side} {check}: views {view_slack:.1f}, '
                                         f'flat {flat_slack:.1f}')
+                if worst_flat >= 1e30:
+                    say(f'  {mode:9} {corner:6} {side:7} {check:5} {"-":>7} {"-":>7}   no timed path')
+                    continue
                 say(f'  {mode:9} {corner:6} {side:7} {check:5} {worst_flat:7.1f} {worst_views:7.1f} '
                     f'{better[0]:13.1f} at {better[1]:11} {worse[0]:13.1f} at {worse[1]:11}')
     if compared == 0:
