@@ -461,12 +461,17 @@ Delivered views
    * - FF
      - 0.77 V, 0 C
 
-The kit has one set of extraction rules, so the three SPEF files hold the same extraction. The modes set ``scan_en`` and ``pwr_iso_en`` as constants: ``func_on`` (0, 0), ``func_off`` (0, 1) and ``shift`` (1, 0, both clocks at 10 ns). The timing views are written in one session for each corner from the routed database and its parasitics, with no driving cell on the clocks so that the driver's delay stays out of the arcs.
+The kit has one set of extraction rules, so the three SPEF files hold the same extraction. The modes set ``scan_en`` and ``pwr_iso_en`` as constants: ``func_on`` (0, 0), ``func_off`` (0, 1) and ``shift`` (1, 0, both clocks at 10 ns). The timing views are written in one session for each corner from the routed database and its parasitics, with no driving cell on any input. ``write_timing_model`` gives their pins, capacitances and buses; their arcs are measured in the same session and put in place of the model's (``flow/scripts/view_arcs.tcl``, ``flow/scripts/merge_view.py``):
+
+* setup and hold at each input: tables over the clock pin's slew (10 to 100 ps) and the input's slew (5 to 400 ps), with the block's own derates, since your tool derates the block's delays and not its checks;
+* clock to each output: tables over the clock pin's slew and the load (1.44 to 92.16 fF), from the slowest paths as the plain arc and from the fastest paths as a second arc under ``when : "!scan_en"``, both without derate.
+
+One arc holds one table, and OpenSTA takes a conditional arc whose condition holds in place of the plain one. With ``scan_en`` held low, as in ``func_on`` and ``func_off``, your tool therefore times hold and setup at the outputs on the fastest paths: hold as flat timing does, setup early by the spread between the slowest and the fastest path, which the kit's minimum and maximum pin capacitances make (figures below). Where ``scan_en`` is free, both arcs count. The spread is large where an output is driven from several registers: up to 227 ps at SS and 136 ps at FF at the top's ``axi_awaddr`` bits, up to 33 ps at SS and 18 ps at FF at the slice's outputs (loads up to 11.5 fF, ``clean_signoff_second``). Each view therefore comes with a setup view, ``pbw_top_<corner>_setup.lib``, which holds the slowest arcs only (``flow/scripts/setup_view.py``): read it for setup and the plain view for hold (in OpenSTA ``read_liberty -max`` and ``-min``). The measured tables themselves are in ``pbw_top_<corner>_arcs.tsv``. Two further sessions a corner set the first and the last entry of the tables before their first timing update and check the tables against their own figures within 0.5 ps; their logs are in the views folder. ``rst_n``, which meets both clocks, and ``scan_out``, which the functional mode times for hold only, keep ``write_timing_model``'s own arcs.
 
 Measured figures
 ----------------
 
-Each row gives the figure and the run that measured it. The sign-off rows come from the closing ``make signoff`` from a clean checkout, the others from the development runs of the same scripts.
+Each row gives the figure and the run that measured it. The sign-off rows come from the last whole ``make signoff`` from a clean checkout (``clean_signoff_second``), the slice's from its development run, which that run repeated exactly.
 
 .. list-table::
    :header-rows: 1
@@ -478,11 +483,11 @@ Each row gives the figure and the run that measured it. The sign-off rows come f
    * - sign-off, slice
      - SIGNOFF PASS
      - SIGNOFF PASS, 29 checks
-     - ``clean_signoff`` (commit ``4588832``)
+     - ``clean_signoff_second`` (commit ``717e040``)
    * - sign-off, top
      - SIGNOFF PASS
      - SIGNOFF PASS, 30 checks
-     - ``clean_signoff`` (commit ``4588832``)
+     - ``clean_signoff_second`` (commit ``717e040``)
    * - setup slack, slice, all modes and corners
      - at least 0
      - +125.0 ps at SS
@@ -493,36 +498,44 @@ Each row gives the figure and the run that measured it. The sign-off rows come f
      - ``slice_eco_first``
    * - setup slack, top on the slice views
      - at least 0
-     - +20.6 ps at SS
-     - ``top_eco_first``
+     - +6.6 ps at SS
+     - ``clean_signoff_second``
    * - hold slack, top on the slice views
      - at least 0
-     - +11.1 ps at FF
-     - ``top_eco_first``
+     - +11.0 ps at FF
+     - ``clean_signoff_second``
    * - setup slack, flat across the hierarchy
      - at least 0
-     - +4.4 ps at SS
-     - ``top_eco_first`` (``make flat-sta``)
+     - +8.9 ps at SS
+     - ``clean_signoff_second`` (``make flat-sta`` at ``63819f9``)
    * - hold slack, flat across the hierarchy
      - at least 0
-     - +10.1 ps at FF, +37.7 ps at SS
-     - ``top_eco_first`` (``make flat-sta``)
+     - +12.9 ps at FF, +34.5 ps at SS
+     - ``clean_signoff_second`` (``make flat-sta`` at ``63819f9``)
+   * - hold across the slice ports, views against flat timing
+     - views at most 5 ps better
+     - at most 4.5 ps better at SS, 3.5 ps at FF
+     - ``clean_signoff_second`` (``make flat-sta`` at ``63819f9``)
+   * - setup at the slice outputs in ``func_on``, views against flat timing
+     - 
+     - up to 23.3 ps better at SS, 13.9 ps at FF (the fastest arc counts in the functional modes)
+     - ``clean_signoff_second`` (``make flat-sta`` at ``63819f9``)
    * - clock insertion delay of ``clk`` at the spine's registers
      - 
-     - 515 ps at SS, 316 ps at FF
-     - ``top_eco_first``
+     - 524 ps at SS, 324 ps at FF
+     - ``clean_signoff_second``
    * - slice registers against the spine's mean clock arrival
      - within 58.8 ps
-     - 18.7 ps at SS, 27.4 ps at FF
-     - ``top_eco_first``
+     - 24.7 ps at SS, 14.7 ps at FF
+     - ``clean_signoff_second``
    * - clock skew
      - 
-     - 73 ps
-     - ``top_eco_first``
+     - 75 ps
+     - ``clean_signoff_second``
    * - clock slew at TT
      - at most 60 ps
-     - 51.1 ps
-     - ``top_eco_first``
+     - 48.1 ps
+     - ``clean_signoff_second``
    * - power at the peak workload, slice (estimate)
      - 
      - 59.2 mW
@@ -530,7 +543,7 @@ Each row gives the figure and the run that measured it. The sign-off rows come f
    * - power at the peak workload, top (estimate)
      - 
      - 482.2 mW
-     - ``top_eco_first``
+     - ``clean_signoff_second``
    * - static drop, slice ``VDD`` (estimate)
      - at most 0.6%
      - 0.43%
@@ -541,24 +554,24 @@ Each row gives the figure and the run that measured it. The sign-off rows come f
      - ``slice_eco_first``
    * - static drop, top ``VDD`` (estimate)
      - at most 1.8%
-     - 0.63%
-     - ``top_eco_first``
+     - 0.59%
+     - ``clean_signoff_second``
    * - static drop, top ``VDD_PB`` (estimate)
      - at most 1.8%
      - 1.56%, 10.9 mV at ``u_slice_3``
-     - ``top_eco_first``
+     - ``clean_signoff_second``
    * - static drop, top ``VSS`` (estimate)
      - at most 1.8%
      - 1.64%, 11.5 mV at ``u_slice_4``
-     - ``top_eco_first``
+     - ``clean_signoff_second``
    * - SLVT share
      - at most 28%
      - 11.7% of the block, 12.3% of the slice
-     - ``top_eco_first``, ``slice_eco_first``
+     - ``clean_signoff_second``, ``slice_eco_first``
    * - placed instances without taps and fill
      - about 190,000
-     - 215,475 (24,303 a slice, 21,051 in the spine)
-     - ``top_eco_first``
+     - 215,513 (24,303 a slice, 21,089 in the spine)
+     - ``clean_signoff_second``
    * - scan shift, every chain
      - pattern out unchanged
      - passes
@@ -587,4 +600,5 @@ Not checked here
 * The flow's own LVS does not run. The sign-off's lvs check stands in for it. It traces the GDS's metal and vias to the cells' pins and extracts no device, because the kit has no LVS deck, and it does not look inside the slices at the top.
 * The register files in the slice have only a typical Liberty model, which the sign-off derates by 10% instead of 5%. Every figure that rests on it is an estimate: the slice's SS and FF views and the paths through the register files, the power of both levels and the drop of every rail.
 * The gate-level simulations use zero-delay cell functions, so they show function and unknowns, not timing.
-* The slice views carry the slice's clock pin as a lumped load, so the top's timing on them reads hold on the slice outputs about 9 ps better than flat timing does (run record of ``top_route_third``). Flat timing passes and is part of ``make signoff``.
+* The views lump each clock pin and its wire into the block on the cell that drives the pin. Inside the top, the slice views read hold across the slice ports up to a few ps better than flat timing does (figures above), which ``make flat-sta`` bounds at 5 ps; at the top's own clock pins nothing here measures it.
+* In the functional modes the plain views time setup at the outputs on the fastest paths (see the corners and modes above); the setup views give the slowest. Nothing here reads the two views together in one analysis.

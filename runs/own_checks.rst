@@ -37,10 +37,10 @@ edited copies in ``build/``, which is not kept.
      - pass in all six sessions: setup +4.4 ps at SS, hold +10.1 ps at FF, no driver without parasitics
      - a slice SPEF without one port net, a top SPEF whose port node names no slice pin and a flat SPEF with one port net left split each fail (record of the flat timing at the slice ports)
    * - ``flow/scripts/view_arcs.tcl`` (growth of every output arc with the load, and two fresh sessions a corner at the tables' first and last entries)
-     - pass on the slice's and the top's views of the closing run (record of the closing run)
+     - pass in all twelve check sessions of ``clean_signoff_second`` (slice and top views, three corners, two table entries each)
      - tables measured without reading the parasitics again: ``634 arcs do not grow with the load`` and ``612 of 612 arrivals at 92.16 fF differ from a fresh session`` (record of the measured views)
    * - views against flat timing in ``scripts/flat_sta/run_flat_sta.py`` (hold across the slice ports no more than 5 ps better on the views)
-     - see the record of the closing run
+     - pass in ``clean_signoff_second`` after one fix (``func_off``): hold across the slice ports at most 4.5 ps better on the views, 160 worst slacks compared
      - the closing build's own views: ``FAIL: func_on slow u_slice_0 inputs hold: views 167.8, flat 146.3; ...``, up to 26 ps better on the views (record of the measured views)
    * - ``scripts/upf_check.py``
      - pass, 1,232 slice output bits each through its clamp, every clamp on ``VDD``

@@ -30,3 +30,6 @@ top_route_third,2026-12-22,pbw_top,route,20.1,0,-0.3,0,0,,21051,slice_eco_first 
 top_eco_first,2026-12-22,pbw_top,signoff,20.6,0,11.1,0,0,2934.5,21051,post-route round on top_route_third with 157 hold buffers; sign-off passes every design check; drop 1.56%/1.64%; flat timing passes (hold +10.1 ps FF)
 clean_signoff,2026-12-23,both,signoff,20.6,0,11.1,0,0,,215475,make -j3 signoff handoff from a clean checkout (1281d58 then 4588832 for the top; handoff at 626d2b1): SIGNOFF PASS at both levels and every own check passes; 2 h 35 min
 release_1_0,2026-12-23,both,release,20.6,0,11.1,0,0,,215475,signoff run --release on the closing build: SIGNOFF PASS at both levels; release 1.0 at 626d2b1
+views_measured,2026-12-23,both,views,,,,,,,,views of the closing build's slice written again by each fix (fresh loads; tables over slews and loads; constraints with derates; fastest arc under !scan_en) and timed on the closing build's top against flat timing; hold across the slice ports from up to 26 ps better on the views to within 6.8 ps
+clean_signoff_stopped,2026-12-23,both,signoff,,,,,,,,make -j3 signoff handoff from a clean checkout at 3c17bdd; stopped by hand at the top's detailed route when the views' method changed; no result
+clean_signoff_second,2026-12-23,both,signoff,6.6,0,11.0,0,0,2940.8,215513,make -k -j3 signoff handoff from a clean checkout at 717e040 (2 h 24 min): SIGNOFF PASS at both levels and every own check passes except flat timing (func_off fault of its comparison code); make flat-sta at 63819f9 on the same build passes: setup +8.9 ps SS, hold +12.9 ps FF, views within 4.5 ps on hold across the slice ports

@@ -70,8 +70,9 @@ Causes
      - the ``BUFx2`` at the pin read 3.9 ps slower on the views at FF and
        4.5 ps at SS, so hold at the slice outputs read that much better
      - the top's tree hook drives each slice pin from a ``BUFx4``
-       (``SLICE_CLOCK_PIN_CELL``), which halves the driver's resistance;
-       judged by the closing run
+       (``SLICE_CLOCK_PIN_CELL``), which halves the driver's resistance: in
+       the closing run hold at the slice outputs read 4.5 ps (SS) and
+       3.5 ps (FF) better on the views
    * - One arc holds one table, and OpenSTA takes a conditional arc whose
        condition holds in place of the plain one. OpenSTA draws the slowest
        and the fastest path of the same output from the pins' maximum and
@@ -142,7 +143,9 @@ slews alone 25 ps, and the slowest arc alone made the outputs' hold 14 ps
 the spread between the slowest and the fastest path, by design, on paths
 with more than 480 ps of slack; flat timing judges setup. The outputs' hold
 at SS stays 6.8 ps better, 4.5 ps of it at the pin's driver, which the
-closing run's ``BUFx4`` is to reduce.
+closing run's ``BUFx4`` is to reduce. On the rebuilt top of that run
+(``clean_signoff_second``) hold across the slice ports agrees within
+4.5 ps at SS and 3.5 ps at FF, and ``make flat-sta`` passes.
 
 Checks seen to fail
 -------------------

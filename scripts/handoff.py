@@ -182,6 +182,9 @@ def plan_level(level, arguments):
         estimate = "" if corner == "tt" else setup["estimate_liberty"]
         path = setup["liberty"].format(corner=corner)
         add(f"{level}_{corner}.lib", path, os.path.dirname(path), estimate)
+        add(f"{level}_{corner}_setup.lib", path[:-len(".lib")] + "_setup.lib", os.path.dirname(path), estimate,
+            note="the same view with the slowest clock-to-output arcs only: read it for setup (read_liberty -max) "
+                 "and the plain view for hold (read_liberty -min)")
         add(f"{level}_{corner}_arcs.tsv", path[:-len(".lib")] + "_arcs.tsv", os.path.dirname(path), estimate,
             note="the arcs measured for the Liberty view; rows 'out NAME max' are the slowest clock-to-output "
                  "paths, which the view's functional arc does not give")

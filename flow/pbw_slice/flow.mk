@@ -73,7 +73,7 @@ $(SLICE_FINAL_GDS): $(SLICE_ROUTED_ODB) $(PBW_SLICE_ROOT)/flow/scripts/eco.tcl
 VIEW_CHECK_POINTS = 10,5,1.44 100,400,92.16
 slice-views: $(SLICE_VIEWS)/pbw_slice.lef
 
-$(SLICE_VIEWS)/pbw_slice.lef: $(SLICE_FINAL_GDS) $(PBW_SLICE_ROOT)/flow/pbw_slice/views.tcl $(PBW_SLICE_ROOT)/flow/scripts/merge_view.py $(PBW_SLICE_ROOT)/flow/scripts/view_arcs.tcl $(PBW_SLICE_ROOT)/constraints/pbw_slice.sdc
+$(SLICE_VIEWS)/pbw_slice.lef: $(SLICE_FINAL_GDS) $(PBW_SLICE_ROOT)/flow/pbw_slice/views.tcl $(PBW_SLICE_ROOT)/flow/scripts/merge_view.py $(PBW_SLICE_ROOT)/flow/scripts/setup_view.py $(PBW_SLICE_ROOT)/flow/scripts/view_arcs.tcl $(PBW_SLICE_ROOT)/constraints/pbw_slice.sdc
 	rm -rf $(SLICE_VIEWS)/new && mkdir -p $(SLICE_VIEWS)/new
 	for corner in ss tt ff; do \
 	  PBW_VIEW_CORNER=$$corner PBW_VIEWS=$(SLICE_VIEWS)/new PBW_ROOT=$(PBW_SLICE_ROOT) \
@@ -100,6 +100,7 @@ $(SLICE_VIEWS)/pbw_slice.lef: $(SLICE_FINAL_GDS) $(PBW_SLICE_ROOT)/flow/pbw_slic
 	            pbw_slice_ss.latency pbw_slice_tt.latency pbw_slice_ff.latency \
 	            pbw_slice_ss.log pbw_slice_tt.log pbw_slice_ff.log \
 	            pbw_slice_ss_arcs.tsv pbw_slice_tt_arcs.tsv pbw_slice_ff_arcs.tsv \
+	            pbw_slice_ss_setup.lib pbw_slice_tt_setup.lib pbw_slice_ff_setup.lib \
 	            $(foreach c,ss tt ff,$(foreach p,$(VIEW_CHECK_POINTS),pbw_slice_$(c)_check_$(p).log)); do \
 	  if [ -f $(SLICE_VIEWS)/$$file ]; then cp -p $(SLICE_VIEWS)/$$file $(SLICE_VIEWS)/$$file.previous; fi; \
 	  mv $(SLICE_VIEWS)/new/$$file $(SLICE_VIEWS)/$$file; \

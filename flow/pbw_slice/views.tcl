@@ -116,6 +116,9 @@ write_timing_model -library_name pbw_slice_$corner $views/pbw_slice_${corner}_mo
 exec python3 $::env(PBW_ROOT)/flow/scripts/merge_view.py $views/pbw_slice_${corner}_model.lib \
   $views/pbw_slice_${corner}_arcs.tsv $views/pbw_slice_$corner.lib >@ stdout
 file delete $views/pbw_slice_${corner}_model.lib
+# The setup view: the slowest clock-to-output arcs only, to be read for setup
+exec python3 $::env(PBW_ROOT)/flow/scripts/setup_view.py $views/pbw_slice_$corner.lib \
+  $views/pbw_slice_${corner}_setup.lib >@ stdout
 if {$corner eq "ss"} {
   write_abstract_lef -bloat_occupied_layers $views/pbw_slice.lef
 }

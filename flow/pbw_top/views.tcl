@@ -66,6 +66,9 @@ write_timing_model -library_name pbw_top_$corner $views/pbw_top_${corner}_model.
 exec python3 $::env(PBW_ROOT)/flow/scripts/merge_view.py $views/pbw_top_${corner}_model.lib \
     $views/pbw_top_${corner}_arcs.tsv $views/pbw_top_$corner.lib >@ stdout
 file delete $views/pbw_top_${corner}_model.lib
+# The setup view: the slowest clock-to-output arcs only, to be read for setup
+exec python3 $::env(PBW_ROOT)/flow/scripts/setup_view.py $views/pbw_top_$corner.lib \
+    $views/pbw_top_${corner}_setup.lib >@ stdout
 if {$corner eq "ss"} {
     write_abstract_lef -bloat_occupied_layers $views/pbw_top.lef
 }

@@ -2,47 +2,48 @@
 
 Ouistreham-PBW is the parameter-buffer writer of a tile-based mobile GPU. It takes one binned primitive a cycle from the front end, encodes a strip-continue, swap or restart code for every bin that the primitive covers, and writes a control list for each of the 512 screen bins into memory over a 128-bit AXI4 write master. It is built in ASAP7 at 850 MHz as eight placements of one hardened slice (`pbw_slice`, 64 bins and eight register-file macros each) beside a spine (`pbw_top`) that broadcasts primitives, hands out block pointers and merges the slices' bursts. The slices sit on a switched rail (`VDD_PB`) and the spine on the GPU rail (`VDD`).
 
-![Routed top, run top_eco_first](doc/images/pbw_top_routed.png)
+![Routed top, run clean_signoff_second](doc/images/pbw_top_routed.png)
 
-The picture shows the routed top of run `top_eco_first` (442.368 x 234.36 um): four slices below and four mirrored slices above the spine, drawn as their abstracts, and the spine's cells coloured by unit (input and broadcast, allocator, arbiter and merge, AXI master, ring and crossings, power control and clock gates, clamps).
+The picture shows the routed top of run `clean_signoff_second` (442.368 x 234.36 um): four slices below and four mirrored slices above the spine, drawn as their abstracts, and the spine's cells coloured by unit (input and broadcast, allocator, arbiter and merge, AXI master, ring and crossings, power control and clock gates, clamps).
 
-The block is signed off. The closing `make signoff` from a clean checkout gave SIGNOFF PASS at both levels, and every own check passed (run `clean_signoff`). It started from an empty build folder at commit `1281d58`, stopped at the top's first floorplan step on a constraint that the flow could not write back, and was resumed in the same folder at `4588832` after that fix, keeping the slice, which it had already signed off; its record gives the details. Its figures equal those of the development runs named in the table below (`slice_eco_first`, `top_eco_first`), which it rebuilt exactly.
+The block is signed off. The last whole `make signoff`, from a clean checkout at commit `717e040` (run `clean_signoff_second`, `make -k -j3 signoff handoff`, 2 h 24 min), gave SIGNOFF PASS at both levels, and every own check passed except flat timing, which stopped in `func_off` on a fault of its own new comparison code (no timed path across the clamped slice outputs taken for an error). After that fix (commit `63819f9`) `make flat-sta` ran again on the same build and passed; its record gives both runs. That run rebuilt the top on slice views whose arcs are now measured tables over slews and loads, and with each slice clock pin driven from a `BUFx4` (record of the measured views); the slice repeated its recorded figures exactly.
 
-**Release 1.0** is the design at commit `626d2b1`, whose build inputs are those of the closing run. `signoff run --release` passed on the closing build at both levels (SIGNOFF PASS, slice 29 checks, top 30 checks), and `make handoff` collected the hand-off views from it.
+**Release 1.0** is the design at commit `626d2b1`, the build of the first closing run (`clean_signoff`), on which `signoff run --release` passed at both levels (SIGNOFF PASS, slice 29 checks, top 30 checks) and `make handoff` collected the hand-off views. The build of `clean_signoff_second` is signed off by `signoff run` but was not put through `--release`, and no new release is declared for it.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock at SS, slice | 1.176 ns | setup +125.0 ps, hold +14.8 ps (FF) over all modes and corners, extracted | `slice_eco_first` |
-| core clock at SS, top on the slice views | 1.176 ns | setup +20.6 ps, hold +11.1 ps (FF) over all modes and corners, extracted | `top_eco_first` |
-| core clock, flat across the hierarchy | 1.176 ns | setup +4.4 ps at SS, hold +10.1 ps at FF, every mode; hold across the slice ports +10.1 ps | `top_eco_first`, `make flat-sta` |
-| slice ports against the spine's clock | within 5% of the period (58.8 ps) | slice registers 18.7 ps from the spine's mean at SS, 27.4 ps at FF | `top_eco_first`, `scripts/check_top.tcl` |
-| clock slew at the registers, TT | at most 60 ps | 51.1 ps | `top_eco_first` |
-| SLVT share | at most 28% | 11.7% of the block, 12.3% in the slice | `top_eco_first`, `slice_eco_first` |
+| core clock at SS, top on the slice views | 1.176 ns | setup +6.6 ps (SS, the `axi_awready` input), hold +11.0 ps (FF) over all modes and corners, extracted | `clean_signoff_second` |
+| core clock, flat across the hierarchy | 1.176 ns | setup +8.9 ps at SS, hold +12.9 ps at FF, every mode; hold across the slice ports +12.9 ps | `clean_signoff_second`, `make flat-sta` |
+| top's timing on the slice views against flat timing | agree within a few ps across the slice ports | hold within 4.5 ps, never more than that better on the views; setup at the slice inputs within 3.1 ps; setup at the slice outputs up to 23.3 ps better on the views in the functional modes, by design | `clean_signoff_second`, `make flat-sta` |
+| slice ports against the spine's clock | within 5% of the period (58.8 ps) | slice registers 24.7 ps from the spine's mean at SS, 14.7 ps at FF | `clean_signoff_second`, `scripts/check_top.tcl` |
+| clock slew at the registers, TT | at most 60 ps | 48.1 ps | `clean_signoff_second` |
+| SLVT share | at most 28% | 11.7% of the block, 12.3% in the slice | `clean_signoff_second`, `slice_eco_first` |
 | slice utilization | 53% | 54.4% of the core after routing | `slice_eco_first` |
-| outline | slice at most 10,750 um2, die at most 103,674 um2 | 103.68 um square (10,749.5 um2); 442.368 x 234.36 um (103,673 um2) | `slice_eco_first`, `top_eco_first` |
-| channels between slices | at most 10 um | 6.048 um | `top_eco_first` |
-| placement | slices in two rows of four, upper row mirrored, ports on the spine side | as specified, checked by `scripts/check_top.tcl` | `top_eco_first` |
-| routing layers | slices to M6, spine to M7, M8 and M9 for power | no signal wire above M6 in the slice or above M7 at the top | `slice_eco_first`, `top_eco_first` |
-| placed instances | about 190,000 | 215,475 without taps and fill (24,303 a slice with its macros, 21,051 in the spine); the specification's size section explains the difference | `top_eco_first` |
+| outline | slice at most 10,750 um2, die at most 103,674 um2 | 103.68 um square (10,749.5 um2); 442.368 x 234.36 um (103,673 um2) | `slice_eco_first`, `clean_signoff_second` |
+| channels between slices | at most 10 um | 6.048 um | `clean_signoff_second` |
+| placement | slices in two rows of four, upper row mirrored, ports on the spine side | as specified, checked by `scripts/check_top.tcl` | `clean_signoff_second` |
+| routing layers | slices to M6, spine to M7, M8 and M9 for power | no signal wire above M6 in the slice or above M7 at the top | `slice_eco_first`, `clean_signoff_second` |
+| placed instances | about 190,000 | 215,513 without taps and fill (24,303 a slice with its macros, 21,089 in the spine); the specification's size section explains the difference | `clean_signoff_second` |
 | scan chains | 10 chains, none across a rail or a clock | 8 x 3,241 flops in the slices, 3,044 on `clk` and 300 on `ring_clk` in the spine; every chain shifts in simulation | `make scan-shift` |
 | W beats in the peak workload | at least 95% | 100% | bench `test=workload` |
 | slice encode rate | at least 98% | 100% | bench `test=encode_rate` |
 | close latency | at most 14 cycles | 12 cycles on all eight slices | bench `test=latency` |
 | static IR drop, slice share | 0.6% at the workload's power | 0.43% on `VDD` and on `VSS` at 59.2 mW | `slice_eco_first` |
-| static IR drop, top share | 1.8% | `VDD` 0.63%, `VDD_PB` 1.56%, `VSS` 1.64% at 482.2 mW | `top_eco_first` |
+| static IR drop, top share | 1.8% | `VDD` 0.59%, `VDD_PB` 1.56%, `VSS` 1.64% at 482.2 mW | `clean_signoff_second` |
 | power cycle on the final netlists | no unknown into the spine or out of the block, workload against the model after power-up | three scenarios pass: no unknown in up to 1,604 isolated cycles on 13,400 spine pins and 222 outputs, 6,392 W beats against the model | `make power-cycle` |
 | four-state reset | no control output unknown after reset | passes on the RTL and on the final netlists | `make fourstate` |
 | isolation in the UPF | every slice output reaches the spine through a clamp of the UPF, on `VDD` | 1,232 output bits, each through its clamp | `make upf-check` |
 | coverage and mutants | 90% lines and branches | top: 99.5% lines, 99.4% branches, mutants 96.7% (29 of 30) and 75% of control mutants; slice: 100% and 100%, mutants 96.7% and 95%; four of the survivors proved equivalent by `make formal`, four argued | sign-off runs, record of the surviving mutants |
-| sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS, 29 checks; top: SIGNOFF PASS, 30 checks; every own check passes | `clean_signoff` (`make signoff`, commit `4588832`) |
+| sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS, 29 checks; top: SIGNOFF PASS, 30 checks; every own check passes (flat timing after one fix of its own code) | `clean_signoff_second` (`make signoff`, commit `717e040`; flat timing at `63819f9`) |
 
 Figures that rest on the register files' typical-only model (their power, the drop and the paths through them, and the slice's SS and FF views) are estimates.
 
 ## Hand-off
 
-`make handoff` (last run on the closing build, commit `626d2b1`) collects, for `pbw_slice` and for `pbw_top`, in `build/handoff/`: GDS, LEF abstract, Liberty at SS, TT and FF, netlist, SPEF per corner, SDC per mode, the UPF, the drop maps of `VDD`, `VDD_PB` and `VSS` with the sign-off run that made them, and the power-cycle log. A manifest gives each file's SHA-256, the commit and the run, and marks the estimates. No tool here reads the UPF: `scripts/upf_check.py` holds its isolation strategy against the final netlist, and the integration notes say what that does not cover. The flow's own LVS does not run; the sign-off's `lvs` group traces the GDS's metal and vias to the cells' pins. The integration notes (`doc/integration.rst`) are written for the SoC team.
+`make handoff` (last run in `clean_signoff_second`, commit `717e040`) collects, for `pbw_slice` and for `pbw_top`, in `build/handoff/`: GDS, LEF abstract, Liberty at SS, TT and FF, netlist, SPEF per corner, SDC per mode, the UPF, the drop maps of `VDD`, `VDD_PB` and `VSS` with the sign-off run that made them, and the power-cycle log; from commit `63819f9` also each Liberty view's table of measured arcs, and from the last commit of this record the setup views (collected on the same build by `scripts/handoff.py` run alone; record of `clean_signoff_second`). A manifest gives each file's SHA-256, the commit and the run, and marks the estimates. The Liberty views' setup, hold and clock-to-output arcs are measured tables over the clock pin's slew, the input's slew and the load (`flow/scripts/view_arcs.tcl`); in the functional modes they time the outputs on their fastest paths, so setup there reads early by the spread between the slowest and the fastest path (up to 227 ps at the top's `axi_awaddr` bits at SS), and each view therefore comes with a setup view of the slowest arcs only (`*_setup.lib`, `flow/scripts/setup_view.py`), to be read for setup while the plain view serves hold. No tool here reads the UPF: `scripts/upf_check.py` holds its isolation strategy against the final netlist, and the integration notes say what that does not cover. The flow's own LVS does not run; the sign-off's `lvs` group traces the GDS's metal and vias to the cells' pins. The integration notes (`doc/integration.rst`) are written for the SoC team.
 
 ## RTL freeze
 
@@ -52,7 +53,9 @@ The RTL was frozen at commit `a9ad636`, the last change to `rtl/` and `models/`.
 
 `signoff/pending` is empty. What remains open or weak:
 
-- The top's timing on the slice views reads hold on the slice outputs about 9 ps better than flat timing does, because the views lump the slice's clock pin. Flat timing passes (hold +10.1 ps at FF) and runs in `make signoff`.
+- The top's setup margin fell from +20.6 ps (`clean_signoff`) to +6.6 ps at SS in `clean_signoff_second`, on the `axi_awready` input into `u_axi_master.beats_allowed[6]`; the rebuilt top placed that logic differently, and it was not worked on.
+- The views lump each clock pin and its wire on the cell that drives the pin: hold across the slice ports reads up to 4.5 ps better on the views than flat, within the 5 ps that `make flat-sta` allows. In the functional modes the views time setup at the outputs on the fastest paths (up to 23 ps early at SS on the slice, on paths with about 500 ps of slack); one Liberty arc cannot hold both paths under OpenSTA. The top's hand-off views keep `write_timing_model`'s own arcs for `rst_n` (two clocks) and `scan_out` (hold only in the functional mode).
+- `signoff run --release` did not run on the build of `clean_signoff_second`.
 - The top's drop on `VDD_PB` and `VSS` (1.56% and 1.64%) leaves about 0.2% against 1.8%. The sign-off draws each slice's current from one line of its M6 pins, and M8 is the only horizontal layer above them.
 - Four surviving mutants are argued, not proved (record of the surviving mutants). The two cell-model generators of the own simulations (`scripts/gatesim` through Yosys, `scripts/fourstate` in Python for exact unknowns) overlap.
 - Every figure that rests on the register files' typical-only model is an estimate.
@@ -83,7 +86,7 @@ The test command is `make ci`, which `.ci/run` calls. It runs, side by side:
 - the slice's flow through detailed placement, which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply, then `scripts/check_floorplan.tcl` and `signoff run --early` on the placed slice,
 - the top's synthesis and `signoff run --early` on its netlist.
 
-`make` builds both levels to GDS. Each level's flow ends in a post-route round (`flow/scripts/eco.tcl`, flow variant `eco`), whose final database, netlist, SPEF and GDS in `build/*/results/asap7/*/eco` are the design. The slice's views (one session a corner) and its GDS go to `build/pbw_slice/views`, and the top takes one checked copy of that set, so it is placed, routed and merged on the same slice layout. `make signoff` then runs the sign-off of both levels and the own checks (`make checks`): the target checks of each level, the drop maps, the scan shift through every chain, the four-state reset run, the power-cycle run, flat timing, the UPF check and the proofs of the surviving mutants. `make -j3 signoff handoff` builds and checks everything from an empty `build/` in about three hours on 15 cores.
+`make` builds both levels to GDS. Each level's flow ends in a post-route round (`flow/scripts/eco.tcl`, flow variant `eco`), whose final database, netlist, SPEF and GDS in `build/*/results/asap7/*/eco` are the design. The slice's views (one session a corner) and its GDS go to `build/pbw_slice/views`, and the top takes one checked copy of that set, so it is placed, routed and merged on the same slice layout. `make signoff` then runs the sign-off of both levels and the own checks (`make checks`): the target checks of each level, the drop maps, the scan shift through every chain, the four-state reset run, the power-cycle run, flat timing with its comparison against the top's timing on the slice views, the UPF check and the proofs of the surviving mutants. `make -j3 signoff handoff` builds and checks everything from an empty `build/` in about two and a half hours on 15 cores.
 
 `build/` holds everything that is built. Make it a link to a folder outside the checkout if you want results to survive a new checkout.
 
