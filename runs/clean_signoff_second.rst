@@ -162,5 +162,16 @@ Not done
 --------
 
 ``signoff run --release`` did not run on this build; release 1.0 stays at
-``626d2b1``. The hand-off of this run was collected at ``717e040``, before
-the measured arcs' tables joined it (``63819f9``).
+``626d2b1``. The run's own hand-off was collected at ``717e040``. At
+``25d37b4`` the setup views (``flow/scripts/setup_view.py``, the slowest
+arcs only) were written from this run's views by the script run alone, as
+the views' sessions now do, and ``python3 scripts/handoff.py`` collected the
+hand-off again on the same build with them and the tables of measured arcs
+(``HANDOFF DONE: pbw_slice, pbw_top in build/handoff``, 27 files listed for
+the top). ``make handoff`` was not used for that, because its prerequisites
+would have written the slice views again and run both sign-offs anew.
+
+Figures of the top's own views: the spread between the slowest and the
+fastest clock-to-output path, at loads up to 11.5 fF, reaches 227 ps at SS
+and 136 ps at FF at the ``axi_awaddr`` bits, which come from several
+registers; at the slice's outputs it reaches 33 ps at SS and 18 ps at FF.

@@ -43,7 +43,7 @@ Figures that rest on the register files' typical-only model (their power, the dr
 
 ## Hand-off
 
-`make handoff` (last run in `clean_signoff_second`, commit `717e040`) collects, for `pbw_slice` and for `pbw_top`, in `build/handoff/`: GDS, LEF abstract, Liberty at SS, TT and FF, netlist, SPEF per corner, SDC per mode, the UPF, the drop maps of `VDD`, `VDD_PB` and `VSS` with the sign-off run that made them, and the power-cycle log; from commit `63819f9` also each Liberty view's table of measured arcs, and from the last commit of this record the setup views (collected on the same build by `scripts/handoff.py` run alone; record of `clean_signoff_second`). A manifest gives each file's SHA-256, the commit and the run, and marks the estimates. The Liberty views' setup, hold and clock-to-output arcs are measured tables over the clock pin's slew, the input's slew and the load (`flow/scripts/view_arcs.tcl`); in the functional modes they time the outputs on their fastest paths, so setup there reads early by the spread between the slowest and the fastest path (up to 227 ps at the top's `axi_awaddr` bits at SS), and each view therefore comes with a setup view of the slowest arcs only (`*_setup.lib`, `flow/scripts/setup_view.py`), to be read for setup while the plain view serves hold. No tool here reads the UPF: `scripts/upf_check.py` holds its isolation strategy against the final netlist, and the integration notes say what that does not cover. The flow's own LVS does not run; the sign-off's `lvs` group traces the GDS's metal and vias to the cells' pins. The integration notes (`doc/integration.rst`) are written for the SoC team.
+`make handoff` (run in `clean_signoff_second`, commit `717e040`; collected again there at `25d37b4`) collects, for `pbw_slice` and for `pbw_top`, in `build/handoff/`: GDS, LEF abstract, Liberty at SS, TT and FF, netlist, SPEF per corner, SDC per mode, the UPF, the drop maps of `VDD`, `VDD_PB` and `VSS` with the sign-off run that made them, and the power-cycle log; from commit `63819f9` also each Liberty view's table of measured arcs, and from commit `25d37b4` the setup views (collected on the same build by `scripts/handoff.py` run alone; record of `clean_signoff_second`). A manifest gives each file's SHA-256, the commit and the run, and marks the estimates. The Liberty views' setup, hold and clock-to-output arcs are measured tables over the clock pin's slew, the input's slew and the load (`flow/scripts/view_arcs.tcl`); in the functional modes they time the outputs on their fastest paths, so setup there reads early by the spread between the slowest and the fastest path (up to 227 ps at the top's `axi_awaddr` bits at SS), and each view therefore comes with a setup view of the slowest arcs only (`*_setup.lib`, `flow/scripts/setup_view.py`), to be read for setup while the plain view serves hold. No tool here reads the UPF: `scripts/upf_check.py` holds its isolation strategy against the final netlist, and the integration notes say what that does not cover. The flow's own LVS does not run; the sign-off's `lvs` group traces the GDS's metal and vias to the cells' pins. The integration notes (`doc/integration.rst`) are written for the SoC team.
 
 ## RTL freeze
 
