@@ -40,13 +40,15 @@ early-top: top-synth
 	$(SIGNOFF) run signoff/pbw_top.toml -j $(SIGNOFF_JOBS) --early $(TOP_EARLY_INPUT) --out $(OUT)/early_top
 
 # Whole sign-off of both levels, slice first, then the project's own checks
+# SIGNOFF_RELEASE=--release runs both levels under the release bars, where nothing may be open.
+SIGNOFF_RELEASE ?=
 signoff: signoff-slice signoff-top top-handoff checks
 
 signoff-slice: slice-views
-	$(SIGNOFF) run signoff/pbw_slice.toml -j $(SIGNOFF_JOBS) --out $(OUT)/pbw_slice
+	$(SIGNOFF) run signoff/pbw_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RELEASE) --out $(OUT)/pbw_slice
 
 signoff-top: signoff-slice top-eco
-	$(SIGNOFF) run signoff/pbw_top.toml -j $(SIGNOFF_JOBS) --out $(OUT)/pbw_top
+	$(SIGNOFF) run signoff/pbw_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RELEASE) --out $(OUT)/pbw_top
 
 # Own checks on the final layouts
 # The drop maps read the sign-off runs' voltage tables, so they follow those runs.

@@ -422,6 +422,8 @@ Spine
 
 Every slice output is idle at 0, so every clamp is an AND gate. The clamp enable is ``pwr_iso_en | (hold & ~scan_en)``, where hold is the power control's flop. The clamps therefore stay open during scan shift, when the hold flop toggles as part of chain 8.
 
+The AXI master lets a burst's four beats go from the cycle after its address is accepted, so that no beat leads its address. ``axi_awready`` reaches registers only, through at most two gates: the AW slots' valid flags and read pointer, the count of addresses reserved, and a one-cycle copy of the handshake that the beat count adds in the next cycle, while that copy alone already lets the beats go. ``axi_wready`` selects the load of the W register and of its skid register, whose data come from the east buffer.
+
 The AXI address of a burst comes from the arbiter's copy of the request index, never from the merged bus, so a burst whose beats are clamped still goes to its own block. Once the synchronized ``pwr_iso_en`` is high, the arbiter grants no new burst, and every burst already granted completes with its own address.
 
 Allocation and passes

@@ -42,9 +42,10 @@ module pbw_axi_master (
     wire [33:0] aw_head_block;
 
     // Two output slots, written in turn from the queue and sent in turn.
-    // axi_awready reaches only the read pointer, the slots' valid flags and
-    // the counters, never the 34-bit slot registers, whose load depends on
-    // the queue alone; the port drives few loads and starts no wide enable.
+    // axi_awready reaches only the read pointer, the slots' valid flags, the
+    // address count and aw_fire_q, never the 34-bit slot registers, whose load
+    // depends on the queue alone, nor the beat count; the port drives few loads
+    // and starts no wide enable.
     reg  [1:0]  aw_slot_valid;
     reg  [33:0] aw_slot_block_0;
     reg  [33:0] aw_slot_block_1;
@@ -116,8 +117,13 @@ module pbw_axi_master (
     reg          w_skid_valid;
     reg  [128:0] w_skid_beat;
 
-    // Every address sent lets four beats go, so no beat leaves ahead of its burst's address
-    wire w_offer = east_head_valid & (beats_allowed != 7'd0);
+    // Every address sent lets four beats go, so no beat leaves ahead of its burst's address.
+    // An address sent in one cycle is counted in beats_allowed one cycle later, through
+    // aw_fire_q, so that axi_awready reaches registers only (skid rule of the AXI port);
+    // aw_fire_q lets the four beats go in the cycle after the handshake, as a count
+    // taken in that cycle would.
+    reg          aw_fire_q;
+    wire w_offer = east_head_valid & ((beats_allowed != 7'd0) | aw_fire_q);
     wire w_pop   = w_offer & ~w_skid_valid;
     wire w_fire  = w_valid_q & axi_wready;
 
@@ -206,13 +212,15 @@ module pbw_axi_master (
             addresses_reserved <= 3'd0;
             bursts_in_flight   <= 5'd0;
             beats_allowed      <= 7'd0;
+            aw_fire_q          <= 1'b0;
             w_fire_q           <= 1'b0;
         end else begin
             w_fire_q <= w_fire;
             beats_reserved <= beats_reserved + (grant_issued ? 4'd4 : 4'd0) - (burst_cancel ? 4'd4 : 4'd0) - {3'd0, w_fire_q};
             addresses_reserved <= addresses_reserved + {2'd0, grant_issued} - {2'd0, burst_cancel} - {2'd0, aw_fire};
             bursts_in_flight <= bursts_in_flight + {4'd0, grant_issued} - {4'd0, burst_cancel} - {4'd0, burst_done & (bursts_in_flight != 5'd0)};
-            beats_allowed <= beats_allowed + (aw_fire ? 7'd4 : 7'd0) - {6'd0, w_pop};
+            aw_fire_q <= aw_fire;
+            beats_allowed <= beats_allowed + (aw_fire_q ? 7'd4 : 7'd0) - {6'd0, w_pop};
         end
     end
 
