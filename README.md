@@ -47,7 +47,7 @@ Figures that rest on the register files' typical-only model (their power, the dr
 
 ## RTL freeze
 
-The RTL was frozen at commit `a9ad636`, the last change to `rtl/` and `models/`. Since then an RTL change needs a reason from a report, a review or a failing test. The slice's and the die's outline and their derivation from 53% utilization are in the floorplan chapter of the specification.
+The RTL was frozen at commit `a9ad636`. Since then an RTL change needs a reason from a report, a review or a failing test. One change has been made since: commit `0dcd05b` takes the AXI master's beat credit through a one-cycle copy of the AW handshake, so that `axi_awready` reaches registers only, as the specification's AXI master asks of the ready inputs. Its reason is the top's worst path in `clean_signoff_second` (`axi_awready` through the beat count's adder into `u_axi_master.beats_allowed`, +6.6 ps at SS). The beats still go in the cycle after the handshake: all twelve top bench runs gave logs identical to the previous RTL's except for wall time. A formal equivalence proof of the two forms (SymbiYosys, abc pdr) did not finish within 20 minutes and is not part of `make formal`. The slice's and the die's outline and their derivation from 53% utilization are in the floorplan chapter of the specification.
 
 ## Open items
 
