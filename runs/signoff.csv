@@ -26,16 +26,16 @@ pbw_top,bench_slice_pairs_pct,100
 pbw_top,bench_workload_from_ns,1552
 pbw_top,bench_workload_to_ns,8080
 pbw_top,bench_write_beats_pct,100
-pbw_top,cell_area_um2,2940.77
+pbw_top,cell_area_um2,2941.5
 pbw_top,core_area_um2,103673
 pbw_top,die_area_um2,103673
 pbw_top,excepted_endpoints,1315
 pbw_top,exceptions,13
-pbw_top,hold_slack_ns,0.011
+pbw_top,hold_slack_ns,0.014997
 pbw_top,max_delays_ns,1.176
 pbw_top,period_ns,1.176
-pbw_top,power_mw,482.185
-pbw_top,setup_slack_ns,0.006629
-pbw_top,synth_cells,18482
-pbw_top,timed_endpoints,26490
-pbw_top,wire_length_um,327677
+pbw_top,power_mw,482.199
+pbw_top,setup_slack_ns,0.023837
+pbw_top,synth_cells,18513
+pbw_top,timed_endpoints,26497
+pbw_top,wire_length_um,330280
