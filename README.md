@@ -53,7 +53,7 @@ The RTL was frozen at commit `a9ad636`. Since then an RTL change needs a reason 
 
 `signoff/pending` is empty. What remains open or weak:
 
-- The top's setup margin fell from +20.6 ps (`clean_signoff`) to +6.6 ps at SS in `clean_signoff_second`, on the `axi_awready` input into `u_axi_master.beats_allowed[6]`; the rebuilt top placed that logic differently, and it was not worked on.
+- The top's setup margin fell from +20.6 ps (`clean_signoff`) to +6.6 ps in `clean_signoff_second`, on `axi_awready` into `u_axi_master.beats_allowed[6]`. Commit `0dcd05b` takes that input to registers only; the top rebuilt on it reads +23.8 ps at SS and +15.0 ps of hold at FF in sign-off without drc, lvs, mutants and gate simulation (record of the top on the registered beat credit). A whole `make signoff` of that commit, under the release bars, was under way when this was written.
 - The views lump each clock pin and its wire on the cell that drives the pin: hold across the slice ports reads up to 4.5 ps better on the views than flat, within the 5 ps that `make flat-sta` allows. In the functional modes the views time setup at the outputs on the fastest paths (up to 23 ps early at SS on the slice, on paths with about 500 ps of slack); one Liberty arc cannot hold both paths under OpenSTA. The top's hand-off views keep `write_timing_model`'s own arcs for `rst_n` (two clocks) and `scan_out` (hold only in the functional mode).
 - `signoff run --release` did not run on the build of `clean_signoff_second`.
 - The top's drop on `VDD_PB` and `VSS` (1.56% and 1.64%) leaves about 0.2% against 1.8%. The sign-off draws each slice's current from one line of its M6 pins, and M8 is the only horizontal layer above them.
