@@ -4,46 +4,46 @@ Ouistreham-PBW is the parameter-buffer writer of a tile-based mobile GPU. It tak
 
 ![Routed top, run clean_signoff_second](doc/images/pbw_top_routed.png)
 
-The picture shows the routed top of run `clean_signoff_second` (442.368 x 234.36 um): four slices below and four mirrored slices above the spine, drawn as their abstracts, and the spine's cells coloured by unit (input and broadcast, allocator, arbiter and merge, AXI master, ring and crossings, power control and clock gates, clamps).
+The picture shows the routed top of run `clean_signoff_second`, the build before the registered beat credit, whose spine was placed again in `clean_signoff_third` (442.368 x 234.36 um): four slices below and four mirrored slices above the spine, drawn as their abstracts, and the spine's cells coloured by unit (input and broadcast, allocator, arbiter and merge, AXI master, ring and crossings, power control and clock gates, clamps).
 
-The block is signed off. The last whole `make signoff`, from a clean checkout at commit `717e040` (run `clean_signoff_second`, `make -k -j3 signoff handoff`, 2 h 24 min), gave SIGNOFF PASS at both levels, and every own check passed except flat timing, which stopped in `func_off` on a fault of its own new comparison code (no timed path across the clamped slice outputs taken for an error). After that fix (commit `63819f9`) `make flat-sta` ran again on the same build and passed; its record gives both runs. That run rebuilt the top on slice views whose arcs are now measured tables over slews and loads, and with each slice clock pin driven from a `BUFx4` (record of the measured views); the slice repeated its recorded figures exactly.
+The block is signed off. The last whole `make signoff`, from a clean checkout at commit `0dcd05b` (run `clean_signoff_third`, `make -k -j3 signoff handoff SIGNOFF_RELEASE=--release`, 2 h 6 min), gave SIGNOFF PASS at both levels under the release bars, and every own check passed.
 
-**Release 1.0** is the design at commit `626d2b1`, the build of the first closing run (`clean_signoff`), on which `signoff run --release` passed at both levels (SIGNOFF PASS, slice 29 checks, top 30 checks) and `make handoff` collected the hand-off views. The build of `clean_signoff_second` is signed off by `signoff run` but was not put through `--release`, and no new release is declared for it.
+**Release 1.1** is the design at commit `0dcd05b`, the build of `clean_signoff_third`, whose sign-off ran with `signoff run --release` at both levels and passed (slice 29 checks, top 30 checks). It differs from release 1.0 (commit `626d2b1`, run `clean_signoff`, also passed under `--release`) by the measured timing views, the slice clock pins' driver and the AXI master's registered beat credit.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock at SS, slice | 1.176 ns | setup +125.0 ps, hold +14.8 ps (FF) over all modes and corners, extracted | `slice_eco_first` |
-| core clock at SS, top on the slice views | 1.176 ns | setup +6.6 ps (SS, the `axi_awready` input), hold +11.0 ps (FF) over all modes and corners, extracted | `clean_signoff_second` |
-| core clock, flat across the hierarchy | 1.176 ns | setup +8.9 ps at SS, hold +12.9 ps at FF, every mode; hold across the slice ports +12.9 ps | `clean_signoff_second`, `make flat-sta` |
-| top's timing on the slice views against flat timing | agree within a few ps across the slice ports | hold within 4.5 ps, never more than that better on the views; setup at the slice inputs within 3.1 ps; setup at the slice outputs up to 23.3 ps better on the views in the functional modes, by design | `clean_signoff_second`, `make flat-sta` |
-| slice ports against the spine's clock | within 5% of the period (58.8 ps) | slice registers 24.7 ps from the spine's mean at SS, 14.7 ps at FF | `clean_signoff_second`, `scripts/check_top.tcl` |
-| clock slew at the registers, TT | at most 60 ps | 48.1 ps | `clean_signoff_second` |
-| SLVT share | at most 28% | 11.7% of the block, 12.3% in the slice | `clean_signoff_second`, `slice_eco_first` |
+| core clock at SS, top on the slice views | 1.176 ns | setup +23.8 ps (SS, the `axi_awready` input), hold +15.0 ps (FF) over all modes and corners, extracted | `clean_signoff_third` |
+| core clock, flat across the hierarchy | 1.176 ns | setup +18.3 ps at SS, hold +13.4 ps at FF, every mode; hold across the slice ports +13.4 ps | `clean_signoff_third`, `make flat-sta` |
+| top's timing on the slice views against flat timing | agree within a few ps across the slice ports | hold no more than 5 ps better on the views (2.7 ps at FF on the worst slack across the ports); setup at the slice outputs better on the views in the functional modes, by design | `clean_signoff_third`, `make flat-sta` |
+| slice ports against the spine's clock | within 5% of the period (58.8 ps) | slice registers 20.7 ps from the spine's mean at SS, 28.3 ps at FF | `clean_signoff_third`, `scripts/check_top.tcl` |
+| clock slew at the registers, TT | at most 60 ps | 42.7 ps | `clean_signoff_third` |
+| SLVT share | at most 28% | 11.5% of the block, 12.3% in the slice | `clean_signoff_third`, `slice_eco_first` |
 | slice utilization | 53% | 54.4% of the core after routing | `slice_eco_first` |
-| outline | slice at most 10,750 um2, die at most 103,674 um2 | 103.68 um square (10,749.5 um2); 442.368 x 234.36 um (103,673 um2) | `slice_eco_first`, `clean_signoff_second` |
-| channels between slices | at most 10 um | 6.048 um | `clean_signoff_second` |
-| placement | slices in two rows of four, upper row mirrored, ports on the spine side | as specified, checked by `scripts/check_top.tcl` | `clean_signoff_second` |
-| routing layers | slices to M6, spine to M7, M8 and M9 for power | no signal wire above M6 in the slice or above M7 at the top | `slice_eco_first`, `clean_signoff_second` |
-| placed instances | about 190,000 | 215,513 without taps and fill (24,303 a slice with its macros, 21,089 in the spine); the specification's size section explains the difference | `clean_signoff_second` |
+| outline | slice at most 10,750 um2, die at most 103,674 um2 | 103.68 um square (10,749.5 um2); 442.368 x 234.36 um (103,673 um2) | `slice_eco_first`, `clean_signoff_third` |
+| channels between slices | at most 10 um | 6.048 um | `clean_signoff_third` |
+| placement | slices in two rows of four, upper row mirrored, ports on the spine side | as specified, checked by `scripts/check_top.tcl` | `clean_signoff_third` |
+| routing layers | slices to M6, spine to M7, M8 and M9 for power | no signal wire above M6 in the slice or above M7 at the top | `slice_eco_first`, `clean_signoff_third` |
+| placed instances | about 190,000 | 215,609 without taps and fill (24,303 a slice with its macros, 21,185 in the spine); the specification's size section explains the difference | `clean_signoff_third` |
 | scan chains | 10 chains, none across a rail or a clock | 8 x 3,241 flops in the slices, 3,044 on `clk` and 300 on `ring_clk` in the spine; every chain shifts in simulation | `make scan-shift` |
 | W beats in the peak workload | at least 95% | 100% | bench `test=workload` |
 | slice encode rate | at least 98% | 100% | bench `test=encode_rate` |
 | close latency | at most 14 cycles | 12 cycles on all eight slices | bench `test=latency` |
 | static IR drop, slice share | 0.6% at the workload's power | 0.43% on `VDD` and on `VSS` at 59.2 mW | `slice_eco_first` |
-| static IR drop, top share | 1.8% | `VDD` 0.59%, `VDD_PB` 1.56%, `VSS` 1.64% at 482.2 mW | `clean_signoff_second` |
+| static IR drop, top share | 1.8% | `VDD` 0.62%, `VDD_PB` 1.56%, `VSS` 1.64% at 482.2 mW | `clean_signoff_third` |
 | power cycle on the final netlists | no unknown into the spine or out of the block, workload against the model after power-up | three scenarios pass: no unknown in up to 1,604 isolated cycles on 13,400 spine pins and 222 outputs, 6,392 W beats against the model | `make power-cycle` |
 | four-state reset | no control output unknown after reset | passes on the RTL and on the final netlists | `make fourstate` |
 | isolation in the UPF | every slice output reaches the spine through a clamp of the UPF, on `VDD` | 1,232 output bits, each through its clamp | `make upf-check` |
 | coverage and mutants | 90% lines and branches | top: 99.5% lines, 99.4% branches, mutants 96.7% (29 of 30) and 75% of control mutants; slice: 100% and 100%, mutants 96.7% and 95%; four of the survivors proved equivalent by `make formal`, four argued | sign-off runs, record of the surviving mutants |
-| sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS, 29 checks; top: SIGNOFF PASS, 30 checks; every own check passes (flat timing after one fix of its own code) | `clean_signoff_second` (`make signoff`, commit `717e040`; flat timing at `63819f9`) |
+| sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS, 29 checks; top: SIGNOFF PASS, 30 checks; both under `--release`; every own check passes | `clean_signoff_third` (`make signoff`, commit `0dcd05b`) |
 
 Figures that rest on the register files' typical-only model (their power, the drop and the paths through them, and the slice's SS and FF views) are estimates.
 
 ## Hand-off
 
-`make handoff` (run in `clean_signoff_second`, commit `717e040`; collected again there at `25d37b4`) collects, for `pbw_slice` and for `pbw_top`, in `build/handoff/`: GDS, LEF abstract, Liberty at SS, TT and FF, netlist, SPEF per corner, SDC per mode, the UPF, the drop maps of `VDD`, `VDD_PB` and `VSS` with the sign-off run that made them, and the power-cycle log; from commit `63819f9` also each Liberty view's table of measured arcs, and from commit `25d37b4` the setup views (collected on the same build by `scripts/handoff.py` run alone; record of `clean_signoff_second`). A manifest gives each file's SHA-256, the commit and the run, and marks the estimates. The Liberty views' setup, hold and clock-to-output arcs are measured tables over the clock pin's slew, the input's slew and the load (`flow/scripts/view_arcs.tcl`); in the functional modes they time the outputs on their fastest paths, so setup there reads early by the spread between the slowest and the fastest path (up to 227 ps at the top's `axi_awaddr` bits at SS), and each view therefore comes with a setup view of the slowest arcs only (`*_setup.lib`, `flow/scripts/setup_view.py`), to be read for setup while the plain view serves hold. No tool here reads the UPF: `scripts/upf_check.py` holds its isolation strategy against the final netlist, and the integration notes say what that does not cover. The flow's own LVS does not run; the sign-off's `lvs` group traces the GDS's metal and vias to the cells' pins. The integration notes (`doc/integration.rst`) are written for the SoC team.
+`make handoff` (run in `clean_signoff_third`, commit `0dcd05b`) collects, for `pbw_slice` and for `pbw_top`, in `build/handoff/`: GDS, LEF abstract, Liberty at SS, TT and FF, netlist, SPEF per corner, SDC per mode, the UPF, the drop maps of `VDD`, `VDD_PB` and `VSS` with the sign-off run that made them, the power-cycle log, each Liberty view's table of measured arcs and the setup views. A manifest gives each file's SHA-256, the commit and the run, and marks the estimates. The Liberty views' setup, hold and clock-to-output arcs are measured tables over the clock pin's slew, the input's slew and the load (`flow/scripts/view_arcs.tcl`); in the functional modes they time the outputs on their fastest paths, so setup there reads early by the spread between the slowest and the fastest path (up to 227 ps at the top's `axi_awaddr` bits at SS), and each view therefore comes with a setup view of the slowest arcs only (`*_setup.lib`, `flow/scripts/setup_view.py`), to be read for setup while the plain view serves hold. No tool here reads the UPF: `scripts/upf_check.py` holds its isolation strategy against the final netlist, and the integration notes say what that does not cover. The flow's own LVS does not run; the sign-off's `lvs` group traces the GDS's metal and vias to the cells' pins. The integration notes (`doc/integration.rst`) are written for the SoC team.
 
 ## RTL freeze
 
@@ -53,9 +53,9 @@ The RTL was frozen at commit `a9ad636`. Since then an RTL change needs a reason 
 
 `signoff/pending` is empty. What remains open or weak:
 
-- The top's setup margin fell from +20.6 ps (`clean_signoff`) to +6.6 ps in `clean_signoff_second`, on `axi_awready` into `u_axi_master.beats_allowed[6]`. Commit `0dcd05b` takes that input to registers only; the top rebuilt on it reads +23.8 ps at SS and +15.0 ps of hold at FF in sign-off without drc, lvs, mutants and gate simulation (record of the top on the registered beat credit). A whole `make signoff` of that commit, under the release bars, was under way when this was written.
-- The views lump each clock pin and its wire on the cell that drives the pin: hold across the slice ports reads up to 4.5 ps better on the views than flat, within the 5 ps that `make flat-sta` allows. In the functional modes the views time setup at the outputs on the fastest paths (up to 23 ps early at SS on the slice, on paths with about 500 ps of slack); one Liberty arc cannot hold both paths under OpenSTA. The top's hand-off views keep `write_timing_model`'s own arcs for `rst_n` (two clocks) and `scan_out` (hold only in the functional mode).
-- `signoff run --release` did not run on the build of `clean_signoff_second`.
+- The top's worst setup path is still the `axi_awready` input, now into the 3-bit count of reserved addresses (+23.8 ps at SS, +18.3 ps in flat timing). The registered beat credit of commit `0dcd05b` is backed by the bench's identical logs; its formal equivalence proof against the previous form did not finish (record of the top on the registered beat credit).
+- In a working build that holds an older top, `make top-eco` does not redo the final stage after a new route: `6_final.odb` waits on the route only as an order-only prerequisite. A clean build is not affected; the stale database was removed by hand once.
+- The views lump each clock pin and its wire on the cell that drives the pin: hold across the slice ports reads better on the views than flat, within the 5 ps that `make flat-sta` allows (2.7 ps on the worst slack across the ports at FF in `clean_signoff_third`). In the functional modes the views time setup at the outputs on the fastest paths (up to 23 ps early at SS on the slice, on paths with about 500 ps of slack); one Liberty arc cannot hold both paths under OpenSTA. The top's hand-off views keep `write_timing_model`'s own arcs for `rst_n` (two clocks) and `scan_out` (hold only in the functional mode).
 - The top's drop on `VDD_PB` and `VSS` (1.56% and 1.64%) leaves about 0.2% against 1.8%. The sign-off draws each slice's current from one line of its M6 pins, and M8 is the only horizontal layer above them.
 - Four surviving mutants are argued, not proved (record of the surviving mutants). The two cell-model generators of the own simulations (`scripts/gatesim` through Yosys, `scripts/fourstate` in Python for exact unknowns) overlap.
 - Every figure that rests on the register files' typical-only model is an estimate.
