@@ -471,7 +471,7 @@ One arc holds one table, and OpenSTA takes a conditional arc whose condition hol
 Measured figures
 ----------------
 
-Each row gives the figure and the run that measured it. The sign-off rows come from the last whole ``make signoff`` from a clean checkout (``clean_signoff_second``), the slice's from its development run, which that run repeated exactly.
+Each row gives the figure and the run that measured it. The sign-off rows come from the last whole ``make signoff`` from a clean checkout (``clean_signoff_third``, commit ``0dcd05b``, under the release bars), the slice's from its development run, which that run repeated exactly. Rows still naming ``clean_signoff_second`` were not measured again.
 
 .. list-table::
    :header-rows: 1
@@ -482,12 +482,12 @@ Each row gives the figure and the run that measured it. The sign-off rows come f
      - run
    * - sign-off, slice
      - SIGNOFF PASS
-     - SIGNOFF PASS, 29 checks
-     - ``clean_signoff_second`` (commit ``717e040``)
+     - SIGNOFF PASS, 29 checks, under ``--release``
+     - ``clean_signoff_third`` (commit ``0dcd05b``)
    * - sign-off, top
      - SIGNOFF PASS
-     - SIGNOFF PASS, 30 checks
-     - ``clean_signoff_second`` (commit ``717e040``)
+     - SIGNOFF PASS, 30 checks, under ``--release``
+     - ``clean_signoff_third`` (commit ``0dcd05b``)
    * - setup slack, slice, all modes and corners
      - at least 0
      - +125.0 ps at SS
@@ -498,44 +498,44 @@ Each row gives the figure and the run that measured it. The sign-off rows come f
      - ``slice_eco_first``
    * - setup slack, top on the slice views
      - at least 0
-     - +6.6 ps at SS
-     - ``clean_signoff_second``
+     - +23.8 ps at SS
+     - ``clean_signoff_third``
    * - hold slack, top on the slice views
      - at least 0
-     - +11.0 ps at FF
-     - ``clean_signoff_second``
+     - +15.0 ps at FF
+     - ``clean_signoff_third``
    * - setup slack, flat across the hierarchy
      - at least 0
-     - +8.9 ps at SS
-     - ``clean_signoff_second`` (``make flat-sta`` at ``63819f9``)
+     - +18.3 ps at SS
+     - ``clean_signoff_third``
    * - hold slack, flat across the hierarchy
      - at least 0
-     - +12.9 ps at FF, +34.5 ps at SS
-     - ``clean_signoff_second`` (``make flat-sta`` at ``63819f9``)
+     - +13.4 ps at FF, +37.7 ps at SS
+     - ``clean_signoff_third``
    * - hold across the slice ports, views against flat timing
      - views at most 5 ps better
-     - at most 4.5 ps better at SS, 3.5 ps at FF
-     - ``clean_signoff_second`` (``make flat-sta`` at ``63819f9``)
+     - worst slacks across the ports 4.4 ps better at SS, 2.7 ps at FF
+     - ``clean_signoff_third``
    * - setup at the slice outputs in ``func_on``, views against flat timing
      - 
      - up to 23.3 ps better at SS, 13.9 ps at FF (the fastest arc counts in the functional modes)
      - ``clean_signoff_second`` (``make flat-sta`` at ``63819f9``)
    * - clock insertion delay of ``clk`` at the spine's registers
      - 
-     - 524 ps at SS, 324 ps at FF
-     - ``clean_signoff_second``
+     - mean 514.6 ps at SS, 317.3 ps at FF
+     - ``clean_signoff_third``
    * - slice registers against the spine's mean clock arrival
      - within 58.8 ps
-     - 24.7 ps at SS, 14.7 ps at FF
-     - ``clean_signoff_second``
+     - 20.7 ps at SS, 28.3 ps at FF
+     - ``clean_signoff_third``
    * - clock skew
      - 
      - 75 ps
      - ``clean_signoff_second``
    * - clock slew at TT
      - at most 60 ps
-     - 48.1 ps
-     - ``clean_signoff_second``
+     - 42.7 ps
+     - ``clean_signoff_third``
    * - power at the peak workload, slice (estimate)
      - 
      - 59.2 mW
@@ -543,7 +543,7 @@ Each row gives the figure and the run that measured it. The sign-off rows come f
    * - power at the peak workload, top (estimate)
      - 
      - 482.2 mW
-     - ``clean_signoff_second``
+     - ``clean_signoff_third``
    * - static drop, slice ``VDD`` (estimate)
      - at most 0.6%
      - 0.43%
@@ -554,24 +554,24 @@ Each row gives the figure and the run that measured it. The sign-off rows come f
      - ``slice_eco_first``
    * - static drop, top ``VDD`` (estimate)
      - at most 1.8%
-     - 0.59%
-     - ``clean_signoff_second``
+     - 0.62%
+     - ``clean_signoff_third``
    * - static drop, top ``VDD_PB`` (estimate)
      - at most 1.8%
      - 1.56%, 10.9 mV at ``u_slice_3``
-     - ``clean_signoff_second``
+     - ``clean_signoff_third``
    * - static drop, top ``VSS`` (estimate)
      - at most 1.8%
      - 1.64%, 11.5 mV at ``u_slice_4``
-     - ``clean_signoff_second``
+     - ``clean_signoff_third``
    * - SLVT share
      - at most 28%
-     - 11.7% of the block, 12.3% of the slice
-     - ``clean_signoff_second``, ``slice_eco_first``
+     - 11.5% of the block, 12.3% of the slice
+     - ``clean_signoff_third``, ``slice_eco_first``
    * - placed instances without taps and fill
      - about 190,000
-     - 215,513 (24,303 a slice, 21,089 in the spine)
-     - ``clean_signoff_second``
+     - 215,609 (24,303 a slice, 21,185 in the spine)
+     - ``clean_signoff_third``
    * - scan shift, every chain
      - pattern out unchanged
      - passes

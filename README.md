@@ -2,9 +2,9 @@
 
 Ouistreham-PBW is the parameter-buffer writer of a tile-based mobile GPU. It takes one binned primitive a cycle from the front end, encodes a strip-continue, swap or restart code for every bin that the primitive covers, and writes a control list for each of the 512 screen bins into memory over a 128-bit AXI4 write master. It is built in ASAP7 at 850 MHz as eight placements of one hardened slice (`pbw_slice`, 64 bins and eight register-file macros each) beside a spine (`pbw_top`) that broadcasts primitives, hands out block pointers and merges the slices' bursts. The slices sit on a switched rail (`VDD_PB`) and the spine on the GPU rail (`VDD`).
 
-![Routed top, run clean_signoff_second](doc/images/pbw_top_routed.png)
+![Routed top, run clean_signoff_third](doc/images/pbw_top_routed.png)
 
-The picture shows the routed top of run `clean_signoff_second`, the build before the registered beat credit, whose spine was placed again in `clean_signoff_third` (442.368 x 234.36 um): four slices below and four mirrored slices above the spine, drawn as their abstracts, and the spine's cells coloured by unit (input and broadcast, allocator, arbiter and merge, AXI master, ring and crossings, power control and clock gates, clamps).
+The picture shows the routed top of run `clean_signoff_third` (`make top-picture` on that build; 442.368 x 234.36 um): four slices below and four mirrored slices above the spine, drawn as their abstracts, and the spine's cells coloured by unit (input and broadcast, allocator, arbiter and merge, AXI master, ring and crossings, power control and clock gates, clamps).
 
 The block is signed off. The last whole `make signoff`, from a clean checkout at commit `0dcd05b` (run `clean_signoff_third`, `make -k -j3 signoff handoff SIGNOFF_RELEASE=--release`, 2 h 6 min), gave SIGNOFF PASS at both levels under the release bars, and every own check passed.
 
