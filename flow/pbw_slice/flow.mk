@@ -52,7 +52,10 @@ SLICE_FINAL_ODB = $(SLICE_FINAL)/6_final.odb
 SLICE_FINAL_SPEF = $(SLICE_FINAL)/6_final.spef
 SLICE_FINAL_GDS = $(SLICE_FINAL)/6_final.gds
 SLICE_FINAL_NETLIST = $(SLICE_FINAL)/6_final.v
-$(SLICE_ROUTED_ODB):
+# The route is a prerequisite, so that ORFS's finish step runs on every make and
+# itself decides, from its own stage files, whether the routed database changed;
+# the ECO below is redone only when 6_final.odb is rewritten.
+$(SLICE_ROUTED_ODB): slice-route
 	$(SLICE_ORFS) finish
 
 slice-eco: $(SLICE_FINAL_GDS)

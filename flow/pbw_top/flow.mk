@@ -73,7 +73,10 @@ $(TOP_FINAL)/6_final.gds: $(TOP_RESULTS)/6_final.odb flow/scripts/eco.tcl
 	$(TOP_ORFS) FLOW_VARIANT=eco do-6_report do-gds
 	test -s $(TOP_FINAL)/6_final.odb && test -s $(TOP_FINAL)/6_final.spef && test -s $(TOP_FINAL)/6_final.gds
 
-$(TOP_RESULTS)/6_final.odb: | top-route
+# The route is a normal prerequisite, so that ORFS's finish step runs on every
+# make and itself decides, from its own stage files, whether the routed database
+# changed; the ECO above is redone only when 6_final.odb is rewritten.
+$(TOP_RESULTS)/6_final.odb: top-route
 	cd $(TOP_SLICE_VIEWS) && md5sum -c --quiet views.md5
 	$(TOP_ORFS) finish
 
