@@ -466,12 +466,12 @@ The kit has one set of extraction rules, so the three SPEF files hold the same e
 * setup and hold at each input: tables over the clock pin's slew (10 to 100 ps) and the input's slew (5 to 400 ps), with the block's own derates, since your tool derates the block's delays and not its checks;
 * clock to each output: tables over the clock pin's slew and the load (1.44 to 92.16 fF), from the slowest paths as the plain arc and from the fastest paths as a second arc under ``when : "!scan_en"``, both without derate.
 
-One arc holds one table, and OpenSTA takes a conditional arc whose condition holds in place of the plain one. With ``scan_en`` held low, as in ``func_on`` and ``func_off``, your tool therefore times hold and setup at the outputs on the fastest paths: hold as flat timing does, setup early by the spread between the slowest and the fastest path, which the kit's minimum and maximum pin capacitances make (figures below). Where ``scan_en`` is free, both arcs count. The spread is large where an output is driven from several registers: up to 227 ps at SS and 136 ps at FF at the top's ``axi_awaddr`` bits, up to 33 ps at SS and 18 ps at FF at the slice's outputs (loads up to 11.5 fF, ``clean_signoff_second``). Each view therefore comes with a setup view, ``pbw_top_<corner>_setup.lib``, which holds the slowest arcs only (``flow/scripts/setup_view.py``): read it for setup and the plain view for hold (in OpenSTA ``read_liberty -max`` and ``-min``). The measured tables themselves are in ``pbw_top_<corner>_arcs.tsv``. Two further sessions a corner set the first and the last entry of the tables before their first timing update and check the tables against their own figures within 0.5 ps; their logs are in the views folder. ``rst_n``, which meets both clocks, and ``scan_out``, which the functional mode times for hold only, keep ``write_timing_model``'s own arcs.
+One arc holds one table, and OpenSTA takes a conditional arc whose condition holds in place of the plain one. With ``scan_en`` held low, as in ``func_on`` and ``func_off``, your tool therefore times hold and setup at the outputs on the fastest paths: hold as flat timing does, setup early by the spread between the slowest and the fastest path, which the kit's minimum and maximum pin capacitances make (figures below). Where ``scan_en`` is free, both arcs count. The spread is large where an output is driven from several registers: up to 164 ps at SS and 82 ps at FF at the top's ``axi_awaddr`` bits, up to 33 ps at SS and 18 ps at FF at the slice's ``ptr_taken`` (the largest difference between the slowest and the fastest clock-to-output arc over the tables, in the views of run ``clean_signoff_third``). Each view therefore comes with a setup view, ``pbw_top_<corner>_setup.lib``, which holds the slowest arcs only (``flow/scripts/setup_view.py``): read it for setup and the plain view for hold (in OpenSTA ``read_liberty -max`` and ``-min``). The measured tables themselves are in ``pbw_top_<corner>_arcs.tsv``. Two further sessions a corner set the first and the last entry of the tables before their first timing update and check the tables against their own figures within 0.5 ps; their logs are in the views folder. ``rst_n``, which meets both clocks, and ``scan_out``, which the functional mode times for hold only, keep ``write_timing_model``'s own arcs.
 
 Measured figures
 ----------------
 
-Each row gives the figure and the run that measured it. The sign-off rows come from the last whole ``make signoff`` from a clean checkout (``clean_signoff_third``, commit ``0dcd05b``, under the release bars), the slice's from its development run, which that run repeated exactly. Rows still naming ``clean_signoff_second`` were not measured again.
+Each row gives the figure and the run that measured it. The sign-off rows come from the last whole ``make signoff`` from a clean checkout (``clean_signoff_third``, commit ``0dcd05b``, under the release bars), the slice's from its development run, which that run repeated exactly.
 
 .. list-table::
    :header-rows: 1
@@ -518,8 +518,8 @@ Each row gives the figure and the run that measured it. The sign-off rows come f
      - ``clean_signoff_third``
    * - setup at the slice outputs in ``func_on``, views against flat timing
      - 
-     - up to 23.3 ps better at SS, 13.9 ps at FF (the fastest arc counts in the functional modes)
-     - ``clean_signoff_second`` (``make flat-sta`` at ``63819f9``)
+     - up to 23.2 ps better at SS, 13.9 ps at FF (the fastest arc counts in the functional modes)
+     - ``clean_signoff_third`` (``make flat-sta``)
    * - clock insertion delay of ``clk`` at the spine's registers
      - 
      - mean 514.6 ps at SS, 317.3 ps at FF
@@ -528,10 +528,10 @@ Each row gives the figure and the run that measured it. The sign-off rows come f
      - within 58.8 ps
      - 20.7 ps at SS, 28.3 ps at FF
      - ``clean_signoff_third``
-   * - clock skew
+   * - clock skew, the sign-off's figure
      - 
-     - 75 ps
-     - ``clean_signoff_second``
+     - 57.8 ps
+     - ``clean_signoff_third``
    * - clock slew at TT
      - at most 60 ps
      - 42.7 ps

@@ -451,6 +451,8 @@ Slice power cycle
 
 The slices can be switched off once the block is drained, which means that ``PASS_OPEN`` is 0 and no word is being offered. The controller then raises ``pwr_iso_en``, which closes the clamps at once and makes ``prim_ready`` fall within four cycles, and removes ``VDD_PB``. To switch on, it restores ``VDD_PB`` and lowers ``pwr_iso_en``. The spine then runs the slice clocks with the slice reset asserted while the clamps stay closed, opens the clamps, releases the slice reset, and waits until every slice has cleared its 64 bin states. It then sends the current pass base and fills the pointer pools again, and ``prim_ready`` rises. A pass whose heads were reserved before the power cycle keeps them.
 
+While the slices are off, their clocks are stopped. From the fourth rising edge of ``clk`` after ``pwr_iso_en`` rises until ``pwr_iso_en`` falls, no slice clock pin sees a rising edge, except in scan shift, where ``scan_en`` opens the slice clock gates.
+
 If ``pwr_iso_en`` rises while ``PASS_OPEN`` is 1, ``STATUS.ISO_ERROR`` is set and the current pass is discarded. Bursts granted before that complete, with zeros once the clamps close, except one granted in the last cycle before the synchronized ``pwr_iso_en``, which is dropped whole. No new burst is granted, and primitives not yet sent to the slices are dropped. ``prim_pass_done`` does not pulse for the discarded pass. The allocator's ``next`` returns to the pass base plus 512. After power-up the next pass begins at the same base, and the discarded pass's lists are overwritten.
 
 Resets

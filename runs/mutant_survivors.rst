@@ -3,7 +3,7 @@ Surviving mutants
 
 The sign-off's mutation check injects one fault at a time into the RTL and runs the bench. Both levels pass its bars on the frozen RTL. This record answers every survivor of the current draw, seven at ``pbw_top`` and two at ``pbw_slice``, with a better test, a proof of equivalence at the ports, or a written weakness. The RTL was not changed.
 
-You repeat the sign-off's runs with ``make mutants SIGNOFF_JOBS=2``, which runs ``signoff run --only lock,design,bench,coverage,mutants`` at both levels in about 20 minutes. You repeat the proofs with ``python3 scripts/formal/run_proofs.py``, which takes about eleven minutes on one core and exits with 1 unless every proof in ``tests/formal/mutants.json`` is proved.
+You repeat the sign-off's runs with ``make mutants SIGNOFF_JOBS=2``, which runs ``signoff run --only lock,design,bench,coverage,mutants`` at both levels in about 20 minutes. You repeat the proofs with ``make formal`` (``python3 scripts/formal/run_proofs.py``), which takes about nine minutes on one core and exits with 1 unless every proof in ``tests/formal/mutants.json`` is proved.
 
 Results
 -------
@@ -51,7 +51,7 @@ Every bench run passes on the unchanged RTL at both levels (``PASS bench 16 of 1
      - proved, ``outbound_slot_ready``
    * - 103 (top, control)
      - the slice clock gates are always enabled
-     - weakness, neither caught nor proved
+     - caught by the property check ``power_clock_stop`` of ``make formal``, not by the bench
    * - 108 (top, control)
      - the allocator's record of flushed slices is cleared in the wrong cycles
      - proved, ``allocator_flush_record``
@@ -125,6 +125,11 @@ A proof shows that a mutant changes no output of a small group of modules (the c
      - ``pbw_input``, ``pbw_broadcast``
      - a primitive reaches only slices whose bins it touches
      - 3 s
+   * - ``power_clock_stop``
+     - 103 (top), caught, not proved equivalent
+     - ``pbw_power_control``, ``pbw_sync``
+     - the slice clock enable is low from the third edge after ``pwr_iso_en`` rises until it falls
+     - 0 s
    * - ``allocator_flush_record``
      - 108 (top)
      - ``pbw_input``, ``pbw_allocator``
@@ -173,28 +178,41 @@ The proof fails on a mutant that is not equivalent. ``tests/formal/cases/not_equ
    FAIL allocator_pool_turn: FAIL after 13 s (Assert failed in allocator_flush_record: allocator_flush_record.sv:176.13-176.56 ...
    FAIL formal: 0 of 3 proofs proved
 
+The table has since grown to five cases (``axi_master_credit_late`` and ``power_clock_stop_survivor_103``, below and in the record of the top on the registered beat credit); both tables, run on the tree of the commit that added these two, gave ``PASS formal: 7 of 7 proofs proved`` and ``FAIL formal: 0 of 5 proofs proved``, each case failing on its assertion.
+
 ``spine_touch`` was shown to fail in the same way when each slice's valid bit is checked against the bins of slice ``s ^ 1``. A proof cut short is not a pass either. With ``--only walker_marker_done --timeout 15`` the script prints:
 
 .. code-block:: text
 
    FAIL walker_marker_done: TIMEOUT after 16 s (summary: engine_0 (abc pdr) did not return a status; ... pdr reached frame 64 without a proof)
 
+Slice clocks while off
+----------------------
+
+.. code-block:: text
+
+   survivor 103 (control): rtl/spine/pbw_power_control.v:52: u_power_control.clock_enable stuck at 1
+
+The slice clock gates stay enabled. A gated slice freezes with its state while the faulty one runs with its reset asserted, and the power-up sequence resets and clears every slice before the clamps open, so both leave with the same state and no port of ``pbw_top`` shows the fault. It changes the slice clock pins, which are internal at the top. Interface, section "Power, isolation and resets", now states the rule that the fault breaks: from the fourth rising edge of ``clk`` after ``pwr_iso_en`` rises until it falls, no slice clock pin sees a rising edge outside scan shift. The gate's latch is open in the low phase, so the rule holds when the gates' enable is low from the third edge on.
+
+The property check ``power_clock_stop`` proves this of ``pbw_power_control`` with its synchronizer, from a start of zeros, with ``pwr_iso_en``, the reset and the slices' ready bits free. It is in ``tests/formal/mutants.json`` and runs in ``make formal``. With the mutant's two edits in place of the module (``tests/formal/cases/not_equivalent.json``) it fails:
+
+.. code-block:: text
+
+   FAIL power_clock_stop_survivor_103: FAIL after 1 s (Assert failed in power_clock_stop: power_clock_stop.sv:49.13-49.35 ...; summary: engine_0 (abc pdr) returned FAIL)
+
+Moving the check one edge earlier, to the second edge, also fails, so the rule's edge is exact. The step from the enable to the clock pin, through the kit's clock-gate cell with ``scan_en`` low, was read from the gate's wrapper, not proved. The sign-off's mutation check still counts 103 as a survivor, because it runs only the bench.
+
 Weaknesses
 ----------
 
-The four survivors below are neither caught by the bench nor proved. Each argument rests on Interface and the specification.
+The three survivors below are neither caught nor proved. Each argument rests on Interface and the specification.
 
 .. code-block:: text
 
    survivor 26 (all): rtl/spine/pbw_broadcast.v:26: u_broadcast.launch_valid[6] stuck at 1 in 'launch_valid != 8'h00', in the logic of u_broadcast.bc_data (Yosys's $reduce_bool, pin A, bit 6 of 8)
 
 The register that holds the broadcast bus between words loads in every cycle. A slice takes a word only in a cycle with its own ``bc_valid`` (Interface, section "Slice ports"), and nothing else reads the bus, so only the switching power changes. No test can see it at the ports. A proof needs more than a small cluster, because the slice's queue writes the bus into its free entry in every cycle and the walker registers the head entry's vertices whether or not the entry is valid. The difference is masked by a valid bit at every pipeline stage down to the packer, and a cluster that covers this is most of the slice.
-
-.. code-block:: text
-
-   survivor 103 (control): rtl/spine/pbw_power_control.v:52: u_power_control.clock_enable stuck at 1
-
-The slice clock gates stay enabled. In ``pbw_power_control`` the gates close on the same edge on which the slice reset is asserted, so a gated slice freezes with its state, while the faulty slice runs with its reset asserted. Before the clamps open again, the power-up sequence runs the clocks with the reset asserted for several cycles and then clears every bin state (Specification, section "Power domains and modes"), so both slices leave with the same state. The RTL bench does not model the switched rail, so only the power of a clock that should be stopped changes. A proof would have to model the clock gate as a clock and hold a whole slice, which was not tried.
 
 .. code-block:: text
 
@@ -226,4 +244,4 @@ It stays caught by ``test=encode_rate`` in ``top_1`` and ``top_2``.
 What was and was not shown
 --------------------------
 
-The kill of survivor 5 was shown by the sign-off's own run ``top_2``, and the directed part was shown to fail when it cannot read what it claims. Survivors 93, 95, 98 and 108 were proved equivalent at the ports of the slice or of ``pbw_top`` by the proofs above, from a start of zeros, with the cluster's other inputs free. The rule that ``walker_no_row`` assumes of the spine was proved from the spine's RTL, while the other constraints are taken from Interface and not proved. The two inputs that the wrappers tie as the RTL does (the claim through ``slot_ready`` and the discard with ``iso_sync``) were read from the RTL, not proved, and every proof starts from zeros rather than from any state. Each wrapper was shown to fail on a mutant that is not equivalent. Survivors 26, 27, 103 and 109 are neither caught nor proved, and their arguments above are not proofs. The changed bench was not run on netlists (the sign-off's gatesim check), because that needs the synthesized and final netlists of both levels.
+The kill of survivor 5 was shown by the sign-off's own run ``top_2``, and the directed part was shown to fail when it cannot read what it claims. Survivors 93, 95, 98 and 108 were proved equivalent at the ports of the slice or of ``pbw_top`` by the proofs above, from a start of zeros, with the cluster's other inputs free. The rule that ``walker_no_row`` assumes of the spine was proved from the spine's RTL, while the other constraints are taken from Interface and not proved. The two inputs that the wrappers tie as the RTL does (the claim through ``slot_ready`` and the discard with ``iso_sync``) were read from the RTL, not proved, and every proof starts from zeros rather than from any state. Each wrapper was shown to fail on a mutant that is not equivalent. Survivor 103 is caught by the property check ``power_clock_stop``, which was shown to fail on it. Survivors 26, 27 and 109 are neither caught nor proved, and their arguments above are not proofs. The changed bench was not run on netlists (the sign-off's gatesim check), because that needs the synthesized and final netlists of both levels.

@@ -44,7 +44,39 @@ What was run on it:
 - a formal equivalence proof of the two forms (SymbiYosys, abc pdr, every
   output compared after reset, the arbiter's grant rules assumed, data held
   at zero): undecided after 20 minutes with the data free and after 8 minutes
-  with it held at zero; it is not part of ``make formal``.
+  with it held at zero.
+
+Formal equivalence
+------------------
+
+The proof ``axi_master_credit`` (``tests/formal/axi_master_credit.sv``,
+in ``make formal``) settles it by k-induction instead. Its two edits turn the
+module back into the form before the change, and both copies get the same
+inputs, the queue's addresses and the beats' data free. The arbiter's rules
+are assumed as the specification's AXI master gives them: a grant only while
+``grant_allowed`` is high, and for each grant one ``aw_push`` or
+``burst_cancel`` later, never both in a cycle. The wrapper asserts, besides
+every output, an invariant that makes one step of induction enough: every
+register of the two copies equal except the beat count, the old count equal
+to the new one plus four while ``aw_fire_q`` is set, that count equal to the
+reserved beat space less four beats for each unsent address and less the
+beats between the merge FIFO and ``w_fire_q``, and the merge FIFO's pointers
+below its depth. PDR had to find these relations itself, which it did not.
+
+.. code-block:: text
+
+   PASS axi_master_credit: proved equivalent by k-induction (smtbmc yices, depth 1) in 30 s
+
+The check fails on a form that is not equivalent: with ``aw_fire_q`` left out
+of the offer (the registered count alone, so the beats go a cycle late) and
+the invariant switched off, the base case finds differing outputs from reset.
+
+.. code-block:: text
+
+   FAIL axi_master_credit_late: FAIL after 2 s (Assert failed in axi_master_credit: axi_master_credit.sv:114.9-114.43 ...; summary: engine_0 (smtbmc yices) returned FAIL for basecase)
+
+The arbiter's rules are assumed, not proved of ``pbw_arbiter``, and the proof
+starts from zeros like the other proofs of ``make formal``.
 
 Top flow on the new RTL
 -----------------------

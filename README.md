@@ -36,28 +36,27 @@ The block is signed off. The last whole `make signoff`, from a clean checkout at
 | power cycle on the final netlists | no unknown into the spine or out of the block, workload against the model after power-up | three scenarios pass: no unknown in up to 1,604 isolated cycles on 13,400 spine pins and 222 outputs, 6,392 W beats against the model | `make power-cycle` |
 | four-state reset | no control output unknown after reset | passes on the RTL and on the final netlists | `make fourstate` |
 | isolation in the UPF | every slice output reaches the spine through a clamp of the UPF, on `VDD` | 1,232 output bits, each through its clamp | `make upf-check` |
-| coverage and mutants | 90% lines and branches | top: 99.5% lines, 99.4% branches, mutants 96.7% (29 of 30) and 75% of control mutants; slice: 100% and 100%, mutants 96.7% and 95%; four of the survivors proved equivalent by `make formal`, four argued | sign-off runs, record of the surviving mutants |
+| coverage and mutants | 90% lines and branches | top: 99.5% lines, 99.4% branches, mutants 96.7% (29 of 30) and 75% of control mutants; slice: 100% and 100%, mutants 96.7% and 95%; four of the survivors proved equivalent by `make formal`, one (103) caught there by a property check of the slice clock stop, three argued | sign-off runs, record of the surviving mutants |
 | sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS, 29 checks; top: SIGNOFF PASS, 30 checks; both under `--release`; every own check passes | `clean_signoff_third` (`make signoff`, commit `0dcd05b`) |
 
 Figures that rest on the register files' typical-only model (their power, the drop and the paths through them, and the slice's SS and FF views) are estimates.
 
 ## Hand-off
 
-`make handoff` (run in `clean_signoff_third`, commit `0dcd05b`) collects, for `pbw_slice` and for `pbw_top`, in `build/handoff/`: GDS, LEF abstract, Liberty at SS, TT and FF, netlist, SPEF per corner, SDC per mode, the UPF, the drop maps of `VDD`, `VDD_PB` and `VSS` with the sign-off run that made them, the power-cycle log, each Liberty view's table of measured arcs and the setup views. A manifest gives each file's SHA-256, the commit and the run, and marks the estimates. The Liberty views' setup, hold and clock-to-output arcs are measured tables over the clock pin's slew, the input's slew and the load (`flow/scripts/view_arcs.tcl`); in the functional modes they time the outputs on their fastest paths, so setup there reads early by the spread between the slowest and the fastest path (up to 227 ps at the top's `axi_awaddr` bits at SS), and each view therefore comes with a setup view of the slowest arcs only (`*_setup.lib`, `flow/scripts/setup_view.py`), to be read for setup while the plain view serves hold. No tool here reads the UPF: `scripts/upf_check.py` holds its isolation strategy against the final netlist, and the integration notes say what that does not cover. The flow's own LVS does not run; the sign-off's `lvs` group traces the GDS's metal and vias to the cells' pins. The integration notes (`doc/integration.rst`) are written for the SoC team.
+`make handoff` (run in `clean_signoff_third`, commit `0dcd05b`) collects, for `pbw_slice` and for `pbw_top`, in `build/handoff/`: GDS, LEF abstract, Liberty at SS, TT and FF, netlist, SPEF per corner, SDC per mode, the UPF, the drop maps of `VDD`, `VDD_PB` and `VSS` with the sign-off run that made them, the power-cycle log, each Liberty view's table of measured arcs and the setup views. A manifest gives each file's SHA-256, the commit and the run, and marks the estimates. The Liberty views' setup, hold and clock-to-output arcs are measured tables over the clock pin's slew, the input's slew and the load (`flow/scripts/view_arcs.tcl`); in the functional modes they time the outputs on their fastest paths, so setup there reads early by the spread between the slowest and the fastest path (up to 164 ps at the top's `axi_awaddr` bits at SS in the views of `clean_signoff_third`), and each view therefore comes with a setup view of the slowest arcs only (`*_setup.lib`, `flow/scripts/setup_view.py`), to be read for setup while the plain view serves hold. No tool here reads the UPF: `scripts/upf_check.py` holds its isolation strategy against the final netlist, and the integration notes say what that does not cover. The flow's own LVS does not run; the sign-off's `lvs` group traces the GDS's metal and vias to the cells' pins. The integration notes (`doc/integration.rst`) are written for the SoC team.
 
 ## RTL freeze
 
-The RTL was frozen at commit `a9ad636`. Since then an RTL change needs a reason from a report, a review or a failing test. One change has been made since: commit `0dcd05b` takes the AXI master's beat credit through a one-cycle copy of the AW handshake, so that `axi_awready` reaches registers only, as the specification's AXI master asks of the ready inputs. Its reason is the top's worst path in `clean_signoff_second` (`axi_awready` through the beat count's adder into `u_axi_master.beats_allowed`, +6.6 ps at SS). The beats still go in the cycle after the handshake: all twelve top bench runs gave logs identical to the previous RTL's except for wall time. A formal equivalence proof of the two forms (SymbiYosys, abc pdr) did not finish within 20 minutes and is not part of `make formal`. The slice's and the die's outline and their derivation from 53% utilization are in the floorplan chapter of the specification.
+The RTL was frozen at commit `a9ad636`. Since then an RTL change needs a reason from a report, a review or a failing test. One change has been made since: commit `0dcd05b` takes the AXI master's beat credit through a one-cycle copy of the AW handshake, so that `axi_awready` reaches registers only, as the specification's AXI master asks of the ready inputs. Its reason is the top's worst path in `clean_signoff_second` (`axi_awready` through the beat count's adder into `u_axi_master.beats_allowed`, +6.6 ps at SS). The beats still go in the cycle after the handshake: all twelve top bench runs gave logs identical to the previous RTL's except for wall time. `make formal` proves the two forms equivalent at every output by k-induction (proof `axi_master_credit`, 30 s), with the arbiter's rules assumed as the specification gives them. The slice's and the die's outline and their derivation from 53% utilization are in the floorplan chapter of the specification.
 
 ## Open items
 
 `signoff/pending` is empty. What remains open or weak:
 
-- The top's worst setup path is still the `axi_awready` input, now into the 3-bit count of reserved addresses (+23.8 ps at SS, +18.3 ps in flat timing). The registered beat credit of commit `0dcd05b` is backed by the bench's identical logs; its formal equivalence proof against the previous form did not finish (record of the top on the registered beat credit).
-- In a working build that holds an older top, `make top-eco` does not redo the final stage after a new route: `6_final.odb` waits on the route only as an order-only prerequisite. A clean build is not affected; the stale database was removed by hand once.
+- The top's worst setup path is still the `axi_awready` input, now into the 3-bit count of reserved addresses (+23.8 ps at SS, +18.3 ps in flat timing).
 - The views lump each clock pin and its wire on the cell that drives the pin: hold across the slice ports reads better on the views than flat, within the 5 ps that `make flat-sta` allows (2.7 ps on the worst slack across the ports at FF in `clean_signoff_third`). In the functional modes the views time setup at the outputs on the fastest paths (up to 23 ps early at SS on the slice, on paths with about 500 ps of slack); one Liberty arc cannot hold both paths under OpenSTA. The top's hand-off views keep `write_timing_model`'s own arcs for `rst_n` (two clocks) and `scan_out` (hold only in the functional mode).
 - The top's drop on `VDD_PB` and `VSS` (1.56% and 1.64%) leaves about 0.2% against 1.8%. The sign-off draws each slice's current from one line of its M6 pins, and M8 is the only horizontal layer above them.
-- Four surviving mutants are argued, not proved (record of the surviving mutants). The two cell-model generators of the own simulations (`scripts/gatesim` through Yosys, `scripts/fourstate` in Python for exact unknowns) overlap.
+- Three surviving mutants (26, 27, 109) are argued, not proved, and 103 is caught only by the own property check, not by the bench (record of the surviving mutants). The two cell-model generators of the own simulations (`scripts/gatesim` through Yosys, `scripts/fourstate` in Python for exact unknowns) overlap.
 - Every figure that rests on the register files' typical-only model is an estimate.
 
 ## Layout of the repository
@@ -73,7 +72,7 @@ The RTL was frozen at commit `a9ad636`. Since then an RTL change needs a reason 
 | `flow/` | OpenROAD-flow-scripts configurations and Tcl hooks of each level, and the shared scan scripts |
 | `scripts/` | the project's own checks: targets, scan shift, four-state reset, power cycle, flat timing, UPF isolation, mutant proofs, drop maps, bump feed points and the hand-off |
 | `tests/cases/` | inputs that make the own checks fail, to show that they can |
-| `tests/formal/` | the wrappers and constraints of the mutant proofs |
+| `tests/formal/` | the wrappers and constraints of the formal proofs: mutant equivalence, the beat credit's RTL change and the slice clock stop |
 | `signoff/` | sign-off configurations, the locked limits, the bump feed points and the pending list |
 | `designs/` | design descriptions for the sign-off command |
 | `runs/` | the table of runs, the sign-off figures and a record of each run that decided something |
