@@ -3,7 +3,7 @@ Surviving mutants
 
 The sign-off's mutation check injects one fault at a time into the RTL and runs the bench. Both levels pass its bars on the frozen RTL. This record answers every survivor of the current draw, seven at ``pbw_top`` and two at ``pbw_slice``, with a better test, a proof of equivalence at the ports, or a written weakness. The RTL was not changed.
 
-You repeat the sign-off's runs with ``make mutants SIGNOFF_JOBS=2``, which runs ``signoff run --only lock,design,bench,coverage,mutants`` at both levels in about 20 minutes. You repeat the proofs with ``make formal`` (``python3 scripts/formal/run_proofs.py``), which takes about nine minutes on one core and exits with 1 unless every proof in ``tests/formal/mutants.json`` is proved.
+You repeat the sign-off's runs with ``make mutants SIGNOFF_JOBS=2``, which runs ``signoff run --only lock,design,bench,coverage,mutants`` at both levels in about 20 minutes. You repeat the proofs with ``make formal`` (``python3 scripts/formal/run_proofs.py``), which takes about half an hour on one core and exits with 1 unless every proof in ``tests/formal/mutants.json`` is proved.
 
 Results
 -------
@@ -57,10 +57,10 @@ Every bench run passes on the unchanged RTL at both levels (``PASS bench 16 of 1
      - proved, ``allocator_flush_record``
    * - 109 (top, control)
      - the write-behind register is left out of the slice's idle term
-     - weakness, neither caught nor proved
+     - proved, ``slice_idle_write_behind``
    * - 27 (slice, all)
      - FIFO entry 0 counts as valid only from a fill of 2
-     - weakness, neither caught nor proved
+     - proved, ``encoder_first_entry``
    * - 93 (slice, control)
      - the flush report is armed on every walk step but the last
      - proved, ``walker_marker_done``
@@ -203,28 +203,51 @@ The property check ``power_clock_stop`` proves this of ``pbw_power_control`` wit
 
 Moving the check one edge earlier, to the second edge, also fails, so the rule's edge is exact. The step from the enable to the clock pin, through the kit's clock-gate cell with ``scan_en`` low, was read from the gate's wrapper, not proved. The sign-off's mutation check still counts 103 as a survivor, because it runs only the bench.
 
+Whole-slice proofs
+------------------
+
+Survivors 109 and 27 are proved equivalent at the slice's ports by two proofs that share one wrapper, ``tests/formal/slice_miter.sv``. It runs two whole ``pbw_slice`` copies, the original and the mutant, on the same inputs, and proves by k-induction (smtbmc with yices, depth 2, slang front end) that every output matches on every cycle.
+
+.. code-block:: text
+
+   survivor 109 (control): rtl/slice/pbw_slice.v:373: u_slice_5.u_packer.deferred_valid stuck at 0 in '~deferred_valid', in the logic of u_slice_5.u_status.idle
+
+The write-behind register is left out of the idle term that releases ``sts_flushed`` after an end-of-pass walk. Every walk step is a close, and EN holds a close while the write-behind register is occupied (Specification, section "Tail RAM and readout"). The last walk step writes no word of a next block, so the register is empty when the walk's last step leaves PK. No word reaches the slice before every slice has ended its lists (Interface, section "Allocator and passes"), so the register is never set while the slice waits to report the flush.
+
+.. code-block:: text
+
+   survivor 27 (all): rtl/slice/pbw_slice_encoder.v:71: bit 0 of a constant inverted in 'position < stored_fill', in the logic of u_encoder.stored_valid
+
+FIFO entry 0 of the stored state counts as valid only at a fill of 2 or more instead of 1 or more, so the fault shows only at a fill of 1. A list's first code is a restart, which pushes three references, and every later code pushes at least one (Interface, section "Codes"). A bin's fill is therefore 0 or from 3 to ``REUSE_DEPTH``, never 1.
+
+Both bin RAMs are replaced by models in ``tests/formal`` (``pbw_slice_state_ram`` and ``pbw_slice_tail_ram``). The state RAM's model keeps only each bin's fill field. Every other bit it reads, the fill on a read that meets a write of the same bin, and every word of the tail RAM come from a free input that both copies share. Sharing is sound because the wrapper asserts the RAM ports of the two copies equal, and no modelled unknown turns into a fixed value. The macros' wrappers themselves are not in the proof.
+
+Pointers, grants, the configuration, ``slice_id``, scan and ``rst_n`` after the first cycle are free. Three rules from Interface are assumed, each with its section in a comment: the slice starts in reset, words go only to a ready slice against its six credits, and no word follows an end-of-pass marker until ``sts_flushed``. Besides every output, the wrapper asserts the invariant that the induction needs: every register of the two copies equal (the encoder's results only while EN holds a pair), the RAM ports equal, the broadcast credits equal to what the queue holds, an empty pipeline while the bin states are cleared, no fill of 1 in any bin state that EN can read (the RAM, the read data, ST, EN and the kept copy), and, from the fourth step of an end-of-pass walk until the flush is reported, an empty write-behind register with only flush pairs in flight.
+
+.. code-block:: text
+
+   PASS slice_idle_write_behind: proved equivalent by k-induction (smtbmc yices, depth 2) in 510 s
+   PASS encoder_first_entry: proved equivalent by k-induction (smtbmc yices, depth 2) in 552 s
+
+Both also passed at ``REUSE_DEPTH`` 7 and 4 in runs that are not kept. Each fails on a nearby mutant that is not equivalent (``tests/formal/cases/slice_not_equivalent.json``): ``slice_hold_write_behind`` takes ``~deferred_valid`` out of ``claim_ok``, the hold that the argument for 109 rests on, and ``encoder_third_entry`` puts survivor 27's fault on FIFO entry 2. Both base cases find differing outputs from reset, through the 64-cycle clear, at step 72:
+
+.. code-block:: text
+
+   FAIL slice_hold_write_behind: FAIL after 1219 s (Assert failed in slice_miter: slice_miter.sv:162.9-162.61 ...; summary: engine_0 (smtbmc yices) returned FAIL for basecase ...)
+   FAIL encoder_third_entry: FAIL after 1436 s (Assert failed in slice_miter: slice_miter.sv:168.13-168.75 ...; summary: engine_0 (smtbmc yices) returned FAIL for basecase ...)
+
+These traces run on the RAM models, so they need not be traces of the hardware: the first reads a free offset of an open block that the real RAM holds at zero after the clear. Both mutants do differ on the hardware, the first by overwriting a held word and the second by encoding a reused vertex as a new one. The proofs start from zeros like the others, so the fill invariant is shown from the state after the post-reset clear, not from an arbitrary RAM at power-up. The cases take about 20 minutes each and are not part of ``make formal``.
+
 Weaknesses
 ----------
 
-The three survivors below are neither caught nor proved. Each argument rests on Interface and the specification.
+The survivor below is neither caught nor proved. Each argument rests on Interface and the specification.
 
 .. code-block:: text
 
    survivor 26 (all): rtl/spine/pbw_broadcast.v:26: u_broadcast.launch_valid[6] stuck at 1 in 'launch_valid != 8'h00', in the logic of u_broadcast.bc_data (Yosys's $reduce_bool, pin A, bit 6 of 8)
 
 The register that holds the broadcast bus between words loads in every cycle. A slice takes a word only in a cycle with its own ``bc_valid`` (Interface, section "Slice ports"), and nothing else reads the bus, so only the switching power changes. No test can see it at the ports. A proof needs more than a small cluster, because the slice's queue writes the bus into its free entry in every cycle and the walker registers the head entry's vertices whether or not the entry is valid. The difference is masked by a valid bit at every pipeline stage down to the packer, and a cluster that covers this is most of the slice.
-
-.. code-block:: text
-
-   survivor 109 (control): rtl/slice/pbw_slice.v:373: u_slice_5.u_packer.deferred_valid stuck at 0 in '~deferred_valid', in the logic of u_slice_5.u_status.idle
-
-The write-behind register is left out of the idle term that releases ``sts_flushed`` after an end-of-pass walk. Every walk step is a close, and EN holds a close while the write-behind register is occupied (Specification, section "Tail RAM and readout"). The last walk step writes no word of a next block, so the register is empty when the walk's last step leaves PK. No word reaches the slice before every slice has ended its lists (Interface, section "Allocator and passes"), so the register is never set while the slice waits to report the flush. A proof needs the encoder, the packer and the readout in its cluster, which was not tried.
-
-.. code-block:: text
-
-   survivor 27 (all): rtl/slice/pbw_slice_encoder.v:71: bit 0 of a constant inverted in 'position < stored_fill', in the logic of u_encoder.stored_valid
-
-FIFO entry 0 of the stored state counts as valid only at a fill of 2 or more instead of 1 or more, so the fault shows only at a fill of 1. A list's first code is a restart, which pushes three references, and every later code pushes at least one (Interface, section "Codes"). A bin's fill is therefore 0 or from 3 to ``REUSE_DEPTH``, never 1. A proof must show this of every state that EN receives, from the RAM, from PK and from the kept write. The register-file model returns unknown data on a read of the entry being written, and only the walker's and the forwarding unit's bin compares keep that data out of EN, so the cluster would take in most of the slice's front half. It was not tried.
 
 Survivor 7 of the earlier draw
 ------------------------------
@@ -244,4 +267,4 @@ It stays caught by ``test=encode_rate`` in ``top_1`` and ``top_2``.
 What was and was not shown
 --------------------------
 
-The kill of survivor 5 was shown by the sign-off's own run ``top_2``, and the directed part was shown to fail when it cannot read what it claims. Survivors 93, 95, 98 and 108 were proved equivalent at the ports of the slice or of ``pbw_top`` by the proofs above, from a start of zeros, with the cluster's other inputs free. The rule that ``walker_no_row`` assumes of the spine was proved from the spine's RTL, while the other constraints are taken from Interface and not proved. The two inputs that the wrappers tie as the RTL does (the claim through ``slot_ready`` and the discard with ``iso_sync``) were read from the RTL, not proved, and every proof starts from zeros rather than from any state. Each wrapper was shown to fail on a mutant that is not equivalent. Survivor 103 is caught by the property check ``power_clock_stop``, which was shown to fail on it. Survivors 26, 27 and 109 are neither caught nor proved, and their arguments above are not proofs. The changed bench was not run on netlists (the sign-off's gatesim check), because that needs the synthesized and final netlists of both levels.
+The kill of survivor 5 was shown by the sign-off's own run ``top_2``, and the directed part was shown to fail when it cannot read what it claims. Survivors 93, 95, 98 and 108 were proved equivalent at the ports of the slice or of ``pbw_top`` by the proofs above, from a start of zeros, with the cluster's other inputs free. The rule that ``walker_no_row`` assumes of the spine was proved from the spine's RTL, while the other constraints are taken from Interface and not proved. The two inputs that the wrappers tie as the RTL does (the claim through ``slot_ready`` and the discard with ``iso_sync``) were read from the RTL, not proved, and every proof starts from zeros rather than from any state. Each wrapper was shown to fail on a mutant that is not equivalent. Survivor 103 is caught by the property check ``power_clock_stop``, which was shown to fail on it. Survivors 109 and 27 were proved equivalent by the whole-slice proofs, on models of the bin RAMs and under the three input rules of Interface. Survivor 26 is neither caught nor proved, and its argument above is not a proof. The changed bench was not run on netlists (the sign-off's gatesim check), because that needs the synthesized and final netlists of both levels.

@@ -46,8 +46,8 @@ edited copies in ``build/``, which is not kept.
      - pass, 1,232 slice output bits each through its clamp, every clamp on ``VDD``
      - a netlist copy with one output around its clamp and a UPF copy with the clamp sense turned both fail (record of the UPF check)
    * - ``scripts/formal/run_proofs.py``
-     - seven of seven proofs proved, among them the registered beat credit against its earlier form and the slice clock stop
-     - the same wrappers on three mutants that the bench catches, the beat credit without ``aw_fire_q`` in the offer, and survivor 103: ``FAIL formal: 0 of 5 proofs proved``
+     - nine of nine proofs proved, among them the registered beat credit against its earlier form, the slice clock stop and two whole-slice proofs
+     - the same wrappers on three mutants that the bench catches, the beat credit without ``aw_fire_q`` in the offer, and survivor 103: ``FAIL formal: 0 of 5 proofs proved``; two nearby mutants on the whole-slice wrapper: ``FAIL formal: 0 of 2 proofs proved``
 
 The gate-level cell models are functions at the typical corner with no
 delay, so the simulations show function and unknowns, not timing. The top's

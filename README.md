@@ -36,7 +36,7 @@ The block is signed off. The last whole `make signoff`, from a clean checkout at
 | power cycle on the final netlists | no unknown into the spine or out of the block, workload against the model after power-up | three scenarios pass: no unknown in up to 1,604 isolated cycles on 13,400 spine pins and 222 outputs, 6,392 W beats against the model | `make power-cycle` |
 | four-state reset | no control output unknown after reset | passes on the RTL and on the final netlists | `make fourstate` |
 | isolation in the UPF | every slice output reaches the spine through a clamp of the UPF, on `VDD` | 1,232 output bits, each through its clamp | `make upf-check` |
-| coverage and mutants | 90% lines and branches | top: 99.5% lines, 99.4% branches, mutants 96.7% (29 of 30) and 75% of control mutants; slice: 100% and 100%, mutants 96.7% and 95%; four of the survivors proved equivalent by `make formal`, one (103) caught there by a property check of the slice clock stop, three argued | sign-off runs, record of the surviving mutants |
+| coverage and mutants | 90% lines and branches | top: 99.5% lines, 99.4% branches, mutants 96.7% (29 of 30) and 75% of control mutants; slice: 100% and 100%, mutants 96.7% and 95%; six of the survivors proved equivalent by `make formal`, one (103) caught there by a property check of the slice clock stop, one (26) argued | sign-off runs, record of the surviving mutants |
 | sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS, 29 checks; top: SIGNOFF PASS, 30 checks; both under `--release`; every own check passes | `clean_signoff_third` (`make signoff`, commit `0dcd05b`) |
 
 Figures that rest on the register files' typical-only model (their power, the drop and the paths through them, and the slice's SS and FF views) are estimates.
@@ -56,7 +56,7 @@ The RTL was frozen at commit `a9ad636`. Since then an RTL change needs a reason 
 - The top's worst setup path is still the `axi_awready` input, now into the 3-bit count of reserved addresses (+23.8 ps at SS, +18.3 ps in flat timing).
 - The views lump each clock pin and its wire on the cell that drives the pin: hold across the slice ports reads better on the views than flat, within the 5 ps that `make flat-sta` allows (2.7 ps on the worst slack across the ports at FF in `clean_signoff_third`). In the functional modes the views time setup at the outputs on the fastest paths (up to 23 ps early at SS on the slice, on paths with about 500 ps of slack); one Liberty arc cannot hold both paths under OpenSTA. The top's hand-off views keep `write_timing_model`'s own arcs for `rst_n` (two clocks) and `scan_out` (hold only in the functional mode).
 - The top's drop on `VDD_PB` and `VSS` (1.56% and 1.64%) leaves about 0.2% against 1.8%. The sign-off draws each slice's current from one line of its M6 pins, and M8 is the only horizontal layer above them.
-- Three surviving mutants (26, 27, 109) are argued, not proved, and 103 is caught only by the own property check, not by the bench (record of the surviving mutants). The two cell-model generators of the own simulations (`scripts/gatesim` through Yosys, `scripts/fourstate` in Python for exact unknowns) overlap.
+- Surviving mutant 26 (the broadcast bus loading in every cycle) is argued, not proved. 103 is caught only by the own property check, not by the bench, and 27 and 109 are proved on models of the bin RAMs that keep only each bin's fill (record of the surviving mutants). The two cell-model generators of the own simulations (`scripts/gatesim` through Yosys, `scripts/fourstate` in Python for exact unknowns) overlap.
 - Every figure that rests on the register files' typical-only model is an estimate.
 
 ## Layout of the repository
