@@ -471,7 +471,7 @@ One arc holds one table, and OpenSTA takes a conditional arc whose condition hol
 Measured figures
 ----------------
 
-Each row gives the figure and the run that measured it. The sign-off rows come from the last whole ``make signoff`` from a clean checkout (``clean_signoff_third``, commit ``0dcd05b``, under the release bars), the slice's from its development run, which that run repeated exactly.
+Each row gives the figure and the run that measured it. The sign-off rows come from the whole ``make signoff`` from a clean checkout of run ``clean_signoff_third`` (commit ``0dcd05b``, under the release bars), the slice's from its development run, which that run repeated exactly. The last such run, ``clean_signoff_fourth`` (commit ``a2a1e7b``), repeated every figure of both levels and the delivered netlists and views exactly.
 
 .. list-table::
    :header-rows: 1

@@ -35,3 +35,5 @@ clean_signoff_stopped,2026-12-23,both,signoff,,,,,,,,make -j3 signoff handoff fr
 clean_signoff_second,2026-12-23,both,signoff,6.6,0,11.0,0,0,2940.8,215513,make -k -j3 signoff handoff from a clean checkout at 717e040 (2 h 24 min): SIGNOFF PASS at both levels and every own check passes except flat timing (func_off fault of its comparison code); make flat-sta at 63819f9 on the same build passes: setup +8.9 ps SS, hold +12.9 ps FF, views within 4.5 ps on hold across the slice ports
 top_awready_credit,2026-12-23,pbw_top,signoff,23.8,0,15.0,0,,2941.5,,RTL 0dcd05b (beat credit through aw_fire_q): top rebuilt on clean_signoff_second's slice views; sign-off without drc/lvs/mutants/gatesim: setup +23.8 ps (was +6.6), hold +15.0 ps FF; drop 0.62/1.56/1.64%; figures recorded
 clean_signoff_third,2026-12-23,both,release,23.8,0,15.0,0,0,2941.5,215609,make -k -j3 signoff handoff SIGNOFF_RELEASE=--release from a clean checkout at 0dcd05b (2 h 6 min): SIGNOFF PASS at both levels under the release bars and every own check passes; release 1.1
+clean_signoff_fourth,2026-12-23,both,release,23.8,0,15.0,0,0,2941.5,215609,make -k -j3 signoff handoff SIGNOFF_RELEASE=--release from a clean checkout at a2a1e7b with an empty HOME (2 h 29 min): SIGNOFF PASS at both levels under the release bars and every own check passes; figures and hand-off netlists and views identical to clean_signoff_third; release 1.2
+formal_whole_slice,2026-12-23,pbw_slice,formal,,,,,,,,k-induction on two whole slices with RAM models: survivors 109 and 27 proved equivalent (673 s and 642 s in make formal); nearby non-equivalent mutants fail from reset at step 72; make formal 9 of 9

@@ -6,7 +6,9 @@ Ouistreham-PBW is the parameter-buffer writer of a tile-based mobile GPU. It tak
 
 The picture shows the routed top of run `clean_signoff_third` (`make top-picture` on that build; 442.368 x 234.36 um): four slices below and four mirrored slices above the spine, drawn as their abstracts, and the spine's cells coloured by unit (input and broadcast, allocator, arbiter and merge, AXI master, ring and crossings, power control and clock gates, clamps).
 
-The block is signed off. The last whole `make signoff`, from a clean checkout at commit `0dcd05b` (run `clean_signoff_third`, `make -k -j3 signoff handoff SIGNOFF_RELEASE=--release`, 2 h 6 min), gave SIGNOFF PASS at both levels under the release bars, and every own check passed.
+The block is signed off. The last whole `make signoff`, from a clean checkout at commit `a2a1e7b` with an empty `HOME` (run `clean_signoff_fourth`, `make -k -j3 signoff handoff SIGNOFF_RELEASE=--release`, 2 h 29 min), gave SIGNOFF PASS at both levels under the release bars, and every own check passed. It repeated the figures, netlists and views of `clean_signoff_third` (commit `0dcd05b`) exactly. The two whole-slice proofs added after it passed in `make formal` on the tree of commit `27c409a` (9 of 9 proofs).
+
+**Release 1.2** is the design at commit `a2a1e7b`, the build of `clean_signoff_fourth`, whose sign-off ran with `signoff run --release` at both levels and passed (slice 29 checks, top 30 checks). Its layout, netlists and views are those of release 1.1; it adds the final stage's dependence on the route in the Makefile and the formal proofs of the beat credit and the slice clock stop.
 
 **Release 1.1** is the design at commit `0dcd05b`, the build of `clean_signoff_third`, whose sign-off ran with `signoff run --release` at both levels and passed (slice 29 checks, top 30 checks). It differs from release 1.0 (commit `626d2b1`, run `clean_signoff`, also passed under `--release`) by the measured timing views, the slice clock pins' driver and the AXI master's registered beat credit.
 
@@ -15,35 +17,35 @@ The block is signed off. The last whole `make signoff`, from a clean checkout at
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock at SS, slice | 1.176 ns | setup +125.0 ps, hold +14.8 ps (FF) over all modes and corners, extracted | `slice_eco_first` |
-| core clock at SS, top on the slice views | 1.176 ns | setup +23.8 ps (SS, the `axi_awready` input), hold +15.0 ps (FF) over all modes and corners, extracted | `clean_signoff_third` |
-| core clock, flat across the hierarchy | 1.176 ns | setup +18.3 ps at SS, hold +13.4 ps at FF, every mode; hold across the slice ports +13.4 ps | `clean_signoff_third`, `make flat-sta` |
-| top's timing on the slice views against flat timing | agree within a few ps across the slice ports | hold no more than 5 ps better on the views (2.7 ps at FF on the worst slack across the ports); setup at the slice outputs better on the views in the functional modes, by design | `clean_signoff_third`, `make flat-sta` |
-| slice ports against the spine's clock | within 5% of the period (58.8 ps) | slice registers 20.7 ps from the spine's mean at SS, 28.3 ps at FF | `clean_signoff_third`, `scripts/check_top.tcl` |
-| clock slew at the registers, TT | at most 60 ps | 42.7 ps | `clean_signoff_third` |
-| SLVT share | at most 28% | 11.5% of the block, 12.3% in the slice | `clean_signoff_third`, `slice_eco_first` |
+| core clock at SS, top on the slice views | 1.176 ns | setup +23.8 ps (SS, the `axi_awready` input), hold +15.0 ps (FF) over all modes and corners, extracted | `clean_signoff_fourth` |
+| core clock, flat across the hierarchy | 1.176 ns | setup +18.3 ps at SS, hold +13.4 ps at FF, every mode; hold across the slice ports +13.4 ps | `clean_signoff_fourth`, `make flat-sta` |
+| top's timing on the slice views against flat timing | agree within a few ps across the slice ports | hold no more than 5 ps better on the views (2.7 ps at FF on the worst slack across the ports); setup at the slice outputs better on the views in the functional modes, by design | `clean_signoff_fourth`, `make flat-sta` |
+| slice ports against the spine's clock | within 5% of the period (58.8 ps) | slice registers 20.7 ps from the spine's mean at SS, 28.3 ps at FF | `clean_signoff_fourth`, `scripts/check_top.tcl` |
+| clock slew at the registers, TT | at most 60 ps | 42.7 ps | `clean_signoff_fourth` |
+| SLVT share | at most 28% | 11.5% of the block, 12.3% in the slice | `clean_signoff_fourth`, `slice_eco_first` |
 | slice utilization | 53% | 54.4% of the core after routing | `slice_eco_first` |
-| outline | slice at most 10,750 um2, die at most 103,674 um2 | 103.68 um square (10,749.5 um2); 442.368 x 234.36 um (103,673 um2) | `slice_eco_first`, `clean_signoff_third` |
-| channels between slices | at most 10 um | 6.048 um | `clean_signoff_third` |
-| placement | slices in two rows of four, upper row mirrored, ports on the spine side | as specified, checked by `scripts/check_top.tcl` | `clean_signoff_third` |
-| routing layers | slices to M6, spine to M7, M8 and M9 for power | no signal wire above M6 in the slice or above M7 at the top | `slice_eco_first`, `clean_signoff_third` |
-| placed instances | about 190,000 | 215,609 without taps and fill (24,303 a slice with its macros, 21,185 in the spine); the specification's size section explains the difference | `clean_signoff_third` |
+| outline | slice at most 10,750 um2, die at most 103,674 um2 | 103.68 um square (10,749.5 um2); 442.368 x 234.36 um (103,673 um2) | `slice_eco_first`, `clean_signoff_fourth` |
+| channels between slices | at most 10 um | 6.048 um | `clean_signoff_fourth` |
+| placement | slices in two rows of four, upper row mirrored, ports on the spine side | as specified, checked by `scripts/check_top.tcl` | `clean_signoff_fourth` |
+| routing layers | slices to M6, spine to M7, M8 and M9 for power | no signal wire above M6 in the slice or above M7 at the top | `slice_eco_first`, `clean_signoff_fourth` |
+| placed instances | about 190,000 | 215,609 without taps and fill (24,303 a slice with its macros, 21,185 in the spine); the specification's size section explains the difference | `clean_signoff_fourth` |
 | scan chains | 10 chains, none across a rail or a clock | 8 x 3,241 flops in the slices, 3,044 on `clk` and 300 on `ring_clk` in the spine; every chain shifts in simulation | `make scan-shift` |
 | W beats in the peak workload | at least 95% | 100% | bench `test=workload` |
 | slice encode rate | at least 98% | 100% | bench `test=encode_rate` |
 | close latency | at most 14 cycles | 12 cycles on all eight slices | bench `test=latency` |
 | static IR drop, slice share | 0.6% at the workload's power | 0.43% on `VDD` and on `VSS` at 59.2 mW | `slice_eco_first` |
-| static IR drop, top share | 1.8% | `VDD` 0.62%, `VDD_PB` 1.56%, `VSS` 1.64% at 482.2 mW | `clean_signoff_third` |
+| static IR drop, top share | 1.8% | `VDD` 0.62%, `VDD_PB` 1.56%, `VSS` 1.64% at 482.2 mW | `clean_signoff_fourth` |
 | power cycle on the final netlists | no unknown into the spine or out of the block, workload against the model after power-up | three scenarios pass: no unknown in up to 1,604 isolated cycles on 13,400 spine pins and 222 outputs, 6,392 W beats against the model | `make power-cycle` |
 | four-state reset | no control output unknown after reset | passes on the RTL and on the final netlists | `make fourstate` |
 | isolation in the UPF | every slice output reaches the spine through a clamp of the UPF, on `VDD` | 1,232 output bits, each through its clamp | `make upf-check` |
 | coverage and mutants | 90% lines and branches | top: 99.5% lines, 99.4% branches, mutants 96.7% (29 of 30) and 75% of control mutants; slice: 100% and 100%, mutants 96.7% and 95%; six of the survivors proved equivalent by `make formal`, one (103) caught there by a property check of the slice clock stop, one (26) argued | sign-off runs, record of the surviving mutants |
-| sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS, 29 checks; top: SIGNOFF PASS, 30 checks; both under `--release`; every own check passes | `clean_signoff_third` (`make signoff`, commit `0dcd05b`) |
+| sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS, 29 checks; top: SIGNOFF PASS, 30 checks; both under `--release`; every own check passes | `clean_signoff_fourth` (`make signoff`, commit `a2a1e7b`) |
 
 Figures that rest on the register files' typical-only model (their power, the drop and the paths through them, and the slice's SS and FF views) are estimates.
 
 ## Hand-off
 
-`make handoff` (run in `clean_signoff_third`, commit `0dcd05b`) collects, for `pbw_slice` and for `pbw_top`, in `build/handoff/`: GDS, LEF abstract, Liberty at SS, TT and FF, netlist, SPEF per corner, SDC per mode, the UPF, the drop maps of `VDD`, `VDD_PB` and `VSS` with the sign-off run that made them, the power-cycle log, each Liberty view's table of measured arcs and the setup views. A manifest gives each file's SHA-256, the commit and the run, and marks the estimates. The Liberty views' setup, hold and clock-to-output arcs are measured tables over the clock pin's slew, the input's slew and the load (`flow/scripts/view_arcs.tcl`); in the functional modes they time the outputs on their fastest paths, so setup there reads early by the spread between the slowest and the fastest path (up to 164 ps at the top's `axi_awaddr` bits at SS in the views of `clean_signoff_third`), and each view therefore comes with a setup view of the slowest arcs only (`*_setup.lib`, `flow/scripts/setup_view.py`), to be read for setup while the plain view serves hold. No tool here reads the UPF: `scripts/upf_check.py` holds its isolation strategy against the final netlist, and the integration notes say what that does not cover. The flow's own LVS does not run; the sign-off's `lvs` group traces the GDS's metal and vias to the cells' pins. The integration notes (`doc/integration.rst`) are written for the SoC team.
+`make handoff` (run in `clean_signoff_fourth`, commit `a2a1e7b`) collects, for `pbw_slice` and for `pbw_top`, in `build/handoff/`: GDS, LEF abstract, Liberty at SS, TT and FF, netlist, SPEF per corner, SDC per mode, the UPF, the drop maps of `VDD`, `VDD_PB` and `VSS` with the sign-off run that made them, the power-cycle log, each Liberty view's table of measured arcs and the setup views. A manifest gives each file's SHA-256, the commit and the run, and marks the estimates. The Liberty views' setup, hold and clock-to-output arcs are measured tables over the clock pin's slew, the input's slew and the load (`flow/scripts/view_arcs.tcl`); in the functional modes they time the outputs on their fastest paths, so setup there reads early by the spread between the slowest and the fastest path (up to 164 ps at the top's `axi_awaddr` bits at SS in the views of `clean_signoff_third`), and each view therefore comes with a setup view of the slowest arcs only (`*_setup.lib`, `flow/scripts/setup_view.py`), to be read for setup while the plain view serves hold. No tool here reads the UPF: `scripts/upf_check.py` holds its isolation strategy against the final netlist, and the integration notes say what that does not cover. The flow's own LVS does not run; the sign-off's `lvs` group traces the GDS's metal and vias to the cells' pins. The integration notes (`doc/integration.rst`) are written for the SoC team.
 
 ## RTL freeze
 
