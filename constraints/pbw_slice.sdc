@@ -74,7 +74,41 @@ if {$mode eq "flow"} {
 # slice keeps 440 ps after uncertainty for its port buffer, the wire to the
 # port register and its setup or clock-to-output.
 source /opt/signoff/sdc.tcl
-set outside [at_mean_arrival clk]
+# The post-route repair loads both corners, where at_mean_arrival takes the
+# register nearest both corners' means. Sign-off reads one corner at a time
+# and takes the register nearest that corner's mean: on the routed top of
+# run clean_release13 the two choices stood 5 ps apart at the fast corner,
+# and the repair missed a hold violation at axi_wready. The repair names
+# the corner whose hold it repairs in pbw_budget_corner, and the register
+# nearest that corner's mean is taken, ties broken by name as sign-off does.
+proc pbw_at_mean_arrival {clock} {
+    if {![info exists ::pbw_budget_corner]} {
+        return [at_mean_arrival $clock]
+    }
+    set corner $::pbw_budget_corner
+    lassign [::clock_arrival::measure $clock] name pins means
+    if {![dict size $means]} {
+        return [list -clock $name]
+    }
+    if {![dict exists $means $corner]} {
+        error "pbw_at_mean_arrival: $name has no mean arrival at corner $corner (corners [dict keys $means])"
+    }
+    set mean [dict get $means $corner]
+    set ranked {}
+    dict for {pin corners} $pins {
+        set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+        if {![dict exists $rising $name $corner]} continue
+        set off [expr {abs([dict get $rising $name $corner] - $mean)}]
+        lappend ranked [list $off [sta::get_full_name $pin] $pin]
+    }
+    if {![llength $ranked]} {
+        error "pbw_at_mean_arrival: $name reaches no register upright at corner $corner"
+    }
+    lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] off label pin
+    puts "pbw_at_mean_arrival: $name counts from $label at corner $corner, [format %.1f [sta::time_sta_ui $off]] ps from the mean"
+    return [list -clock $name -reference_pin $pin]
+}
+set outside [pbw_at_mean_arrival clk]
 set inputs {}
 foreach port [all_inputs -no_clocks] {
   if {![string match slice_id* [get_full_name $port]]} {

@@ -108,6 +108,9 @@ export POST_DETAIL_ROUTE_TCL = $(PBW_SCRIPTS)/route_eco.tcl
 # repaired, and hold repair keeps that much setup.
 export PBW_ECO_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
 export PBW_ECO_SETUP_MARGIN = 20
+# The corner whose mean clock arrival the port budgets count from in that
+# round, as sign-off counts them at that corner alone: hold binds at the fast one.
+export PBW_ECO_BUDGET_CORNER = fast
 
 # Reports
 export SKIP_REPORT_METRICS = 1

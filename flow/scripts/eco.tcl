@@ -15,9 +15,19 @@ puts "eco: from $base/6_final.odb, hold margin $hold_margin ps, setup margin $se
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $base/6_final.odb
-read_sdc $base/6_final.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
-set_propagated_clock [all_clocks]
+
+# Read the project's constraints again on the routed tree
+# The routed stage's written constraints keep the port budgets' reference
+# registers of the tree stage, where they were last chosen. Read afresh, they
+# count from the register nearest the mean arrival at the corner named in
+# PBW_ECO_BUDGET_CORNER, as sign-off chooses it at that corner alone (see the
+# constraints' port budgets). The fast corner is named, where hold binds.
+set ::clock_tree_built 1
+set ::pbw_budget_corner $::env(PBW_ECO_BUDGET_CORNER)
+if {$::pbw_budget_corner ni $::env(CORNERS)} {
+    error "eco: budget corner $::pbw_budget_corner is not one of the corners $::env(CORNERS)"
+}
 set block [ord::get_db_block]
 
 # Annotate every routed net
@@ -28,6 +38,8 @@ global_route -start_incremental
 foreach corner $::env(CORNERS) {
     read_spef -corner $corner $base/6_final.spef
 }
+read_sdc $::env(PBW_SDC_FILE)
+set_propagated_clock [all_clocks]
 
 # Report a repair's starting point
 proc eco_report {stage} {
@@ -153,6 +165,6 @@ global_connect
 check_placement
 eco_report "repaired, before extraction"
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
-file copy -force $base/6_final.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
-file copy -force $base/6_final.sdc $::env(RESULTS_DIR)/6_final.sdc
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+file copy -force $::env(RESULTS_DIR)/6_1_fill.sdc $::env(RESULTS_DIR)/6_final.sdc
 puts "eco: wrote [file tail $::env(RESULTS_DIR)]/6_1_fill.odb"
