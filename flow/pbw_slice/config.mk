@@ -87,6 +87,8 @@ export POST_CTS_TCL = $(PBW_SLICE_FLOW)/post_cts.tcl
 export PBW_REGFILE_CLOCK_LEAD = 60
 export PBW_REGFILE_GATE_DELAY = 85
 export PBW_REGFILE_CLOCK_BUFFER = BUFx10_ASAP7_75t_L
+# The clock port drives one buffer beside its pin, which drives the tree.
+export PBW_CLOCK_PORT_BUFFER = BUFx24_ASAP7_75t_L
 # Register gates whose registers clock more than 5 ps ahead of the ungated
 # registers get delay cells in front of their clock input.
 export PBW_GATE_DELAY_CELL = BUFx2_ASAP7_75t_L

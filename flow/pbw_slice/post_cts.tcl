@@ -3,6 +3,56 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# Buffer the clock port beside its pin
+# Without it the port drives the roots of the tree's two first branches over
+# about 900 ohm of wire, which the slice's timing view can only lump as
+# 8.6 fF on its clock pin. In flat timing of run clean_release13 the top's
+# driver of that pin read 2.4 ps faster on the routed wire than on the view,
+# and the view's clock-to-output arcs were read at a slower pin slew: hold
+# at the slice outputs read up to 5.4 ps better on the views. With a buffer
+# beside the pin, the view's pin is one buffer input and a short wire.
+# It goes in after the tree is built: put in ahead of it, the tree builder
+# balanced a deeper tree below it (the registers' mean arrival 56 ps later,
+# 383 more hold buffers on the placement of run clean_release13).
+set port [$block findBTerm clk]
+set port_net [$port getNet]
+set port_master [[ord::get_db] findMaster $::env(PBW_CLOCK_PORT_BUFFER)]
+if {$port_master eq "NULL"} {
+  error "post_cts: no master $::env(PBW_CLOCK_PORT_BUFFER)"
+}
+set loads [$port_net getITerms]
+if {[llength $loads] == 0} {
+  error "post_cts: the clock port drives nothing"
+}
+set port_buffer [odb::dbInst_create $block $port_master clkbuf_port_clk]
+set buffered [odb::dbNet_create $block clknet_port_clk]
+$buffered setSigType CLOCK
+$port_net setSigType CLOCK
+foreach iterm $loads {
+  $iterm disconnect
+  $iterm connect $buffered
+}
+foreach iterm [$port_buffer getITerms] {
+  if {[$iterm isInputSignal]} {
+    $iterm connect $port_net
+  } elseif {[$iterm isOutputSignal]} {
+    $iterm connect $buffered
+  }
+}
+# The pin is on the top edge: the buffer goes in the top row below it.
+set pin_box [$port getBBox]
+set core [$block getCoreArea]
+set x [expr {[$pin_box xMin] - [$port_master getWidth] / 2}]
+set y [expr {[$core yMax] - [$port_master getHeight]}]
+$port_buffer setLocation $x $y
+$port_buffer setPlacementStatus PLACED
+global_connect
+detailed_placement
+set placed [$port_buffer getLocation]
+puts [format "post_cts: clock port buffer %s at (%.2f, %.2f) um for %d loads, pin at (%.2f, %.2f) um" \
+  [$port_master getName] [expr {[lindex $placed 0] / double($dbu)}] [expr {[lindex $placed 1] / double($dbu)}] \
+  [llength $loads] [expr {[$pin_box xMin] / double($dbu)}] [expr {[$pin_box yMin] / double($dbu)}]]
+
 # Take a cell's clock input net
 # A clock gate's first connected input can be its enable, so only clock nets count.
 proc clock_input_net {inst} {
