@@ -45,3 +45,5 @@ gated_top_second,2026-12-24,pbw_top,signoff,34.3,0,12.8,0,,,179722,fresh clone o
 slice_short_place,2026-12-24,pbw_slice,grt,99.3,0,11.7,0,,,18760,slice 103.68 x 97.2 um (was 103.68 square) on the gated RTL: floorplan check 51.4% utilization after detailed placement (48.0% in the square core); global route without overflow at 26.5% usage; setup +99.3 ps and hold +11.7 ps after the tree
 clean_release13,2026-12-24,both,signoff,47.2,0,-1.9,0,0,2701.8,181101,make -k -j3 signoff handoff SIGNOFF_RELEASE=--record from a clean checkout at 5b5767b (3 h 24 min): slice SIGNOFF PASS (setup +81.3 hold +15.0 27.80 mW 54.7%) and again under --release at a2e9fda; top SIGNOFF FAIL on hold -1.9 ps at axi_wready and port skew 77.4 ps at the AW slot registers; flat-sta fails its views comparison by 0.4 ps; block SLVT 10.9%
 top_gate_raise_cts,2026-12-24,pbw_top,cts,39.1,0,15.0,,,,,clean_release13 placement through the tree with late gates hung higher (balance_gates.tcl): 12 gates moved, AW slot gates 754.2 and 737.5 ps to 680.2 and 670.8 ps against the ungated mean 678.9 ps; 439 hold buffers at the tree instead of 1275; not routed or signed off
+eco_budget_trial,2026-12-24,pbw_top,signoff,47.5,0,8.2,,,,,post-route round of af9ef82 on clean_release13's routed top: port budgets counted from the fast corner's mean as sign-off does; the round read hold -1.9 ps (as sign-off) and changed 79 cells; signoff --only slack: setup +47.5 hold +8.2 ps (was -1.9)
+slice_clock_port_cts,2026-12-24,pbw_slice,cts,99.5,0,11.7,,,,,clock port buffer (BUFx24) beside the slice's clk pin; put in before the tree the builder made a deeper tree (registers' mean 360 ps and 1817 hold buffers); put in after it 1285 hold buffers; trial placement at 4 threads (not clean_release13's)
