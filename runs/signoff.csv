@@ -6,19 +6,19 @@ pbw_slice,bench_slice_pairs_pct,100
 pbw_slice,bench_workload_from_ns,1552
 pbw_slice,bench_workload_to_ns,8080
 pbw_slice,bench_write_beats_pct,100
-pbw_slice,cell_area_um2,2923.84
+pbw_slice,cell_area_um2,2915.83
 pbw_slice,core_area_um2,9228.56
 pbw_slice,die_area_um2,10077.7
 pbw_slice,excepted_endpoints,2512
 pbw_slice,exceptions,3
-pbw_slice,hold_slack_ns,0.015001
+pbw_slice,hold_slack_ns,0.013247
 pbw_slice,max_delays_ns,1.176
 pbw_slice,period_ns,1.176
-pbw_slice,power_mw,27.796
-pbw_slice,setup_slack_ns,0.081312
+pbw_slice,power_mw,27.8064
+pbw_slice,setup_slack_ns,0.071748
 pbw_slice,synth_cells,18096
 pbw_slice,timed_endpoints,17854
-pbw_slice,wire_length_um,160451
+pbw_slice,wire_length_um,160294
 pbw_top,bench_close_latency_cycles,12
 pbw_top,bench_cycles,17444
 pbw_top,bench_fullscreen_write_beats_pct,93
@@ -26,16 +26,16 @@ pbw_top,bench_slice_pairs_pct,100
 pbw_top,bench_workload_from_ns,1552
 pbw_top,bench_workload_to_ns,8080
 pbw_top,bench_write_beats_pct,100
-pbw_top,cell_area_um2,2701.81
+pbw_top,cell_area_um2,2711.44
 pbw_top,core_area_um2,97940.3
 pbw_top,die_area_um2,97940.3
 pbw_top,excepted_endpoints,1321
 pbw_top,exceptions,13
-pbw_top,hold_slack_ns,-0.001913
+pbw_top,hold_slack_ns,0.011051
 pbw_top,max_delays_ns,1.176
 pbw_top,period_ns,1.176
-pbw_top,power_mw,228.365
-pbw_top,setup_slack_ns,0.047242
+pbw_top,power_mw,228.423
+pbw_top,setup_slack_ns,0.021719
 pbw_top,synth_cells,13269
 pbw_top,timed_endpoints,26591
-pbw_top,wire_length_um,316710
+pbw_top,wire_length_um,321228
