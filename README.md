@@ -2,11 +2,11 @@
 
 Ouistreham-PBW is the parameter-buffer writer of a tile-based mobile GPU. It takes one binned primitive a cycle from the front end, encodes a strip-continue, swap or restart code for every bin that the primitive covers, and writes a control list for each of the 512 screen bins into memory over a 128-bit AXI4 write master. It is built in ASAP7 at 850 MHz as eight placements of one hardened slice (`pbw_slice`, 64 bins and eight register-file macros each) beside a spine (`pbw_top`) that broadcasts primitives, hands out block pointers and merges the slices' bursts. The slices sit on a switched rail (`VDD_PB`) and the spine on the GPU rail (`VDD`).
 
-![Routed top, run clean_release13](doc/images/pbw_top_routed.png)
+![Routed top, run clean_release13_second](doc/images/pbw_top_routed.png)
 
-The picture shows the routed top of run `clean_release13` (`make top-picture` on that build; 442.368 x 221.4 um): four slices below and four mirrored slices above the spine, drawn as their abstracts, and the spine's cells coloured by unit (input and broadcast, allocator, arbiter and merge, AXI master, ring and crossings, power control and clock gates, clamps).
+The picture shows the routed top of run `clean_release13_second` (`make top-picture` on that build; 442.368 x 221.4 um): four slices below and four mirrored slices above the spine, drawn as their abstracts, and the spine's cells coloured by unit (input and broadcast, allocator, arbiter and merge, AXI master, ring and crossings, power control and clock gates, clamps).
 
-Release 1.2 is the signed-off design. The current commits are release 1.3's candidate, the same design with its clocks gated for power and its slice 6.48 um shorter (103.68 x 97.2 um), because the gates removed a tenth of the slice's cell area and left it under its 53% utilization target. The last whole run from a clean checkout (`clean_release13`, commit `5b5767b`) signed off the slice (SIGNOFF PASS, 29 checks under `--release`, 27.80 mW against release 1.2's 59.24 mW), but the top failed two sign-off items (one hold endpoint at -1.9 ps and port skew of 77.4 ps at 34 AXI port registers), and flat timing failed its comparison of the views by 0.4 ps. Release 1.3 is therefore not declared (open items below).
+Release 1.2 is the signed-off design. The current commits are release 1.3's candidate, the same design with its clocks gated for power and its slice 6.48 um shorter (103.68 x 97.2 um), because the gates removed a tenth of the slice's cell area and left it under its 53% utilization target. The last whole run from a clean checkout (`clean_release13_second`, commit `5c6177a`) passed every sign-off item at both levels and every own check: its only failed items were the two pending rows that it made stale, and both levels then passed again on the same build under `--release` from commit `c2efcb8` (figures below). Release 1.3 is still not declared, because the top's setup at SS, +21.7 ps on the views and +16.2 ps flat, is 2.1 ps under release 1.2's margins (+23.8 and +18.3 ps), which the release is to keep (open items below).
 
 **Release 1.2** is the design at commit `a2a1e7b`, the build of `clean_signoff_fourth` (`make signoff` from a clean checkout at commit `a2a1e7b` with an empty `HOME`, `make -k -j3 signoff handoff SIGNOFF_RELEASE=--release`, 2 h 29 min), whose sign-off ran with `signoff run --release` at both levels and passed (slice 29 checks, top 30 checks). Its layout, netlists and views are those of release 1.1; it adds the final stage's dependence on the route in the Makefile and the formal proofs of the beat credit and the slice clock stop.
 
@@ -16,33 +16,34 @@ Release 1.2 is the signed-off design. The current commits are release 1.3's cand
 
 Release 1.2 clocked every register file and every register in every cycle, so it drew 59.2 mW a slice, 51.5 mW of it in the register files, and as much at idle as at the peak workload. Release 1.3 gates each register-file bank's read and write clocks by its access, and about 94% of the slice's flops and 70% of the spine's behind 60 register gates written in the RTL through the project's clock-gate wrapper. The run record of the power recovery (`runs/power_recovery.rst`) gives the breakdown, the duty, the changes and the clock-tree and ECO work. The figures below are from the sign-off runs of each release's build, except idle power, which comes from `make power-idle` on the final netlists.
 
-| figure | release 1.2 | gated, square slice (`gated_top_second`) | gated, shorter slice (`clean_release13`) |
+| figure | release 1.2 | gated, shorter slice (`clean_release13`) | gated, shorter slice (`clean_release13_second`) |
 |---|---|---|---|
-| `pbw_slice`, peak workload | 59.24 mW | 27.84 mW | 27.80 mW |
+| `pbw_slice`, peak workload | 59.24 mW | 27.80 mW | 27.81 mW |
 | `pbw_slice`, register files (Liberty part and estimate) | 37.49 + 14.00 mW | 11.17 + 14.00 mW | 11.17 + 14.00 mW |
-| `pbw_slice`, clock tree, registers, combinational (sign-off's groups) | 4.09, 3.29, 0.36 mW | 1.60, 0.79, 0.28 mW | 1.55, 0.79, 0.29 mW |
+| `pbw_slice`, clock tree, registers, combinational (sign-off's groups) | 4.09, 3.29, 0.36 mW | 1.55, 0.79, 0.29 mW | 1.56, 0.79, 0.29 mW |
 | `pbw_slice`, leakage at TT | 1.07 mW | 1.07 mW | 1.07 mW |
-| `pbw_slice`, idle | 59.25 mW | 18.07 mW | 18.06 mW |
-| `pbw_top`, peak workload | 482.20 mW | 228.82 mW | 228.36 mW |
-| `pbw_top`, idle | 480.53 mW | 147.83 mW | 147.73 mW |
-| `pbw_slice` setup and hold, worst over modes and corners | +125.0 ps, +14.8 ps | +87.6 ps, +13.9 ps | +81.3 ps, +15.0 ps |
-| `pbw_slice` SLVT share, placed cells | 12.3%, 24,303 | 12.1%, 20,216 | 11.9%, 20,468 |
-| `pbw_slice` outline, utilization | 103.68 um square, 54.4% | 103.68 um square, 51.0% | 103.68 x 97.2 um, 54.7% |
+| `pbw_slice`, idle | 59.25 mW | 18.06 mW | 18.07 mW |
+| `pbw_top`, peak workload | 482.20 mW | 228.36 mW | 228.42 mW |
+| `pbw_top`, idle | 480.53 mW | 147.73 mW | 147.75 mW |
+| `pbw_slice` setup and hold, worst over modes and corners | +125.0 ps, +14.8 ps | +81.3 ps, +15.0 ps | +71.7 ps, +13.2 ps |
+| `pbw_slice` SLVT share, placed cells | 12.3%, 24,303 | 11.9%, 20,468 | 12.0%, 20,353 |
+| `pbw_slice` outline, utilization | 103.68 um square, 54.4% | 103.68 x 97.2 um, 54.7% | 103.68 x 97.2 um, 54.7% |
 | `pbw_slice` static drop | 0.43% | 0.26% | 0.26% |
-| `pbw_top` static drop, `VDD`, `VDD_PB`, `VSS` | 0.62%, 1.56%, 1.64% | 0.38%, 0.73%, 0.77% | 0.36%, 0.81%, 0.85% |
-| both levels' drop added at the cells (own figure, `scripts/ir_compose.py`), `VDD_PB`, `VSS`, against 2.4% | 1.99%, 2.06% | 0.99%, 1.03% | 1.07%, 1.11% |
-| setup at SS, top on the slice views and flat | +23.8 ps, +18.3 ps | +34.3 ps, +34.3 ps | +47.2 ps, +47.2 ps |
-| hold at FF, top on the slice views (sign-off) and flat | +15.0 ps, +13.4 ps | +13.0 ps, +13.4 ps | -1.9 ps (one input endpoint), +10.9 ps |
-| port skew at SS, top | within 58.8 ps | within 58.8 ps | 77.4 ps on 34 AW slot registers |
-| clock-gating checks at the 378 gate enables, flat | | +178.4 ps (SS), +23.0 ps (FF) | +114.9 ps (SS), +45.9 ps (FF) |
-| instances without taps and fill | 215,609 | 179,722 | 181,101 |
-| SLVT share of the block | 11.5% | 12.0% | 10.9% |
+| `pbw_top` static drop, `VDD`, `VDD_PB`, `VSS` | 0.62%, 1.56%, 1.64% | 0.36%, 0.81%, 0.85% | 0.39%, 0.81%, 0.85% |
+| both levels' drop added at the cells (own figure, `scripts/ir_compose.py`), `VDD_PB`, `VSS`, against 2.4% | 1.99%, 2.06% | 1.07%, 1.11% | 1.07%, 1.11% |
+| setup at SS, top on the slice views and flat | +23.8 ps, +18.3 ps | +47.2 ps, +47.2 ps | +21.7 ps, +16.2 ps |
+| hold at FF, top on the slice views (sign-off) and flat | +15.0 ps, +13.4 ps | -1.9 ps (one input endpoint), +10.9 ps | +11.1 ps, +11.1 ps |
+| port skew at SS, top | within 58.8 ps | 77.4 ps on 34 AW slot registers | 39.3 ps |
+| hold across the slice ports, views better than flat by (own check allows 5 ps) | 2.7 ps | 5.4 ps | 2.6 ps |
+| clock-gating checks at the 378 gate enables, flat (setup at SS, hold at FF) | | +114.9 ps, +45.9 ps | +90.4 ps, +84.5 ps |
+| instances without taps and fill | 215,609 | 181,101 | 180,001 |
+| SLVT share of the block | 11.5% | 10.9% | 11.0% |
 | registers behind a gate | 8 slice clock gates only | slice 94%, spine 70% | slice 94%, spine 70% |
-| sign-off | SIGNOFF PASS both levels | SIGNOFF PASS both levels, not from one clean run | slice PASS; top FAIL (`slack`, `clocks`) |
+| sign-off | SIGNOFF PASS both levels | slice PASS; top FAIL (`slack`, `clocks`) | SIGNOFF PASS both levels under `--release` on the run's build |
 
-The targets of this release are at most 38 mW a slice and 315 mW for the top at the peak workload, with release 1.2's timing floors. Release 1.2's figures are from `rel12_rebuild` (a fresh clone of release 1.2 built again on this machine, SIGNOFF PASS at both levels, equal to `clean_signoff_fourth`). Peak power, drop and timing come from each build's sign-off runs, idle power from `scripts/power/idle_power.sh` on its final netlists, the composite drop from `scripts/ir_compose.py`. The records of the power recovery and of `clean_release13` give the details.
+The targets of this release are at most 38 mW a slice and 315 mW for the top at the peak workload, with release 1.2's timing floors. Release 1.2's figures are from `rel12_rebuild` (a fresh clone of release 1.2 built again on this machine, SIGNOFF PASS at both levels, equal to `clean_signoff_fourth`). Peak power, drop and timing come from each build's sign-off runs, idle power from `scripts/power/idle_power.sh` on its final netlists, the composite drop from `scripts/ir_compose.py`. The records of the power recovery, of `clean_release13` and of `clean_release13_second` give the details. The gated build with the square slice (`gated_top_second`, 27.84 mW and 228.82 mW) is in the record of the power recovery.
 
-The composite drop maps of `clean_release13` (drawn with the recipe of `make ir-maps` from that run's voltage tables) are `doc/images/pbw_top_ir_vdd_pb_composite.png` and `doc/images/pbw_top_ir_vss_composite.png`, red at 16.8 mV (2.4%). `doc/images/pbw_slice_routed.png` is the routed shorter slice of the same run (`make slice-picture`).
+The drop maps in `doc/images` are those of `clean_release13_second`, drawn after the run with the recipe of `make ir-maps` from its voltage tables; the composite maps `doc/images/pbw_top_ir_vdd_pb_composite.png` and `doc/images/pbw_top_ir_vss_composite.png` are red at 16.8 mV (2.4%). `doc/images/pbw_slice_routed.png` is the routed slice of the same run (`make slice-picture`).
 
 Release 1.2 stays buildable: `git checkout a2a1e7b` in a fresh clone, then `make -k -j3 signoff handoff SIGNOFF_RELEASE=--release`, as `clean_signoff_fourth` ran it. The sign-off compares its figures with that commit's own `runs/signoff.csv`.
 
@@ -89,15 +90,16 @@ The RTL was frozen at commit `a9ad636`. Since then an RTL change needs a reason 
 
 ## Open items
 
-`signoff/pending` lists three misses of `clean_release13`: the top's hold at FF (-1.9 ps on the `axi_wready` input to `u_axi_master.w_skid_beat[117]`, whose leaf clocks 62 ps after the mean arrival that the port's budget counts from), the top's port skew at SS (77.4 ps against 58.8 ps on the 34 registers behind the AXI master's first AW slot gate, which the tree builder hung after nine delay buffers; `balance_gates.tcl` delays early gates but leaves late ones), and flat timing's comparison of the views (hold at two slices' outputs 5.4 ps better on the views than flat at SS, against 5 ps). What remains open or weak:
+`signoff/pending` is empty: in `clean_release13_second` every sign-off item of both levels and every own check passed. What remains open or weak:
 
-- Release 1.3 is not declared. No whole run has given SIGNOFF PASS at both levels on the gated design: `gated_top_second` (square slice) passed both levels but was not one clean run, and `clean_release13` (shorter slice) failed at the top. `balance_gates.tcl` now hangs late gates higher on their branch at the top; tried on `clean_release13`'s placed top through the tree stage only (run `top_gate_raise_cts`), it brought the AW slot gates from 754 and 738 ps to 680 and 671 ps against a mean of 679 ps, and the top still has to be routed and signed off with it.
-- The shorter slice fills 54.7% after routing, 0.3 point under the floorplan check's 55%.
+- Release 1.3 is not declared. Its setup floor, release 1.2's margins at the top (+23.8 ps on the views, +18.3 ps flat, at SS), is missed by 2.1 ps in `clean_release13_second` (+21.7 and +16.2 ps, `u_arbiter.request_q[4]` to `u_arbiter.grant_index[0]`). The top's post-route round repairs setup only under 20 ps and read +22.0 ps there, so it repaired none. A trial of the round with a 35 ps setup margin on that run's routed top is in the record of `clean_release13_second`; a whole clean run with the new margin has not been made.
+- The shorter slice fills 54.7% after routing (54.65% in `clean_release13_second`), 0.3 point under the floorplan check's 55%.
+- `make` ran neither the hand-off nor the drop maps in `clean_release13_second`, because they follow the top's sign-off, which failed on its two stale pending rows; the maps were drawn afterwards with the same recipe, and the hand-off of the gated design was not collected. `make signoff` does not write the bump table again and compare it (`make top-bumps` does, separately).
 - Four slice gates (the pair registers of WK, RD, ST and EN, 812 bits) stay open at idle, because their enable is `~hold`; narrowing them needs a proof and was not done.
-- The post-route round stopped once on DRT-1231 and routed the whole level again in the builds of the square slice (about 25 minutes for the slice and 40 for the top); `clean_release13` did not hit it.
+- The post-route round stops now and then on DRT-1231 and then routes the whole level again from the guides (about 25 minutes for the slice and 40 for the top): in both builds of the square slice, and in the slice of `clean_release13_second`; `clean_release13` did not hit it.
 
-- In release 1.2 the top's worst setup path is the `axi_awready` input into the 3-bit count of reserved addresses (+23.8 ps at SS, +18.3 ps in flat timing); the gated builds read +34.3 ps and +47.2 ps.
-- The views lump each clock pin and its wire on the cell that drives the pin: hold across the slice ports reads better on the views than flat, within the 5 ps that `make flat-sta` allows in release 1.2 (2.7 ps on the worst slack across the ports at FF in `clean_signoff_third`), and by up to 5.4 ps at SS in `clean_release13` (listed above). In the functional modes the views time setup at the outputs on the fastest paths (up to 23 ps early at SS on the slice, on paths with about 500 ps of slack); one Liberty arc cannot hold both paths under OpenSTA. The top's hand-off views keep `write_timing_model`'s own arcs for `rst_n` (two clocks) and `scan_out` (hold only in the functional mode).
+- In release 1.2 the top's worst setup path is the `axi_awready` input into the 3-bit count of reserved addresses (+23.8 ps at SS, +18.3 ps in flat timing); the gated builds read +34.3 ps, +47.2 ps and +21.7 ps on the views (the last inside the spine's arbiter).
+- A timing view lumps each clock pin and the wire behind it on the cell that drives the pin. The slice's clock port therefore drives one buffer beside its pin (since `clean_release13_second`); hold across the slice ports then read at most 2.6 ps better on the views than flat, against 5.4 ps in `clean_release13` and the 5 ps that `make flat-sta` allows. In the functional modes the views time setup at the outputs on the fastest paths (up to 23 ps early at SS on the slice, on paths with about 500 ps of slack); one Liberty arc cannot hold both paths under OpenSTA. The top's hand-off views keep `write_timing_model`'s own arcs for `rst_n` (two clocks) and `scan_out` (hold only in the functional mode).
 - In release 1.2 the top's drop on `VDD_PB` and `VSS` (1.56% and 1.64%) leaves about 0.2% against 1.8%; the gated designs draw half the power and read about 0.8%. The sign-off draws each slice's current from one line of its M6 pins, and M8 is the only horizontal layer above them.
 - Surviving mutant 26 (the broadcast bus loading in every cycle) is argued, not proved. 103 is caught only by the own property check, not by the bench, and 27 and 109 are proved on models of the bin RAMs that keep only each bin's fill (record of the surviving mutants). The two cell-model generators of the own simulations (`scripts/gatesim` through Yosys, `scripts/fourstate` in Python for exact unknowns) overlap.
 - Every figure that rests on the register files' typical-only model is an estimate.
@@ -128,7 +130,7 @@ The test command is `make ci`, which `.ci/run` calls. It runs, side by side:
 - the slice's flow through detailed placement, which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply, then `scripts/check_floorplan.tcl` and `signoff run --early` on the placed slice,
 - the top's synthesis and `signoff run --early` on its netlist.
 
-`make` builds both levels to GDS. Each level's flow ends in a post-route round (`flow/scripts/eco.tcl`, flow variant `eco`), whose final database, netlist, SPEF and GDS in `build/*/results/asap7/*/eco` are the design. The slice's views (one session a corner) and its GDS go to `build/pbw_slice/views`, and the top takes one checked copy of that set, so it is placed, routed and merged on the same slice layout. `make signoff` then runs the sign-off of both levels and the own checks (`make checks`): the target checks of each level, the drop maps, the scan shift through every chain, the four-state reset run, the power-cycle run, flat timing with its comparison against the top's timing on the slice views, the UPF check and the proofs of the surviving mutants. `make -j3 signoff handoff` builds and checks everything from an empty `build/` in two and a half to three and a half hours on 15 cores (3 h 24 min in `clean_release13`).
+`make` builds both levels to GDS. Each level's flow ends in a post-route round (`flow/scripts/eco.tcl`, flow variant `eco`), whose final database, netlist, SPEF and GDS in `build/*/results/asap7/*/eco` are the design. The slice's views (one session a corner) and its GDS go to `build/pbw_slice/views`, and the top takes one checked copy of that set, so it is placed, routed and merged on the same slice layout. `make signoff` then runs the sign-off of both levels and the own checks (`make checks`): the target checks of each level, the drop maps, the scan shift through every chain, the four-state reset run, the power-cycle run, flat timing with its comparison against the top's timing on the slice views, the UPF check and the proofs of the surviving mutants. `make -j3 signoff handoff` builds and checks everything from an empty `build/` in two and a half to three and a half hours on 15 cores (3 h 34 min in `clean_release13_second`).
 
 `build/` holds everything that is built. Make it a link to a folder outside the checkout if you want results to survive a new checkout.
 
