@@ -132,3 +132,14 @@ Own checks
      - pass: setup +16.2 ps (SS), hold +11.1 ps (FF); hold across the slice ports at most 2.6 ps better on the views (``clean_release13``: 5.4 ps)
    * - drop maps and composite drop (drawn after the run)
      - pass (1.07% ``VDD_PB``, 1.11% ``VSS`` against 2.4%)
+
+Trial of a larger setup margin in the top's post-route round
+------------------------------------------------------------
+
+Scratch build ``eco_setup_trial``: the top's post-route round and final report of commit ``21699c6`` with ``PBW_ECO_SETUP_MARGIN=35`` on the make command line, on this run's routed top (its base stages copied), then ``signoff run signoff/pbw_top.toml --only slack`` and ``scripts/flat_sta/run_flat_sta.py`` in the functional mode ``func_on`` with the run's slice netlist and parasitics.
+
+- The round read setup +22.0 ps and hold +1.0 ps, as in the run, repaired the five endpoints under 35 ps by 18 threshold swaps (no new cells) to +36.0 ps, added 44 hold buffers and routed only new nets; the round took 37 minutes from its start to its database.
+- Sign-off's ``slack`` group: 45 of 45 items passed, setup +38.1 ps, hold +11.0 ps.
+- Flat timing, ``func_on``: setup +38.1 ps at SS, hold +11.0 ps at FF; hold across the slice ports at most 2.6 ps better on the views.
+
+Both are above release 1.2's margins (+23.8 ps on the views, +18.3 ps flat). The other groups of the sign-off, the other two modes of flat timing and the other own checks were not run on this trial. Commit ``flow/pbw_top/config.mk`` sets the margin to 35 ps for the next whole run.

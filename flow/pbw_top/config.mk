@@ -149,10 +149,13 @@ export POST_DETAIL_ROUTE_TCL = $(PBW_SCRIPTS)/route_eco.tcl
 # Post-route repair
 # flow/scripts/eco.tcl runs on the final database with its extracted
 # parasitics, as the flow variant eco. The flow clears HOLD_SLACK_MARGIN
-# before routing, so the round takes its own copy. Setup below 20 ps is
-# repaired, and hold repair keeps that much setup.
+# before routing, so the round takes its own copy. Setup below 35 ps is
+# repaired, and hold repair keeps that much setup: the release keeps release
+# 1.2's setup at SS (+23.8 ps on the views, +18.3 ps flat), and flat timing
+# read the top's setup 5.5 ps under the views in clean_release13_second,
+# whose round, at 20 ps, left +22.0 ps unrepaired.
 export PBW_ECO_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
-export PBW_ECO_SETUP_MARGIN = 20
+export PBW_ECO_SETUP_MARGIN = 35
 # The corner whose mean clock arrival the port budgets count from in that
 # round, as sign-off counts them at that corner alone: hold binds at the fast one.
 export PBW_ECO_BUDGET_CORNER = fast

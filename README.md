@@ -92,7 +92,7 @@ The RTL was frozen at commit `a9ad636`. Since then an RTL change needs a reason 
 
 `signoff/pending` is empty: in `clean_release13_second` every sign-off item of both levels and every own check passed. What remains open or weak:
 
-- Release 1.3 is not declared. Its setup floor, release 1.2's margins at the top (+23.8 ps on the views, +18.3 ps flat, at SS), is missed by 2.1 ps in `clean_release13_second` (+21.7 and +16.2 ps, `u_arbiter.request_q[4]` to `u_arbiter.grant_index[0]`). The top's post-route round repairs setup only under 20 ps and read +22.0 ps there, so it repaired none. A trial of the round with a 35 ps setup margin on that run's routed top is in the record of `clean_release13_second`; a whole clean run with the new margin has not been made.
+- Release 1.3 is not declared. Its setup floor, release 1.2's margins at the top (+23.8 ps on the views, +18.3 ps flat, at SS), is missed by 2.1 ps in `clean_release13_second` (+21.7 and +16.2 ps, `u_arbiter.request_q[4]` to `u_arbiter.grant_index[0]`). The top's post-route round repairs setup only under 20 ps and read +22.0 ps there, so it repaired none. The round's setup margin at the top is now 35 ps: on that run's routed top (trial `eco_setup_trial`, record of `clean_release13_second`) it swapped 18 cells' threshold, and sign-off's `slack` group then read setup +38.1 ps and hold +11.0 ps, flat timing in `func_on` +38.1 ps and +11.0 ps. A whole clean run with the new margin has not been made, so the release is not declared.
 - The shorter slice fills 54.7% after routing (54.65% in `clean_release13_second`), 0.3 point under the floorplan check's 55%.
 - `make` ran neither the hand-off nor the drop maps in `clean_release13_second`, because they follow the top's sign-off, which failed on its two stale pending rows; the maps were drawn afterwards with the same recipe, and the hand-off of the gated design was not collected. `make signoff` does not write the bump table again and compare it (`make top-bumps` does, separately).
 - Four slice gates (the pair registers of WK, RD, ST and EN, 812 bits) stay open at idle, because their enable is `~hold`; narrowing them needs a proof and was not done.
