@@ -127,7 +127,7 @@ The runs named in the last column are planned bench runs, RTL assertions and che
    * - P5
      - Threshold recovery has little to gain, because the standard cells leak about 0.05 mW a slice at the typical corner.
      - low
-     - No threshold swap in this release.
+     - No threshold recovery for leakage in this release. The top's post-route round does swap cells to a faster threshold where setup is under its margin (18 cells in ``clean_release13_third``, the block's SLVT share 11.0% to 11.1%).
      - the leakage by threshold flavour in the specification's power chapter
    * - P6
      - With the clock gates the placed slice fills 48.0% of its square core against the 53% target, because the gates replaced the enable multiplexers of about 3,000 registers.

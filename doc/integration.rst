@@ -471,7 +471,7 @@ One arc holds one table, and OpenSTA takes a conditional arc whose condition hol
 Measured figures
 ----------------
 
-Each row gives the figure and the run that measured it. The sign-off rows come from the whole ``make signoff`` from a clean checkout of run ``clean_signoff_third`` (commit ``0dcd05b``, under the release bars), the slice's from its development run, which that run repeated exactly. The last such run, ``clean_signoff_fourth`` (commit ``a2a1e7b``), repeated every figure of both levels and the delivered netlists and views exactly.
+Each row gives the figure and the run that measured it. The rows come from the whole ``make signoff`` from a clean checkout of run ``clean_release13_third`` (commit ``48ee8de``, release 1.3). Release 1.1's and release 1.2's figures are in the integration notes of their commits.
 
 .. list-table::
    :header-rows: 1
@@ -482,104 +482,116 @@ Each row gives the figure and the run that measured it. The sign-off rows come f
      - run
    * - sign-off, slice
      - SIGNOFF PASS
-     - SIGNOFF PASS, 29 checks, under ``--release``
-     - ``clean_signoff_third`` (commit ``0dcd05b``)
+     - SIGNOFF PASS, 28 checks in the run, 29 checks under ``--release`` on its build
+     - ``clean_release13_third`` (commit ``48ee8de``)
    * - sign-off, top
      - SIGNOFF PASS
-     - SIGNOFF PASS, 30 checks, under ``--release``
-     - ``clean_signoff_third`` (commit ``0dcd05b``)
+     - SIGNOFF PASS, 29 checks in the run, 30 checks under ``--release`` on its build
+     - ``clean_release13_third`` (commit ``48ee8de``)
    * - setup slack, slice, all modes and corners
      - at least 0
-     - +125.0 ps at SS
-     - ``slice_eco_first``
+     - +71.7 ps at SS
+     - ``clean_release13_third``
    * - hold slack, slice, all modes and corners
      - at least 0
-     - +14.8 ps at FF
-     - ``slice_eco_first``
+     - +13.2 ps at FF
+     - ``clean_release13_third``
    * - setup slack, top on the slice views
      - at least 0
-     - +23.8 ps at SS
-     - ``clean_signoff_third``
+     - +38.1 ps at SS
+     - ``clean_release13_third``
    * - hold slack, top on the slice views
      - at least 0
-     - +15.0 ps at FF
-     - ``clean_signoff_third``
+     - +11.0 ps at FF
+     - ``clean_release13_third``
    * - setup slack, flat across the hierarchy
      - at least 0
-     - +18.3 ps at SS
-     - ``clean_signoff_third``
+     - +38.1 ps at SS
+     - ``clean_release13_third``
    * - hold slack, flat across the hierarchy
      - at least 0
-     - +13.4 ps at FF, +37.7 ps at SS
-     - ``clean_signoff_third``
+     - +11.0 ps at FF, +24.8 ps at SS
+     - ``clean_release13_third``
+   * - clock-gating checks at the 378 gate enables, flat
+     - at least 0
+     - setup +90.3 ps at SS, hold +84.5 ps at FF
+     - ``clean_release13_third`` (``make flat-sta``)
    * - hold across the slice ports, views against flat timing
      - views at most 5 ps better
-     - worst slacks across the ports 4.4 ps better at SS, 2.7 ps at FF
-     - ``clean_signoff_third``
+     - worst slacks across the ports 2.6 ps better at SS, 1.5 ps at FF
+     - ``clean_release13_third``
    * - setup at the slice outputs in ``func_on``, views against flat timing
      - 
-     - up to 23.2 ps better at SS, 13.9 ps at FF (the fastest arc counts in the functional modes)
-     - ``clean_signoff_third`` (``make flat-sta``)
-   * - clock insertion delay of ``clk`` at the spine's registers
+     - up to 22.7 ps better at SS, 13.2 ps at FF (the fastest arc counts in the functional modes)
+     - ``clean_release13_third`` (``make flat-sta``)
+   * - clock insertion delay of ``clk`` at the spine's port registers
      - 
-     - mean 514.6 ps at SS, 317.3 ps at FF
-     - ``clean_signoff_third``
+     - mean 672.6 ps at SS, 389.6 ps at FF
+     - ``clean_release13_third``
    * - slice registers against the spine's mean clock arrival
      - within 58.8 ps
-     - 20.7 ps at SS, 28.3 ps at FF
-     - ``clean_signoff_third``
-   * - clock skew, the sign-off's figure
-     - 
-     - 57.8 ps
-     - ``clean_signoff_third``
+     - 15.8 ps at SS, 29.4 ps at FF
+     - ``clean_release13_third``
+   * - port skew at SS over the spine's 556 port registers, the sign-off's figure
+     - at most 58.8 ps
+     - 39.3 ps
+     - ``clean_release13_third``
    * - clock slew at TT
      - at most 60 ps
-     - 42.7 ps
-     - ``clean_signoff_third``
+     - 43.3 ps at the top, 26.8 ps in the slice
+     - ``clean_release13_third``
    * - power at the peak workload, slice (estimate)
-     - 
-     - 59.2 mW
-     - ``slice_eco_first``
+     - at most 38 mW
+     - 27.8 mW
+     - ``clean_release13_third``
    * - power at the peak workload, top (estimate)
+     - at most 315 mW
+     - 228.4 mW
+     - ``clean_release13_third``
+   * - idle power, slice and top (estimate)
      - 
-     - 482.2 mW
-     - ``clean_signoff_third``
+     - 18.1 mW and 147.8 mW
+     - ``clean_release13_third`` (``scripts/power/idle_power.sh``)
    * - static drop, slice ``VDD`` (estimate)
      - at most 0.6%
-     - 0.43%
-     - ``slice_eco_first``
+     - 0.26%
+     - ``clean_release13_third``
    * - static drop, slice ``VSS`` (estimate)
      - at most 0.6%
-     - 0.43%
-     - ``slice_eco_first``
+     - 0.26%
+     - ``clean_release13_third``
    * - static drop, top ``VDD`` (estimate)
      - at most 1.8%
-     - 0.62%
-     - ``clean_signoff_third``
+     - 0.39%
+     - ``clean_release13_third``
    * - static drop, top ``VDD_PB`` (estimate)
      - at most 1.8%
-     - 1.56%, 10.9 mV at ``u_slice_3``
-     - ``clean_signoff_third``
+     - 0.81%, 5.68 mV at ``u_slice_3``
+     - ``clean_release13_third``
    * - static drop, top ``VSS`` (estimate)
      - at most 1.8%
-     - 1.64%, 11.5 mV at ``u_slice_4``
-     - ``clean_signoff_third``
+     - 0.85%, 5.96 mV at ``u_slice_4``
+     - ``clean_release13_third``
+   * - static drop of both levels added at the cells, ``VDD_PB`` and ``VSS`` (estimate)
+     - at most 2.4%
+     - 1.07% and 1.11%
+     - ``clean_release13_third`` (``make ir-maps``)
    * - SLVT share
      - at most 28%
-     - 11.5% of the block, 12.3% of the slice
-     - ``clean_signoff_third``, ``slice_eco_first``
+     - 11.1% of the block, 12.0% of the slice
+     - ``clean_release13_third``
    * - placed instances without taps and fill
      - about 190,000
-     - 215,609 (24,303 a slice, 21,185 in the spine)
-     - ``clean_signoff_third``
+     - 180,003 (20,361 a slice, 17,115 in the spine)
+     - ``clean_release13_third``
    * - scan shift, every chain
      - pattern out unchanged
      - passes
-     - ``make scan-shift``
+     - ``make scan-shift`` in ``clean_release13_third``
    * - power cycle on the final netlists
      - no unknown into the spine or out of the block, workload matches the model
-     - three scenarios pass, up to 1,604 isolated cycles, 6,392 W beats after power-up
-     - ``make power-cycle``
+     - three scenarios pass, up to 1,604 isolated cycles, 6,392 W beats compared (4,344 after power-up)
+     - ``make power-cycle`` in ``clean_release13_third``
    * - W beats in the peak workload
      - at least 95%
      - 100%

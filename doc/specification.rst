@@ -651,7 +651,7 @@ Static drop scales with current, so 3% at 1.25 times the peak workload's power i
 Power
 ~~~~~
 
-Two power figures are in use. The requirements' estimate sized the first grid. The sign-off's figure comes from the workload on the final netlist and decides.
+Two power figures are in use. The requirements' estimate sized the first grid. The sign-off's figure comes from the workload on the final netlist and decides. The sign-off figures below are those of run ``clean_release13_third`` for release 1.3 and ``clean_signoff_fourth`` for release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -668,10 +668,10 @@ Two power figures are in use. The requirements' estimate sized the first grid. T
      - 59.2 mW (51.5 mW of macros)
      - 8.3 mW
      - 482.2 mW
-   * - sign-off, release 1.3 candidate
+   * - sign-off, release 1.3
      - 27.8 mW (25.2 mW of macros)
-     - 6.1 mW
-     - 228.8 mW
+     - 6.0 mW
+     - 228.4 mW
 
 The estimate gives each 64x64 macro 1.5 mW and each 128x64 macro 2.0 mW. The sign-off takes the register files' own Liberty power, which is a typical-only view, and adds the same 1.5 mW and 2.0 mW to each instance as the limits' per-macro estimate (``macro_mw``), so 14 mW of every slice's figure is that estimate whatever the register files do. The power and drop figures are estimates for as long as the register files have no other view.
 
@@ -691,15 +691,15 @@ The register files' Liberty charges 1.345 pJ on every edge of each clock pin, wh
      - 14.00
    * - clock tree and clock gates
      - 4.09
-     - 1.60
+     - 1.56
    * - registers
      - 3.29
      - 0.79
    * - combinational
      - 0.36
-     - 0.28
+     - 0.29
 
-A slice leaks about 1.07 mW at the typical corner, of which the register files leak 1.03 mW and the standard cells 42.8 uW in release 1.2 (LVT 12.0, RVT 1.3, SLVT 29.5 uW) and 40.4 uW in release 1.3 (LVT 14.9, RVT 1.1, SLVT 24.4 uW). A threshold swap would therefore recover almost nothing, and none is made.
+A slice leaks about 1.07 mW at the typical corner, of which the register files leak 1.03 mW and the standard cells 42.8 uW in release 1.2 (LVT 12.0, RVT 1.3, SLVT 29.5 uW) and 40.6 uW in release 1.3 (LVT 15.0, RVT 1.1, SLVT 24.5 uW). A threshold swap would therefore recover almost nothing, and none is made.
 
 Bumps
 ~~~~~

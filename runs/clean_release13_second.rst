@@ -143,3 +143,5 @@ Scratch build ``eco_setup_trial``: the top's post-route round and final report o
 - Flat timing, ``func_on``: setup +38.1 ps at SS, hold +11.0 ps at FF; hold across the slice ports at most 2.6 ps better on the views.
 
 Both are above release 1.2's margins (+23.8 ps on the views, +18.3 ps flat). The other groups of the sign-off, the other two modes of flat timing and the other own checks were not run on this trial. Commit ``flow/pbw_top/config.mk`` sets the margin to 35 ps for the next whole run.
+
+The whole run with that margin is ``clean_release13_third`` (record of the third whole sign-off of the gated design), whose sign-off figures equal this trial's.

@@ -290,10 +290,12 @@ The first CI run of the gated design failed its floorplan check: the clock gates
 
 Three changes followed ``clean_release13``: late register gates at the top hang one buffer higher on their branch, the post-route round counts the port budgets from the fast corner's mean clock arrival as sign-off does (record of the port budgets in the post-route round), and the slice's clock port drives one buffer beside its pin. The whole run of that commit from a clean checkout, ``clean_release13_second``, is recorded on its own (record of the second whole sign-off of the gated design). Every sign-off item of both levels and every own check passed; the top's hold reads +11.1 ps, its port skew 39.3 ps, and the views read hold across the slice ports at most 2.6 ps better than flat. Its top's setup at SS fell to +21.7 ps on the views and +16.2 ps flat, under release 1.2's margins.
 
+The whole run of that commit's successor with the top's post-route round repairing setup under 35 ps instead of 20 ps, ``clean_release13_third`` (commit ``48ee8de``), is recorded on its own (record of the third whole sign-off of the gated design). Both levels gave SIGNOFF PASS in the run and again under ``--release`` on its build, every own check passed, and the top's setup at SS rose to +38.1 ps on the views and flat, with hold +11.0 ps. Release 1.3 is declared on that run.
+
 Targets of the release
 ----------------------
 
-Figures of ``clean_release13_second``.
+Figures of ``clean_release13_third``; release 1.2's in brackets.
 
 .. list-table::
    :header-rows: 1
@@ -302,28 +304,30 @@ Figures of ``clean_release13_second``.
      - figure
      - met
    * - ``pbw_slice`` at most 38 mW at the peak workload
-     - 27.81 mW
+     - 27.81 mW (59.24 mW)
      - yes
    * - ``pbw_top`` at most 315 mW
-     - 228.42 mW
+     - 228.42 mW (482.20 mW)
      - yes
    * - top setup no lower than +23.8 ps on the views and +18.3 ps flat, at SS
-     - +21.7 ps and +16.2 ps
-     - no, by 2.1 ps
+     - +38.1 ps and +38.1 ps
+     - yes
    * - slice setup at least +20 ps, clock-gating checks included
-     - +71.7 ps; gate enables +90.4 ps flat
+     - +71.7 ps; gate enables +90.3 ps flat (worst of every mode and corner, at SS; hold +84.5 ps at FF)
      - yes
    * - hold at least +10 ps at FF, both levels, views and flat
-     - slice +13.2 ps, top +11.1 ps on the views and flat
+     - slice +13.2 ps, top +11.0 ps on the views and flat
      - yes
    * - SLVT share no higher than release 1.2's
-     - slice 12.0% (12.3%), block 11.0% (11.5%)
+     - slice 12.0% (12.3%), block 11.1% (11.5%)
      - yes
    * - every own check passing
-     - all pass
+     - all pass, in the run
      - yes
    * - SIGNOFF PASS at both levels from a clean checkout
-     - both levels' items all pass; the run's verdicts failed only on the two pending rows it made stale, and both levels passed under ``--release`` on the same build once the rows were removed
-     - yes, see the record
+     - SIGNOFF PASS at both levels in the run (``--record``) and under ``--release`` on its build
+     - yes
 
-Not run by make in ``clean_release13`` and ``clean_release13_second``: the drop maps and the hand-off, which follow the top's sign-off (the maps were drawn afterwards from the runs' voltage tables; no hand-off of the gated design was collected).
+Idle power, no target (`scripts/power/idle_power.sh` on the run's final netlists, after the run): 18.07 mW a slice (59.25 mW) and 147.76 mW for the top (480.53 mW).
+
+``clean_release13`` and ``clean_release13_second`` did not run the drop maps and the hand-off by make, because the top's sign-off failed there on stale pending rows; ``clean_release13_third`` ran both.

@@ -2,87 +2,93 @@
 
 Ouistreham-PBW is the parameter-buffer writer of a tile-based mobile GPU. It takes one binned primitive a cycle from the front end, encodes a strip-continue, swap or restart code for every bin that the primitive covers, and writes a control list for each of the 512 screen bins into memory over a 128-bit AXI4 write master. It is built in ASAP7 at 850 MHz as eight placements of one hardened slice (`pbw_slice`, 64 bins and eight register-file macros each) beside a spine (`pbw_top`) that broadcasts primitives, hands out block pointers and merges the slices' bursts. The slices sit on a switched rail (`VDD_PB`) and the spine on the GPU rail (`VDD`).
 
-![Routed top, run clean_release13_second](doc/images/pbw_top_routed.png)
+![Routed top, run clean_release13_third](doc/images/pbw_top_routed.png)
 
-The picture shows the routed top of run `clean_release13_second` (`make top-picture` on that build; 442.368 x 221.4 um): four slices below and four mirrored slices above the spine, drawn as their abstracts, and the spine's cells coloured by unit (input and broadcast, allocator, arbiter and merge, AXI master, ring and crossings, power control and clock gates, clamps).
+The picture shows the routed top of run `clean_release13_third` (`make top-picture` on that build; 442.368 x 221.4 um): four slices below and four mirrored slices above the spine, drawn as their abstracts, and the spine's cells coloured by unit (input and broadcast, allocator, arbiter and merge, AXI master, ring and crossings, power control and clock gates, clamps).
 
-Release 1.2 is the signed-off design. The current commits are release 1.3's candidate, the same design with its clocks gated for power and its slice 6.48 um shorter (103.68 x 97.2 um), because the gates removed a tenth of the slice's cell area and left it under its 53% utilization target. The last whole run from a clean checkout (`clean_release13_second`, commit `5c6177a`) passed every sign-off item at both levels and every own check: its only failed items were the two pending rows that it made stale, and both levels then passed again on the same build under `--release` from commit `c2efcb8` (figures below). Release 1.3 is still not declared, because the top's setup at SS, +21.7 ps on the views and +16.2 ps flat, is 2.1 ps under release 1.2's margins (+23.8 and +18.3 ps), which the release is to keep (open items below).
+**Release 1.3** is the signed-off design, at commit `48ee8de`: the build of `clean_release13_third` (`make -k -j3 signoff handoff SIGNOFF_RELEASE=--record SIGNOFF_JOBS=4` from a clean checkout of that commit with an empty `HOME`, 4 h 5 min), whose sign-off gave SIGNOFF PASS at both levels (slice 28 checks, top 29 checks; the `record` check does not apply under `--record`) and in which every own check passed. Commit `6a577e0` committed the run's recorded figures, and both levels' sign-off then ran again on the same build under `--release`: SIGNOFF PASS `pbw_slice` (29 checks) and SIGNOFF PASS `pbw_top` (30 checks), the `record` check within its limits at both levels. Release 1.3 is release 1.2's design with its clocks gated for power (section below) and its slice 6.48 um shorter (103.68 x 97.2 um), because the gates removed a tenth of the slice's cell area and left it under its 53% utilization target.
 
 **Release 1.2** is the design at commit `a2a1e7b`, the build of `clean_signoff_fourth` (`make signoff` from a clean checkout at commit `a2a1e7b` with an empty `HOME`, `make -k -j3 signoff handoff SIGNOFF_RELEASE=--release`, 2 h 29 min), whose sign-off ran with `signoff run --release` at both levels and passed (slice 29 checks, top 30 checks). Its layout, netlists and views are those of release 1.1; it adds the final stage's dependence on the route in the Makefile and the formal proofs of the beat credit and the slice clock stop.
 
 **Release 1.1** is the design at commit `0dcd05b`, the build of `clean_signoff_third`, whose sign-off ran with `signoff run --release` at both levels and passed (slice 29 checks, top 30 checks). It differs from release 1.0 (commit `626d2b1`, run `clean_signoff`, also passed under `--release`) by the measured timing views, the slice clock pins' driver and the AXI master's registered beat credit.
 
+Release 1.2 stays buildable: `git checkout a2a1e7b` in a fresh clone, then `make -k -j3 signoff handoff SIGNOFF_RELEASE=--release`, as `clean_signoff_fourth` ran it. The sign-off compares its figures with that commit's own `runs/signoff.csv`. Release 1.3 builds the same way from commit `6a577e0`, which is the release's commit `48ee8de` with the run's recorded figures in `runs/signoff.csv`, with `SIGNOFF_RELEASE=--release`.
+
 ## Release 1.3: power
 
-Release 1.2 clocked every register file and every register in every cycle, so it drew 59.2 mW a slice, 51.5 mW of it in the register files, and as much at idle as at the peak workload. Release 1.3 gates each register-file bank's read and write clocks by its access, and about 94% of the slice's flops and 70% of the spine's behind 60 register gates written in the RTL through the project's clock-gate wrapper. The run record of the power recovery (`runs/power_recovery.rst`) gives the breakdown, the duty, the changes and the clock-tree and ECO work. The figures below are from the sign-off runs of each release's build, except idle power, which comes from `make power-idle` on the final netlists.
+Release 1.2 clocked every register file and every register in every cycle, so it drew 59.2 mW a slice, 51.5 mW of it in the register files, and as much at idle as at the peak workload. Release 1.3 gates each register-file bank's read and write clocks by its access, and about 94% of the slice's flops and 70% of the spine's behind 60 register gates written in the RTL through the project's clock-gate wrapper. The run record of the power recovery gives the breakdown, the duty, the changes and the clock-tree and ECO work; the record of `clean_release13_third` gives this release's run.
 
-| figure | release 1.2 | gated, shorter slice (`clean_release13`) | gated, shorter slice (`clean_release13_second`) |
-|---|---|---|---|
-| `pbw_slice`, peak workload | 59.24 mW | 27.80 mW | 27.81 mW |
-| `pbw_slice`, register files (Liberty part and estimate) | 37.49 + 14.00 mW | 11.17 + 14.00 mW | 11.17 + 14.00 mW |
-| `pbw_slice`, clock tree, registers, combinational (sign-off's groups) | 4.09, 3.29, 0.36 mW | 1.55, 0.79, 0.29 mW | 1.56, 0.79, 0.29 mW |
-| `pbw_slice`, leakage at TT | 1.07 mW | 1.07 mW | 1.07 mW |
-| `pbw_slice`, idle | 59.25 mW | 18.06 mW | 18.07 mW |
-| `pbw_top`, peak workload | 482.20 mW | 228.36 mW | 228.42 mW |
-| `pbw_top`, idle | 480.53 mW | 147.73 mW | 147.75 mW |
-| `pbw_slice` setup and hold, worst over modes and corners | +125.0 ps, +14.8 ps | +81.3 ps, +15.0 ps | +71.7 ps, +13.2 ps |
-| `pbw_slice` SLVT share, placed cells | 12.3%, 24,303 | 11.9%, 20,468 | 12.0%, 20,353 |
-| `pbw_slice` outline, utilization | 103.68 um square, 54.4% | 103.68 x 97.2 um, 54.7% | 103.68 x 97.2 um, 54.7% |
-| `pbw_slice` static drop | 0.43% | 0.26% | 0.26% |
-| `pbw_top` static drop, `VDD`, `VDD_PB`, `VSS` | 0.62%, 1.56%, 1.64% | 0.36%, 0.81%, 0.85% | 0.39%, 0.81%, 0.85% |
-| both levels' drop added at the cells (own figure, `scripts/ir_compose.py`), `VDD_PB`, `VSS`, against 2.4% | 1.99%, 2.06% | 1.07%, 1.11% | 1.07%, 1.11% |
-| setup at SS, top on the slice views and flat | +23.8 ps, +18.3 ps | +47.2 ps, +47.2 ps | +21.7 ps, +16.2 ps |
-| hold at FF, top on the slice views (sign-off) and flat | +15.0 ps, +13.4 ps | -1.9 ps (one input endpoint), +10.9 ps | +11.1 ps, +11.1 ps |
-| port skew at SS, top | within 58.8 ps | 77.4 ps on 34 AW slot registers | 39.3 ps |
-| hold across the slice ports, views better than flat by (own check allows 5 ps) | 2.7 ps | 5.4 ps | 2.6 ps |
-| clock-gating checks at the 378 gate enables, flat (setup at SS, hold at FF) | | +114.9 ps, +45.9 ps | +90.4 ps, +84.5 ps |
-| instances without taps and fill | 215,609 | 181,101 | 180,001 |
-| SLVT share of the block | 11.5% | 10.9% | 11.0% |
-| registers behind a gate | 8 slice clock gates only | slice 94%, spine 70% | slice 94%, spine 70% |
-| sign-off | SIGNOFF PASS both levels | slice PASS; top FAIL (`slack`, `clocks`) | SIGNOFF PASS both levels under `--release` on the run's build |
+| figure | release 1.2 (`clean_signoff_fourth`, `rel12_rebuild`) | release 1.3 (`clean_release13_third`) |
+|---|---|---|
+| `pbw_slice`, peak workload | 59.24 mW | 27.81 mW |
+| `pbw_slice` at peak, register files (Liberty part and estimate) | 37.49 + 14.00 mW | 11.17 + 14.00 mW |
+| `pbw_slice` at peak, clock tree, registers, combinational (sign-off's groups) | 4.09, 3.29, 0.36 mW | 1.56, 0.79, 0.29 mW |
+| `pbw_slice`, leakage at TT (of it the standard cells) | 1.07 mW (42.8 uW) | 1.07 mW (40.6 uW) |
+| `pbw_slice`, idle | 59.25 mW | 18.07 mW |
+| `pbw_slice` at idle, register files, clock tree, registers, combinational | 51.63, 4.11, 3.46, 0.05 mW | 15.03, 1.90, 1.11, 0.04 mW |
+| `pbw_top`, peak workload | 482.20 mW | 228.42 mW |
+| spine at peak, clock tree, registers, combinational (total without the slices) | 3.33, 3.40, 1.53 mW (8.26 mW) | 2.75, 1.65, 1.57 mW (5.97 mW) |
+| spine, leakage at TT | 19.8 uW | 14.4 uW |
+| `pbw_top`, idle | 480.53 mW | 147.76 mW |
+| spine at idle, clock tree, registers, combinational | 3.33, 3.18, 0.03 mW | 2.23, 0.98, 0.01 mW |
+| `pbw_slice` setup and hold, worst over modes and corners | +125.0 ps, +14.8 ps | +71.7 ps, +13.2 ps |
+| setup at SS, top on the slice views and flat | +23.8 ps, +18.3 ps | +38.1 ps, +38.1 ps |
+| hold at FF, top on the slice views (sign-off) and flat | +15.0 ps, +13.4 ps | +11.0 ps, +11.0 ps |
+| clock-gating checks at the 378 gate enables, flat, every mode (setup at SS, hold at FF) | | +90.3 ps, +84.5 ps |
+| `pbw_slice` SLVT share, placed cells | 12.3%, 24,303 | 12.0%, 20,353 |
+| SLVT share of the block | 11.5% | 11.1% |
+| `pbw_slice` outline, utilization | 103.68 um square, 54.4% | 103.68 x 97.2 um, 54.7% |
+| `pbw_slice` static drop | 0.43% | 0.26% |
+| `pbw_top` static drop, `VDD`, `VDD_PB`, `VSS` | 0.62%, 1.56%, 1.64% | 0.39%, 0.81%, 0.85% |
+| both levels' drop added at the cells (own figure, `scripts/ir_compose.py`), `VDD_PB`, `VSS`, against 2.4% | 1.99%, 2.06% | 1.07%, 1.11% |
+| port skew at SS, top | within 58.8 ps | 39.3 ps |
+| hold across the slice ports, views better than flat by (own check allows 5 ps) | 2.7 ps | 2.6 ps |
+| instances without taps and fill | 215,609 | 180,003 |
+| registers behind a gate | 8 slice clock gates only | slice 94%, spine 70% |
+| sign-off | SIGNOFF PASS both levels under `--release` | SIGNOFF PASS both levels, under `--record` in the run and under `--release` on its build |
 
-The targets of this release are at most 38 mW a slice and 315 mW for the top at the peak workload, with release 1.2's timing floors. Release 1.2's figures are from `rel12_rebuild` (a fresh clone of release 1.2 built again on this machine, SIGNOFF PASS at both levels, equal to `clean_signoff_fourth`). Peak power, drop and timing come from each build's sign-off runs, idle power from `scripts/power/idle_power.sh` on its final netlists, the composite drop from `scripts/ir_compose.py`. The records of the power recovery, of `clean_release13` and of `clean_release13_second` give the details. The gated build with the square slice (`gated_top_second`, 27.84 mW and 228.82 mW) is in the record of the power recovery.
+The targets of this release were at most 38 mW a slice and 315 mW for the top at the peak workload, with release 1.2's timing floors; all are met (record of the power recovery, targets of the release). Release 1.2's figures are from `rel12_rebuild` (a fresh clone of release 1.2 built again on this machine, SIGNOFF PASS at both levels, equal to `clean_signoff_fourth`). Peak power, drop and timing come from each build's sign-off runs, the groups from `scripts/power/breakdown.py` on them, idle power from `scripts/power/idle_power.sh` on each build's final netlists (after the run), the composite drop from `scripts/ir_compose.py`. The idle groups count the register files' leakage and per-macro estimate with them; the estimate is 14 mW of each slice's figure in both releases. The intermediate gated builds (`gated_top_second`, `clean_release13`, `clean_release13_second`) are in the records of the power recovery and of those runs.
 
-The drop maps in `doc/images` are those of `clean_release13_second`, drawn after the run with the recipe of `make ir-maps` from its voltage tables; the composite maps `doc/images/pbw_top_ir_vdd_pb_composite.png` and `doc/images/pbw_top_ir_vss_composite.png` are red at 16.8 mV (2.4%). `doc/images/pbw_slice_routed.png` is the routed slice of the same run (`make slice-picture`).
-
-Release 1.2 stays buildable: `git checkout a2a1e7b` in a fresh clone, then `make -k -j3 signoff handoff SIGNOFF_RELEASE=--release`, as `clean_signoff_fourth` ran it. The sign-off compares its figures with that commit's own `runs/signoff.csv`.
+The drop maps in `doc/images` are those of `clean_release13_third` (`make ir-maps` in the run); the composite maps `doc/images/pbw_top_ir_vdd_pb_composite.png` and `doc/images/pbw_top_ir_vss_composite.png` are red at 16.8 mV (2.4%). `doc/images/pbw_slice_routed.png` is the routed slice of the same run (`make slice-picture` on its build).
 
 ## Targets and results
 
-The table is release 1.2's, from `clean_signoff_fourth`, the signed-off design; the release 1.3 candidate's figures are in the section above until a whole run signs it off.
+The table is release 1.3's, from `clean_release13_third` (commit `48ee8de`). Release 1.2's table is in its commit's README.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, slice | 1.176 ns | setup +125.0 ps, hold +14.8 ps (FF) over all modes and corners, extracted | `slice_eco_first` |
-| core clock at SS, top on the slice views | 1.176 ns | setup +23.8 ps (SS, the `axi_awready` input), hold +15.0 ps (FF) over all modes and corners, extracted | `clean_signoff_fourth` |
-| core clock, flat across the hierarchy | 1.176 ns | setup +18.3 ps at SS, hold +13.4 ps at FF, every mode; hold across the slice ports +13.4 ps | `clean_signoff_fourth`, `make flat-sta` |
-| top's timing on the slice views against flat timing | agree within a few ps across the slice ports | hold no more than 5 ps better on the views (2.7 ps at FF on the worst slack across the ports); setup at the slice outputs better on the views in the functional modes, by design | `clean_signoff_fourth`, `make flat-sta` |
-| slice ports against the spine's clock | within 5% of the period (58.8 ps) | slice registers 20.7 ps from the spine's mean at SS, 28.3 ps at FF | `clean_signoff_fourth`, `scripts/check_top.tcl` |
-| clock slew at the registers, TT | at most 60 ps | 42.7 ps | `clean_signoff_fourth` |
-| SLVT share | at most 28% | 11.5% of the block, 12.3% in the slice | `clean_signoff_fourth`, `slice_eco_first` |
-| slice utilization | 53% | 54.4% of the core after routing | `slice_eco_first` |
-| outline | slice at most 10,750 um2, die at most 103,674 um2 | 103.68 um square (10,749.5 um2); 442.368 x 234.36 um (103,673 um2) | `slice_eco_first`, `clean_signoff_fourth` |
-| channels between slices | at most 10 um | 6.048 um | `clean_signoff_fourth` |
-| placement | slices in two rows of four, upper row mirrored, ports on the spine side | as specified, checked by `scripts/check_top.tcl` | `clean_signoff_fourth` |
-| routing layers | slices to M6, spine to M7, M8 and M9 for power | no signal wire above M6 in the slice or above M7 at the top | `slice_eco_first`, `clean_signoff_fourth` |
-| placed instances | about 190,000 | 215,609 without taps and fill (24,303 a slice with its macros, 21,185 in the spine); the specification's size section explains the difference | `clean_signoff_fourth` |
-| scan chains | 10 chains, none across a rail or a clock | 8 x 3,241 flops in the slices, 3,044 on `clk` and 300 on `ring_clk` in the spine; every chain shifts in simulation | `make scan-shift` |
+| core clock at SS, slice | 1.176 ns | setup +71.7 ps, hold +13.2 ps (FF) over all modes and corners, extracted | `clean_release13_third` |
+| core clock at SS, top on the slice views | 1.176 ns | setup +38.1 ps (SS, `u_power_control.hold` to `u_merge.merged_data[110]`), hold +11.0 ps (FF) over all modes and corners, extracted | `clean_release13_third` |
+| core clock, flat across the hierarchy | 1.176 ns | setup +38.1 ps at SS, hold +11.0 ps at FF, every mode; hold across the slice ports +16.0 ps; clock-gating checks +90.3 ps (setup, SS) and +84.5 ps (hold, FF) | `clean_release13_third`, `make flat-sta` |
+| top's timing on the slice views against flat timing | agree within a few ps across the slice ports | hold no more than 5 ps better on the views (2.6 ps at SS on the worst slack across the ports); setup at the slice outputs better on the views in the functional modes, by design | `clean_release13_third`, `make flat-sta` |
+| slice ports against the spine's clock | within 5% of the period (58.8 ps) | sign-off's port skew 39.3 ps at SS over the spine's 556 port registers; slice registers at most 15.8 ps from the spine's mean at SS, 29.4 ps at FF | `clean_release13_third`, `scripts/check_top.tcl` |
+| clock slew at the registers, TT | at most 60 ps | 43.3 ps at the top, 26.8 ps in the slice | `clean_release13_third` |
+| SLVT share | at most 28% | 11.1% of the block, 12.0% in the slice | `clean_release13_third` |
+| slice utilization | 53% | 54.7% of the core after routing (54.65%) | `clean_release13_third` |
+| outline | slice at most 10,750 um2, die at most 103,674 um2 | 103.68 x 97.2 um (10,077.7 um2); 442.368 x 221.4 um (97,940 um2) | `clean_release13_third` |
+| channels between slices | at most 10 um | 6.048 um | `clean_release13_third` |
+| placement | slices in two rows of four, upper row mirrored, ports on the spine side | as specified, checked by `scripts/check_top.tcl` | `clean_release13_third` |
+| routing layers | slices to M6, spine to M7, M8 and M9 for power | no signal wire above M6 in the slice or above M7 at the top | `clean_release13_third` |
+| placed instances | about 190,000 | 180,003 without taps and fill (20,361 a slice with its macros, 17,115 in the spine); the specification's size section explains the difference | `clean_release13_third` |
+| scan chains | 10 chains, none across a rail or a clock | 8 x 3,242 flops in the slices, 3,039 on `clk` and 300 on `ring_clk` in the spine; every chain shifts in simulation | `make scan-shift` in `clean_release13_third` |
 | W beats in the peak workload | at least 95% | 100% | bench `test=workload` |
 | slice encode rate | at least 98% | 100% | bench `test=encode_rate` |
 | close latency | at most 14 cycles | 12 cycles on all eight slices | bench `test=latency` |
-| static IR drop, slice share | 0.6% at the workload's power | 0.43% on `VDD` and on `VSS` at 59.2 mW | `slice_eco_first` |
-| static IR drop, top share | 1.8% | `VDD` 0.62%, `VDD_PB` 1.56%, `VSS` 1.64% at 482.2 mW | `clean_signoff_fourth` |
-| power cycle on the final netlists | no unknown into the spine or out of the block, workload against the model after power-up | three scenarios pass: no unknown in up to 1,604 isolated cycles on 13,400 spine pins and 222 outputs, 6,392 W beats against the model | `make power-cycle` |
-| four-state reset | no control output unknown after reset | passes on the RTL and on the final netlists | `make fourstate` |
-| isolation in the UPF | every slice output reaches the spine through a clamp of the UPF, on `VDD` | 1,232 output bits, each through its clamp | `make upf-check` |
-| coverage and mutants | 90% lines and branches | top: 99.5% lines, 99.4% branches, mutants 96.7% (29 of 30) and 75% of control mutants; slice: 100% and 100%, mutants 96.7% and 95%; six of the survivors proved equivalent by `make formal`, one (103) caught there by a property check of the slice clock stop, one (26) argued | sign-off runs, record of the surviving mutants |
-| sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS, 29 checks; top: SIGNOFF PASS, 30 checks; both under `--release`; every own check passes | `clean_signoff_fourth` (`make signoff`, commit `a2a1e7b`) |
+| power at the peak workload | slice at most 38 mW, top at most 315 mW | 27.81 mW and 228.42 mW (estimates: the register files' model is typical-only) | `clean_release13_third` |
+| static IR drop, slice share | 0.6% at the workload's power | 0.26% on `VDD` and on `VSS` at 27.81 mW | `clean_release13_third` |
+| static IR drop, top share | 1.8% | `VDD` 0.39%, `VDD_PB` 0.81%, `VSS` 0.85% at 228.4 mW | `clean_release13_third` |
+| static IR drop, both levels added at the cells (own figure) | 2.4% at the workload's power | `VDD_PB` 1.07%, `VSS` 1.11%, `VDD` 0.39% | `clean_release13_third`, `make ir-maps` |
+| power cycle on the final netlists | no unknown into the spine or out of the block, workload against the model after power-up | three scenarios pass: no unknown in up to 1,604 isolated cycles on 13,482 spine pins and 222 outputs, 6,392 W beats against the model | `make power-cycle` in `clean_release13_third` |
+| four-state reset | no control output unknown after reset | passes on the RTL and on the final netlists | `make fourstate` in `clean_release13_third` |
+| isolation in the UPF | every slice output reaches the spine through a clamp of the UPF, on `VDD` | 1,232 output bits, each through its clamp | `make upf-check` in `clean_release13_third` |
+| coverage and mutants | 90% lines and branches | top: 99.55% lines, 99.36% branches, mutants 100% (30 of 30) and 75% of control mutants; slice: 100% and 100%, mutants 96.7% and 95%; `make formal` proves 10 of 10 (survivors proved equivalent, the beat credit, the slice clock stop, the configuration take), one survivor (26) argued | sign-off runs of `clean_release13_third`, record of the surviving mutants |
+| sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS, 28 checks under `--record`, 29 checks under `--release`; top: SIGNOFF PASS, 29 checks under `--record`, 30 checks under `--release`; every own check passes | `clean_release13_third` (`make signoff`, commit `48ee8de`) |
 
 Figures that rest on the register files' typical-only model (their power, the drop and the paths through them, and the slice's SS and FF views) are estimates.
 
 ## Hand-off
 
-`make handoff` (run in `clean_signoff_fourth`, commit `a2a1e7b`) collects, for `pbw_slice` and for `pbw_top`, in `build/handoff/`: GDS, LEF abstract, Liberty at SS, TT and FF, netlist, SPEF per corner, SDC per mode, the UPF, the drop maps of `VDD`, `VDD_PB` and `VSS` with the sign-off run that made them, the power-cycle log, each Liberty view's table of measured arcs and the setup views. A manifest gives each file's SHA-256, the commit and the run, and marks the estimates. The Liberty views' setup, hold and clock-to-output arcs are measured tables over the clock pin's slew, the input's slew and the load (`flow/scripts/view_arcs.tcl`); in the functional modes they time the outputs on their fastest paths, so setup there reads early by the spread between the slowest and the fastest path (up to 164 ps at the top's `axi_awaddr` bits at SS in the views of `clean_signoff_third`), and each view therefore comes with a setup view of the slowest arcs only (`*_setup.lib`, `flow/scripts/setup_view.py`), to be read for setup while the plain view serves hold. No tool here reads the UPF: `scripts/upf_check.py` holds its isolation strategy against the final netlist, and the integration notes say what that does not cover. The flow's own LVS does not run; the sign-off's `lvs` group traces the GDS's metal and vias to the cells' pins. The integration notes (`doc/integration.rst`) are written for the SoC team.
+`make handoff` (run in `clean_release13_third`, commit `48ee8de`; before it in `clean_signoff_fourth` for release 1.2) collects, for `pbw_slice` and for `pbw_top`, in `build/handoff/`: GDS, LEF abstract, Liberty at SS, TT and FF, netlist, SPEF per corner, SDC per mode, the UPF, the drop maps of `VDD`, `VDD_PB` and `VSS` with the sign-off run that made them, the power-cycle log, each Liberty view's table of measured arcs and the setup views. A manifest gives each file's SHA-256, the commit and the run, and marks the estimates. The manifest of `clean_release13_third` names the commit with a dirty tree, because its `--record` sign-off had rewritten `runs/signoff.csv` in the checkout before the hand-off ran; no other file differed. The Liberty views' setup, hold and clock-to-output arcs are measured tables over the clock pin's slew, the input's slew and the load (`flow/scripts/view_arcs.tcl`); in the functional modes they time the outputs on their fastest paths, so setup there reads early by the spread between the slowest and the fastest path (up to 164 ps at the top's `axi_awaddr` bits at SS in the views of `clean_signoff_third`), and each view therefore comes with a setup view of the slowest arcs only (`*_setup.lib`, `flow/scripts/setup_view.py`), to be read for setup while the plain view serves hold. No tool here reads the UPF: `scripts/upf_check.py` holds its isolation strategy against the final netlist, and the integration notes say what that does not cover. The flow's own LVS does not run; the sign-off's `lvs` group traces the GDS's metal and vias to the cells' pins. The integration notes are written for the SoC team.
 
 ## RTL freeze
 
@@ -90,15 +96,15 @@ The RTL was frozen at commit `a9ad636`. Since then an RTL change needs a reason 
 
 ## Open items
 
-`signoff/pending` is empty: in `clean_release13_second` every sign-off item of both levels and every own check passed. What remains open or weak:
+`signoff/pending` is empty: in `clean_release13_third` every sign-off item of both levels and every own check passed, and release 1.3 is declared on it. What remains open or weak:
 
-- Release 1.3 is not declared. Its setup floor, release 1.2's margins at the top (+23.8 ps on the views, +18.3 ps flat, at SS), is missed by 2.1 ps in `clean_release13_second` (+21.7 and +16.2 ps, `u_arbiter.request_q[4]` to `u_arbiter.grant_index[0]`). The top's post-route round repairs setup only under 20 ps and read +22.0 ps there, so it repaired none. The round's setup margin at the top is now 35 ps: on that run's routed top (trial `eco_setup_trial`, record of `clean_release13_second`) it swapped 18 cells' threshold, and sign-off's `slack` group then read setup +38.1 ps and hold +11.0 ps, flat timing in `func_on` +38.1 ps and +11.0 ps. A whole clean run with the new margin has not been made, so the release is not declared.
-- The shorter slice fills 54.7% after routing (54.65% in `clean_release13_second`), 0.3 point under the floorplan check's 55%.
-- `make` ran neither the hand-off nor the drop maps in `clean_release13_second`, because they follow the top's sign-off, which failed on its two stale pending rows; the maps were drawn afterwards with the same recipe, and the hand-off of the gated design was not collected. `make signoff` does not write the bump table again and compare it (`make top-bumps` does, separately).
+- The shorter slice fills 54.7% after routing (54.65% in `clean_release13_third`), 0.35 point under the floorplan check's bound of 55% (53% +- 2).
+- `make signoff` does not write the bump table again and compare it (`make top-bumps` does, separately, and was not run in `clean_release13_third`).
 - Four slice gates (the pair registers of WK, RD, ST and EN, 812 bits) stay open at idle, because their enable is `~hold`; narrowing them needs a proof and was not done.
-- The post-route round stops now and then on DRT-1231 and then routes the whole level again from the guides (about 25 minutes for the slice and 40 for the top): in both builds of the square slice, and in the slice of `clean_release13_second`; `clean_release13` did not hit it.
+- The post-route round stops now and then on DRT-1231 and then routes the whole level again from the guides (about 25 minutes for the slice and 40 for the top): in both builds of the square slice, and in the slice of `clean_release13_second` and `clean_release13_third`; `clean_release13` did not hit it.
+- The top's post-route round repairs hold to 15 ps before extraction; after extraction the top reads +11.0 ps at FF (`clean_release13_third`), 1 ps above the release's hold floor of +10 ps. The round times its new buffers on estimated wires, which is the likely cause; it was not measured.
 
-- In release 1.2 the top's worst setup path is the `axi_awready` input into the 3-bit count of reserved addresses (+23.8 ps at SS, +18.3 ps in flat timing); the gated builds read +34.3 ps, +47.2 ps and +21.7 ps on the views (the last inside the spine's arbiter).
+- In release 1.2 the top's worst setup path is the `axi_awready` input into the 3-bit count of reserved addresses (+23.8 ps at SS, +18.3 ps in flat timing); the gated builds read +34.3 ps, +47.2 ps and +21.7 ps on the views (the last inside the spine's arbiter, under the post-route round's former 20 ps setup margin), and release 1.3 reads +38.1 ps (`u_power_control.hold` to `u_merge.merged_data[110]`) after the round repaired setup under 35 ps by 18 threshold swaps.
 - A timing view lumps each clock pin and the wire behind it on the cell that drives the pin. The slice's clock port therefore drives one buffer beside its pin (since `clean_release13_second`); hold across the slice ports then read at most 2.6 ps better on the views than flat, against 5.4 ps in `clean_release13` and the 5 ps that `make flat-sta` allows. In the functional modes the views time setup at the outputs on the fastest paths (up to 23 ps early at SS on the slice, on paths with about 500 ps of slack); one Liberty arc cannot hold both paths under OpenSTA. The top's hand-off views keep `write_timing_model`'s own arcs for `rst_n` (two clocks) and `scan_out` (hold only in the functional mode).
 - In release 1.2 the top's drop on `VDD_PB` and `VSS` (1.56% and 1.64%) leaves about 0.2% against 1.8%; the gated designs draw half the power and read about 0.8%. The sign-off draws each slice's current from one line of its M6 pins, and M8 is the only horizontal layer above them.
 - Surviving mutant 26 (the broadcast bus loading in every cycle) is argued, not proved. 103 is caught only by the own property check, not by the bench, and 27 and 109 are proved on models of the bin RAMs that keep only each bin's fill (record of the surviving mutants). The two cell-model generators of the own simulations (`scripts/gatesim` through Yosys, `scripts/fourstate` in Python for exact unknowns) overlap.
@@ -130,7 +136,7 @@ The test command is `make ci`, which `.ci/run` calls. It runs, side by side:
 - the slice's flow through detailed placement, which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply, then `scripts/check_floorplan.tcl` and `signoff run --early` on the placed slice,
 - the top's synthesis and `signoff run --early` on its netlist.
 
-`make` builds both levels to GDS. Each level's flow ends in a post-route round (`flow/scripts/eco.tcl`, flow variant `eco`), whose final database, netlist, SPEF and GDS in `build/*/results/asap7/*/eco` are the design. The slice's views (one session a corner) and its GDS go to `build/pbw_slice/views`, and the top takes one checked copy of that set, so it is placed, routed and merged on the same slice layout. `make signoff` then runs the sign-off of both levels and the own checks (`make checks`): the target checks of each level, the drop maps, the scan shift through every chain, the four-state reset run, the power-cycle run, flat timing with its comparison against the top's timing on the slice views, the UPF check and the proofs of the surviving mutants. `make -j3 signoff handoff` builds and checks everything from an empty `build/` in two and a half to three and a half hours on 15 cores (3 h 34 min in `clean_release13_second`).
+`make` builds both levels to GDS. Each level's flow ends in a post-route round (`flow/scripts/eco.tcl`, flow variant `eco`), whose final database, netlist, SPEF and GDS in `build/*/results/asap7/*/eco` are the design. The slice's views (one session a corner) and its GDS go to `build/pbw_slice/views`, and the top takes one checked copy of that set, so it is placed, routed and merged on the same slice layout. `make signoff` then runs the sign-off of both levels and the own checks (`make checks`): the target checks of each level, the drop maps, the scan shift through every chain, the four-state reset run, the power-cycle run, flat timing with its comparison against the top's timing on the slice views, the UPF check and the proofs of the surviving mutants. `make -j3 signoff handoff` builds and checks everything from an empty `build/` in two and a half to four hours on 15 cores (4 h 5 min in `clean_release13_third`).
 
 `build/` holds everything that is built. Make it a link to a folder outside the checkout if you want results to survive a new checkout.
 
