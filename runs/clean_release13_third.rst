@@ -6,7 +6,7 @@ Run ``clean_release13_third`` is ``make -k -j3 signoff handoff SIGNOFF_RELEASE=-
    SIGNOFF PASS pbw_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
    SIGNOFF PASS pbw_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
-Commit ``6a577e0`` then committed the run's recorded figures (``runs/signoff.csv``; only the top's figures changed), and both levels' sign-off ran again on the same build under ``--release`` from a clone of that commit, with the build linked in, each into a folder of its own (results in the section on the release run below).
+Commit ``6a577e0`` then committed the run's recorded figures (``runs/signoff.csv``; only the top's figures changed), and both levels' sign-off ran again on the same build under ``--release`` from a clone of that commit, with the build linked in, each into a folder of its own (section Release below).
 
 Every stage up to the top's post-route round gave the same figures as ``clean_release13_second``: the slice's sign-off figures are equal to the last digit, and the top's round read the same setup +22.0 ps and hold +1.0 ps after extraction. The flow is pinned to its thread counts, so the two builds repeat. As in ``clean_release13_second``, the slice's round stopped on DRT-1231 and routed the whole slice again from the guides.
 
@@ -188,7 +188,7 @@ Idle power, ``scripts/power/idle_power.sh`` on the run's final netlists (every p
 Release
 -------
 
-Both levels' sign-off under ``--release``, from a clone of commit ``6a577e0`` with the run's build linked in, each into its own folder, 19:56 to 20:40 UTC::
+Both levels' sign-off under ``--release``, from a clone of commit ``6a577e0`` with the run's build linked in, each into its own folder, from 19:50 UTC (slice done at 20:05, top at 20:37)::
 
    SIGNOFF PASS pbw_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    SIGNOFF PASS pbw_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
