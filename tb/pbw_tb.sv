@@ -120,13 +120,14 @@ module pbw_tb;
 
   // Run control
   string test;
+  string step_name;
   int seed;
   int errors;
   pbw_model model;
 
   function automatic void fail(string text);
     errors++;
-    $display("BENCH FAIL: %s (cycle %0d, %0t)", text, cycle, $time);
+    $display("BENCH FAIL: %s (step %s, cycle %0d, %0t)", text, step_name, cycle, $time);
     if (errors >= 4)
       $finish;
   endfunction
@@ -249,6 +250,7 @@ module pbw_tb;
   longint last_accept_cycle;
   longint ends_accepted;
   longint ends_put;
+  longint marker_cycle_of[longint];
 
   initial begin
     prim_valid = 0;
@@ -271,8 +273,10 @@ module pbw_tb;
       words_accepted <= words_accepted + 1;
       last_accept_cycle <= cycle;
       last_activity <= cycle;
-      if (prim_data[90])
+      if (prim_data[90]) begin
         ends_accepted <= ends_accepted + 1;
+        marker_cycle_of[ends_accepted + 1] = cycle;
+      end
     end
     if (offer && send_queue.size() > 0) begin
       prim_valid_next <= 1;
@@ -553,6 +557,7 @@ module pbw_tb;
   longint passes_since_reset;
   longint serial;
   int expected_base;
+  bit base_lap_odd;
   bit base_known;
   bit free_as_read;
   longint blocks_checked;
@@ -564,6 +569,8 @@ module pbw_tb;
   int last_base;
   pbw_pass last_pass;
   longint pulse_cycle_of[longint];
+  int pass_base_of[longint];
+  int pass_end_of[longint];
 
   initial begin
     pass_done_count <= 0;
@@ -571,6 +578,7 @@ module pbw_tb;
     passes_since_reset = 0;
     serial = 0;
     expected_base = 0;
+    base_lap_odd = 0;
     base_known = 1;
     free_as_read = 0;
     blocks_checked = 0;
@@ -584,12 +592,19 @@ module pbw_tb;
       pulse_cycle_of[pass_done_count + 1] = cycle;
       pulses_total <= pulses_total + 1;
       last_activity <= cycle;
-      if (pwr_iso_en || discarding)
+      if (discarding)
         fail("prim_pass_done pulsed for a discarded pass");
     end
 
   function automatic int span(int from, int to);
     return (to - from + cfg_size) % cfg_size;
+  endfunction
+
+  // Free blocks ahead of next, where a FREE_INDEX at block 0 of the lap after next frees the whole region
+  function automatic int free_blocks(int free_index, int position, bit lap_odd);
+    if ((free_index == 0 || free_index == cfg_size) && (free_index == cfg_size) != lap_odd)
+      return cfg_size - 1;
+    return (free_index % cfg_size - position - 1 + cfg_size) % cfg_size;
   endfunction
 
   // Describe the first differing bit and how far the design's list decodes
@@ -911,6 +926,9 @@ module pbw_tb;
       int pass_end;
       int used;
       int slack;
+      int skipped;
+      int end_index;
+      bit end_lap_odd;
       int index;
       int seen[int];
       bit [33:0] block;
@@ -940,6 +958,8 @@ module pbw_tb;
       last_end = pass_end;
       last_base = base;
       last_pass = pass;
+      pass_base_of[serial] = base;
+      pass_end_of[serial] = pass_end;
       if (count_value[15:0] != 16'(passes_since_reset))
         fail($sformatf("PASS_COUNT is %0d after %0d passes", count_value[15:0], passes_since_reset));
       if (base_value[31:20] != 0 || end_value[31:20] != 0)
@@ -948,15 +968,38 @@ module pbw_tb;
         fail($sformatf("pass %0d has base %0d, expected %0d", serial, base, expected_base));
       if (base + BINS > cfg_size)
         fail($sformatf("pass %0d has base %0d, so its head blocks pass the region's end (%0d blocks)", serial, base, cfg_size));
-      if (pass_end >= cfg_size)
+      if (pass_end > cfg_size)
         fail($sformatf("LAST_PASS_END %0d is outside the region", pass_end));
-      // Allow one set of full pools, and one more for every slice reset that emptied them
-      expected_base = pass_end + BINS <= cfg_size ? pass_end : 0;
+
+      // Name block 0 by the lap that next is in when it gets there
+      if (pass_end == 0 || pass_end == cfg_size) begin
+        end_index = 0;
+        end_lap_odd = !base_lap_odd;
+        if (!base_known)
+          end_lap_odd = pass_end == cfg_size;
+        else if (pass_end != (end_lap_odd ? cfg_size : 0))
+          fail($sformatf("pass %0d ends at block 0 in a lap that names it %0d, but LAST_PASS_END reads %0d",
+                         serial, end_lap_odd ? cfg_size : 0, pass_end));
+        used = cfg_size - base;
+      end else begin
+        end_index = pass_end;
+        end_lap_odd = pass_end > base ? base_lap_odd : !base_lap_odd;
+        used = span(base, pass_end);
+      end
+
+      // When the next 512 heads do not fit below the region's end, the pass ends at block 0
+      if (end_index + BINS > cfg_size)
+        fail($sformatf("pass %0d ends at %0d, where the next heads do not fit below %0d, so LAST_PASS_END must read %0d",
+                       serial, pass_end, cfg_size, end_lap_odd ? 0 : cfg_size));
+      expected_base = end_index + BINS <= cfg_size ? end_index : 0;
+      base_lap_odd = end_index + BINS <= cfg_size ? end_lap_odd : !end_lap_odd;
       base_known = 1;
 
-      used = span(base, pass_end);
+      // Allow one set of full pools and one more for every slice reset that emptied them. A pass that
+      // ends at block 0 also holds the blocks skipped after its last next, which lay above N - 512.
+      skipped = end_index == 0 ? BINS - 1 : 0;
       slack = POOL_BLOCKS * (1 + (pool_refills.exists(serial) ? pool_refills[serial] : 0));
-      if (used < pass.total_blocks || used > pass.total_blocks + slack && !unbounded.exists(serial))
+      if (used < pass.total_blocks || used > pass.total_blocks + slack + skipped && !unbounded.exists(serial))
         fail($sformatf("pass %0d took %0d blocks from the allocator for %0d blocks of lists", serial, used, pass.total_blocks));
 
       // Follow every list from its head block
@@ -1325,18 +1368,55 @@ module pbw_tb;
       ends_put = passes_checked;
       ends_accepted <= passes_checked;
       expected_base = 0;
+      base_lap_odd = 0;
       base_known = 1;
       wait_ring_cycles(6);
       offer = 1;
     endtask
 
-    // End of a run
-    task automatic finish_run();
+    // Drain the port and account for every block a step wrote
+    task automatic end_step();
       wait_checks();
       wait_axi_quiet(64);
-      check_slave_idle("end of run");
+      check_slave_idle($sformatf("end of step %s", step_name));
       if (write_count.size() != 0)
         fail($sformatf("%0d blocks were written that belong to no checked list", write_count.size()));
+      $display("step %s done at cycle %0d", step_name, cycle);
+    endtask
+
+    // Start the next step from a bench as fresh as at time 0, apart from its totals
+    task automatic clear_bench();
+      offer = 1;
+      send_queue.delete();
+      model.discard();
+      accept_allowed = 0;
+      discarding = 0;
+      live_pass_of.delete();
+      write_count.delete();
+      memory.delete();
+      response_cycle.delete();
+      pool_refills.delete();
+      unbounded.delete();
+      passes_since_reset = 0;
+      pass_done_count <= passes_checked;
+      pulses_total <= passes_checked;
+      ends_put = passes_checked;
+      ends_accepted <= passes_checked;
+      expected_base = 0;
+      base_lap_odd = 0;
+      base_known = 1;
+      free_as_read = 0;
+      aw_ready_percent = 100;
+      w_ready_percent = 100;
+      aw_low_until = 0;
+      w_low_until = 0;
+      b_latency_min = 1;
+      b_latency_max = 1;
+      bresp_error_burst = -1;
+    endtask
+
+    // End of a run
+    task automatic finish_run();
       $display("run %s: %0d passes, %0d words, %0d pairs and %0d blocks checked, %0d W beats, at most %0d bursts outstanding, %0d ring frames, codes %0d continue %0d swap %0d restart %0d link",
                test, serial, words_accepted, pairs_checked, blocks_checked, w_beats, most_outstanding, ring_frames,
                model.codes_by_op[0], model.codes_by_op[1], model.codes_by_op[2], model.codes_by_op[3]);
@@ -1345,6 +1425,14 @@ module pbw_tb;
         $display("BENCH PASS");
       else
         $display("BENCH FAIL: %0d errors", errors);
+      $finish;
+    endtask
+
+    // Stop a run that cannot go on, such as one whose pass never ends
+    task automatic abandon_run(string text);
+      fail(text);
+      $display("run %s stopped in step %s after %0d passes", test, step_name, serial);
+      $display("BENCH FAIL: %0d errors", errors);
       $finish;
     endtask
 
@@ -1783,7 +1871,7 @@ module pbw_tb;
         put_throttled(random_rectangle(4, 10, 2, 6), 6);
       end_pass();
       wait_checks();
-      left = (wr_free - last_end - 1 + region) % region;
+      left = free_blocks(wr_free, expected_base, base_lap_odd);
       if (left >= 100)
         fail($sformatf("the pass left %0d free blocks, so the case is not reached", left));
 
@@ -2089,7 +2177,7 @@ module pbw_tb;
       read_status(value);
       if (value[ST_PASS_OPEN] || !value[ST_BRESP_ERROR] || value[ST_ISO_ERROR])
         fail($sformatf("STATUS after the pass is %h, expected BRESP_ERROR alone", value));
-      expect_register(REG_PASS_BASE, last_end + BINS <= SIZE_LARGE ? last_end : 0, 32'hffff_ffff, "PASS_BASE of the second pass");
+      expect_register(REG_PASS_BASE, expected_base, 32'hffff_ffff, "PASS_BASE of the second pass");
 
       // Disable the core between passes, then enable it with strip codes on again. The
       // specification leaves the next base after this open, so it is not predicted.
@@ -2324,6 +2412,375 @@ module pbw_tb;
       if (status[ST_ISO_ERROR] || status[ST_BRESP_ERROR])
         fail($sformatf("STATUS after the mix is %h", status));
     endtask
+
+    // Heads of the next pass that do not fit before the region's end, in two small regions. Each pass
+    // ends at block 0, which reads N, then 0, then N again as next passes the region's end.
+    task automatic run_alloc_skip();
+      int sizes[2] = '{1034, 1024};
+      int g;
+      int named;
+      longint pulses;
+      longint deadline;
+      bit [31:0] status;
+      foreach (sizes[r]) begin
+        if (r == 0) begin
+          boot(BASE_A, sizes[r], 1);
+        end else begin
+          wait_axi_quiet(32);
+          core_reset();
+          #(period_ns * 0.45);
+          rst_n_tx = 1;
+          wait_cycles(100);
+          write_config(BASE_B, sizes[r], 0, 1, 1);
+          commit();
+          deadline = cycle + 3000;
+          while (!prim_ready && cycle < deadline)
+            @(posedge clk);
+          if (!prim_ready)
+            fail($sformatf("prim_ready did not rise after the commit of the %0d-block region", sizes[r]));
+          expect_register(REG_PASS_BASE, 0, 32'hfffff, "base of the first pass after rst_n");
+        end
+
+        $display("alloc_skip: region of %0d blocks, a lone marker", sizes[r]);
+        end_pass();
+        wait_checks();
+        if (last_end != sizes[r])
+          fail($sformatf("alloc_skip: LAST_PASS_END after the lone marker in the %0d-block region reads %0d, expected %0d",
+                         sizes[r], last_end, sizes[r]));
+
+        // Free the pass with the value read, as software does
+        free_through(last_end, serial);
+        $display("alloc_skip: FREE_INDEX %0d committed, then 281 restart codes of 66 bits on one bin", last_end);
+        g = bin_of_slice(3 + r, urange(0, 63));
+        for (int i = 0; i < 281; i++)
+          put(restart_on(g));
+        pulses = pass_done_count;
+        end_pass();
+        deadline = cycle + 12000;
+        while (pass_done_count == pulses && cycle < deadline)
+          @(posedge clk);
+        if (pass_done_count == pulses) begin
+          read_status(status);
+          abandon_run($sformatf("alloc_skip: the pass after the lone marker in the %0d-block region did not end within 12000 cycles, %0d words wait and STATUS reads %h",
+                                sizes[r], send_queue.size(), status));
+        end
+        wait_checks();
+        if (last_base != 0)
+          fail($sformatf("alloc_skip: the pass after the lone marker has base %0d, expected 0", last_base));
+        $display("alloc_skip: that pass ended at base %0d with %0d blocks, LAST_PASS_END %0d", last_base, last_pass.total_blocks, last_end);
+
+        // Free each pass as read, so that the next heads skip again and block 0 changes its name
+        for (int k = 1; k < 3; k++) begin
+          if (k > 1) begin
+            free_through(last_end, serial);
+            end_pass();
+            wait_checks();
+            $display("alloc_skip: a lone marker at base %0d, LAST_PASS_END %0d", last_base, last_end);
+          end
+          named = k % 2 == 0 ? sizes[r] : 0;
+          if (last_end != named)
+            fail($sformatf("alloc_skip: skip end %0d since rst_n in the %0d-block region reads %0d, expected %0d",
+                           k + 1, sizes[r], last_end, named));
+        end
+      end
+    endtask
+
+    // Isolation while a pass waits only for its write responses
+    task automatic run_iso_pass_end();
+      prim_t words[6];
+      int target_base;
+      int stride;
+      longint beats_wanted;
+      longint pulses;
+      longint deadline;
+      bit [31:0] status;
+      boot(BASE_A, SIZE_LARGE, 1);
+      b_latency_min = 3;
+      b_latency_max = 3;
+      foreach (words[i])
+        words[i] = restart_on(bin_of_slice(i, urange(0, 63)));
+
+      $display("iso_pass_end: three passes of the same six words and a marker");
+      for (int k = 0; k < 3; k++) begin
+        foreach (words[i])
+          put(words[i]);
+        end_pass();
+        wait_checks();
+      end
+      target_base = expected_base;
+      stride = last_end - last_base;
+
+      // Raise the enable once the pass's last W beat is out, before its responses are in
+      pulses = pass_done_count;
+      beats_wanted = w_beats;
+      foreach (words[i])
+        put(words[i]);
+      put(make_end_of_pass());
+      beats_wanted += 4 * model.finished[model.finished.size() - 1].total_blocks;
+      deadline = cycle + 20000;
+      while (w_beats < beats_wanted && cycle < deadline)
+        @(posedge clk);
+      if (w_beats < beats_wanted)
+        abandon_run($sformatf("iso_pass_end: %0d of the pass's W beats did not go out", beats_wanted - w_beats));
+      if (pass_done_count != pulses || outstanding == 0)
+        fail("iso_pass_end: the pass had every response before its last W beat was seen, so the case is not reached");
+      $display("iso_pass_end: pwr_iso_en rises with every W beat of the pass at base %0d out and %0d bursts waiting for a response",
+               target_base, outstanding);
+      raise_iso(0.3);
+      wait_cycles(400);
+      if (pass_done_count == pulses) begin
+        read_status(status);
+        abandon_run($sformatf("iso_pass_end: the pass at base %0d, whose lists were written when pwr_iso_en rose, got no prim_pass_done in 400 cycles, STATUS reads %h",
+                              target_base, status));
+      end
+      power_up();
+      wait_checks();
+      if (last_base != target_base)
+        fail($sformatf("iso_pass_end: the pass that ended under isolation has base %0d, expected %0d", last_base, target_base));
+      read_status(status);
+      if (status[ST_ISO_ERROR])
+        fail($sformatf("iso_pass_end: STATUS after isolation at the pass's end is %h, ISO_ERROR is set", status));
+
+      // The next pass keeps the heads reserved for it before the isolation
+      $display("iso_pass_end: a lone marker after power-up, expected at base %0d", target_base + stride);
+      expect_register(REG_PASS_BASE, target_base + stride, 32'hfffff, "PASS_BASE after power-up");
+      end_pass();
+      wait_checks();
+      if (last_base != target_base + stride)
+        fail($sformatf("iso_pass_end: the pass after power-up has base %0d, expected %0d", last_base, target_base + stride));
+    endtask
+
+    // Isolation with the next pass open while the pass before waits for its responses
+    task automatic run_iso_next_pass();
+      int next_base;
+      longint beats_wanted;
+      longint accepted;
+      longint rise;
+      longint pulses;
+      longint deadline;
+      bit [31:0] status;
+      boot(BASE_A, SIZE_LARGE, 1);
+      b_latency_min = 150;
+      b_latency_max = 150;
+      pulses = pass_done_count;
+
+      $display("iso_next_pass: six words and a marker at base 0, each response 150 cycles after its burst");
+      beats_wanted = w_beats;
+      for (int i = 0; i < 6; i++)
+        put(restart_on(bin_of_slice(i, urange(0, 63))));
+      put(make_end_of_pass());
+      beats_wanted += 4 * model.finished[model.finished.size() - 1].total_blocks;
+      deadline = cycle + 20000;
+      while (w_beats < beats_wanted && cycle < deadline)
+        @(posedge clk);
+      if (w_beats < beats_wanted)
+        abandon_run($sformatf("iso_next_pass: %0d of the first pass's W beats did not go out", beats_wanted - w_beats));
+
+      // The next pass's words go in only once its heads are reserved
+      accepted = words_accepted;
+      for (int i = 0; i < 3; i++)
+        put(restart_on(bin_of_slice(i + 2, urange(0, 63))));
+      while (words_accepted < accepted + 3 && cycle < deadline)
+        @(posedge clk);
+      if (words_accepted < accepted + 3)
+        abandon_run("iso_next_pass: the next pass's three words were not accepted");
+      if (pass_done_count != pulses || outstanding == 0)
+        fail("iso_next_pass: the first pass had every response before the next pass's words went in, so the case is not reached");
+      $display("iso_next_pass: three words of the next pass accepted, pwr_iso_en rises with %0d bursts of the first pass waiting for a response",
+               outstanding);
+      raise_iso(0.3);
+      rise = cycle;
+      while (pass_done_count == pulses && cycle < rise + 600)
+        @(posedge clk);
+      if (pass_done_count == pulses) begin
+        read_status(status);
+        abandon_run($sformatf("iso_next_pass: the pass at base 0, whose lists were written when pwr_iso_en rose, got no prim_pass_done in 600 cycles, STATUS reads %h",
+                              status));
+      end
+
+      // Any later pulse would belong to the discarded pass
+      discarding = 1;
+      while (cycle < rise + 600)
+        @(posedge clk);
+      deadline = cycle + 5000;
+      while (passes_checked < pulses + 1 && cycle < deadline)
+        @(posedge clk);
+      read_status(status);
+      if (!status[ST_ISO_ERROR])
+        fail($sformatf("iso_next_pass: STATUS with the next pass cut by isolation is %h, ISO_ERROR is clear", status));
+      next_base = expected_base;
+      model.discard();
+      power_up();
+      discarding = 0;
+
+      $display("iso_next_pass: a lone marker after power-up, expected at the discarded pass's base %0d", next_base);
+      expect_register(REG_PASS_BASE, next_base, 32'hfffff, "PASS_BASE after power-up");
+      end_pass();
+      wait_checks();
+      if (last_base != next_base)
+        fail($sformatf("iso_next_pass: the pass after power-up has base %0d, expected %0d", last_base, next_base));
+      read_status(status);
+      if (!status[ST_ISO_ERROR])
+        fail("iso_next_pass: ISO_ERROR did not stay set");
+    endtask
+
+    // Value that a pass register held, and from when to when, for each pass since boot
+    function automatic void register_history(int number, longint first, int passes, ref bit [31:0] values[$],
+                                             ref longint starts[$], ref longint stops[$]);
+      longint settle;
+      settle = 16;
+      values.delete();
+      starts.delete();
+      stops.delete();
+      for (int k = 0; k <= passes; k++) begin
+        case (number)
+          REG_PASS_BASE: begin
+            values.push_back(k < passes ? pass_base_of[first + k + 1] : expected_base);
+            starts.push_back(k == 0 ? 0 : marker_cycle_of[first + k]);
+            stops.push_back(k + 2 <= passes ? marker_cycle_of[first + k + 2] + settle : cycle);
+          end
+          REG_PASS_COUNT: begin
+            values.push_back(k);
+            starts.push_back(k == 0 ? 0 : pulse_cycle_of[first + k] - settle);
+            stops.push_back(k < passes ? pulse_cycle_of[first + k + 1] + settle : cycle);
+          end
+          default: begin
+            if (k == 0)
+              values.push_back(0);
+            else
+              values.push_back(number == REG_LAST_PASS_BASE ? pass_base_of[first + k] : pass_end_of[first + k]);
+            starts.push_back(k == 0 ? 0 : marker_cycle_of[first + k]);
+            stops.push_back(k < passes ? pulse_cycle_of[first + k + 1] + settle : cycle);
+          end
+        endcase
+      end
+    endfunction
+
+    // Pass registers read back to back while lone markers end one pass after another
+    task automatic run_ring_whole_reads();
+      int passes;
+      int number;
+      int stale;
+      int bad;
+      int torn;
+      int at_pass_end;
+      int shown;
+      bit [31:0] value;
+      bit [31:0] values[$];
+      longint starts[$];
+      longint stops[$];
+      int read_number[$];
+      bit [31:0] read_value[$];
+      longint read_from[$];
+      longint read_to[$];
+      longint checked;
+      longint first;
+      longint deadline;
+      longint first_cycle;
+      bit [7:0] bytes[$];
+      bit [7:0] reply[$];
+      int settle;
+      int sent;
+      bit recent;
+      bit good;
+      string mix;
+      boot(BASE_B, SIZE_LARGE, 1);
+      first = serial;
+      passes = 28;
+      settle = int'(40.0 * 10.0 / period_ns);
+
+      $display("ring_whole_reads: %0d lone markers, with registers 9 to 12 read back to back", passes);
+      for (int k = 0; k < passes; k++)
+        put(make_end_of_pass());
+      number = REG_PASS_COUNT;
+      deadline = cycle + 200000;
+      while (passes_checked < first + passes && cycle < deadline) begin
+        // Give a pass check the ring once that pass's registers have settled, then go on at another phase
+        if (passes_checked < pass_done_count && cycle > pulse_cycle_of[passes_checked + 1] + settle) begin
+          checked = passes_checked;
+          while (passes_checked == checked)
+            @(posedge clk);
+          wait_ring_cycles(int'(checked % 7));
+        end
+
+        // Send six frames with one idle cycle between them. For 40 ring cycles after a pass end only
+        // LAST_PASS_BASE and LAST_PASS_END are read, because they change then and a frame can only tear
+        // while its register changes.
+        ring_lock();
+        sent = 0;
+        while (sent < 6) begin
+          recent = pass_done_count > first && cycle - pulse_cycle_of[pass_done_count] < settle;
+          if (recent)
+            number = number == REG_LAST_PASS_BASE ? REG_LAST_PASS_END : REG_LAST_PASS_BASE;
+          else
+            number = number >= REG_PASS_COUNT ? REG_PASS_BASE : number + 1;
+          bytes = {header(NODE_ID, 0), 8'(number), 8'h5a, 8'ha5, 8'h3c, 8'hc3};
+          read_number.push_back(number);
+          read_from.push_back(cycle);
+          ring_send(bytes, first_cycle, sent > 0);
+          read_to.push_back(cycle);
+          sent++;
+        end
+
+        // Take the six replies in order
+        for (int k = read_number.size() - sent; k < read_number.size(); k++) begin
+          ring_receive(reply, first_cycle);
+          value = 0;
+          if (reply.size() != 6 || reply[0] != (header(NODE_ID, 0) | 8'h40) || reply[1] != 8'(read_number[k]))
+            fail($sformatf("ring read of register %0d in a train came back with %0d bytes", read_number[k], reply.size()));
+          else
+            value = {reply[5], reply[4], reply[3], reply[2]};
+          read_value.push_back(value);
+        end
+        ring_frames += sent;
+        ring_unlock();
+      end
+      wait_checks();
+
+      // A read may return a value up to 16 ring cycles old
+      stale = int'(16.0 * 10.0 / period_ns) + 2;
+      bad = 0;
+      torn = 0;
+      at_pass_end = 0;
+      shown = 0;
+      foreach (read_number[i]) begin
+        register_history(read_number[i], first, passes, values, starts, stops);
+        good = 0;
+        foreach (values[k])
+          if (values[k] == read_value[i] && starts[k] <= read_to[i] && stops[k] + stale >= read_from[i])
+            good = 1;
+        for (int k = 1; k <= passes; k++)
+          if (read_from[i] <= pulse_cycle_of[first + k] + stale && read_to[i] >= pulse_cycle_of[first + k]) begin
+            at_pass_end++;
+            break;
+          end
+        if (good)
+          continue;
+        bad++;
+        mix = "";
+        for (int k = 0; k < values.size() - 1 && mix == ""; k++) begin
+          bit whole;
+          whole = 1;
+          for (int b = 0; b < 4; b++)
+            if (read_value[i][8 * b +: 8] != values[k][8 * b +: 8] && read_value[i][8 * b +: 8] != values[k + 1][8 * b +: 8])
+              whole = 0;
+          if (whole)
+            mix = $sformatf(", bytes of %h and %h", values[k], values[k + 1]);
+        end
+        if (mix != "")
+          torn++;
+        if (shown < 8) begin
+          $display("ring_whole_reads: register %0d read %h in cycles %0d to %0d, a value it did not hold then%s",
+                   read_number[i], read_value[i], read_from[i], read_to[i], mix);
+          shown++;
+        end
+      end
+      $display("ring_whole_reads: %0d reads over %0d pass ends, %0d of them in flight at a prim_pass_done", read_number.size(),
+               passes, at_pass_end);
+      if (bad > 0)
+        fail($sformatf("ring_whole_reads: %0d of %0d reads of registers 9 to 12 returned a value that the register did not hold then, %0d of them torn between two values",
+                       bad, read_number.size(), torn));
+    endtask
   endclass
 
   bench_steps steps;
@@ -2338,6 +2795,9 @@ module pbw_tb;
   end
 
   // Run the chosen test
+  string run_steps[$];
+  string only_step;
+
   initial begin
     rst_n_tx = 0;
     ring_rst_n_tx = 0;
@@ -2345,6 +2805,7 @@ module pbw_tb;
     scan_en_tx = 0;
     scan_in = 0;
     errors = 0;
+    step_name = "";
     model = new();
     steps = new();
     draw = 12'h123;
@@ -2359,7 +2820,34 @@ module pbw_tb;
     $display("run %s, seed %0d, clk period %0.3f ns", test, seed, period_ns);
     steps.check_model_by_hand();
 
+    // Take the run's steps in order, or only the one that +step names
     case (test)
+      "alloc_full": run_steps = '{"alloc_full", "alloc_skip"};
+      "iso_busy": run_steps = '{"iso_busy", "iso_pass_end", "iso_next_pass"};
+      "ring_access": run_steps = '{"ring_access", "ring_whole_reads"};
+      default: run_steps = '{test};
+    endcase
+    if ($value$plusargs("step=%s", only_step)) begin
+      for (int i = run_steps.size() - 1; i >= 0; i--)
+        if (run_steps[i] != only_step)
+          run_steps.delete(i);
+      if (run_steps.size() == 0)
+        fail($sformatf("run %s has no step %s", test, only_step));
+    end
+
+    foreach (run_steps[i]) begin
+      step_name = run_steps[i];
+      if (i > 0)
+        steps.clear_bench();
+      $display("run %s, step %s", test, step_name);
+      run_step(step_name);
+      steps.end_step();
+    end
+    steps.finish_run();
+  end
+
+  task automatic run_step(string name);
+    case (name)
       "workload": steps.run_workload();
       "encode_rate": steps.run_encode_rate();
       "latency": steps.run_latency();
@@ -2372,9 +2860,12 @@ module pbw_tb;
       "ring_access": steps.run_ring_access();
       "iso_busy": steps.run_iso_busy();
       "random_mix": steps.run_random_mix();
-      default: fail($sformatf("unknown test %s", test));
+      "alloc_skip": steps.run_alloc_skip();
+      "iso_pass_end": steps.run_iso_pass_end();
+      "iso_next_pass": steps.run_iso_next_pass();
+      "ring_whole_reads": steps.run_ring_whole_reads();
+      default: fail($sformatf("unknown step %s", name));
     endcase
-    steps.finish_run();
-  end
+  endtask
 
 endmodule
