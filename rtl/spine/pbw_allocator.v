@@ -23,6 +23,7 @@ module pbw_allocator (
     output reg  [19:0] pass_base,
     output wire        pass_end,
     output wire [19:0] next_index,
+    output wire [19:0] end_index,
     output reg  [7:0]  ptr_valid,
     output reg  [19:0] ptr_index,
     output wire        alloc_stall
@@ -38,6 +39,8 @@ module pbw_allocator (
 
     reg  [1:0]  state;
     reg  [19:0] next;
+    reg         lap;
+    reg         base_lap;
     reg  [20:0] free_q;
     reg  [20:0] need_q;
     reg  [19:0] base_candidate_q;
@@ -59,21 +62,37 @@ module pbw_allocator (
     assign next_index = next;
 
     // Derive free space and the next reservation from registered state
-    wire [20:0] distance   = {1'b0, cfg_free_index} - {1'b0, next} - 21'd1;
-    wire [20:0] free_d     = distance[20] ? distance + {1'b0, cfg_size} : distance;
-    wire        heads_fit  = ({1'b0, next} + HEAD_BLOCKS) <= {1'b0, cfg_size};
-    wire [20:0] need_d     = heads_fit ? HEAD_BLOCKS : HEAD_BLOCKS + {1'b0, cfg_size} - {1'b0, next};
+    // Block 0 reads as 0 or as N, alternately each time next passes the region's end, so that
+    // a FREE_INDEX naming block 0 of the lap after next frees every block up to the region's end.
+    wire        free_at_zero = (cfg_free_index == 20'd0) | (cfg_free_index == cfg_size);
+    wire        free_ahead   = free_at_zero & ((cfg_free_index == cfg_size) != lap);
+    wire [19:0] free_index   = (cfg_free_index == cfg_size) ? 20'd0 : cfg_free_index;
+    wire [20:0] distance     = {1'b0, free_index} - {1'b0, next} - 21'd1;
+    wire [20:0] free_wrapped = distance[20] ? distance + {1'b0, cfg_size} : distance;
+    wire [20:0] free_d       = free_ahead ? {1'b0, cfg_size} - 21'd1 : free_wrapped;
+    wire        heads_fit    = ({1'b0, next} + HEAD_BLOCKS) <= {1'b0, cfg_size};
+    wire [20:0] need_d       = heads_fit ? HEAD_BLOCKS : HEAD_BLOCKS + {1'b0, cfg_size} - {1'b0, next};
+
+    reg heads_fit_q;
 
     always @(posedge clk) begin
         free_q           <= free_d;
         need_q           <= need_d;
+        heads_fit_q      <= heads_fit;
         base_candidate_q <= heads_fit ? next : 20'd0;
         // Wrap next when the heads end exactly at the region's end
         heads_end_q      <= heads_fit ? ({1'b0, next} + HEAD_BLOCKS == {1'b0, cfg_size}) : (HEAD_BLOCKS == {1'b0, cfg_size});
     end
 
+    // End a pass where the next heads begin, with the skipped blocks up to the region's end
+    wire        end_at_zero = ~heads_fit | (next == 20'd0);
+    wire        end_lap     = heads_fit ? lap : ~lap;
+
+    assign end_index = end_at_zero ? (end_lap ? cfg_size : 20'd0) : next;
+
     wire [20:0] heads_end   = {1'b0, pass_base} + HEAD_BLOCKS;
-    wire [19:0] rewind_next = (heads_end == {1'b0, cfg_size}) ? 20'd0 : heads_end[19:0];
+    wire        rewind_wrap = (heads_end == {1'b0, cfg_size});
+    wire [19:0] rewind_next = rewind_wrap ? 20'd0 : heads_end[19:0];
 
     // Free space lags next by one cycle, so discount a block taken on the last edge
     wire fresh        = (settle == 2'd0);
@@ -213,8 +232,10 @@ module pbw_allocator (
     always @(posedge base_clk) begin
         if (reset) begin
             pass_base <= 20'd0;
+            base_lap  <= 1'b0;
         end else if (reserve_go) begin
             pass_base <= base_candidate_q;
+            base_lap  <= heads_fit_q ? lap : ~lap;
         end
     end
 
@@ -231,12 +252,16 @@ module pbw_allocator (
     always @(posedge next_clk) begin
         if (reset) begin
             next <= 20'd0;
+            lap  <= 1'b0;
         end else if (rewind) begin
             next <= rewind_next;
+            lap  <= base_lap ^ rewind_wrap;
         end else if (take) begin
             next <= (next == cfg_size - 20'd1) ? 20'd0 : next + 20'd1;
+            lap  <= lap ^ (next == cfg_size - 20'd1);
         end else if (reserve_go) begin
             next <= heads_end_q ? 20'd0 : base_candidate_q + HEAD_BLOCKS[19:0];
+            lap  <= lap ^ ~heads_fit_q ^ heads_end_q;
         end
     end
 

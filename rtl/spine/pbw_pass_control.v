@@ -9,7 +9,7 @@ module pbw_pass_control (
     input  wire        marker_accepted,
     input  wire        pass_end,
     input  wire [19:0] pass_base,
-    input  wire [19:0] next_index,
+    input  wire [19:0] end_index,
     input  wire [4:0]  bursts_in_flight,
     input  wire        burst_done,
     input  wire        iso_rise,
@@ -25,15 +25,16 @@ module pbw_pass_control (
 );
 
     reg        words_open;
-    reg  [1:0] ending;
+    reg        flushing;
     reg  [4:0] drain_count;
     reg  [19:0] ended_base;
     reg  [19:0] ended_next;
 
-    assign pass_open = words_open | (ending != 2'd0);
+    assign pass_open = words_open | flushing | draining;
 
-    // Discard the pass when isolation arrives while it is open
-    assign discard = iso_rise & pass_open;
+    // Discard a pass that isolation meets before every slice has ended its lists.
+    // A pass already draining has all its blocks past the clamps, so it completes.
+    assign discard = iso_rise & (words_open | flushing);
 
     wire drained = draining & (drain_count == 5'd0);
 
@@ -49,7 +50,7 @@ module pbw_pass_control (
 
     always @(posedge ended_clk) begin
         ended_base <= pass_base;
-        ended_next <= next_index;
+        ended_next <= end_index;
     end
 
     // Record a pass once it has drained
@@ -57,7 +58,7 @@ module pbw_pass_control (
 
     pbw_clock_gate u_record_gate (
         .clk       (clk),
-        .enable    (reset | (drained & ~discard)),
+        .enable    (reset | drained),
         .scan_en   (scan_en),
         .gated_clk (record_clk)
     );
@@ -81,15 +82,13 @@ module pbw_pass_control (
             draining       <= 1'b0;
             drain_count    <= 5'd0;
             words_open     <= 1'b0;
-            ending         <= 2'd0;
-        end else if (discard) begin
-            prim_pass_done <= 1'b0;
-            iso_error      <= 1'b1;
-            draining       <= 1'b0;
-            words_open     <= 1'b0;
-            ending         <= 2'd0;
+            flushing       <= 1'b0;
         end else begin
             prim_pass_done <= drained;
+
+            if (discard) begin
+                iso_error <= 1'b1;
+            end
 
             // Wait for the responses of every burst granted before the last flush
             if (pass_end) begin
@@ -101,13 +100,17 @@ module pbw_pass_control (
                 drain_count <= drain_count - 5'd1;
             end
 
-            if (marker_accepted) begin
+            if (marker_accepted | discard) begin
                 words_open <= 1'b0;
             end else if (word_accepted) begin
                 words_open <= 1'b1;
             end
 
-            ending <= ending + {1'b0, marker_accepted} - {1'b0, drained};
+            if (discard | pass_end) begin
+                flushing <= 1'b0;
+            end else if (marker_accepted) begin
+                flushing <= 1'b1;
+            end
         end
     end
 
@@ -120,7 +123,8 @@ module pbw_pass_control (
             checks_armed <= 1'b1;
         if (checks_armed && !reset) begin
             assert (!(pass_end && draining)) else $error("pbw_pass_control: a pass ended while the one before was still draining");
-            assert (!(drained && ending == 2'd0)) else $error("pbw_pass_control: pass done without a marker");
+            assert (!(pass_end && !flushing)) else $error("pbw_pass_control: pass end without a marker");
+            assert (!(marker_accepted && flushing)) else $error("pbw_pass_control: marker while the pass before was still ending");
         end
     end
 `endif

@@ -66,14 +66,29 @@ module pbw_ring_node (
         endcase
     end
 
+    // Hold the upper bytes from the first data byte, so that a read never mixes two values
+    wire        hold_clk;
+    reg  [23:0] read_hold;
+
+    pbw_clock_gate u_read_hold_gate (
+        .clk       (ring_clk),
+        .enable    ((position == 3'd2) & addressed & ~is_write),
+        .scan_en   (scan_en),
+        .gated_clk (hold_clk)
+    );
+
+    always @(posedge hold_clk) begin
+        read_hold <= read_value[31:8];
+    end
+
     reg [7:0] read_byte;
 
     always @(*) begin
         case (position)
             3'd2:    read_byte = read_value[7:0];
-            3'd3:    read_byte = read_value[15:8];
-            3'd4:    read_byte = read_value[23:16];
-            default: read_byte = read_value[31:24];
+            3'd3:    read_byte = read_hold[7:0];
+            3'd4:    read_byte = read_hold[15:8];
+            default: read_byte = read_hold[23:16];
         endcase
     end
 

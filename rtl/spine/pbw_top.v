@@ -164,7 +164,7 @@ module pbw_top (
 
     // Allocator and pass control
     wire        pass_end;
-    wire [19:0] next_index;
+    wire [19:0] end_index;
     wire        alloc_stall;
     wire        draining;
     wire [4:0]  bursts_in_flight;
@@ -194,7 +194,8 @@ module pbw_top (
         .heads_reserved  (heads_reserved),
         .pass_base       (pass_base),
         .pass_end        (pass_end),
-        .next_index      (next_index),
+        .next_index      (),
+        .end_index       (end_index),
         .ptr_valid       (ptr_valid),
         .ptr_index       (ptr_index),
         .alloc_stall     (alloc_stall)
@@ -208,7 +209,7 @@ module pbw_top (
         .marker_accepted  (marker_accepted),
         .pass_end         (pass_end),
         .pass_base        (pass_base),
-        .next_index       (next_index),
+        .end_index        (end_index),
         .bursts_in_flight (bursts_in_flight),
         .burst_done       (burst_done),
         .iso_rise         (iso_rise),

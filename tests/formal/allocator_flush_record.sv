@@ -34,6 +34,7 @@ module allocator_flush_record (
     wire [19:0] gold_pass_base;
     wire        gold_pass_end;
     wire [19:0] gold_next_index;
+    wire [19:0] gold_end_index;
     wire [7:0]  gold_ptr_valid;
     wire [19:0] gold_ptr_index;
     wire        gold_alloc_stall;
@@ -51,6 +52,7 @@ module allocator_flush_record (
     wire [19:0] mutant_pass_base;
     wire        mutant_pass_end;
     wire [19:0] mutant_next_index;
+    wire [19:0] mutant_end_index;
     wire [7:0]  mutant_ptr_valid;
     wire [19:0] mutant_ptr_index;
     wire        mutant_alloc_stall;
@@ -106,6 +108,7 @@ module allocator_flush_record (
         .pass_base       (gold_pass_base),
         .pass_end        (gold_pass_end),
         .next_index      (gold_next_index),
+        .end_index       (gold_end_index),
         .ptr_valid       (gold_ptr_valid),
         .ptr_index       (gold_ptr_index),
         .alloc_stall     (gold_alloc_stall)
@@ -154,6 +157,7 @@ module allocator_flush_record (
         .pass_base       (mutant_pass_base),
         .pass_end        (mutant_pass_end),
         .next_index      (mutant_next_index),
+        .end_index       (mutant_end_index),
         .ptr_valid       (mutant_ptr_valid),
         .ptr_index       (mutant_ptr_index),
         .alloc_stall     (mutant_alloc_stall)
@@ -181,6 +185,7 @@ module allocator_flush_record (
             assert (gold_pass_base == mutant_pass_base);
             assert (gold_pass_end == mutant_pass_end);
             assert (gold_next_index == mutant_next_index);
+            assert (gold_end_index == mutant_end_index);
             assert (gold_ptr_valid == mutant_ptr_valid);
             assert (gold_ptr_index == mutant_ptr_index);
             assert (gold_alloc_stall == mutant_alloc_stall);
