@@ -203,14 +203,20 @@ if {$mode eq "flow"} {
 # clk, reaches the SE pins of the ring_clk registers in shift with the 10 ns of both
 # clocks. The flow writes its constraints back with write_sdc, which cannot write such a
 # register list so that it reads again, and there scan_en has no setup check anyway.
+# The hold cuts name the same registers, so that scan_en keeps its hold check into the
+# ring_clk registers in shift. In the flow, whose cuts are whole clocks, scan_en also
+# arrives on ring_clk for hold, so that hold repair sees that path.
 if {$mode eq "flow"} {
     set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk] 1176
     set_max_delay -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk] 1176
+    set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+    set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+    set_input_delay {*}$ring_edge -min 0 -add_delay [get_ports scan_en]
 } else {
     set clk_registers [all_registers -clock clk]
     set ring_registers [all_registers -clock ring_clk]
     set_max_delay -ignore_clock_latency -from $clk_registers -to $ring_registers 1176
     set_max_delay -ignore_clock_latency -from $ring_registers -to $clk_registers 1176
+    set_false_path -hold -from $clk_registers -to $ring_registers
+    set_false_path -hold -from $ring_registers -to $clk_registers
 }
-set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
-set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]

@@ -130,13 +130,13 @@ reason = "toggle handshakes between ring_clk and clk, each into a two-stage sync
 scheme = "reset"
 from = ["ring_rst_n"]
 to = ["u_ring_reset_sync.stage_1"]
-reason = "asynchronous assertion, synchronized release in ring_clk (Interface, Resets)"
+reason = "entry and exit of reset both pass a two-flop synchronizer in ring_clk, two to three ring_clk cycles after the input changes, with the clock running (Interface, Resets)"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
 to = ["u_core_reset_sync.stage_1", "u_ring_core_reset_sync.stage_1"]
-reason = "asynchronous assertion, synchronized release in clk and in ring_clk (Interface, Resets)"
+reason = "entry and exit of reset both pass two-flop synchronizers in clk and in ring_clk, two to three cycles of each clock after the input changes, with the clocks running (Interface, Resets)"
 
 [[crossing]]
 scheme = "qualified"
