@@ -3,7 +3,7 @@ Integration notes
 
 ``pbw_top`` is one hard block of 442.368 x 221.4 um. A spine runs east to west through its middle on the GPU rail (``VDD``), with four ``pbw_slice`` partitions below it and four mirrored above it on a switched rail (``VDD_PB``). The front-end port, clocks, resets, power control and scan pins are on the west edge, the AXI4 write master on the east edge and the configuration ring on the north edge. What is seen at the ports and registers is specified in Interface.
 
-The block is not signed off yet. The slice passes its sign-off alone, while the top still misses its clock slew, a well-tap item and the drop of ``VDD_PB`` and ``VSS``.
+The block is signed off at both levels. The run and its figures are given under Measured figures.
 
 Ports and timing budgets
 ------------------------
@@ -73,14 +73,16 @@ Clocks
      - north
      - the ring node and the ring side of the two crossings
 
-The two clocks are asynchronous and need no phase relation. The timing allows 35 ps of setup and 8 ps of hold uncertainty on both, which must cover the jitter of the clocks that you deliver. ``clk`` must run whenever ``rst_n`` or ``pwr_iso_en`` changes, and ``ring_clk`` whenever ``rst_n`` or ``ring_rst_n`` changes, because each of these inputs is synchronized inside.
+The two clocks are asynchronous and need no phase relation. The timing allows 35 ps of setup and 8 ps of hold uncertainty on both, which must cover the jitter of the clocks that you deliver. ``clk`` must run whenever ``rst_n`` or ``pwr_iso_en`` changes, and ``ring_clk`` whenever ``rst_n`` or ``ring_rst_n`` changes, because each of these inputs is synchronized inside. At other times ``clk`` may stop in functional use. While it is stopped the core takes no commit and the status registers keep their last values.
 
 Resets
 ------
 
-``rst_n`` resets the core and ``ring_rst_n`` the ring node. Both are active low, asynchronous inputs whose release is synchronized inside, and you can assert either alone, at any time and in any order. The minimum lengths and what each reset leaves alone are given in Interface, section "Resets". Hold ``rst_n`` with both clocks running, because the committed configuration on the ring side is reset by it too.
+``rst_n`` resets the core and ``ring_rst_n`` the ring node. Both are active low and asynchronous to the clocks. No register is reset asynchronously, because the assertion and the release of each reset both pass a two-flop synchronizer. You can assert either reset without the other, at any time and in any order. The minimum lengths and what each reset leaves alone are given in Interface, section "Resets". Hold ``rst_n`` with both clocks running, because the committed configuration on the ring side is reset by it too.
 
-After ``rst_n`` the core is disabled, the allocator restarts at block 0, and the spine takes the slices through the same reset and clear as after a power-up. You must write ``COMMIT`` again before the block accepts primitives. A commit without new writes is enough, because the ring's working registers survive a core reset. After ``ring_rst_n`` alone the working registers read their reset values, while the core keeps its committed configuration and its traffic.
+``rst_n`` also resets the AXI write port, so assert it only together with your interconnect's reset of that port. Bursts and responses in flight are then abandoned.
+
+After ``rst_n`` the core is disabled, the allocator restarts at block 0, and the spine takes the slices through the same reset and clear as after a power-up. Write ``FREE_INDEX`` 0 and then ``COMMIT`` before the block accepts primitives again. The other working registers survive the reset and reach the core with that commit. A core reset releases every pass, so the consumer must have read the lists of the earlier passes first. After ``ring_rst_n`` alone the working registers read their reset values, while the core keeps its committed configuration and its traffic.
 
 Each reset input is bounded to one core cycle (1,176 ps) from the pin to its synchronizer, and its hold check is removed.
 
@@ -106,12 +108,13 @@ Follow these rules:
 
 * Keep ``pwr_iso_en`` high whenever ``VDD_PB`` is outside its operating range, including while the chip powers up, because the clamp's hold flop is only defined once ``clk`` and ``rst_n`` have acted.
 * Change ``pwr_iso_en`` only while ``clk`` runs.
+* Keep ``pwr_iso_en`` high for at least four ``clk`` cycles once you raise it, and low for at least four once you lower it. The clamps take the pin directly, while the spine sees a synchronized copy, so a shorter pulse can zero a credit pulse, a pointer-taken pulse or a beat without the discard and the slice reset that follow a longer one.
 * ``rst_n`` may be asserted with the slices off. They stay isolated until you lower ``pwr_iso_en``, and the block then comes up as described above.
 * Keep ``pwr_iso_en`` low and ``VDD_PB`` on during scan shift, because chains 0 to 7 run through the slices.
 
 A pass whose head blocks were reserved before the slices went off keeps them, so you can switch the rail off as soon as ``prim_pass_done`` has pulsed.
 
-If ``pwr_iso_en`` rises while ``STATUS.PASS_OPEN`` is 1, the block sets ``STATUS.ISO_ERROR`` and discards the open pass. ``prim_pass_done`` does not pulse for it, and the next pass starts at the same base and overwrites its lists, so the front end must send that pass again from its start. ``ISO_ERROR`` stays set until a core reset. In the constraints ``pwr_iso_en`` is a constant in each sign-off mode. The flow bounds its path to the clamps to one core cycle so that all clamps close within a cycle of each other.
+If ``pwr_iso_en`` rises after the first word of a pass and before the slices have ended all its lists, the block sets ``STATUS.ISO_ERROR`` and discards that pass. ``prim_pass_done`` does not pulse for it, and the next pass starts at the same base and overwrites its lists, so the front end must send that pass again from its start. ``ISO_ERROR`` stays set until a core reset. A pass that waits only for its write responses when ``pwr_iso_en`` rises completes as usual with its ``prim_pass_done``. In the constraints ``pwr_iso_en`` is a constant in each sign-off mode. The flow bounds its path to the clamps to one core cycle so that all clamps close within a cycle of each other.
 
 Supplies, bumps and IR drop
 ---------------------------
@@ -193,7 +196,7 @@ The analysis takes each bump as an ideal source at 0.7 V, so the drop of your pa
 Scan
 ----
 
-The block has ten scan chains built from the kit's scan flops. No chain crosses a rail or a clock.
+The block has ten scan chains built from the kit's scan flops. No chain crosses a rail or a clock. The lengths below are those of run ``clean_release13_third``.
 
 .. list-table::
    :header-rows: 1
@@ -208,13 +211,13 @@ The block has ten scan chains built from the kit's scan flops. No chain crosses 
      - slice k, through ``u_slice_k``
      - ``clk``
      - ``VDD_PB``
-     - 3,241 each
+     - 3,242 each
      - inverted
    * - 8
      - the spine's ``clk`` registers
      - ``clk``
      - ``VDD``
-     - 3,044
+     - 3,039
      - not inverted
    * - 9
      - the spine's ``ring_clk`` registers
@@ -265,20 +268,20 @@ To start the block after a reset, write these registers and then ``COMMIT``:
    * - ``COMMIT``
      - any value
 
-``PB_BASE`` and ``PB_SIZE`` may only change while ``CTRL.ENABLE`` is 0 in the core.
+Change ``PB_BASE`` and ``PB_SIZE`` only in this way, after a core reset and with ``FREE_INDEX`` 0.
 
 Freeing passes
 ~~~~~~~~~~~~~~
 
 The allocator hands out blocks from the region in a circle and never overwrites a block that software still holds. You tell it which blocks are free through ``FREE_INDEX``, the index of the oldest block still in use.
 
-At each ``prim_pass_done`` (``PASS_COUNT`` counts them), read and keep the pass's ``LAST_PASS_BASE`` and ``LAST_PASS_END``. The lists of that pass start at ``LAST_PASS_BASE + g`` for bin g, and every block of the pass lies from its base up to the next pass's base in the circular order of the region. The two registers change at the next pass end, so read ``PASS_COUNT`` again afterwards to be sure that both belong to the same pass.
+At each ``prim_pass_done`` (``PASS_COUNT`` counts them), read and keep the pass's ``LAST_PASS_BASE`` and ``LAST_PASS_END``. The lists of that pass start at ``LAST_PASS_BASE + g`` for bin g, and every block of the pass lies from its base up to the block before ``LAST_PASS_END``, in the circular order of the region. These registers and ``PASS_COUNT`` change together at the next ``prim_pass_done``, so read ``PASS_COUNT`` again afterwards to be sure that both belong to the same pass.
 
 Once the consumer has read a pass, write ``FREE_INDEX`` = that pass's ``LAST_PASS_END`` and then ``COMMIT``. This frees the pass and every older one. Free passes in the order in which they ended, because ``FREE_INDEX`` must only move forward through pass ends.
 
-Each pass starts with 512 contiguous head blocks. If they do not fit before the end of the region, the allocator leaves the blocks up to the end unused and starts the heads at block 0. The skipped blocks stay counted as in use until you free the pass whose heads skipped them. One block of the region always stays unused, so that a full region can be told from an empty one.
+Each pass starts with 512 contiguous head blocks. If they do not fit before the end of the region, the blocks up to the end go with the pass that ended before, and the heads start at block 0. That pass's ``LAST_PASS_END`` then names block 0, as 0 or as N (the two names alternate from lap to lap), and writing it to ``FREE_INDEX`` frees every block up to the region's end. Copy ``LAST_PASS_END`` to ``FREE_INDEX`` unchanged. One block of the region always stays unused, so that a full region can be told from an empty one.
 
-While the allocator waits for space, ``STATUS.ALLOC_STALL`` reads 1, and the block stops accepting primitives once the slices run out of pointers or the next pass's heads cannot be reserved. Freeing a pass releases it. Size the region for every pass that is held at once. A pass takes 512 head blocks and about one more block for every seven restart codes of 66 bits that a bin receives.
+While the allocator waits for space, ``STATUS.ALLOC_STALL`` reads 1, and the block stops accepting primitives once the slices run out of pointers or the next pass's heads cannot be reserved. Freeing a pass releases it. A pass takes 512 head blocks and about one more block for every seven restart codes of 66 bits that a bin receives. Its ``LAST_PASS_END`` can lie up to 32 blocks beyond its last written block, because the unused blocks in the pools go with it, and up to the region's end when the next heads start at block 0. Size the region for every pass that is held at once plus the 32 blocks that the pools can hold. A pass that does not fit in the region beside the blocks that the pools hold stalls until a core reset, because it cannot end and so cannot be freed.
 
 AXI integration
 ---------------

@@ -28,7 +28,7 @@ Top-level ports
      - in
      - 1
      - west
-     - a primitive word is offered
+     - a primitive word is offered (it may fall again without a transfer)
    * - ``prim_ready``
      - out
      - 1
@@ -154,7 +154,7 @@ The AXI4 write channels are:
      - 2
      - a response other than OKAY sets ``STATUS.BRESP_ERROR``
 
-The master uses one transaction ID, which is not on the port, so the interconnect must return responses in order. At most 16 bursts are outstanding. Other AXI4 write signals (ID, cache, protection, lock, QoS) are absent and the interconnect takes their defaults. The W beats of a burst follow its AW, never precede it, and bursts go out in the order of their AW.
+The master uses one transaction ID, which is not on the port, so the interconnect must return responses in order. At most 16 bursts are outstanding, counting each burst from its AW transfer to its response transfer, both edges included. Other AXI4 write signals (ID, cache, protection, lock, QoS) are absent and the interconnect takes their defaults. The W beats of a burst follow its AW, never precede it, and bursts go out in the order of their AW.
 
 Primitive word
 --------------
@@ -187,7 +187,7 @@ Primitive word
    * - 95:92
      - reserved, ignored
 
-A primitive covers every bin (x, y) with ``x0 <= x <= x1`` and ``y0 <= y <= y1``. A rectangle with ``x1 < x0`` or ``y1 < y0`` covers no bin. Such a word is accepted and has no effect. The bin number is ``g = 32 y + x``.
+A primitive covers every bin (x, y) with ``x0 <= x <= x1`` and ``y0 <= y <= y1``. A rectangle with ``x1 < x0`` or ``y1 < y0`` covers no bin. Such a word adds no code, but like any other word it opens a pass. The bin number is ``g = 32 y + x``.
 
 A word with bit 90 set is an end-of-pass marker. All its other fields are ignored. It closes the current pass: every bin's list is ended and written, and ``prim_pass_done`` pulses once the whole pass is in memory. The next word after a marker belongs to the next pass.
 
@@ -253,6 +253,8 @@ All three references of a restart are encoded against the FIFO before its pushes
 
 Because a restart pushes its vertices in strip order, FIFO entries 0 and 1 are always the last two vertices of the strip. A reader rebuilds the triangle of a continue as ``(e0, e1, v2)`` and that of a swap as ``(e1, e0, v2)``, with ``(e0, e1)`` taken from its own copy of the state before the code.
 
+The slices apply the core's ``STRIP_EN`` to each pair as they encode it, so a change also reaches pairs of words accepted before it. Change it between passes if a whole pass must use one value.
+
 Code format
 ~~~~~~~~~~~
 
@@ -293,15 +295,19 @@ Block indices count 64-byte blocks from ``PB_BASE``. The head block of bin ``g``
 Allocator and passes
 --------------------
 
-The parameter buffer region holds ``N = PB_SIZE`` blocks, indices 0 to N - 1. The allocator keeps the index ``next`` of the next free block, and software keeps ``FREE_INDEX``, the index of the oldest block still in use. The free space is ``(FREE_INDEX - next - 1) mod N``, so the region is empty when the two are equal. A core reset sets ``next`` to 0.
+The parameter buffer region holds ``N = PB_SIZE`` blocks, indices 0 to N - 1. The allocator keeps the index ``next`` of the next free block, and software keeps ``FREE_INDEX``, the index of the oldest block still in use. A core reset sets ``next`` to 0.
 
-Each pass first reserves 512 contiguous head blocks. If ``next + 512 <= N`` the base is ``next``. Otherwise the blocks from ``next`` to N - 1 are skipped and the base is 0. The reservation waits until the free space covers the 512 blocks and any skipped ones, and then sets ``next`` to base + 512. Blocks for the slices' pools are taken one at a time from ``next`` onwards, wrapping from N - 1 to 0, while the free space is at least 1. The pools are filled from the first accepted word of a pass, so a slice power cycle between passes wastes no block.
+Block 0 has two names, 0 and N. They alternate each time ``next`` passes the region's end, whether it wraps from N - 1 to 0, the heads end at the region's end or the heads skip to block 0, and a core reset starts with 0. ``FREE_INDEX`` naming block 0 under the name of the lap after ``next`` means that every block up to the region's end is free. Otherwise the free space is ``(FREE_INDEX - next - 1) mod N``, so the region is empty when the two are equal.
 
-The first pass reserves its heads once ``CTRL.ENABLE`` is 1 in the core. Each later pass reserves its heads once every slice has ended the lists of the pass before. ``prim_pass_done`` does not wait for that reservation, but no primitive of the new pass is accepted before it.
+Each pass first reserves 512 contiguous head blocks. If ``next + 512 <= N`` the base is ``next``. Otherwise the blocks from ``next`` to N - 1 are skipped and the base is 0. The reservation waits until the free space covers the 512 blocks and any skipped ones, and then sets ``next`` to base + 512, or to 0 when that is N. Blocks for the slices' pools are taken one at a time from ``next`` onwards, wrapping from N - 1 to 0, while the free space is at least 1. The pools are filled from the first accepted word of a pass, so a slice power cycle between passes wastes no block.
 
-When a pass ends, ``LAST_PASS_BASE`` takes its base and ``LAST_PASS_END`` the value of ``next`` at the time that every slice had ended its lists. All blocks of that pass, and any that a later reservation skips at the end of the region, lie from its base up to the next pass's base. To free a pass and every older one, write ``FREE_INDEX = LAST_PASS_END`` and commit. ``FREE_INDEX`` must only move forward through pass ends, and ``PB_BASE`` and ``PB_SIZE`` must only change while ``CTRL.ENABLE`` is 0.
+The first pass reserves its heads once ``CTRL.ENABLE`` is 1 in the core. Each later pass reserves its heads once every slice has ended the lists of the pass before. ``prim_pass_done`` does not wait for that reservation, but no primitive of the new pass is accepted before it. With ``ENABLE`` 0 in the core no further heads are reserved, while a pass whose heads are already reserved takes words and ends as usual.
 
-The region must hold at least 1,024 blocks.
+The end of a pass is the value of ``next`` at the time every slice has ended its lists. If ``next + 512 > N``, the next pass's heads do not fit before the region's end. The pass's end is then block 0 of the next lap, under that lap's name, and the blocks that the next reservation skips go with the pass and are freed with it.
+
+Every block of a pass lies from its base up to the block before its end, in the circular order of the region. The pools' unused blocks count with the pass, so its end can lie up to 32 blocks beyond its last written block, and up to the region's end when the next heads start at block 0. ``LAST_PASS_BASE`` and ``LAST_PASS_END`` take the pass's base and end, and ``PASS_COUNT`` counts it, all three on the edge on which ``prim_pass_done`` rises. To free a pass and every older one, write ``FREE_INDEX = LAST_PASS_END`` and commit. ``FREE_INDEX`` must only move forward through pass ends.
+
+``PB_BASE`` and ``PB_SIZE`` may change only after a core reset, and they must be committed together with ``FREE_INDEX`` 0, no later than the commit that sets ``ENABLE``. The region must hold at least 1,024 blocks.
 
 Configuration ring
 ------------------
@@ -342,7 +348,7 @@ Registers
      - ``PB_BASE_LO``
      - read, write
      - 0
-     - 31:6 address bits 31:6 of the region; bits 5:0 read 0
+     - 31:6 address bits 31:6 of the region
    * - 2
      - ``PB_BASE_HI``
      - read, write
@@ -357,22 +363,22 @@ Registers
      - ``FREE_INDEX``
      - read, write
      - 0
-     - 19:0 oldest block still in use
+     - 19:0 oldest block still in use (block 0 as 0 or N, as "Allocator and passes" gives)
    * - 5
      - ``COMMIT``
      - write
      - 
-     - any write commits registers 0 to 4; reads 0
+     - any write commits registers 0 to 4, and a read returns 0
    * - 8
      - ``STATUS``
      - read
      - 0
-     - 0 ``ENABLED``, 1 ``SLICES_READY``, 2 ``ISO_ERROR``, 3 ``BRESP_ERROR``, 4 ``ALLOC_STALL``, 5 ``PASS_OPEN``
+     - 5:0, table below
    * - 9
      - ``PASS_BASE``
      - read
      - 0
-     - 19:0 base of the current pass
+     - 19:0 base of the pass whose heads were reserved last (the reservation can come before the ``prim_pass_done`` of the pass before)
    * - 10
      - ``LAST_PASS_BASE``
      - read
@@ -382,16 +388,43 @@ Registers
      - ``LAST_PASS_END``
      - read
      - 0
-     - 19:0 allocator ``next`` when that pass ended
+     - 19:0 end of that pass: ``next`` when it ended, or block 0 of the next lap (0 or N) when the next pass's heads start there
    * - 12
      - ``PASS_COUNT``
      - read
      - 0
      - 15:0 passes ended since the core reset
 
-Registers 0 to 4 are working registers in the ring domain, and a read returns the written value. The core never sees them directly. A write to ``COMMIT`` loads a committed copy of registers 0 to 4 in one ``ring_clk`` edge, and the core takes that copy within eight ``clk`` cycles. A ring write that arrives while a commit is being taken by the core changes only the working registers and reaches the core with the next commit. Unlisted register numbers read 0 and ignore writes.
+Bits outside the listed fields read 0 and ignore writes, and so do unlisted register numbers. The four data bytes of a read come from one value, taken when the first data byte goes out.
 
-``STATUS``, the pass registers and ``PASS_COUNT`` are copies of core state that the ring side refreshes continuously. A read returns a value at most 16 ``ring_clk`` cycles old. ``ISO_ERROR`` and ``BRESP_ERROR`` are sticky until a core reset. ``ALLOC_STALL`` is 1 while a reservation or a pool refill waits for free space. ``PASS_OPEN`` is 1 from the first accepted word of a pass until its ``prim_pass_done``.
+Registers 0 to 4 are working registers in the ring domain, and a read returns the written value. The core never sees them directly. A write to ``COMMIT`` loads a committed copy of registers 0 to 4 in one ``ring_clk`` edge, and the core takes that copy within eight ``clk`` cycles. Leave at least eight running ``clk`` cycles between two ``COMMIT`` writes, because the core sees a commit as the change of a toggle, and two changes that it has not yet taken cancel. A ring write that arrives while a commit is being taken by the core changes only the working registers and reaches the core with the next commit.
+
+``STATUS``, the pass registers and ``PASS_COUNT`` are copies of core state that the ring side refreshes continuously. A read returns a value that the register held, at most 16 ``ring_clk`` cycles old.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``STATUS`` bit
+     - name
+     - meaning
+   * - 0
+     - ``ENABLED``
+     - ``CTRL.ENABLE`` of the core's copy
+   * - 1
+     - ``SLICES_READY``
+     - 1 once every slice is powered, out of reset and cleared, 0 while the slices are off or coming back
+   * - 2
+     - ``ISO_ERROR``
+     - a pass was discarded because ``pwr_iso_en`` rose before its lists were ended, sticky until a core reset
+   * - 3
+     - ``BRESP_ERROR``
+     - a response other than OKAY arrived, sticky until a core reset
+   * - 4
+     - ``ALLOC_STALL``
+     - a reservation or a pool refill waits for free space
+   * - 5
+     - ``PASS_OPEN``
+     - 1 from the first accepted word of a pass until its ``prim_pass_done``
 
 Operation
 ---------
@@ -432,8 +465,8 @@ Where two requests meet on one resource, the outcome is as follows.
      - outcome
    * - consecutive pairs of one bin, in any spacing
      - each is encoded against the state that all earlier pairs of the bin left, exactly as if it were alone
-   * - closes of two bins of one slice in consecutive cycles
-     - both blocks are written whole; the slice takes one extra cycle
+   * - closes of two bins of one slice one or two pairs apart
+     - both blocks are written whole, and the later close waits up to two cycles
    * - two slices requesting a burst in one cycle
      - both bursts go out, in a free order
    * - a ring write during a commit
@@ -453,7 +486,9 @@ The slices can be switched off once the block is drained, which means that ``PAS
 
 While the slices are off, their clocks are stopped. From the fourth rising edge of ``clk`` after ``pwr_iso_en`` rises until ``pwr_iso_en`` falls, no slice clock pin sees a rising edge, except in scan shift, where ``scan_en`` opens the slice clock gates.
 
-If ``pwr_iso_en`` rises while ``PASS_OPEN`` is 1, ``STATUS.ISO_ERROR`` is set and the current pass is discarded. Bursts granted before that complete, with zeros once the clamps close, except one granted in the last cycle before the synchronized ``pwr_iso_en``, which is dropped whole. No new burst is granted, and primitives not yet sent to the slices are dropped. ``prim_pass_done`` does not pulse for the discarded pass. The allocator's ``next`` returns to the pass base plus 512. After power-up the next pass begins at the same base, and the discarded pass's lists are overwritten.
+If ``pwr_iso_en`` rises after the first accepted word of a pass and before every slice has ended that pass's lists, ``STATUS.ISO_ERROR`` is set and the pass is discarded. Bursts granted before that complete, with zeros once the clamps close, except one granted in the last cycle before the synchronized ``pwr_iso_en``, which is dropped whole. No new burst is granted, and primitives not yet sent to the slices are dropped. ``prim_pass_done`` does not pulse for the discarded pass. The allocator's ``next`` returns to the pass base plus 512. After power-up the next pass begins at the same base, and the discarded pass's lists are overwritten.
+
+A pass whose lists every slice has ended when ``pwr_iso_en`` rises, and which then waits only for its write responses, completes. It gets its ``prim_pass_done`` once its responses are in, ``PASS_COUNT`` and the ``LAST_PASS`` registers take its values, and it does not set ``ISO_ERROR``.
 
 Resets
 ~~~~~~
@@ -465,7 +500,7 @@ Resets
      - what it does
      - what it leaves
    * - ``rst_n``
-     - resets the spine, the slices, the committed configuration copy and the core's copy of it (``CTRL.ENABLE`` 0), the allocator (``next`` 0) and every status bit; the slices then clear their bin states
+     - resets the spine, the slices, the committed configuration copy and the core's copy of it (``CTRL.ENABLE`` 0), the allocator (``next`` 0), the AXI write port and every status bit, and releases every pass; the slices then clear their bin states
      - the ring's working registers and any frame on the ring
    * - ``ring_rst_n``
      - resets the ring node and its working registers, and drops a frame in flight
@@ -474,9 +509,11 @@ Resets
      - empties every bin, the input queues, the pointer pools and the outbound buffers
      - the spine, the allocator and the configuration
 
-After ``rst_n``, software must commit again. A commit without new writes gives the core the working registers that survived the reset.
+After ``rst_n``, write ``FREE_INDEX`` 0 and then ``COMMIT``. The other working registers survive the reset and reach the core with that commit. Because a core reset releases every pass, the lists of earlier passes must have been read before it.
 
-No port accepts a transfer while the logic behind it is in reset or clearing. ``prim_ready`` and ``axi_bready`` are 0 then, ``axi_awvalid`` and ``axi_wvalid`` are 0, and the ring node forwards nothing while its reset is asserted. Both resets are synchronized inside, so the logic enters and leaves reset two to three cycles of its own clock after the reset input changes, and the ports follow the logic. A ring byte that arrives in the first two ``ring_clk`` cycles after ``ring_rst_n`` rises is lost.
+``rst_n`` also resets the AXI write port. Assert it only together with the interconnect's reset of that port, because bursts and responses in flight are abandoned.
+
+No port accepts a transfer while the logic behind it is in reset or clearing. ``prim_ready`` and ``axi_bready`` are 0 then, ``axi_awvalid`` and ``axi_wvalid`` are 0, and the ring node forwards nothing while its reset is asserted. No register is reset asynchronously. The assertion and the release of ``rst_n`` and ``ring_rst_n`` both pass a two-flop synchronizer, so the logic enters and leaves reset two to three cycles of its own clock after the reset input changes, with that clock running, and the ports follow the logic. A ring byte that arrives in the first two ``ring_clk`` cycles after ``ring_rst_n`` rises is lost.
 
 ``rst_n`` must stay low for at least 16 ``clk`` cycles and 4 ``ring_clk`` cycles, with both clocks running. ``ring_rst_n`` must stay low for at least 4 ``ring_clk`` cycles.
 
@@ -561,7 +598,7 @@ The slice is hardened once and placed eight times. All its ports face the spine,
    * - ``sts_flushed``
      - out
      - 1
-     - pulse once the end-of-pass lists are written and the pool is dropped
+     - pulse once the pass's last block has left on ``blk_data`` and the pool is dropped
 
 The input queue holds six words. The spine starts with six credits for each slice once ``sts_ready`` is 1, spends one for each word it sends to the slice, and regains one for each ``bc_credit`` pulse. The pool holds four indices and the spine keeps its own count of each pool. After sending an end-of-pass marker to a slice, the spine keeps filling that slice's pool until all six of its credits are back, because the words queued ahead of the marker can close more blocks than a pool holds. The slice returns the marker's credit only once every step of its end-of-pass walk has been issued, so no later close needs an index. The spine then sends the slice no index until ``sts_flushed``, when the count goes to 0. The spine sends a base before the first primitive after every slice reset and every pass end.
 

@@ -59,13 +59,13 @@ Levels and sizes
    * - ``pbw_slice``
      - 64 bins: input queue, bin walker, bin-state RAM, encoder, packer, tail RAM, readout, outbound buffer, pointer pool
      - 22,000 placed instances, 8 macros
-     - 24,178 placed instances with the 8 macros (run ``slice_route_sixth``)
+     - 20,361 placed instances with the 8 macros (run ``clean_release13_third``)
    * - ``pbw_top``
      - spine and eight slices, ``u_slice_0`` to ``u_slice_7``
      - 14,000 placed instances in the spine, 190,000 in all, 64 macros
-     - 21,075 in the spine and 214,499 in all, 64 macros (run ``top_route_second``)
+     - 17,115 in the spine and 180,003 in all, 64 macros (run ``clean_release13_third``)
 
-Placed instances are every cell and macro of the final layout except tap and fill cells. The planned sizes were estimates made before the first synthesis. The block holds 12.9% more instances than planned, within the 15% that the target check allows.
+Placed instances are every cell and macro of the final layout except tap and fill cells. The planned sizes were estimates made before the first synthesis. The block holds 5.3% fewer instances than planned, within the 15% that the target check allows, with each slice about 7% under its plan and the spine about 22% over it.
 
 Each slice holds four ``fakeregfile_64x64`` macros for bin state and four ``fakeregfile_128x64`` macros for the open-block tails. The depth of the reuse FIFO is the parameter ``REUSE_DEPTH``, which may lie from 4 to 7 at the same encode rate. It is 6, because that depth's placed size came nearest the planned 22,000 instances and depth 4 would leave the fourth bin-state macro empty (run ``slice_reuse_depth``).
 
@@ -74,12 +74,12 @@ The supplies are ``VDD`` and ``VSS`` for the spine and ``VDD_PB`` and ``VSS`` fo
 Slice size
 ~~~~~~~~~~
 
-The slice synthesizes to 22,627 cells, close to the plan. Its final layout holds 20,486 cells of logic and registers after the flow has removed the buffers of synthesis, and 3,684 cells that the flow adds: 1,275 hold buffers, 1,176 repair buffers, 539 tie cells, 419 clock-tree cells and 275 port buffers. With the 8 macros that makes 24,178.
+The slice came under its plan with the clock gates of release 1.3, which replaced the load-enable multiplexers of about 3,000 registers. Release 1.2's slice held 24,303 placed cells (run ``clean_signoff_fourth``), 10.5% over the plan with its macros.
 
 Spine size
 ~~~~~~~~~~
 
-The plan gave the spine's 14,000 instances without a breakdown by unit, so the count below is compared with the total. It is taken from the final netlist of ``pbw_top``, whose flat instance names keep the unit's instance name as a prefix (``u_arbiter.``, ``u_clamp_3.`` and so on). A cell with a unit prefix is counted with that unit. A cell without one is counted with the nearest unit register, clamp, slice input or block output that it feeds. The buffers and clock cells that the flow inserts are counted by the prefix that the flow gives them (``hold``, ``place``, ``clkbuf`` and so on).
+The plan gave the spine's 14,000 instances without a breakdown by unit, so the count below is compared with the total. It was taken from the final netlist of ``pbw_top`` in run ``top_route_second``, before the clock gates, and it has not been taken again on the gated spine. The netlist's flat instance names keep the unit's instance name as a prefix (``u_arbiter.``, ``u_clamp_3.`` and so on). A cell with a unit prefix is counted with that unit. A cell without one is counted with the nearest unit register, clamp, slice input or block output that it feeds. The buffers and clock cells that the flow inserts are counted by the prefix that the flow gives them (``hold``, ``place``, ``clkbuf`` and so on).
 
 .. list-table::
    :header-rows: 1
@@ -436,9 +436,9 @@ The AXI address of a burst comes from the arbiter's copy of the request index, n
 Allocation and passes
 ~~~~~~~~~~~~~~~~~~~~~
 
-The head block of bin g in a pass with base B is B + g, and the 512 heads are contiguous. If they do not fit before the end of the region, the allocator skips to its start, as Interface, section "Allocator and passes", gives. Every other block comes from a slice's pool, and the allocator refills pools only from above the current pass's heads.
+The head block of bin g in a pass with base B is B + g, and the 512 heads are contiguous. If they do not fit before the end of the region, the pass before keeps the blocks up to the end and the heads start at block 0, as Interface, section "Allocator and passes", gives. Every other block comes from a slice's pool, and the allocator refills pools only from above the current pass's heads.
 
-The end-of-pass walk appends a link code to every bin, writes the open block and leaves the bin empty. A walk step needs no pointer and no new space, so a pass that nearly fills the region still ends. Each slice drops its pool once its walk is done and pulses ``sts_flushed``. Once all eight have done so, the spine reserves the next pass's heads, refills the pools and sends the new base ahead of the next pass's first primitive. ``prim_pass_done`` does not wait for that reservation. Because pools are dropped at every pass end, no pointer outlives its pass, and every block of a pass lies between its base and the next pass's base.
+The end-of-pass walk appends a link code to every bin, writes the open block and leaves the bin empty. A walk step needs no pointer and no new space. Each slice drops its pool once its walk is done and pulses ``sts_flushed``. Once all eight have done so, the spine reserves the next pass's heads, refills the pools and sends the new base ahead of the next pass's first primitive. ``prim_pass_done`` does not wait for that reservation. Because pools are dropped at every pass end, no pointer outlives its pass, and every block of a pass lies between its base and its end, the value of ``LAST_PASS_END`` that the pass leaves.
 
 The spine sends no base and no index to a slice that is switched off, in reset or clearing. After every slice reset it counts all pools as empty, resends the current base and refills the pools before it gives any credit.
 
@@ -469,7 +469,7 @@ The slice level has the modes ``func`` and ``shift``.
 
 The SoC power controller switches the slices off only when the block is drained. It raises ``pwr_iso_en``, which closes the clamps at once, and then removes ``VDD_PB``. The spine sets its hold flop from the synchronized enable, stops granting bursts and lowers ``prim_ready``. To switch on, the controller restores ``VDD_PB`` and lowers ``pwr_iso_en``. The hold flop keeps the clamps closed while the spine runs the slice clocks with the slice reset asserted for a few cycles. The spine then opens the clamps, releases the slice reset and waits for every slice to clear its 64 bin-state entries and raise ``sts_ready``. It resends the current base, refills the pools and only then gives credits.
 
-If ``pwr_iso_en`` rises while a pass is open, the spine sets ``STATUS.ISO_ERROR``, completes every granted burst with zero data, discards the pass and drops the primitives that no slice has taken. The next pass starts at the same base. Interface, section "Power, isolation and resets", gives what is seen at the ports.
+If ``pwr_iso_en`` rises after the first word of a pass and before every slice has ended that pass's lists, the spine sets ``STATUS.ISO_ERROR``, completes every granted burst with zero data, discards the pass and drops the primitives that no slice has taken. The next pass starts at the same base. A pass whose lists every slice has ended completes, because its blocks have already left the slices and only its write responses are outstanding. Interface, section "Power, isolation and resets", gives what is seen at the ports.
 
 The UPF declares the ``VDD`` and ``VDD_PB`` domains, the isolation of every slice output by the clamps with ``pwr_iso_en`` as the enable source, and the supplies.
 
@@ -497,7 +497,7 @@ The two clocks are asynchronous. The top's tree runs along the spine and is bala
 Clock gating
 ~~~~~~~~~~~~
 
-Registers that load under a common enable sit behind a clock gate, which is always the project's wrapper ``pbw_clock_gate`` written in the RTL, never one inferred by synthesis. In the slice, 26 gates hold about 94% of the flops, among them the pair registers of WK, RD, ST and EN behind the hold, the kept copy and the write-behind word of PK, the outbound slots and the queue entries above its count. In the spine, 34 gates hold about 70% of the flops, among them the FIFO and AW queue entries under their write pointers, both crossings' copies and the ring node's configuration registers. The register-file gates are described with the slice pipeline.
+Registers that load under a common enable sit behind a clock gate, which is always the project's wrapper ``pbw_clock_gate`` written in the RTL, never one inferred by synthesis. In the slice, 26 gates hold about 94% of the flops, among them the pair registers of WK, RD, ST and EN behind the hold, the kept copy and the write-behind word of PK, the outbound slots and the queue entries above its count. In the spine, 35 gates hold about 70% of the flops, among them the FIFO and AW queue entries under their write pointers, both crossings' copies and the ring node's configuration registers. The register-file gates are described with the slice pipeline.
 
 Three rules apply to every gate:
 
@@ -539,7 +539,7 @@ Every path between the clocks, and from an asynchronous input, goes through one 
 Resets
 ------
 
-``rst_n`` and ``ring_rst_n`` are active low, asserted asynchronously and released through synchronizers. Inside the block every reset is synchronous, because the kit's scan flops have no asynchronous reset.
+``rst_n`` and ``ring_rst_n`` are active low. Both their assertion and their release pass a two-flop synchronizer, and no register is reset asynchronously, because the kit's scan flops have no asynchronous reset.
 
 A ``rst_n`` alone resets the spine, the slices, the allocator, every status bit, the core's configuration and the committed copy on the ring side. The slices then clear their bin states. The ring's working registers and any frame on the ring are left alone. The core copies the committed copy at its reset exit, and since that copy was reset too, a half-written configuration never reaches the core.
 
