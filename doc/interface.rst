@@ -432,7 +432,7 @@ Operation
 Accepting primitives
 ~~~~~~~~~~~~~~~~~~~~
 
-``prim_ready`` comes from a register and is 0 during a core reset, while the slices clear or are switched off, before the first pass has reserved its heads, and whenever the input buffer is full. The input buffer holds two words. A word leaves it once every slice whose bins the rectangle touches has room for it, and an end-of-pass marker leaves it once all eight have. With room in the slices, the block accepts one word a cycle.
+``prim_ready`` comes from a register and is 0 during a core reset, while the slices clear or are switched off, before each pass has reserved its heads (so also while ``ENABLE`` 0 in the core leaves the next heads unreserved), and whenever the input buffer is full. The input buffer holds two words. A word leaves it once every slice whose bins the rectangle touches has room for it, and an end-of-pass marker leaves it once all eight have. With room in the slices, the block accepts one word a cycle.
 
 Each slice encodes one primitive-bin pair a cycle. A full-screen primitive therefore occupies every slice for 64 cycles.
 

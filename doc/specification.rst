@@ -543,7 +543,7 @@ Resets
 
 A ``rst_n`` alone resets the spine, the slices, the allocator, every status bit, the core's configuration and the committed copy on the ring side. The slices then clear their bin states. The ring's working registers and any frame on the ring are left alone. The core copies the committed copy at its reset exit, and since that copy was reset too, a half-written configuration never reaches the core.
 
-A ``ring_rst_n`` alone resets the ring node and its working registers and drops a frame in flight. The committed copy, its toggle and the whole core keep running, so traffic continues at the committed base. The status crossing restarts on its own. The ring side begins a new request after its reset and the core answers every request it sees, so the status copies are fresh again within 16 ``ring_clk`` cycles.
+A ``ring_rst_n`` alone resets the ring node and its working registers and drops a frame in flight. The committed copy, its toggle and the whole core keep running, so traffic continues at the committed base. The status crossing is reset only through ``rst_n``, so under ``ring_rst_n`` it keeps refreshing the status copies, and a read after the node's reset returns a value at most 16 ``ring_clk`` cycles old.
 
 A slice reset, from the power-up sequence, empties every bin, the input queue, the pool and the outbound buffer of each slice. The spine, the allocator and the configuration are untouched, and the spine marks every pool empty.
 
