@@ -159,6 +159,14 @@ export PBW_ECO_SETUP_MARGIN = 35
 # The corner whose mean clock arrival the port budgets count from in that
 # round, as sign-off counts them at that corner alone: hold binds at the fast one.
 export PBW_ECO_BUDGET_CORNER = fast
+# flow/pbw_top/port_skew.tcl follows that round. Sign-off allows each port
+# register 5% of the period (58.8 ps) from the mean clock arrival at SS; the
+# round moves a register earlier than 52 ps behind delay cells, about 17 ps
+# each, and leaves the later end of the tree (about +43 ps in clean_release14)
+# alone. At 45 ps most registers took two cells, which took about 20 ps at FF
+# from hold slacks of 25 ps into them.
+export PBW_PORT_SKEW_LIMIT = 58.8
+export PBW_PORT_SKEW_AIM = 52
 
 # Reports
 export SKIP_REPORT_METRICS = 0

@@ -70,11 +70,14 @@ top-final: top-route
 # Post-route repair with extracted parasitics, as for the slice
 top-eco: $(TOP_FINAL)/6_final.gds
 
-$(TOP_FINAL)/6_final.gds: $(TOP_RESULTS)/6_final.odb flow/scripts/eco.tcl
+$(TOP_FINAL)/6_final.gds: $(TOP_RESULTS)/6_final.odb flow/scripts/eco.tcl flow/pbw_top/port_skew.tcl
 	cd $(TOP_SLICE_VIEWS) && md5sum -c --quiet views.md5
 	rm -rf $(TOP_FINAL) && mkdir -p $(TOP_FINAL)
 	$(TOP_ORFS) FLOW_VARIANT=eco PBW_ECO_BASE=$(TOP_RESULTS) \
 	  RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
+	test -s $(TOP_FINAL)/6_1_fill.odb
+	$(TOP_ORFS) FLOW_VARIANT=eco PBW_ECO_BASE=$(TOP_RESULTS) \
+	  RUN_SCRIPT=$(CURDIR)/flow/pbw_top/port_skew.tcl RUN_LOG_NAME_STEM=6_0_port_skew run
 	test -s $(TOP_FINAL)/6_1_fill.odb
 	$(TOP_ORFS) FLOW_VARIANT=eco do-6_report do-gds
 	test -s $(TOP_FINAL)/6_final.odb && test -s $(TOP_FINAL)/6_final.spef && test -s $(TOP_FINAL)/6_final.gds
