@@ -26,16 +26,16 @@ pbw_top,bench_slice_pairs_pct,100
 pbw_top,bench_workload_from_ns,1552
 pbw_top,bench_workload_to_ns,8080
 pbw_top,bench_write_beats_pct,100
-pbw_top,cell_area_um2,2711.59
+pbw_top,cell_area_um2,2779.71
 pbw_top,core_area_um2,97940.3
 pbw_top,die_area_um2,97940.3
-pbw_top,excepted_endpoints,1321
+pbw_top,excepted_endpoints,1012
 pbw_top,exceptions,13
-pbw_top,hold_slack_ns,0.011023
+pbw_top,hold_slack_ns,0.014283
 pbw_top,max_delays_ns,1.176
 pbw_top,period_ns,1.176
-pbw_top,power_mw,228.424
-pbw_top,setup_slack_ns,0.038109
-pbw_top,synth_cells,13269
-pbw_top,timed_endpoints,26591
-pbw_top,wire_length_um,321249
+pbw_top,power_mw,228.496
+pbw_top,setup_slack_ns,0.016261
+pbw_top,synth_cells,13527
+pbw_top,timed_endpoints,26777
+pbw_top,wire_length_um,326605

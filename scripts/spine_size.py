@@ -65,7 +65,7 @@ UNIT_PREFIXES = [
 # These are matched before the unit prefix, because the slice pin drivers
 # start with u_slice_K_ and tree buffers may carry a unit's net name.
 FLOW_NAMES = [
-    (r"clkbuf_.*|clkload\d+|delaybuf_.*|clkgate_delay_\d+|u_slice_\d+_clock_delay_\d+", "clock_tree"),
+    (r"clkbuf_.*|clkload\d+|delaybuf_.*|clkgate_delay_\d+|u_slice_\d+_clock_delay_\d+|port_skew_\d+", "clock_tree"),
     (r"hold\d+", "hold"),
     (r"(place|rebuffer|split|wire|load_slew|max_cap|max_length|fanout)\d+", "repair"),
     (r"(input|output)\d+|scan_\w+_port_buffer", "port"),
