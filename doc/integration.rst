@@ -3,7 +3,7 @@ Integration notes
 
 ``pbw_top`` is one hard block of 442.368 x 221.4 um. A spine runs east to west through its middle on the GPU rail (``VDD``), with four ``pbw_slice`` partitions below it and four mirrored above it on a switched rail (``VDD_PB``). The front-end port, clocks, resets, power control and scan pins are on the west edge, the AXI4 write master on the east edge and the configuration ring on the north edge. What is seen at the ports and registers is specified in Interface.
 
-The block is signed off at both levels. The run and its figures are given under Measured figures.
+Release 1.3 is the last declared release. The repaired design of release 1.4 passes sign-off at both levels on its build, while a whole clean run of its final layout commit is still to be made. The run and its figures are given under Measured figures.
 
 Ports and timing budgets
 ------------------------
@@ -196,7 +196,7 @@ The analysis takes each bump as an ideal source at 0.7 V, so the drop of your pa
 Scan
 ----
 
-The block has ten scan chains built from the kit's scan flops. No chain crosses a rail or a clock. The lengths below are those of run ``clean_release13_third``.
+The block has ten scan chains built from the kit's scan flops. No chain crosses a rail or a clock. The lengths below are those of run ``clean_release14``.
 
 .. list-table::
    :header-rows: 1
@@ -217,13 +217,13 @@ The block has ten scan chains built from the kit's scan flops. No chain crosses 
      - the spine's ``clk`` registers
      - ``clk``
      - ``VDD``
-     - 3,039
+     - 3,041
      - not inverted
    * - 9
      - the spine's ``ring_clk`` registers
      - ``ring_clk``
      - ``VDD``
-     - 300
+     - 324
      - not inverted
 
 To shift:
@@ -474,7 +474,7 @@ One arc holds one table, and OpenSTA takes a conditional arc whose condition hol
 Measured figures
 ----------------
 
-Each row gives the figure and the run that measured it. The rows come from the whole ``make signoff`` from a clean checkout of run ``clean_release13_third`` (commit ``48ee8de``, release 1.3). Release 1.1's and release 1.2's figures are in the integration notes of their commits.
+Each row gives the figure and the run that measured it. The rows come from run ``clean_release14``, whose clean checkout of commit ``d4081fa`` built both levels, and whose top then took the port-skew round of commit ``76412be`` and a second ``make signoff`` on the same build. Rows that name ``clean_release13_third`` (release 1.3, commit ``48ee8de``) were not measured again, and the slice's layout is the same in both runs. Release 1.1's and release 1.2's figures are in the integration notes of their commits.
 
 .. list-table::
    :header-rows: 1
@@ -485,12 +485,12 @@ Each row gives the figure and the run that measured it. The rows come from the w
      - run
    * - sign-off, slice
      - SIGNOFF PASS
-     - SIGNOFF PASS, 28 checks in the run, 29 checks under ``--release`` on its build
-     - ``clean_release13_third`` (commit ``48ee8de``)
+     - SIGNOFF PASS, 28 checks on the build after the port-skew round
+     - ``clean_release14`` (commit ``76412be``)
    * - sign-off, top
      - SIGNOFF PASS
-     - SIGNOFF PASS, 29 checks in the run, 30 checks under ``--release`` on its build
-     - ``clean_release13_third`` (commit ``48ee8de``)
+     - SIGNOFF PASS, 29 checks on the build after the port-skew round
+     - ``clean_release14`` (commit ``76412be``)
    * - setup slack, slice, all modes and corners
      - at least 0
      - +71.7 ps at SS
@@ -501,56 +501,56 @@ Each row gives the figure and the run that measured it. The rows come from the w
      - ``clean_release13_third``
    * - setup slack, top on the slice views
      - at least 0
-     - +38.1 ps at SS
-     - ``clean_release13_third``
+     - +16.3 ps at SS
+     - ``clean_release14``
    * - hold slack, top on the slice views
      - at least 0
-     - +11.0 ps at FF
-     - ``clean_release13_third``
+     - +14.3 ps at FF
+     - ``clean_release14``
    * - setup slack, flat across the hierarchy
      - at least 0
-     - +38.1 ps at SS
-     - ``clean_release13_third``
+     - +5.8 ps at SS
+     - ``clean_release14``
    * - hold slack, flat across the hierarchy
      - at least 0
-     - +11.0 ps at FF, +24.8 ps at SS
-     - ``clean_release13_third``
-   * - clock-gating checks at the 378 gate enables, flat
+     - +13.2 ps at FF, +26.6 ps at SS
+     - ``clean_release14``
+   * - clock-gating checks at the 379 gate enables, flat
      - at least 0
-     - setup +90.3 ps at SS, hold +84.5 ps at FF
-     - ``clean_release13_third`` (``make flat-sta``)
+     - setup +110.7 ps at SS, hold +69.3 ps at FF
+     - ``clean_release14`` (``make flat-sta``)
    * - hold across the slice ports, views against flat timing
      - views at most 5 ps better
-     - worst slacks across the ports 2.6 ps better at SS, 1.5 ps at FF
-     - ``clean_release13_third``
+     - worst slacks across the ports 2.7 ps better at SS, 1.4 ps at FF
+     - ``clean_release14``
    * - setup at the slice outputs in ``func_on``, views against flat timing
      - 
-     - up to 22.7 ps better at SS, 13.2 ps at FF (the fastest arc counts in the functional modes)
-     - ``clean_release13_third`` (``make flat-sta``)
+     - up to 22.6 ps better at SS, 13.2 ps at FF (the fastest arc counts in the functional modes)
+     - ``clean_release14`` (``make flat-sta``)
    * - clock insertion delay of ``clk`` at the spine's port registers
      - 
-     - mean 672.6 ps at SS, 389.6 ps at FF
-     - ``clean_release13_third``
+     - mean 675.1 ps at SS, 392.2 ps at FF
+     - ``clean_release14``
    * - slice registers against the spine's mean clock arrival
      - within 58.8 ps
-     - 15.8 ps at SS, 29.4 ps at FF
-     - ``clean_release13_third``
-   * - port skew at SS over the spine's 556 port registers, the sign-off's figure
+     - 16.5 ps at SS, 31.6 ps at FF
+     - ``clean_release14``
+   * - port skew at SS over the spine's 555 port registers on ``clk``, the sign-off's figure
      - at most 58.8 ps
-     - 39.3 ps
-     - ``clean_release13_third``
+     - 50.6 ps
+     - ``clean_release14``
    * - clock slew at TT
      - at most 60 ps
-     - 43.3 ps at the top, 26.8 ps in the slice
-     - ``clean_release13_third``
+     - 42.4 ps at the top, 26.8 ps in the slice
+     - ``clean_release14``
    * - power at the peak workload, slice (estimate)
      - at most 38 mW
      - 27.8 mW
      - ``clean_release13_third``
    * - power at the peak workload, top (estimate)
      - at most 315 mW
-     - 228.4 mW
-     - ``clean_release13_third``
+     - 228.5 mW
+     - ``clean_release14``
    * - idle power, slice and top (estimate)
      - 
      - 18.1 mW and 147.8 mW
@@ -565,36 +565,36 @@ Each row gives the figure and the run that measured it. The rows come from the w
      - ``clean_release13_third``
    * - static drop, top ``VDD`` (estimate)
      - at most 1.8%
-     - 0.39%
-     - ``clean_release13_third``
+     - 0.40%
+     - ``clean_release14``
    * - static drop, top ``VDD_PB`` (estimate)
      - at most 1.8%
      - 0.81%, 5.68 mV at ``u_slice_3``
-     - ``clean_release13_third``
+     - ``clean_release14``
    * - static drop, top ``VSS`` (estimate)
      - at most 1.8%
      - 0.85%, 5.96 mV at ``u_slice_4``
-     - ``clean_release13_third``
+     - ``clean_release14``
    * - static drop of both levels added at the cells, ``VDD_PB`` and ``VSS`` (estimate)
      - at most 2.4%
      - 1.07% and 1.11%
-     - ``clean_release13_third`` (``make ir-maps``)
+     - ``clean_release14`` (``make ir-maps``)
    * - SLVT share
      - at most 28%
-     - 11.1% of the block, 12.0% of the slice
-     - ``clean_release13_third``
+     - 10.9% of the block, 12.0% of the slice
+     - ``clean_release14``
    * - placed instances without taps and fill
      - about 190,000
-     - 180,003 (20,361 a slice, 17,115 in the spine)
-     - ``clean_release13_third``
+     - 180,965 (20,361 a slice, 18,077 in the spine)
+     - ``clean_release14``
    * - scan shift, every chain
      - pattern out unchanged
      - passes
-     - ``make scan-shift`` in ``clean_release13_third``
+     - ``make scan-shift`` in ``clean_release14``
    * - power cycle on the final netlists
      - no unknown into the spine or out of the block, workload matches the model
      - three scenarios pass, up to 1,604 isolated cycles, 6,392 W beats compared (4,344 after power-up)
-     - ``make power-cycle`` in ``clean_release13_third``
+     - ``make power-cycle`` in ``clean_release14``
    * - W beats in the peak workload
      - at least 95%
      - 100%

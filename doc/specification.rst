@@ -59,13 +59,13 @@ Levels and sizes
    * - ``pbw_slice``
      - 64 bins: input queue, bin walker, bin-state RAM, encoder, packer, tail RAM, readout, outbound buffer, pointer pool
      - 22,000 placed instances, 8 macros
-     - 20,361 placed instances with the 8 macros (run ``clean_release13_third``)
+     - 20,361 placed instances with the 8 macros (run ``clean_release14``)
    * - ``pbw_top``
      - spine and eight slices, ``u_slice_0`` to ``u_slice_7``
      - 14,000 placed instances in the spine, 190,000 in all, 64 macros
-     - 17,115 in the spine and 180,003 in all, 64 macros (run ``clean_release13_third``)
+     - 18,077 in the spine and 180,965 in all, 64 macros (run ``clean_release14``)
 
-Placed instances are every cell and macro of the final layout except tap and fill cells. The planned sizes were estimates made before the first synthesis. The block holds 5.3% fewer instances than planned, within the 15% that the target check allows, with each slice about 7% under its plan and the spine about 22% over it.
+Placed instances are every cell and macro of the final layout except tap and fill cells. The planned sizes were estimates made before the first synthesis. The block holds 4.8% fewer instances than planned, within the 15% that the target check allows, with each slice about 7% under its plan and the spine 29% over it.
 
 Each slice holds four ``fakeregfile_64x64`` macros for bin state and four ``fakeregfile_128x64`` macros for the open-block tails. The depth of the reuse FIFO is the parameter ``REUSE_DEPTH``, which may lie from 4 to 7 at the same encode rate. It is 6, because that depth's placed size came nearest the planned 22,000 instances and depth 4 would leave the fourth bin-state macro empty (run ``slice_reuse_depth``).
 
@@ -79,7 +79,7 @@ The slice came under its plan with the clock gates of release 1.3, which replace
 Spine size
 ~~~~~~~~~~
 
-The plan gave the spine's 14,000 instances without a breakdown by unit, so the count below is compared with the total. It was taken from the final netlist of ``pbw_top`` in run ``top_route_second``, before the clock gates, and it has not been taken again on the gated spine. The netlist's flat instance names keep the unit's instance name as a prefix (``u_arbiter.``, ``u_clamp_3.`` and so on). A cell with a unit prefix is counted with that unit. A cell without one is counted with the nearest unit register, clamp, slice input or block output that it feeds. The buffers and clock cells that the flow inserts are counted by the prefix that the flow gives them (``hold``, ``place``, ``clkbuf`` and so on).
+The plan gave the spine's 14,000 instances without a breakdown by unit, so the count below is compared with the total. It is taken from the final netlist of ``pbw_top`` in run ``clean_release14`` by ``scripts/spine_size.py``. The netlist's flat instance names keep the unit's instance name as a prefix (``u_arbiter.``, ``u_clamp_3.`` and so on). A cell with a unit prefix is counted with that unit. A cell without one is counted with the nearest unit register, clamp, slice input or block output that it feeds. The buffers and clock cells that the flow inserts are counted by the prefix that the flow gives them (``hold``, ``place``, ``clkbuf`` and so on).
 
 .. list-table::
    :header-rows: 1
@@ -90,59 +90,59 @@ The plan gave the spine's 14,000 instances without a breakdown by unit, so the c
      - total
      - what the cells hold or do
    * - AXI master (``u_axi_master``)
-     - 1,806
-     - 6,763
-     - 8,569
+     - 1,801
+     - 3,668
+     - 5,469
      - east buffer of ten 129-bit beats (1,290 registers) with its write enables and ten-way read select, four-entry AW queue, two AW slots, W register and skid buffer, burst and beat counters
    * - allocator (``u_allocator``)
-     - 198
-     - 1,394
-     - 1,592
+     - 201
+     - 1,688
+     - 1,889
      - pass base, next block, free space and the next pass's base, a 3-bit pool count for each slice, the pointer bus and its eight valid bits
    * - input (``u_input``)
      - 260
-     - 729
-     - 989
+     - 692
+     - 952
      - two-word skid buffer of 96-bit words with their slice masks, a 3-bit credit counter and a base request for each slice
    * - arbiter (``u_arbiter``)
      - 244
-     - 543
-     - 787
+     - 460
+     - 704
      - a 20-bit copy of each slice's request index (160 registers), requests, grants, beat timing and the two halves of the block address
    * - configuration crossing (``u_config_crossing``)
      - 157
-     - 469
-     - 626
+     - 169
+     - 326
      - the committed copy and the core's copy of the configuration (76 bits each), the toggle and its synchronizer
    * - ring node (``u_ring_node``)
-     - 134
-     - 485
-     - 619
-     - working registers, frame header, register number, write data and the ring output register
+     - 158
+     - 376
+     - 534
+     - working registers, frame header, register number, write data, the held upper bytes of a read and the ring output register
    * - status crossing (``u_status_crossing``)
      - 170
-     - 424
-     - 594
+     - 181
+     - 351
      - an 82-bit status snapshot and its ring-side copy, request and acknowledge with their synchronizers
    * - broadcast (``u_broadcast``)
      - 105
-     - 356
-     - 461
+     - 283
+     - 388
      - centre register of the 96-bit bus, the base flag and a valid bit for each slice
    * - pass control (``u_pass_control``)
-     - 107
-     - 333
-     - 440
+     - 106
+     - 181
+     - 287
      - drain count, pass bases and ends, ``PASS_COUNT``, ``ISO_ERROR``
    * - merge (``u_merge``)
      - 130
-     - 259
-     - 389
+     - 261
+     - 391
      - the OR of the eight clamped 128-bit block buses into the east register
    * - power control (``u_power_control``)
      - 27
-     - 46
-     - 73
+     - 47
+     - 74
      - ``pwr_iso_en`` synchronizer, hold flop, sequence state and wait counter, and the ready and live flags of each slice
    * - reset synchronizers (three)
      - 6
@@ -156,19 +156,19 @@ The plan gave the spine's 14,000 instances without a breakdown by unit, so the c
      - one AND gate for each of the 154 output bits of each slice, one enable gate for each slice and one gate for ``hold & ~scan_en`` common to all eight
    * - clock tree
      - 0
-     - 295
-     - 295
-     - 149 tree buffers, 109 balancing loads, 3 delay buffers, 26 delay cells behind the slice clock gates and the 8 slice clock gates
+     - 747
+     - 747
+     - 453 tree buffers, 175 balancing loads, 64 delay buffers, 9 delay cells in front of the spine's gates, 20 at the slice clock pins, 17 at early port registers, the 8 slice clock gates and one inverter on their enable
    * - hold buffers
      - 0
-     - 1,842
-     - 1,842
-     - 1,259 on the scan chains, 427 on ``prim_data`` and 156 on functional paths
+     - 1,869
+     - 1,869
+     - hold delay on the scan chains, on ``prim_data`` and on functional paths
    * - repair buffers
      - 0
-     - 2,190
-     - 2,190
-     - slew, capacitance and wire-length repair, 1,043 of them on the clamped slice outputs along the spine and 216 on the broadcast bus
+     - 2,487
+     - 2,487
+     - slew, capacitance and wire-length repair, most of it on the clamped slice outputs along the spine and on the broadcast bus, and 15 setup buffers
    * - port buffers
      - 0
      - 300
@@ -180,18 +180,18 @@ The plan gave the spine's 14,000 instances without a breakdown by unit, so the c
      - 59
      - 24 for ``slice_id`` and 35 for the constant AXI fields
    * - total
-     - 3,344
-     - 17,731
-     - 21,075
+     - 3,365
+     - 14,712
+     - 18,077
      -
 
-The units, clamps and clock gates make up 16,397 cells, 2,397 more than the whole plan, and the flow adds 4,678 buffers and tie cells. The difference against the plan therefore has three parts.
+The units and clamps make up 12,615 cells, 1,385 fewer than the whole plan, and the flow adds 5,462 buffers, clock cells and tie cells, so the spine holds 4,077 cells (29%) more than planned. The difference against the plan has three parts.
 
-The AXI master is over half of the units' cells. Its east buffer is a register file, since the spine has no RAM macro. It holds ten beats because the arbiter books four entries at every grant and frees an entry only when its beat has left the W register, up to about nine cycles after the grant. Ten entries let a grant go out every four cycles, which keeps the W channel saturated.
+The AXI master is nearly half of the units' cells. Its east buffer is a register file, since the spine has no RAM macro. It holds ten beats because the arbiter books four entries at every grant and frees an entry only when its beat has left the W register, up to about nine cycles after the grant. Ten entries let a grant go out every four cycles, which keeps the W channel saturated.
 
 The clamps add 1,241 cells. Every slice output bit needs its own AND gate on ``VDD`` beside the slice, so their number follows from the 154 outputs of the slice. The per-slice state in the arbiter, allocator and input (index copies, pool counts and credits) grows in the same way with the slice count. The arbiter's index copies let an AW take its address from the request rather than from the merged bus.
 
-The hold buffers, repair buffers, port buffers, clock tree and tie cells are inserted by the flow. Most hold buffers sit on the scan chains, because the flow's mode leaves ``scan_en`` free so that the shift paths between flops with different clock arrivals get hold repair. The ``prim_data`` bits need hold delay because their minimum input delay is 0 against the clock at the block's registers. The repair buffers follow from the spine's length, since the slice outputs and the broadcast bus run up to about 400 um along it.
+The hold buffers, repair buffers, port buffers, clock tree and tie cells are inserted by the flow. Hold buffers sit on the scan chains, because the flow's mode leaves ``scan_en`` free so that the shift paths between flops with different clock arrivals get hold repair. The ``prim_data`` bits need hold delay because their minimum input delay is 0 against the clock at the block's registers. The repair buffers follow from the spine's length, since the slice outputs and the broadcast bus run up to about 400 um along it.
 
 Data flow
 ---------

@@ -6,7 +6,9 @@ Ouistreham-PBW is the parameter-buffer writer of a tile-based mobile GPU. It tak
 
 The picture shows the routed top of run `clean_release13_third` (`make top-picture` on that build; 442.368 x 221.4 um): four slices below and four mirrored slices above the spine, drawn as their abstracts, and the spine's cells coloured by unit (input and broadcast, allocator, arbiter and merge, AXI master, ring and crossings, power control and clock gates, clamps).
 
-**Release 1.3** is the signed-off design, at commit `48ee8de`: the build of `clean_release13_third` (`make -k -j3 signoff handoff SIGNOFF_RELEASE=--record SIGNOFF_JOBS=4` from a clean checkout of that commit with an empty `HOME`, 4 h 5 min), whose sign-off gave SIGNOFF PASS at both levels (slice 28 checks, top 29 checks; the `record` check does not apply under `--record`) and in which every own check passed. Commit `6a577e0` committed the run's recorded figures, and both levels' sign-off then ran again on the same build under `--release`: SIGNOFF PASS `pbw_slice` (29 checks) and SIGNOFF PASS `pbw_top` (30 checks), the `record` check within its limits at both levels. Release 1.3 is release 1.2's design with its clocks gated for power (section below) and its slice 6.48 um shorter (103.68 x 97.2 um), because the gates removed a tenth of the slice's cell area and left it under its 53% utilization target.
+**Release 1.4** is release 1.3 with four repairs of the spine and its constraints, laid out again as run `clean_release14` (record of that run). The blocks that a reservation skips at the region's end now go with the pass before, so a pass whose heads skip to block 0 can no longer stall for good. A pass whose lists are all written completes when `pwr_iso_en` rises, and only a pass still open is discarded. A ring read returns the bytes of one value. `scan_en` keeps its hold check into the `ring_clk` registers in shift. `make -k -j3 signoff handoff SIGNOFF_RELEASE=--record SIGNOFF_JOBS=4` from a clean checkout of commit `d4081fa` with an empty `HOME` built both levels, and every sign-off item and own check passed except the top's port skew at SS (70.0 ps against 58.8 ps at 17 port registers of the west end). Commit `76412be` added a port-skew round to the top's flow (`flow/pbw_top/port_skew.tcl`, after the post-route repair). It was run on that build with the commands that `make top-eco` gives it, and `make -k -j3 signoff handoff` then ran again on the build from a checkout of `76412be`: SIGNOFF PASS at both levels (slice 28 checks, top 29 checks), every own check passed and the hand-off was collected. A whole `make signoff` of `76412be` from a clean checkout has not been run, so release 1.4 is not declared; release 1.3 stays the last declared release.
+
+**Release 1.3** is the design at commit `48ee8de`: the build of `clean_release13_third` (`make -k -j3 signoff handoff SIGNOFF_RELEASE=--record SIGNOFF_JOBS=4` from a clean checkout of that commit with an empty `HOME`, 4 h 5 min), whose sign-off gave SIGNOFF PASS at both levels (slice 28 checks, top 29 checks; the `record` check does not apply under `--record`) and in which every own check passed. Commit `6a577e0` committed the run's recorded figures, and both levels' sign-off then ran again on the same build under `--release`: SIGNOFF PASS `pbw_slice` (29 checks) and SIGNOFF PASS `pbw_top` (30 checks), the `record` check within its limits at both levels. Release 1.3 is release 1.2's design with its clocks gated for power (section below) and its slice 6.48 um shorter (103.68 x 97.2 um), because the gates removed a tenth of the slice's cell area and left it under its 53% utilization target. Its allocator, isolation and status reads have the faults that release 1.4 repairs.
 
 **Release 1.2** is the design at commit `a2a1e7b`, the build of `clean_signoff_fourth` (`make signoff` from a clean checkout at commit `a2a1e7b` with an empty `HOME`, `make -k -j3 signoff handoff SIGNOFF_RELEASE=--release`, 2 h 29 min), whose sign-off ran with `signoff run --release` at both levels and passed (slice 29 checks, top 30 checks). Its layout, netlists and views are those of release 1.1; it adds the final stage's dependence on the route in the Makefile and the formal proofs of the beat credit and the slice clock stop.
 
@@ -49,60 +51,66 @@ Release 1.2 clocked every register file and every register in every cycle, so it
 
 The targets of this release were at most 38 mW a slice and 315 mW for the top at the peak workload, with release 1.2's timing floors; all are met (record of the power recovery, targets of the release). Release 1.2's figures are from `rel12_rebuild` (a fresh clone of release 1.2 built again on this machine, SIGNOFF PASS at both levels, equal to `clean_signoff_fourth`). Peak power, drop and timing come from each build's sign-off runs, the groups from `scripts/power/breakdown.py` on them, idle power from `scripts/power/idle_power.sh` on each build's final netlists (after the run), the composite drop from `scripts/ir_compose.py`. The idle groups count the register files' leakage and per-macro estimate with them; the estimate is 14 mW of each slice's figure in both releases. The intermediate gated builds (`gated_top_second`, `clean_release13`, `clean_release13_second`) are in the records of the power recovery and of those runs.
 
-The drop maps in `doc/images` are those of `clean_release13_third` (`make ir-maps` in the run); the composite maps `doc/images/pbw_top_ir_vdd_pb_composite.png` and `doc/images/pbw_top_ir_vss_composite.png` are red at 16.8 mV (2.4%). `doc/images/pbw_slice_routed.png` is the routed slice of the same run (`make slice-picture` on its build).
+The drop maps in `doc/images` are those of `clean_release14` after its port-skew round (`make ir-maps` in the second sign-off on its build); the composite maps `doc/images/pbw_top_ir_vdd_pb_composite.png` and `doc/images/pbw_top_ir_vss_composite.png` are red at 16.8 mV (2.4%). `doc/images/pbw_slice_routed.png` is the routed slice of `clean_release13_third` (`make slice-picture` on its build), whose slice layout `clean_release14` repeated, and the top's picture above is also release 1.3's; neither picture was made again for release 1.4.
 
 ## Targets and results
 
-The table is release 1.3's, from `clean_release13_third` (commit `48ee8de`). Release 1.2's table is in its commit's README.
+The table gives release 1.4's build, `clean_release14` after its port-skew round (commit `76412be`), where a figure changed against release 1.3 (`clean_release13_third`, commit `48ee8de`). The slice's layout and figures are the same in both. Release 1.2's table is in its commit's README.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock at SS, slice | 1.176 ns | setup +71.7 ps, hold +13.2 ps (FF) over all modes and corners, extracted | `clean_release13_third` |
-| core clock at SS, top on the slice views | 1.176 ns | setup +38.1 ps (SS, `u_power_control.hold` to `u_merge.merged_data[110]`), hold +11.0 ps (FF) over all modes and corners, extracted | `clean_release13_third` |
-| core clock, flat across the hierarchy | 1.176 ns | setup +38.1 ps at SS, hold +11.0 ps at FF, every mode; hold across the slice ports +16.0 ps; clock-gating checks +90.3 ps (setup, SS) and +84.5 ps (hold, FF) | `clean_release13_third`, `make flat-sta` |
-| top's timing on the slice views against flat timing | agree within a few ps across the slice ports | hold no more than 5 ps better on the views (2.6 ps at SS on the worst slack across the ports); setup at the slice outputs better on the views in the functional modes, by design | `clean_release13_third`, `make flat-sta` |
-| slice ports against the spine's clock | within 5% of the period (58.8 ps) | sign-off's port skew 39.3 ps at SS over the spine's 556 port registers; slice registers at most 15.8 ps from the spine's mean at SS, 29.4 ps at FF | `clean_release13_third`, `scripts/check_top.tcl` |
-| clock slew at the registers, TT | at most 60 ps | 43.3 ps at the top, 26.8 ps in the slice | `clean_release13_third` |
-| SLVT share | at most 28% | 11.1% of the block, 12.0% in the slice | `clean_release13_third` |
+| core clock at SS, top on the slice views | 1.176 ns | setup +16.3 ps (SS, `axi_wready` to `u_axi_master.w_data_q[32]`), hold +14.3 ps (FF) over all modes and corners, extracted | `clean_release14` |
+| core clock, flat across the hierarchy | 1.176 ns | setup +5.8 ps at SS (the same path), hold +13.2 ps at FF, every mode; hold across the slice ports +17.4 ps; clock-gating checks at 379 enables +110.7 ps (setup, SS) and +69.3 ps (hold, FF) | `clean_release14`, `make flat-sta` |
+| top's timing on the slice views against flat timing | agree within a few ps across the slice ports | hold no more than 5 ps better on the views (2.7 ps at SS on the worst slack across the ports); setup at the slice outputs better on the views in the functional modes, by design | `clean_release14`, `make flat-sta` |
+| slice ports against the spine's clock | within 5% of the period (58.8 ps) | sign-off's port skew 50.6 ps at SS over the spine's 555 port registers on `clk` (70.0 ps before the port-skew round); slice registers at most 16.5 ps from the spine's mean at SS, 31.6 ps at FF | `clean_release14`, `scripts/check_top.tcl` |
+| clock slew at the registers, TT | at most 60 ps | 42.4 ps at the top, 26.8 ps in the slice | `clean_release14` |
+| SLVT share | at most 28% | 10.9% of the block, 12.0% in the slice | `clean_release14` |
 | slice utilization | 53% | 54.7% of the core after routing (54.65%) | `clean_release13_third` |
 | outline | slice at most 10,750 um2, die at most 103,674 um2 | 103.68 x 97.2 um (10,077.7 um2); 442.368 x 221.4 um (97,940 um2) | `clean_release13_third` |
 | channels between slices | at most 10 um | 6.048 um | `clean_release13_third` |
 | placement | slices in two rows of four, upper row mirrored, ports on the spine side | as specified, checked by `scripts/check_top.tcl` | `clean_release13_third` |
 | routing layers | slices to M6, spine to M7, M8 and M9 for power | no signal wire above M6 in the slice or above M7 at the top | `clean_release13_third` |
-| placed instances | about 190,000 | 180,003 without taps and fill (20,361 a slice with its macros, 17,115 in the spine); the specification's size section explains the difference | `clean_release13_third` |
-| scan chains | 10 chains, none across a rail or a clock | 8 x 3,242 flops in the slices, 3,039 on `clk` and 300 on `ring_clk` in the spine; every chain shifts in simulation | `make scan-shift` in `clean_release13_third` |
+| placed instances | about 190,000 | 180,965 without taps and fill (20,361 a slice with its macros, 18,077 in the spine); the specification's size section explains the difference | `clean_release14` |
+| scan chains | 10 chains, none across a rail or a clock | 8 x 3,242 flops in the slices, 3,041 on `clk` and 324 on `ring_clk` in the spine; every chain shifts in simulation | `make scan-shift` in `clean_release14` |
 | W beats in the peak workload | at least 95% | 100% | bench `test=workload` |
 | slice encode rate | at least 98% | 100% | bench `test=encode_rate` |
 | close latency | at most 14 cycles | 12 cycles on all eight slices | bench `test=latency` |
-| power at the peak workload | slice at most 38 mW, top at most 315 mW | 27.81 mW and 228.42 mW (estimates: the register files' model is typical-only) | `clean_release13_third` |
+| power at the peak workload | slice at most 38 mW, top at most 315 mW | 27.81 mW and 228.50 mW (estimates: the register files' model is typical-only) | `clean_release14` |
 | static IR drop, slice share | 0.6% at the workload's power | 0.26% on `VDD` and on `VSS` at 27.81 mW | `clean_release13_third` |
-| static IR drop, top share | 1.8% | `VDD` 0.39%, `VDD_PB` 0.81%, `VSS` 0.85% at 228.4 mW | `clean_release13_third` |
-| static IR drop, both levels added at the cells (own figure) | 2.4% at the workload's power | `VDD_PB` 1.07%, `VSS` 1.11%, `VDD` 0.39% | `clean_release13_third`, `make ir-maps` |
-| power cycle on the final netlists | no unknown into the spine or out of the block, workload against the model after power-up | three scenarios pass: no unknown in up to 1,604 isolated cycles on 13,482 spine pins and 222 outputs, 6,392 W beats against the model | `make power-cycle` in `clean_release13_third` |
-| four-state reset | no control output unknown after reset | passes on the RTL and on the final netlists | `make fourstate` in `clean_release13_third` |
-| isolation in the UPF | every slice output reaches the spine through a clamp of the UPF, on `VDD` | 1,232 output bits, each through its clamp | `make upf-check` in `clean_release13_third` |
-| coverage and mutants | 90% lines and branches | top: 99.55% lines, 99.36% branches, mutants 100% (30 of 30) and 75% of control mutants; slice: 100% and 100%, mutants 96.7% and 95%; `make formal` proves 10 of 10 (survivors proved equivalent, the beat credit, the slice clock stop, the configuration take), one survivor (26) argued | sign-off runs of `clean_release13_third`, record of the surviving mutants |
-| sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS, 28 checks under `--record`, 29 checks under `--release`; top: SIGNOFF PASS, 29 checks under `--record`, 30 checks under `--release`; every own check passes | `clean_release13_third` (`make signoff`, commit `48ee8de`) |
+| static IR drop, top share | 1.8% | `VDD` 0.40%, `VDD_PB` 0.81%, `VSS` 0.85% at 228.5 mW | `clean_release14` |
+| static IR drop, both levels added at the cells (own figure) | 2.4% at the workload's power | `VDD_PB` 1.07%, `VSS` 1.11%, `VDD` 0.40% | `clean_release14`, `make ir-maps` |
+| power cycle on the final netlists | no unknown into the spine or out of the block, workload against the model after power-up | three scenarios pass: no unknown in up to 1,604 isolated cycles on 13,589 spine pins and 222 outputs, 6,392 W beats against the model | `make power-cycle` in `clean_release14` |
+| four-state reset | no control output unknown after reset | passes on the RTL and on the final netlists | `make fourstate` in `clean_release14` |
+| isolation in the UPF | every slice output reaches the spine through a clamp of the UPF, on `VDD` | 1,232 output bits, each through its clamp | `make upf-check` in `clean_release14` |
+| coverage and mutants | 90% lines and branches | top: 99.56% lines, 98.98% branches, mutants 100% (30 of 30) and 75% of control mutants; slice: 100% and 100%, mutants 96.7% and 95%; `make formal` proves 10 of 10 (survivors proved equivalent, the beat credit, the slice clock stop, the configuration take), one survivor (26) argued | sign-off runs of `clean_release14`, record of the surviving mutants |
+| sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS, 28 checks; top: SIGNOFF PASS, 29 checks, both under `--record`; every own check passes (RELEASE_RERUN) | `clean_release14` after its port-skew round (commit `76412be`); a whole `make signoff` of that commit from a clean checkout has not been run |
 
 Figures that rest on the register files' typical-only model (their power, the drop and the paths through them, and the slice's SS and FF views) are estimates.
 
 ## Hand-off
 
-`make handoff` (run in `clean_release13_third`, commit `48ee8de`; before it in `clean_signoff_fourth` for release 1.2) collects, for `pbw_slice` and for `pbw_top`, in `build/handoff/`: GDS, LEF abstract, Liberty at SS, TT and FF, netlist, SPEF per corner, SDC per mode, the UPF, the drop maps of `VDD`, `VDD_PB` and `VSS` with the sign-off run that made them, the power-cycle log, each Liberty view's table of measured arcs and the setup views. A manifest gives each file's SHA-256, the commit and the run, and marks the estimates. The manifest of `clean_release13_third` names the commit with a dirty tree, because its `--record` sign-off had rewritten `runs/signoff.csv` in the checkout before the hand-off ran; no other file differed. The Liberty views' setup, hold and clock-to-output arcs are measured tables over the clock pin's slew, the input's slew and the load (`flow/scripts/view_arcs.tcl`); in the functional modes they time the outputs on their fastest paths, so setup there reads early by the spread between the slowest and the fastest path (up to 164 ps at the top's `axi_awaddr` bits at SS in the views of `clean_signoff_third`), and each view therefore comes with a setup view of the slowest arcs only (`*_setup.lib`, `flow/scripts/setup_view.py`), to be read for setup while the plain view serves hold. No tool here reads the UPF: `scripts/upf_check.py` holds its isolation strategy against the final netlist, and the integration notes say what that does not cover. The flow's own LVS does not run; the sign-off's `lvs` group traces the GDS's metal and vias to the cells' pins. The integration notes are written for the SoC team.
+`make handoff` (run in `clean_release14` after its port-skew round, commit `76412be`; in `clean_release13_third` for release 1.3 and in `clean_signoff_fourth` for release 1.2) collects, for `pbw_slice` and for `pbw_top`, in `build/handoff/`: GDS, LEF abstract, Liberty at SS, TT and FF, netlist, SPEF per corner, SDC per mode, the UPF, the drop maps of `VDD`, `VDD_PB` and `VSS` with the sign-off run that made them, the power-cycle log, each Liberty view's table of measured arcs and the setup views. A manifest gives each file's SHA-256, the commit and the run, and marks the estimates. The manifest of `clean_release13_third` names the commit with a dirty tree, because its `--record` sign-off had rewritten `runs/signoff.csv` in the checkout before the hand-off ran; no other file differed. The Liberty views' setup, hold and clock-to-output arcs are measured tables over the clock pin's slew, the input's slew and the load (`flow/scripts/view_arcs.tcl`); in the functional modes they time the outputs on their fastest paths, so setup there reads early by the spread between the slowest and the fastest path (up to 164 ps at the top's `axi_awaddr` bits at SS in the views of `clean_signoff_third`), and each view therefore comes with a setup view of the slowest arcs only (`*_setup.lib`, `flow/scripts/setup_view.py`), to be read for setup while the plain view serves hold. No tool here reads the UPF: `scripts/upf_check.py` holds its isolation strategy against the final netlist, and the integration notes say what that does not cover. The flow's own LVS does not run; the sign-off's `lvs` group traces the GDS's metal and vias to the cells' pins. The integration notes are written for the SoC team.
 
 ## RTL freeze
 
-The RTL was frozen at commit `a9ad636`. Since then an RTL change needs a reason from a report, a review or a failing test. Release 1.3's clock gates are RTL changes after the freeze, each commit naming its reason from the power breakdown (record of the power recovery). Before them one change was made: commit `0dcd05b` takes the AXI master's beat credit through a one-cycle copy of the AW handshake, so that `axi_awready` reaches registers only, as the specification's AXI master asks of the ready inputs. Its reason is the top's worst path in `clean_signoff_second` (`axi_awready` through the beat count's adder into `u_axi_master.beats_allowed`, +6.6 ps at SS). The beats still go in the cycle after the handshake: all twelve top bench runs gave logs identical to the previous RTL's except for wall time. `make formal` proves the two forms equivalent at every output by k-induction (proof `axi_master_credit`, 30 s), with the arbiter's rules assumed as the specification gives them. The slice's and the die's outline and their derivation from 53% utilization are in the floorplan chapter of the specification.
+The RTL was frozen at commit `a9ad636`. Since then an RTL change needs a reason from a report, a review or a failing test. Release 1.3's clock gates are RTL changes after the freeze, each commit naming its reason from the power breakdown (record of the power recovery). Before them one change was made: commit `0dcd05b` takes the AXI master's beat credit through a one-cycle copy of the AW handshake, so that `axi_awready` reaches registers only, as the specification's AXI master asks of the ready inputs. Its reason is the top's worst path in `clean_signoff_second` (`axi_awready` through the beat count's adder into `u_axi_master.beats_allowed`, +6.6 ps at SS). The beats still go in the cycle after the handshake: all twelve top bench runs gave logs identical to the previous RTL's except for wall time. `make formal` proves the two forms equivalent at every output by k-induction (proof `axi_master_credit`, 30 s), with the arbiter's rules assumed as the specification gives them. Release 1.4's repair changes the spine's allocator, pass control and ring node (commit `ed34a4c`), each for a failing bench step written before the change (commit `53c4e40`): a pass whose heads skipped to block 0 stalled for good once software freed the pass before, `pwr_iso_en` during a pass's response wait lost that pass's `prim_pass_done`, and status reads came back torn. The post-route rounds are part of the flow, and no earlier ECO or metal patch lies outside it, so none stays in the tree unused. The slice's and the die's outline and their derivation from 53% utilization are in the floorplan chapter of the specification.
 
 ## Open items
 
-`signoff/pending` is empty: in `clean_release13_third` every sign-off item of both levels and every own check passed, and release 1.3 is declared on it. What remains open or weak:
+`signoff/pending` is empty: on the build of `clean_release14` after its port-skew round every sign-off item of both levels and every own check passed. What remains open or weak:
+
+- Release 1.4 is not declared, because `make signoff` of its final layout commit (`76412be`) has not run from a clean checkout. The clean checkout of `d4081fa` failed only the top's port skew, and the round that mends it ran once on that build (record of `clean_release14`).
+- The top's setup margin at SS is +16.3 ps on the views and +5.8 ps flat (`axi_wready` into `u_axi_master.w_data_q[32]`), against +38.1 ps in release 1.3. The post-route round repaired that path to +35.2 ps on its estimates, and extraction read +14.9 ps. The cause of the difference was not measured.
+- The port-skew round places its delay cells without hold repair after them. Hold into the moved registers stays positive at FF (sign-off's worst hold is +14.3 ps), but the round does not check it itself.
+- `PB_BASE` and `PB_SIZE` may change only after a core reset, because the allocator's count of free blocks after a pass that ends at the region's end assumes the same region size.
+- The bench's torn-read step catches about one pass end in seven (4 or 5 torn reads in 798 on the RTL before the repair), never tears `PASS_COUNT` (which changes only its low byte below 256 passes) and does not read `STATUS`. `iso_pass_end` raises `pwr_iso_en` at one point of the response wait only. A design that skipped to block 0 while the heads were short by no more than the pools' 32 blocks would still pass the pass check.
 
 - The shorter slice fills 54.7% after routing (54.65% in `clean_release13_third`), 0.35 point under the floorplan check's bound of 55% (53% +- 2).
-- `make signoff` does not write the bump table again and compare it (`make top-bumps` does, separately, and was not run in `clean_release13_third`).
+- `make signoff` does not write the bump table again and compare it (`make top-bumps` does, separately, and was not run in `clean_release13_third` or `clean_release14`).
 - Four slice gates (the pair registers of WK, RD, ST and EN, 812 bits) stay open at idle, because their enable is `~hold`; narrowing them needs a proof and was not done.
-- The post-route round stops now and then on DRT-1231 and then routes the whole level again from the guides (about 25 minutes for the slice and 40 for the top): in both builds of the square slice, and in the slice of `clean_release13_second` and `clean_release13_third`; `clean_release13` did not hit it.
-- The top's post-route round repairs hold to 15 ps before extraction; after extraction the top reads +11.0 ps at FF (`clean_release13_third`), 1 ps above the release's hold floor of +10 ps. The round times its new buffers on estimated wires, which is the likely cause; it was not measured.
+- The post-route round stops now and then on DRT-1231 and then routes the whole level again from the guides (about 25 minutes for the slice and 40 for the top): in both builds of the square slice, and in the slice of `clean_release13_second`, `clean_release13_third` and `clean_release14`; `clean_release13` did not hit it.
+- The top's post-route round repairs hold to 15 ps before extraction; after extraction the top reads +14.3 ps at FF (`clean_release14`; +11.0 ps in `clean_release13_third`). The round times its new buffers on estimated wires, which is the likely cause; it was not measured.
 
 - In release 1.2 the top's worst setup path is the `axi_awready` input into the 3-bit count of reserved addresses (+23.8 ps at SS, +18.3 ps in flat timing); the gated builds read +34.3 ps, +47.2 ps and +21.7 ps on the views (the last inside the spine's arbiter, under the post-route round's former 20 ps setup margin), and release 1.3 reads +38.1 ps (`u_power_control.hold` to `u_merge.merged_data[110]`) after the round repaired setup under 35 ps by 18 threshold swaps.
 - A timing view lumps each clock pin and the wire behind it on the cell that drives the pin. The slice's clock port therefore drives one buffer beside its pin (since `clean_release13_second`); hold across the slice ports then read at most 2.6 ps better on the views than flat, against 5.4 ps in `clean_release13` and the 5 ps that `make flat-sta` allows. In the functional modes the views time setup at the outputs on the fastest paths (up to 23 ps early at SS on the slice, on paths with about 500 ps of slack); one Liberty arc cannot hold both paths under OpenSTA. The top's hand-off views keep `write_timing_model`'s own arcs for `rst_n` (two clocks) and `scan_out` (hold only in the functional mode).
@@ -136,7 +144,7 @@ The test command is `make ci`, which `.ci/run` calls. It runs, side by side:
 - the slice's flow through detailed placement, which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply, then `scripts/check_floorplan.tcl` and `signoff run --early` on the placed slice,
 - the top's synthesis and `signoff run --early` on its netlist.
 
-`make` builds both levels to GDS. Each level's flow ends in a post-route round (`flow/scripts/eco.tcl`, flow variant `eco`), whose final database, netlist, SPEF and GDS in `build/*/results/asap7/*/eco` are the design. The slice's views (one session a corner) and its GDS go to `build/pbw_slice/views`, and the top takes one checked copy of that set, so it is placed, routed and merged on the same slice layout. `make signoff` then runs the sign-off of both levels and the own checks (`make checks`): the target checks of each level, the drop maps, the scan shift through every chain, the four-state reset run, the power-cycle run, flat timing with its comparison against the top's timing on the slice views, the UPF check and the proofs of the surviving mutants. `make -j3 signoff handoff` builds and checks everything from an empty `build/` in two and a half to four hours on 15 cores (4 h 5 min in `clean_release13_third`).
+`make` builds both levels to GDS. Each level's flow ends in a post-route round (`flow/scripts/eco.tcl`, flow variant `eco`), whose final database, netlist, SPEF and GDS in `build/*/results/asap7/*/eco` are the design. The slice's views (one session a corner) and its GDS go to `build/pbw_slice/views`, and the top takes one checked copy of that set, so it is placed, routed and merged on the same slice layout. `make signoff` then runs the sign-off of both levels and the own checks (`make checks`): the target checks of each level, the drop maps, the scan shift through every chain, the four-state reset run, the power-cycle run, flat timing with its comparison against the top's timing on the slice views, the UPF check and the proofs of the surviving mutants. `make -j3 signoff handoff` builds and checks everything from an empty `build/` in two and a half to four hours on 15 cores (4 h 5 min in `clean_release13_third`, 3 h 52 min in `clean_release14`, whose top then failed its port skew). The top's post-route round is followed by the port-skew round (`flow/pbw_top/port_skew.tcl`).
 
 `build/` holds everything that is built. Make it a link to a folder outside the checkout if you want results to survive a new checkout.
 
