@@ -84,7 +84,7 @@ The table gives release 1.4's build, `clean_release14` after its port-skew round
 | four-state reset | no control output unknown after reset | passes on the RTL and on the final netlists | `make fourstate` in `clean_release14` |
 | isolation in the UPF | every slice output reaches the spine through a clamp of the UPF, on `VDD` | 1,232 output bits, each through its clamp | `make upf-check` in `clean_release14` |
 | coverage and mutants | 90% lines and branches | top: 99.56% lines, 98.98% branches, mutants 100% (30 of 30) and 75% of control mutants; slice: 100% and 100%, mutants 96.7% and 95%; `make formal` proves 10 of 10 (survivors proved equivalent, the beat credit, the slice clock stop, the configuration take), one survivor (26) argued | sign-off runs of `clean_release14`, record of the surviving mutants |
-| sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS, 28 checks; top: SIGNOFF PASS, 29 checks, both under `--record`; every own check passes (RELEASE_RERUN) | `clean_release14` after its port-skew round (commit `76412be`); a whole `make signoff` of that commit from a clean checkout has not been run |
+| sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS, 28 checks; top: SIGNOFF PASS, 29 checks, both under `--record`; every own check passes | `clean_release14` after its port-skew round (commit `76412be`); a whole `make signoff` of that commit from a clean checkout has not been run |
 
 Figures that rest on the register files' typical-only model (their power, the drop and the paths through them, and the slice's SS and FF views) are estimates.
 
