@@ -141,6 +141,16 @@ With the register lists in the hold cuts, sign-off's ``shift`` mode times ``scan
 
 and +1.137 ns at the clock-gating hold check of ``u_ring_node.u_read_hold_gate``. The number of excepted endpoints that sign-off counts fell from 1,321 to 1,012.
 
+Release bars
+------------
+
+Both levels' sign-off then ran under ``--release`` from a clone of commit ``b796826`` with the build linked in, each into its own folder, from 09:11 UTC::
+
+   SIGNOFF PASS pbw_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS pbw_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+A CI trial of commit ``6e5da48`` from a fresh clone with an empty ``HOME`` ran beside them: ``ci: 4 passed, 0 failed``.
+
 Not run or open
 ---------------
 

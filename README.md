@@ -6,7 +6,7 @@ Ouistreham-PBW is the parameter-buffer writer of a tile-based mobile GPU. It tak
 
 The picture shows the routed top of run `clean_release13_third` (`make top-picture` on that build; 442.368 x 221.4 um): four slices below and four mirrored slices above the spine, drawn as their abstracts, and the spine's cells coloured by unit (input and broadcast, allocator, arbiter and merge, AXI master, ring and crossings, power control and clock gates, clamps).
 
-**Release 1.4** is release 1.3 with four repairs of the spine and its constraints, laid out again as run `clean_release14` (record of that run). The blocks that a reservation skips at the region's end now go with the pass before, so a pass whose heads skip to block 0 can no longer stall for good. A pass whose lists are all written completes when `pwr_iso_en` rises, and only a pass still open is discarded. A ring read returns the bytes of one value. `scan_en` keeps its hold check into the `ring_clk` registers in shift. `make -k -j3 signoff handoff SIGNOFF_RELEASE=--record SIGNOFF_JOBS=4` from a clean checkout of commit `d4081fa` with an empty `HOME` built both levels, and every sign-off item and own check passed except the top's port skew at SS (70.0 ps against 58.8 ps at 17 port registers of the west end). Commit `76412be` added a port-skew round to the top's flow (`flow/pbw_top/port_skew.tcl`, after the post-route repair). It was run on that build with the commands that `make top-eco` gives it, and `make -k -j3 signoff handoff` then ran again on the build from a checkout of `76412be`: SIGNOFF PASS at both levels (slice 28 checks, top 29 checks), every own check passed and the hand-off was collected. A whole `make signoff` of `76412be` from a clean checkout has not been run, so release 1.4 is not declared; release 1.3 stays the last declared release.
+**Release 1.4** is release 1.3 with four repairs of the spine and its constraints, laid out again as run `clean_release14` (record of that run). The blocks that a reservation skips at the region's end now go with the pass before, so a pass whose heads skip to block 0 can no longer stall for good. A pass whose lists are all written completes when `pwr_iso_en` rises, and only a pass still open is discarded. A ring read returns the bytes of one value. `scan_en` keeps its hold check into the `ring_clk` registers in shift. `make -k -j3 signoff handoff SIGNOFF_RELEASE=--record SIGNOFF_JOBS=4` from a clean checkout of commit `d4081fa` with an empty `HOME` built both levels, and every sign-off item and own check passed except the top's port skew at SS (70.0 ps against 58.8 ps at 17 port registers of the west end). Commit `76412be` added a port-skew round to the top's flow (`flow/pbw_top/port_skew.tcl`, after the post-route repair). It was run on that build with the commands that `make top-eco` gives it, and `make -k -j3 signoff handoff` then ran again on the build from a checkout of `76412be`: SIGNOFF PASS at both levels (slice 28 checks, top 29 checks), every own check passed and the hand-off was collected. Under `--release` on the same build, from commit `b796826` with the recorded figures, both levels gave SIGNOFF PASS (slice 29 checks, top 30 checks). A whole `make signoff` of `76412be` from a clean checkout has not been run, so release 1.4 is not declared; release 1.3 stays the last declared release.
 
 **Release 1.3** is the design at commit `48ee8de`: the build of `clean_release13_third` (`make -k -j3 signoff handoff SIGNOFF_RELEASE=--record SIGNOFF_JOBS=4` from a clean checkout of that commit with an empty `HOME`, 4 h 5 min), whose sign-off gave SIGNOFF PASS at both levels (slice 28 checks, top 29 checks; the `record` check does not apply under `--record`) and in which every own check passed. Commit `6a577e0` committed the run's recorded figures, and both levels' sign-off then ran again on the same build under `--release`: SIGNOFF PASS `pbw_slice` (29 checks) and SIGNOFF PASS `pbw_top` (30 checks), the `record` check within its limits at both levels. Release 1.3 is release 1.2's design with its clocks gated for power (section below) and its slice 6.48 um shorter (103.68 x 97.2 um), because the gates removed a tenth of the slice's cell area and left it under its 53% utilization target. Its allocator, isolation and status reads have the faults that release 1.4 repairs.
 
